@@ -1,0 +1,170 @@
+.. ==========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ==========================================================================
+
+==============================
+Sabha-BF Design Review Record
+==============================
+
+------------
+1 Findings
+------------
+
+The specification was reviewed in its first form, before any design work,
+against the requirements alone, by working concrete cases through it and
+recomputing its budgets. Findings R1 to R11 come from that review. Findings
+S1 to S4 come from the same kind of review of the later architecture
+changes. Every finding below
+was fixed in the Sabha-BF Receive Beamformer Specification or the Sabha-BF
+Interface Specification. The table gives each failing case, its severity,
+the fix, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 18 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - high
+     - Input faster than the frame jobs (saturated input, bursts at the
+       rated average, or a FIFO draining after a stall) writes a stave's
+       next sample over its oldest tap before the queued job has read it,
+       which hits staves 23 to 31 in every snapshot with bursts.
+     - A pending bit per stave holds the FIFO head, jobs are contiguous and
+       never interrupted, the FIFO has 32 entries, and a free port goes to
+       the FIFO head before a queued job, so a burst never lowers
+       ``stave_tready``.
+     - ``saturate``, ``burst`` and ``backpressure`` runs against the model
+     - not run yet
+   * - R2
+     - medium
+     - A free-running single-path delay feedback FFT pairs branch 0 with
+       branch 7 when writes interrupt a job, and one that holds on gaps
+       keeps stave 31's last outputs for a whole snapshot.
+     - Job reads are contiguous, the FFT advances only on valid input, and
+       it is flushed after the last job of a snapshot.
+     - ``workload`` and ``burst`` runs against the model
+     - not run yet
+   * - R3
+     - medium
+     - One curvature for all 16 subbands leaves the focusing phase about
+       87 degrees wrong at stave 31 in subband 0 at a 400 kHz carrier, and a
+       model written from the same rule repeats the error.
+     - Each lane reloads a per-subband ``curv2`` (``g K``) with its start
+       values, and the model derives the phase law from the physics.
+     - model's phase-law check of a focused point target, ``zones`` run
+     - not run yet
+   * - R4
+     - medium
+     - When ``LANES`` does not divide 32, an idle lane in the last pass
+       writes beam 32 or above, which wraps onto beams 0 to 3, and gating it
+       by the pass counter cuts off its previous pass's last words.
+     - A valid bit travels with each lane's pipeline, only valid lanes are
+       written, and the gate stays open for the pipeline depth.
+     - RTL runs at ``LANES`` = 3 and 6 in CI
+     - not run yet
+   * - R5
+     - high
+     - After a core reset alone in mid-traffic the front end resumes at
+       stave 13, so every stave is rotated or staves 13 to 31 are one
+       sample late, and the history holds old samples or unknowns for three
+       frames.
+     - The ingress discards and counts words until stave 0, and a frame
+       count masks taps that hold no sample since the reset.
+     - ``core_reset`` and ``order`` runs
+     - not run yet
+   * - R6
+     - medium
+     - A core reset while the acknowledge is in the ``clk_reg`` synchronizer
+       raises ``reg_ack`` during the reset with cleared read data, and a
+       ``rst_reg_n`` during a request can clear the held address while the
+       core uses it.
+     - The held fields and the read data have no reset, a request pending
+       at a core reset is performed afterwards, and the outcome of a request
+       at ``rst_reg_n`` is specified as either. The clear of the ``clk_reg``
+       acknowledge synchronizer first chosen here was replaced (S3).
+     - ``core_reset`` and ``reg_reset`` runs, each with an access in the
+       first cycle after the reset
+     - not run yet
+   * - R7
+     - medium
+     - A ``BEAM_SPACING`` write in pass 3 at subband 8 steers beams 12 to 15
+       partly the old way and partly the new, and a ``FAN_MAP`` write during
+       the recombiner's reads can put one subband into two fans.
+     - Working copies are taken at the preparation step, and ``FAN_MAP`` is
+       copied at the start of each snapshot that the recombiner reads.
+     - ``registers`` run against the model
+     - not run yet
+   * - R8
+     - high
+     - Port 0's ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` are met3
+       pins on the macro's west edge, so H0 and H1 against the west core
+       edge could be neither clocked nor addressed.
+     - Every column has a slot of at least 60 um on its west side, with a
+       partial placement blockage.
+     - floorplan check in CI, global route with no overflow at the slots
+     - not run yet
+   * - R9
+     - medium
+     - ``clk1`` and ``addr1[1:0]`` on the macro's outer edge cannot be tied
+       flush with the die, and a channel edge 2.54 um off the 6.9 um routing
+       tile overflows.
+     - The core is inset by at least 5 um, and the channel edges stand
+       0.8 um above a multiple of 6.9 um.
+     - structure check for undriven macro pins, global route overflow
+     - not run yet
+   * - R10
+     - medium
+     - The 46% was taken without the taps (about 0.06 mm2), so sign-off
+       reads more, and setting ``LANES`` after the die moves the figure by a
+       point.
+     - Utilization is sign-off's figure of cells, taps and macros on the
+       placed design before the clock tree, ``LANES`` is set before the die,
+       and the core is about 6.06 mm2.
+     - floorplan check in CI, first synthesis count in the run table
+     - not run yet
+   * - R11
+     - medium
+     - The IR drop was converted at 1.8 V (54 mV), but at ss, 1.60 V, the
+       limit is 48 mV, so a grid that just met 54 mV drops about 56 mV.
+     - The power corner is ss, and the grid is derived for 48 mV at that
+       corner's currents.
+     - sign-off IR drop at ss
+     - not run yet
+   * - S1
+     - high
+     - A stave order error left the staves misaligned for the rest of the
+       run.
+     - Zero words are inserted for the missing staves of the broken
+       instant, and the ingress then discards until stave 0.
+     - ``order`` run
+     - not run yet
+   * - S2
+     - medium
+     - Pings and settings were sampled at conflicting times, and a ping
+       written before the first snapshot was lost.
+     - One preparation step before the first beam of each snapshot decides
+       ping and zone and takes every working copy.
+     - ``registers`` and ``zones`` runs
+     - not run yet
+   * - S3
+     - medium
+     - A core reset asynchronously cleared a ``clk_reg`` synchronizer whose
+       output fed running logic.
+     - The clear is removed, and the acknowledge may come up to three
+       ``clk_reg`` edges after a core reset is asserted, as specified.
+     - ``core_reset`` run
+     - not run yet
+   * - S4
+     - low
+     - The specification allowed two readings of how long the base
+       revision's wrong curvature lasts after a ping meets a zone crossing.
+     - It lasts exactly one snapshot, because the curvature is taken from
+       the zone table at every preparation step.
+     - ``zones`` run through the next zone boundary
+     - not run yet

@@ -1,0 +1,778 @@
+.. ==========================================================================
+.. specification.rst : Sabha-BF design, arithmetic and budgets
+.. ==========================================================================
+
+=========================================
+Sabha-BF Receive Beamformer Specification
+=========================================
+
+--------------
+1 Design
+--------------
+
+Sabha-BF is the focused cross-array receive beamformer of a wideband
+Mills-cross sonar processor. It takes 32 staves of complex baseband at
+200 kS/s each, splits every stave into 16 subbands, forms 32 receive beams in
+every subband with chirp-z steering and a range-dependent quadratic focusing
+term, and sums each beam's subbands by transmit fan into 128 pencil beams per
+snapshot. It is one flat block (top module ``sabha_bf``, no hardened
+partition) in sky130 with ``sky130_fd_sc_hd`` cells and eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The ports, the register map and
+the behaviour at resets are specified in the Sabha-BF Interface
+Specification.
+
+A snapshot is 16 consecutive samples of every stave. The main rates follow
+from the input rate and the core clock.
+
+=====================================  ==================  ====================
+Quantity                               Value               Derivation
+=====================================  ==================  ====================
+Input rate, all staves                 6.4 MS/s            32 x 200 kS/s
+Core clock ``clk_core``                80 MHz              12.5 ns period
+Core cycles per input word             12.5                80 / 6.4
+Snapshot interval                      6,400 cycles        512 words x 12.5
+Subband snapshot words                 512                 16 subbands x 32
+Beam spectrum words                    512                 32 beams x 16
+Pencil beams per snapshot              128                 4 fans x 32 beams
+=====================================  ==================  ====================
+
+Every unit must finish its share of a snapshot within the snapshot interval.
+The bench measures the sustained figure as ``snapshot_cycles``, which must
+not exceed 6,400.
+
+---------------------------
+2 Units and Data Flow
+---------------------------
+
+Data flows from west to east through the units below. The planned cell
+counts are for ``LANES`` = 4.
+
+========================================  ==================================  ===========  ===========
+Unit                                      Function                            Memories     Cells
+========================================  ==================================  ===========  ===========
+``stave_ingress``                         stream slave, 32-entry FIFO,        none               1,500
+                                          stave order check
+``channelizer``                           64-tap polyphase filter,            H0 to H3          11,000
+                                          16-point FFT
+``snapshot_buffer``                       subband snapshot ping-pong,         S0, S1               700
+                                          read capture, broadcast register
+``focus_sequencer``                       counters, start values,             none               3,500
+                                          zones and ping, reload decision
+``rotation_array``, ``rotation_lane``     ``LANES`` lanes of phase            none         5,000 each
+                                          recurrence, sine lookup, complex
+                                          multiply and accumulate
+``beam_buffer``                           beam spectrum ping-pong,            B0, B1               600
+                                          lane write arbitration
+``recombiner``                            fan sums, stream master             none               1,200
+``register_port``, ``register_file``      request and acknowledge             none               1,500
+                                          handshake, register map
+========================================  ==================================  ===========  ===========
+
+The wrappers ``sram_512x32``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync`` hold the kit cells, one module each. The total is about
+40,000 cells at four lanes and 35,000 at three, and one lane moves the count
+by about 13%. ``LANES`` is therefore set within 3 to 6 from the first
+synthesis, to the value whose count comes nearest 37,000, before the die is
+fixed.
+
+----------------
+3 Arithmetic
+----------------
+
+This section is bit exact. The reference model and the RTL both implement
+exactly these operations, and the bench compares every output word.
+
+3.1 Notation
+============
+
+``>>`` is an arithmetic shift right, which rounds towards minus infinity.
+``sat16(x)`` clamps ``x`` to [-32768, 32767]. ``R(x)`` rounds half away from
+zero and is used only to build tables. Phase quantities are unsigned modulo
+2^24, where 2^24 is one full turn.
+
+Word sizes are given in Q-format, as integer bits (sign included) and
+fraction bits, following the data format conversion described in section 4.1
+of "Efficient FPGA architecture of optimized Haar wavelet transform for image
+and video processing applications" (Sarkar and Bhairannawar). Each
+intermediate word keeps every fraction bit of its inputs until a stated
+rounding point, and gains exactly the integer bits that its operation can
+produce.
+
+3.2 Word Sizes
+==============
+
+The table gives every stage's word. A full-scale value is 1.0, and the bound
+column gives the largest magnitude that the stage can produce.
+
+==========================  =====  =====  =====  ==========================================
+Word                        Bits   Int    Frac   Bound and overflow
+==========================  =====  =====  =====  ==========================================
+Stave sample ``x``          12     1      11     input, [-2048, 2047]
+Prototype tap ``h``         16     1      15     largest branch sum of abs(h) is 32,001
+Tap product ``h x``         28     2      26     exact
+Branch sum, four taps       30     4      26     below 32,001 x 2048, no overflow
+Branch output ``v``         16     1      15     abs(v) at most 32,001, no saturation
+FFT after stage A           17     2      15     one bit of growth
+FFT after stage B           18     3      15     one bit of growth
+Twiddle ``W``               16     2      14     16384 is 1.0
+FFT after twiddle           19     4      15     abs(wr) + abs(wi) at most 1.414
+FFT after stage C           20     5      15     one bit of growth
+FFT output ``X``            21     6      15     one bit of growth
+Snapshot word ``S``         16     1      15     X / 16, saturates (sat16)
+Phase, step, curvature      24     0      24     modulo one turn, wraps by design
+Sine table address ``p``    10     0      10     top bits of the phase
+Sine and cosine             16     1      15     at most 32,767
+Rotator sum of products     32     2      30     at most 32,768 x 46,340
+Rotated word ``re``         17     2      15     at most 46,340
+Accumulator                 23     8      15     32 x 2^16 bound, no overflow
+Beam spectrum ``Y``         16     1      15     accumulator / 32, saturates (sat16)
+Fan sum, four subbands      18     3      15     no overflow
+Pencil beam                 16     1      15     fan sum / 4, clamp never acts
+==========================  =====  =====  =====  ==========================================
+
+The snapshot word saturates only when a component of ``X / 16`` exceeds full
+scale. A complex tone within full scale cannot reach it, because the filter's
+largest branch gain is 0.977. The beam spectrum saturates in the same way
+only for a coherent sum above full scale. The accumulator is one bit wider
+than the sine table's bound of 46,340 requires, so it holds 32 words of the
+full 17-bit range.
+
+3.3 Polyphase Filter
+====================
+
+Frame ``m`` of a stave is its samples ``16m`` to ``16m + 15`` since the last
+core reset, and sample ``16m + b`` is branch ``b``. The prototype ``h[n]``
+has 64 taps, is symmetric (``h[n] = h[63 - n]``) and is listed below in rows
+of 16 from ``h[0]``.
+
+.. code-block:: text
+
+     -7    -34    -84   -164   -277   -426   -606   -810  -1024  -1226  -1392  -1486  -1473  -1311   -960   -384
+    452   1569   2980   4683   6659   8873  11276  13800  16367  18891  21280  23442  25291  26751  27761  28277
+  28277  27761  26751  25291  23442  21280  18891  16367  13800  11276   8873   6659   4683   2980   1569    452
+   -384   -960  -1311  -1473  -1486  -1392  -1226  -1024   -810   -606   -426   -277   -164    -84    -34     -7
+
+The taps are a Kaiser window (beta 6) times ``sinc((n - 31.5) / 16)``, scaled
+so that the largest branch sum of ``abs(h)`` is 32,001. The branch sums of
+frame ``m`` use tap ``k`` = 0 to 3, which is frame ``m - k``.
+
+.. code-block:: text
+
+  xI(k, b), xQ(k, b) = 12-bit sample of frame m - k at branch b, or 0 when m - k < 0
+  vI(b) = (sum over k of h[16 * (3 - k) + b] * xI(k, b) + 1024) >> 11
+  vQ(b) = (sum over k of h[16 * (3 - k) + b] * xQ(k, b) + 1024) >> 11
+
+A tap with no sample since reset is forced to zero by masking the captured
+SRAM word with a valid bit. It is never formed by multiplying an unknown
+word by zero, so four-state simulation stays clean.
+
+3.4 Sixteen-Point FFT
+=====================
+
+The FFT is radix-2^2 with decimation in frequency, on complex integers
+``v[n] = vI(n) + j vQ(n)``. It performs exactly these operations.
+
+.. code-block:: text
+
+  A (span 8)   for i in 0..7
+                 a[i] = v[i] + v[i+8],  a[i+8] = v[i] - v[i+8]
+  B (span 4)   for h in 0..1, i in 0..3, p = 8h + i
+                 t = a[p+4] if h = 0, else (-j) * a[p+4]      (-j) * (x + jy) = y - jx
+                 b[p] = a[p] + t,  b[p+4] = a[p] - t
+  twiddle      for p in 0..15, p = 8 k1 + 4 k2 + n3, e = n3 * (k1 + 2 k2), (wr, wi) = W[e]
+                 cI = (bI * wr - bQ * wi + 8192) >> 14
+                 cQ = (bI * wi + bQ * wr + 8192) >> 14
+  C (span 2)   for g in (0, 4, 8, 12), i in 0..1
+                 d[g+i] = c[g+i] + c[g+2+i],  d[g+2+i] = c[g+i] - c[g+2+i]
+  D (span 1)   for g in (0, 2, ..., 14)
+                 t = d[g+1] if (g / 2) is even, else (-j) * d[g+1]
+                 o[g] = d[g] + t,  o[g+1] = d[g] - t
+  output       X[k] = o[p] with k = bitreverse4(p)
+
+Up to the twiddle rounding, ``X[k]`` is the sum over ``n`` of
+``v[n] exp(-j 2 pi n k / 16)``. The twiddle table holds
+``W[e] = (R(16384 cos(2 pi e / 16)), R(-16384 sin(2 pi e / 16)))``, of which
+the FFT uses ``e`` = 0, 1, 2, 3, 4, 6 and 9.
+
+===  ========  ========     ===  ========  ========
+e    wr        wi           e    wr        wi
+===  ========  ========     ===  ========  ========
+0    16384     0            5    -6270     -15137
+1    15137     -6270        6    -11585    -11585
+2    11585     -11585       7    -15137    -6270
+3    6270      -15137       8    -16384    0
+4    0         -16384       9    -15137    6270
+===  ========  ========     ===  ========  ========
+
+The snapshot word of subband ``s`` and stave ``t`` is
+``S[s][t] = (sat16((XI[s] + 8) >> 4), sat16((XQ[s] + 8) >> 4))``, written to
+the free snapshot SRAM at address ``s * 32 + t``.
+
+3.5 Start Values
+================
+
+The subband frequency index is ``off(s) = s`` for ``s`` below 8 and
+``s - 16`` otherwise, and ``g(s) = CARRIER + off(s)``, a signed value from
+-8 to 262. For beam ``b`` and subband ``s`` the focus sequencer forms the
+start values below from the working copies of section 5.3.
+
+.. code-block:: text
+
+  u      = signed24((BEAM_START + b * BEAM_SPACING) mod 2^24)
+  K      = signed24(curvature of the snapshot)
+  step0  = (g * u - 15 * g * K) mod 2^24
+  curv2  = (g * K) mod 2^24
+  phase0 = ((-124 * g * u + 961 * g * K) mod 2^27) >> 3
+
+These place the phase reference at the array centre, stave 15.5, so that the
+phase of stave ``t`` is ``g u (t - 15.5) + g K (t - 15.5)^2 / 2``. The
+curvature is scaled by ``g`` for every subband, because a focusing phase's
+second difference grows with the subband's centre frequency.
+
+3.6 Rotation Lane
+=================
+
+A lane forms one beam ``b`` in one subband ``s`` over 32 cycles, one stave a
+cycle, with stave ``t`` as the inner loop.
+
+.. code-block:: text
+
+  phase(0) = phase0,  step(0) = step0
+  phase(t+1) = (phase(t) + step(t)) mod 2^24
+  step(t+1)  = (step(t) + curv2) mod 2^24                        t = 0..31
+  p = phase(t) >> 14,  q = p >> 8,  i = p & 255
+  sin(p) = T[i], T[255-i], -T[i], -T[255-i]   for q = 0, 1, 2, 3
+  cos(p) = sin((p + 256) mod 1024)
+  reI(t) = (I * cos - Q * sin + 16384) >> 15                    (I, Q) = S[s][t]
+  reQ(t) = (I * sin + Q * cos + 16384) >> 15
+  accI = sum over t of reI(t),  accQ likewise
+  Y[b][s] = (sat16((accI + 16) >> 5), sat16((accQ + 16) >> 5))
+
+The quarter-wave sine table is ``T[i] = R(32767 sin(2 pi (i + 0.5) / 1024))``
+for ``i`` = 0 to 255, so ``T[0]`` = 101 and ``T[255]`` = 32767. The half-step
+offset keeps the table symmetric and free of a zero entry. ``Y[b][s]`` is
+written to beam SRAM address ``b * 16 + s``.
+
+3.7 Recombiner
+==============
+
+``FAN_MAP0`` holds fans 0 and 1 and ``FAN_MAP1`` fans 2 and 3. Nibble
+``4 f' + i`` of the register, with ``f'`` = fan mod 2 and slot ``i`` = 0 to 3,
+is the subband of slot ``i`` of that fan. For fan ``f`` = 0 to 3 (outer) and
+beam ``b`` = 0 to 31 (inner), the pencil beam is given below.
+
+.. code-block:: text
+
+  outI = sat16((sum over i of Y[b][map[f][i]].I + 2) >> 2)
+  outQ = sat16((sum over i of Y[b][map[f][i]].Q + 2) >> 2)
+  beam_tuser = f * 32 + b,  beam_tlast = 1 on f = 3 and b = 31
+
+--------------------------
+4 Channelizer Schedule
+--------------------------
+
+4.1 History Layout
+==================
+
+History SRAM ``Hj`` holds one tap of every branch of every stave, at address
+``stave * 16 + branch``. Frame ``m`` is written into ``H(m mod 4)``, so each
+sample is written once, over the oldest frame, and SRAM ``j`` holds tap
+``k = (m - j) mod 4`` when frame ``m`` completes. The coefficients rotate
+with the frame count instead of the data shifting. The history word is I in
+bits 11:0 and Q in bits 27:16, with the other bits written as 0.
+
+Input writes are aligned to stave 0 by the ingress, so one frame counter
+serves every stave. The counter saturates at 3 after a core reset, and taps
+that hold no sample since the reset are masked as in section 3.3, so the
+first three snapshots after a reset are defined and match the model.
+
+4.2 Jobs, Pending Bits and Port Priority
+========================================
+
+A frame completes with the write of its sixteenth sample. Every completed
+frame queues a job, and the jobs run in the order their frames completed. A
+job reads address ``stave * 16 + branch`` from all four history SRAMs for
+the 16 branches in 16 consecutive cycles, forms the branch sums with four
+complex-by-real multiply-accumulates, and streams them through a single-path
+delay feedback FFT. The FFT advances only on valid input, and it is flushed
+with invalid zero inputs after the last job of a snapshot, so no output of
+stave 31 is held over into the next snapshot.
+
+Input writes and job reads share port 0 of the history SRAMs. Arbitration
+follows the rules below.
+
+* A job that has started holds the port for its 16 cycles and is never
+  interrupted, so the FFT receives every branch in order.
+* In a cycle where the port is free, the FIFO head is written if its stave
+  has no pending job.
+* Otherwise, a queued job starts if the snapshot buffer has a free SRAM
+  for its output.
+
+A pending bit per stave is set when its frame completes and cleared when its
+job has read the history. The FIFO head waits while its stave is pending, so
+a sample can never overwrite a tap that a queued job still needs. When the
+head waits, the FIFO fills and ``stave_tready`` falls.
+
+At the rated input rate the jobs of the last instant of a snapshot queue up,
+because a job takes 16 cycles and frames complete every 12.5. Job 31 reads
+its history about 590 cycles after stave 0's frame completes, about 200
+cycles before stave 31's next sample, and the FIFO holds only a few words.
+
+4.3 Burst Case and FIFO Depth
+=============================
+
+The FIFO has 32 entries, which hold a whole instant of all staves. A burst of
+32 staves back to back is therefore absorbed even if the channelizer takes
+none of it. The case below is the front end sending every instant as such a
+burst every 400 cycles, at the rated average. Cycle 0 is the first word of
+the last instant of a snapshot.
+
+===========  ====================================================================
+Cycles       Events
+===========  ====================================================================
+0 to 31      Last instant arrives. Each word is written in the next cycle, and
+             every stave becomes pending by cycle 32.
+33 to 406    Jobs 0 to 21 run back to back, 17 cycles each with arbitration.
+400 to 431   First instant of the next snapshot arrives. Staves 0 to 21 are not
+             pending, and their words are written one a cycle from 407 to 428.
+429 onwards  The word of stave 22 waits for its pending bit. Job 22 runs, then
+             its write, and so on, one stave every 18 cycles.
+about 607    Job 31 ends, and stave 31 is written in the next cycle.
+===========  ====================================================================
+
+The FIFO peaks at ten words (staves 22 to 31, waiting from cycles 422 to
+431), and ``stave_tready`` stays high. Writes are given the free port ahead
+of queued jobs for this reason. With the opposite priority, the last instant
+alternates one write and one job per stave, the FIFO still holds the last
+nine staves of the old instant when the next burst begins, and 40 entries
+would be needed.
+
+----------------------------------------
+5 Rotation Array and Focus Sequencer
+----------------------------------------
+
+5.1 Passes
+==========
+
+The beams are formed in ``ceil(32 / LANES)`` passes of 512 cycles. In each
+pass the snapshot SRAM is read in address order, subband outer and stave
+inner, and each word is broadcast to every lane. Lane ``j`` forms beam
+``pass * LANES + j``. The table gives the passes for every accepted lane
+count.
+
+=========  ========  ======================  ====================
+LANES      Passes    Lanes in last pass      Cycles per snapshot
+=========  ========  ======================  ====================
+3          11        2                       5,632
+4          8         4                       4,096
+5          7         2                       3,584
+6          6         2                       3,072
+=========  ========  ======================  ====================
+
+The cycle counts exclude the preparation step and the pipeline, which take
+a few tens of cycles, so every lane count fits the 6,400-cycle interval.
+
+5.2 Phase Recurrence
+====================
+
+Each lane runs the second-order recurrence of section 3.6 in registers.
+
+.. code-block:: text
+
+  phase <= reload ? phase_start : phase + step
+  step  <= reload ? step_start  : step + curv2
+
+At every beam start (every 32 cycles) the lane loads ``phase_start``,
+``step_start`` and ``curv2`` from the sequencer, which computes them during
+the previous beam period. The reload decision is computed by the sequencer
+one cycle ahead and registered separately in every lane, and synthesis keeps
+these copies apart. The loop inside a lane is then one 24-bit adder and one
+2:1 multiplexer between registers.
+
+The adder is a parallel-prefix adder of the Kogge-Stone kind, as described in
+section 3.1 of the Sarkar and Bhairannawar reference. At 24 bits it has five
+prefix levels between the propagate and generate inputs and the sum, so the
+recurrence depth grows with the logarithm of the phase width.
+
+The phase drives the sine table and a 16 by 16 complex multiplier, whose
+products are registered before they are added into the accumulator. Each
+lane gets a valid bit from the sequencer (beam below 32), which travels with
+its pipeline. Only valid lanes are written to the beam buffer, whose 9-bit
+address would otherwise wrap onto beam 0. A lane with no beam in the last
+pass keeps its clock gate open until its last word of the previous pass has
+left the pipeline, and is gated off after that.
+
+5.3 Preparation Step
+====================
+
+The rotation array starts a snapshot when a full snapshot SRAM and a free
+beam SRAM are both available. It then spends a preparation step before the
+first beam. The step's decisions and copies are made at one clock edge, in
+this order.
+
+.. code-block:: text
+
+  count_next = min(count + 1, 65535)
+  crossing   = (zone + 1 < ZONE_COUNT) and (count_next >= ZONE_BOUNDARY[zone + 1])
+  ping       = PING pending
+  base:  K = ZONE_CURV[zone + 1] if crossing, else ZONE_CURV[0] if ping, else ZONE_CURV[zone]
+  ECO:   K = ZONE_CURV[0] if ping, else ZONE_CURV[zone + 1] if crossing, else ZONE_CURV[zone]
+  if ping:  count = 0,  zone = 0,  PING pending cleared
+  else:     count = count_next,  zone = zone + 1 if crossing, else zone
+  working copies: BEAM_START, BEAM_SPACING, CARRIER and K
+
+Range zones are counted in snapshots since the last ping start. ``count``
+and ``zone`` are cleared by a core reset. The curvature is taken from
+``ZONE_CURV[zone]`` afresh at every step, so the base revision's collision
+outcome (the next zone's curvature while the zone index returns to 0) lasts
+exactly one snapshot. Every start value of the snapshot is computed from the
+working copies, so a register write never splits a snapshot. Which writes
+reach which snapshot is specified in the Sabha-BF Interface Specification,
+section 7.
+
+--------------------------------
+6 Buffers and Flow Control
+--------------------------------
+
+The snapshot buffer and the beam buffer are ping-pong pairs. A reader
+releases an SRAM after its last read, and the writer may use it from the
+next cycle. A snapshot word addressed in cycle ``c`` reaches the lanes in
+cycle ``c + 3`` (SRAM, capture register at ``dout0``, broadcast register).
+A beam word addressed in cycle ``c`` reaches the recombiner in cycle
+``c + 2``.
+
+Each lane holds its result in an output register, and the beam buffer writes
+the valid lanes' results one a cycle within the next 32 cycles, at address
+``beam * 16 + subband``. When the last pass of a snapshot is written, the
+beam SRAMs swap. The recombiner reads four words for every pencil beam
+(512 reads a snapshot), copies ``FAN_MAP0`` and ``FAN_MAP1`` at the start of
+each snapshot it reads, and sends 128 words.
+
+The block never drops data internally. If ``beam_tready`` is held low, the
+recombiner stops, the rotation array waits for a free beam SRAM, the
+channelizer waits for a free snapshot SRAM, and finally ``stave_tready``
+falls. At the rated input rate with ``beam_tready`` high, ``stave_tready``
+stays high after reset, also for bursts of one instant as in section 4.3.
+It falls only during the zero insertion that follows a stave order error.
+
+--------------
+7 Memories
+--------------
+
+All eight SRAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 by
+416.54 um) behind the wrapper ``sram_512x32``. The table lists the
+instances.
+
+============================  ============================  ======================  ==========================
+Instances                     Use                           Address                 Word
+============================  ============================  ======================  ==========================
+``u_hist0`` to ``u_hist3``    channelizer history, a tap    stave * 16 + branch     I 11:0, Q 27:16, 12 bits
+``u_snap0``, ``u_snap1``      subband snapshot ping-pong    subband * 32 + stave    I 15:0, Q 31:16, 16 bits
+``u_beam0``, ``u_beam1``      beam spectrum ping-pong       beam * 16 + subband     I 15:0, Q 31:16, 16 bits
+============================  ============================  ======================  ==========================
+
+The flat names are ``u_channelizer.u_hist0.u_macro`` and likewise, with the
+macro inside each wrapper named ``u_macro``. The pin sides below are taken
+from the macro's LEF, in the macro's own coordinates.
+
+=====================================================  =====  ==========  ======================================
+Pins                                                   Layer  Edge        Position
+=====================================================  =====  ==========  ======================================
+``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``        met4   south       x 80 to 530 um
+``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``           met3   west        40 to 185 um from the south edge
+``clk1``, ``addr1[1:0]``, ``dout1``                    met4   north       x 143 to 655 um
+``csb1``, ``addr1[6:2]``                               met3   east        y 68 to 396 um
+``addr1[8:7]``                                         met4   south       x 616 to 617 um
+``vccd1``, ``vssd1``                                   met4   west, east  rings, with met3 along north and south
+=====================================================  =====  ==========  ======================================
+
+Only port 0 is used, because port 1's data pins are on the edge that faces
+the die boundary in this floorplan. Port 1 is tied off (``csb1`` high,
+``clk1`` low, ``addr1`` low). The wrapper drives ``csb0`` with
+``~(cs & ~test_mode)``, ``web0`` with ``~we`` and ``wmask0`` with all ones.
+
+Inputs are registered at the rising edge, and the macro reads and writes at
+the falling edge. Read data appears 0.529 ns after the falling edge of the
+cycle after the access in the typical view, and 0.58 ns with the 10% derate
+that sign-off applies to the typical-only model (estimate). The read data
+of every SRAM is therefore captured by a register placed at its ``dout0``
+pins, clocked on the next rising edge, with no logic in between, and the
+macro clock is balanced with that register. The half cycle is spent only on
+the wire. The macros' Liberty also sets a 0.04 ns slew limit on the address
+and mask pins that no kit cell meets, so the constraints replace it on those
+pins with a limit that the drivers can meet, and give the reason.
+
+----------------------------------------
+8 Clocks, Resets and Crossings
+----------------------------------------
+
+``clk_core`` (80 MHz) clocks everything but the register port's front end.
+``clk_reg`` (25 MHz, asynchronous to ``clk_core``) clocks only the register
+port's input capture, its handshake and its output registers. The register
+file is in the ``clk_core`` domain.
+
+Each reset is asserted asynchronously and released through a two-stage
+``reset_sync`` in its own domain. In ``scan_mode`` the synchronizer output
+follows its input pin. No ``clk_reg`` flop is cleared by ``rst_core_n``,
+because an asynchronous clear of a ``clk_reg`` synchronizer would change a
+flop whose output feeds running ``clk_reg`` logic. A core reset clears the
+core's acknowledge level, and the ``clk_reg`` side sees that through its own
+synchronizer. An access whose acknowledge left the core before
+``rst_core_n`` was asserted can therefore still be acknowledged up to three
+``clk_reg`` edges after the assertion, with valid read data.
+
+The crossings are listed below. The held fields and the read data register
+have no reset, so a reset of the other side cannot change them while they
+are in use.
+
+=============================  ==================  =======================================
+Signal                         Direction           Method
+=============================  ==================  =======================================
+Request level                  reg to core         ``sync_2ff``
+``we``, ``addr``, ``wdata``    reg to core         held, qualified by the request level
+Acknowledge level              core to reg         ``sync_2ff``
+Read data                      core to reg         held, qualified by the acknowledge
+``rst_core_n``                 pin to core         ``reset_sync`` on ``clk_core``
+``rst_reg_n``                  pin to reg          ``reset_sync`` on ``clk_reg``
+=============================  ==================  =======================================
+
+A level handshake recovers from a reset of either side alone, where a toggle
+handshake would not. The handshake and its latency are specified in the
+Sabha-BF Interface Specification, section 5.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``clock_gate``,
+with the scan enable on SCE. There is one gate per lane, one for the
+channelizer's filter and FFT datapath, and one for the recombiner.
+
+---------------
+9 Floorplan
+---------------
+
+9.1 Outline and Utilization
+===========================
+
+The outline is a 5:1 rectangle between the transmit controller (north) and
+the detection block (south). The utilization is the area of standard cells,
+taps and macros over the core area, as sign-off computes it, on the placed
+design before the clock tree, and it must be 46%. A tap every 28 um of each
+row covers 1.6% of the area left free by the macros. With ``A_c`` the cell
+area, ``A_m`` the macro area and ``U`` the utilization, the core area
+follows.
+
+.. code-block:: text
+
+  A_core = (A_c + 0.984 A_m) / (U - 0.016)
+         = (0.45 + 0.984 x 2.276) / (0.46 - 0.016) mm2  =  about 6.06 mm2
+
+The cell area of 0.45 mm2 is the estimate for about 37,000 cells, and
+``A_m`` is eight macros of 0.2845 mm2. A 5:1 die that holds this core inside
+its inset is about 5,520 by 1,104 um, and section 9.2 aligns it to the
+routing tile. The final figures are filled in from the first scan-inserted
+netlist, after ``LANES`` is set, and frozen with the RTL.
+
+9.2 Macro Placement
+===================
+
+The SRAMs stand in four columns of two, flush with the north and south core
+edges. The north row is in R0 and the south row in MX, so that every
+macro's port 0 data pins face the channel between the rows, and port 0's
+west-edge pins lie 40 to 185 um from the channel edge. Every column has a
+slot of at least 60 um on its west side, H0 and H1 included, for those pins.
+The slots carry a partial placement blockage so that they keep routing room.
+The lane region in the middle has no macros and uses the full height.
+
+The core is inset from the die by at least 5 um, so that the tie nets of
+``clk1`` and ``addr1[1:0]`` on the macros' outer edges can be routed. The
+macros' channel edges stand 0.8 um above a multiple of the 6.9 um routing
+tile, measured from the die's south edge, because an edge 2.5 um off the
+tile overflowed the global route. The channel is therefore a whole number
+of tiles, and the south inset places the first channel edge. The vertical
+stack for the estimate is given below.
+
+==============================  ==========  ==============================
+Item                            Height um   Top edge um
+==============================  ==========  ==============================
+South inset                     5.16        5.16
+South row (MX)                  416.54      421.70 (61 tiles + 0.8)
+Channel, 38 tiles               262.20      683.90 (99 tiles + 0.8)
+North row (R0)                  416.54      1,100.44
+North inset                     6.56        1,107.00
+==============================  ==========  ==============================
+
+With 5 um insets at the west and east ends, the die is then 5,535 by
+1,107 um and the core 5,525 by 1,095.28 um (6.05 mm2). The estimated cell
+area then gives a utilization of 46.0%.
+
+9.3 Pins and Sketch
+===================
+
+The stave pins sit on the west edge at the channel's height, with the
+ingress next to them. The beam pins are on the south edge east of
+``u_beam1``, with the recombiner's output registers next to them. The
+register port, clock, reset and scan pins share the north edge over the
+lane region, because the SRAM rows cover the rest of that edge.
+
+.. code-block:: text
+
+      north   reg_*, clk_*, rst_*, scan_* over the lane region
+  +--+------+--+------+--+------+---------------------+--+------+----------+
+  |  |  H0  |  |  H2  |  |  S0  |                     |  |  B0  |          |
+  |  +------+  +------+  +------+   focus sequencer   |  +------+          |
+  | ingress   channelizer       |   rotation lanes    |        recombiner  |
+  |  +------+  +------+  +------+                     |  +------+          |
+  |  |  H1  |  |  H3  |  |  S1  |                     |  |  B1  |          |
+  +--+------+--+------+--+------+---------------------+--+------+----------+
+    west stave_*          slots of 60 um west of each column    south beam_*, east end
+
+----------------
+10 Power Grid
+----------------
+
+Signals route on met1 to met4, and met5 carries only power. The grid has
+met1 followpin rails, met4 vertical straps and met5 horizontal straps. Over
+the SRAMs only met5 is used, and it joins the macros' met4 supply rings
+(``vccd1``, ``vssd1``). The chip's met5 straps continue through the block's
+west and east edges, so the supply sources for sign-off are those strap
+ends. The block is one level, so the whole limit belongs to it.
+
+Static IR drop is judged at ss, 1.60 V, 100 C, and must stay within 3%
+(48 mV) on each rail. The block power below is an estimate, and it is
+replaced by the sign-off power figure from the workload run.
+
+=================================  ============  =========================================
+Item                               Value         Basis
+=================================  ============  =========================================
+SRAMs                              48 mW         6 mW each, 3.75 mA at 1.60 V (estimate)
+Logic switching                    14 mW         69 pF x 1.60^2 V2 x 80 MHz
+Logic internal and leakage         7 mW          half of the switching power
+Block total                        69 mW         43 mA, designed for 50 mA
+=================================  ============  =========================================
+
+The switched capacitance is 37,000 cells at 6 fF with an activity of 0.15
+(33 pF), plus the clock load of about 9,000 flip-flops at 4 fF each (36 pF).
+
+The met5 straps dominate the drop, because they carry the whole current
+from the die's ends. The strap sizes and their drops follow.
+
+===========================  ===================  =======================================  =========
+Layer                        Strap                Case                                     Drop
+===========================  ===================  =======================================  =========
+met5, horizontal             10.0 um, 160 um      6 straps a net, 15.8 ohm end to end,     32.9 mV
+                             pitch a net          8.3 mA each, load at the centre (I R/4)
+met4, vertical               1.6 um, 100 um       160 um segment, 4.7 ohm, 0.17 mA at      0.1 mV
+                             pitch a net          three times the mean logic density
+met1 rails                   0.48 um              100 um segment, 26 ohm, 2.8 uA           below 0.1 mV
+Total                                                                                      about 33 mV
+===========================  ===================  =======================================  =========
+
+The strap resistance is taken over the die width of 5,535 um. The mean
+logic current density is 13 mA over the 3.8 mm2 of core outside the macros
+(3.5 nA/um2), and the met4 and met1 cases take three times that for the lane
+region. The met5 figure takes all current at the strap's middle, which
+bounds the drop of a strap fed at both ends. A uniform load would give half of it. The
+15 mV left to the limit covers the vias, the uneven load and the error of
+the power estimate. With a pitch of 160 um, every macro is crossed by at
+least two straps of each net.
+
+--------------------
+11 Scan and Test
+--------------------
+
+Every flip-flop is a mux-D scan flop. Nine chains are stitched by location
+after the first global placement. Chains 0 to 7 are on ``clk_core`` and are
+balanced in length, and chain 8 is on ``clk_reg``, so no chain crosses a
+clock and no lockup latch is needed. No chain ends on a synchronizer's first
+stage. Shift runs at 20 MHz on both clock pins.
+
+``scan_en`` opens every clock gate through SCE. ``scan_mode`` bypasses the
+reset synchronizers and holds the SRAMs' chip selects inactive, so the
+macros are neither read nor written during shift. ``scan_out`` is tied to 0
+in the RTL and driven by the chains after stitching. A simulation shifts a
+pattern through every chain, and a four-state simulation checks that no
+control output is unknown after reset.
+
+----------------------
+12 Timing Budget
+----------------------
+
+Setup is checked at ss, 1.60 V, 100 C, and hold at ss and at ff, both with
+5% OCV. The setup uncertainty is 0.35 ns and the hold uncertainty 50 ps. The
+functional mode has ``clk_core`` at 12.5 ns and ``clk_reg`` at 40 ns, and
+the shift mode has both at 50 ns. The paths that set the architecture are
+listed below, with about 8 ns of logic a stage at ss.
+
+===============================  ====================  ===============================================
+Path                             Budget                Arrangement
+===============================  ====================  ===============================================
+Lane phase recurrence            12.5 ns               24-bit prefix adder and 2:1 mux between
+                                                       registers, reload registered in the lane
+Reload decision to lanes         12.5 ns a stage       sequencer register, then one register a lane
+Broadcast snapshot word          12.5 ns a stage       capture register at the SRAM, broadcast
+                                                       register at the lane region, lane input
+Multiply and accumulate          12.5 ns a stage       product registered before the accumulator
+SRAM read to capture             6.25 ns less 0.58 ns  capture register at ``dout0`` (estimate)
+Stave input                      12.5 - 4.5 ns         input register next to the west pins
+``stave_tready``                 12.5 - 4.5 ns         driven from a register
+Beam outputs, ``beam_tready``    12.5 - 5.5 ns         output registers next to the south pins,
+                                                       enabled by ``beam_tready``
+Register port                    40 - 20 ns            ``clk_reg`` registers next to the north pins
+===============================  ====================  ===============================================
+
+The broadcast word and the reload decision fan out to every lane along the
+lane region, so each gets a register stage of its own. The SRAM figures rest on the typical-only model and are
+estimates.
+
+----------------------
+13 ECO Provision
+----------------------
+
+The one planned functional ECO swaps the priority between a ping start and a
+zone crossing in the preparation step of section 5.3, so that a collision
+loads ``ZONE_CURV[0]``. It is about 40 gates and one flop on the recurrence.
+The base layout is prepared for it as listed.
+
+* Placement density stays below 60% around the focus sequencer.
+* The staging and curvature load paths keep at least 1 ns of setup slack.
+* The new flop joins an existing ``clk_core`` clock leaf with spare fanout
+  and is linked into the scan chain next to it.
+
+The clock tree, the SRAMs and the pins stay frozen, and at most 300 cells are
+added or moved. The ECO revision is proved equivalent to the patched RTL,
+and the base revision's cycle trace stays unchanged. Both revisions are
+signed off against the same limits.
+
+--------------------
+14 Verification
+--------------------
+
+A bit-exact Python model of section 3 and of the schedules that are visible
+at the ports comes before the RTL. It writes the stimulus and the expected
+beam words into ``tests/cases/``, and it checks the focusing phase law of a
+point target against the physics rather than against the RTL. The
+self-checking SystemVerilog testbench reads the vectors and checks every
+port. It is written from this specification and the interface
+specification by an engineer other than the RTL's author.
+
+The bench runs are listed below. Together they take under 40 s.
+
+====================  ==================================================================
+Run                   Stimulus
+====================  ==================================================================
+``workload``          rated input for several snapshots, the activity for power
+``saturate``          input as fast as ``stave_tready`` allows, prints
+                      ``FIGURE snapshot_cycles N``
+``burst``             32 staves back to back every 400 cycles
+``registers``         register accesses and writes in mid-snapshot
+``zones``             zone crossings, ping starts and their collision, through the
+                      next zone boundary
+``backpressure``      ``beam_tready`` held low in mid-snapshot
+``order``             stave order errors at several positions
+``core_reset``        ``rst_core_n`` alone in mid-traffic and during a register
+                      access, then an access in the first cycle after it ends
+``reg_reset``         ``rst_reg_n`` alone likewise
+====================  ==================================================================
+
+The sign-off bench runs the default ``LANES``. Separate RTL runs at
+``LANES`` = 3 and 6 in CI cover a last pass with idle lanes. The review
+findings on this specification and the tests that cover them are kept in
+the Sabha-BF Design Review Record.
