@@ -143,8 +143,12 @@ Every dropped word is counted in ``DISCARD_COUNT``, and inserted zero words
 are not. For example, when stave 13 is missing and stave 14 arrives, the
 word of stave 14 is dropped, 19 zero words are inserted for staves 13 to 31,
 and the words of staves 15 to 31 are discarded, so ``DISCARD_COUNT`` grows by
-18. ``STATUS.INPUT_STALL`` is set in every cycle with ``stave_tvalid`` high
-and ``stave_tready`` low while the core is out of reset.
+18. If the word that breaks the order is itself a stave 0, it is dropped as
+well, so the whole next instant is discarded and the staves stay aligned.
+``STATUS.INPUT_STALL`` is set in every cycle with ``stave_tvalid`` high
+and ``stave_tready`` low, counted from the cycle after ``stave_tready``
+first rises following a core reset. A word held valid across the reset
+release is therefore not a stall.
 
 ---------------
 4 Beam Stream
