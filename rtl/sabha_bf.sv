@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sabha_bf #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
