@@ -121,6 +121,18 @@ module beam_buffer #(
 
   assign write_beam = set_beam_base + 5'(set_lane);
 
+  // Lane select, bounded to the lanes that exist
+  logic [31:0] selected_result;
+
+  always_comb begin
+    selected_result = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (set_lane == 3'(lane)) begin
+        selected_result = lane_result[32*lane +: 32];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable     <= 1'b0;
@@ -136,7 +148,7 @@ module beam_buffer #(
   always_ff @(posedge clk) begin
     if (set_pending) begin
       write_address <= {write_beam, set_subband};
-      write_data    <= lane_result[32*set_lane +: 32];
+      write_data    <= selected_result;
     end
   end
 

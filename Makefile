@@ -1,0 +1,184 @@
+# ============================================================================
+# Makefile : synthesis, layout, proofs and sign-off of sabha_bf
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP         := sabha_bf
+LANES       ?= 4
+RESET_PORTS := rst_core_n rst_reg_n
+BUILD       := build/$(TOP)
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+RTL_FILES       := $(sort $(wildcard rtl/*.sv))
+SDC_FUNC        := constraints/func.sdc
+SDC_SHIFT       := constraints/shift.sdc
+SDC_FLOW        := constraints/flow.sdc
+SDC_COMMON      := constraints/sabha_bf.sdc
+SDC_SYNTH       := $(SDC_FUNC)
+SIGNOFF_CONFIG  := signoff/$(TOP).toml
+SIGNOFF_HELPERS := /opt/signoff
+
+# ============================================================================
+# Kit views
+# ============================================================================
+
+KIT_LIBS      := $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB_SLOW := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LIB_FAST := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF      := $(KIT_LIBS)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF      := $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAM_NAME     := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB      := $(KIT_LIBS)/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+SRAM_LEF      := $(KIT_LIBS)/sky130_sram_macros/lef/$(SRAM_NAME).lef
+
+# Run-time copies of the SRAM views for layout and sign-off
+VIEWS_DIR     := $(BUILD)/views
+SRAM_LIB_FLOW := $(VIEWS_DIR)/$(SRAM_NAME).lib
+SRAM_LEF_FLOW := $(VIEWS_DIR)/$(SRAM_NAME).lef
+
+# ============================================================================
+# Build products
+# ============================================================================
+
+SYNTH_DIR      := $(BUILD)/synth
+NETLIST        := $(SYNTH_DIR)/$(TOP).v
+PLACED_DB      := $(BUILD)/3_place.odb
+PLACED_DEF     := $(BUILD)/3_place.def
+PLACED_NETLIST := $(BUILD)/3_place.v
+FINAL_DEF      := $(BUILD)/6_final.def
+FINAL_GDS      := $(BUILD)/6_final.gds
+EQUIV_NETLIST  ?= $(PLACED_NETLIST)
+EQUIV_WORK     ?= $(BUILD)/equiv/place
+SIGNOFF_OUT    := build/signoff
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: all synth views place equiv equiv-synth early test test-signoff \
+        test-model test-lanes test-floorplan signoff versions force
+
+all: synth
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# The stamp holds their sha256 and is rewritten only when that differs.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_SYNTH) $(SDC_COMMON) tools/synth.tcl tools/tools.mk \
+                $(CELL_LIB_SLOW) $(SRAM_LIB) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+
+$(SYNTH_DIR)/inputs.sha256: force
+	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(NETLIST)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_COMMAND) || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# ============================================================================
+# SRAM views
+# ============================================================================
+
+views: $(SRAM_LIB_FLOW) $(SRAM_LEF_FLOW)
+
+# Layout repair stops at the 0.04 ns slew limit of the address and mask
+# pins, which no cell meets. The copy drops it, and the SDC sets the limit.
+$(SRAM_LIB_FLOW): $(SRAM_LIB)
+	@mkdir -p $(@D)
+	sed -E '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@
+	test "$$(grep -cE '^\s*max_transition\s*:\s*0\.04\s*;' $<)" -eq 3
+	! grep -qE 'max_transition\s*:\s*0\.04' $@
+
+# The kit's abstract has no antenna figures, so each input pin gets a gate
+# area that lets the router's antenna check protect it.
+$(SRAM_LEF_FLOW): $(SRAM_LEF)
+	@mkdir -p $(@D)
+	awk '{ print } /^[ \t]*DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	test "$$(grep -c 'ANTENNAGATEAREA' $@)" -eq "$$(grep -c 'DIRECTION INPUT' $<)"
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# The flow's own rules build the placed database and DEF from the netlist
+# and the run-time SRAM views.
+place: $(PLACED_DEF) $(PLACED_DB)
+
+$(PLACED_DB) $(PLACED_DEF): $(NETLIST) $(SRAM_LIB_FLOW) $(SRAM_LEF_FLOW)
+
+$(PLACED_NETLIST): $(PLACED_DB)
+	$(PLACED_NETLIST_COMMAND)
+	test -s $@
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+equiv: $(EQUIV_WORK)/passed
+
+equiv-synth:
+	$(MAKE) equiv EQUIV_NETLIST=$(NETLIST) EQUIV_WORK=$(BUILD)/equiv/synth
+
+$(EQUIV_WORK)/inputs.sha256: force $(EQUIV_NETLIST)
+	$(call content_stamp,$(EQUIV_NETLIST) $(RTL_FILES) tools/equiv.yaml.in tools/tools.mk,LANES=$(LANES))
+
+$(EQUIV_WORK)/passed: $(EQUIV_WORK)/inputs.sha256 $(EQUIV_NETLIST) $(NETLIST)
+	rm -rf $(EQUIV_WORK)/in $@
+	mkdir -p $(EQUIV_WORK)/in
+	$(EQUIV_REFERENCE_COMMAND)
+	$(EQUIV_CANDIDATE_COMMAND)
+	! grep -qE '^\s*output\b.*\bscan_out\b' $(EQUIV_WORK)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_WORK)/in/stages
+	$(EQUIV_JOB_COMMAND)
+	$(EQUIV_COMMAND) || { tail -n 30 $(EQUIV_WORK)/equiv.log; exit 1; }
+	tail -n 5 $(EQUIV_WORK)/equiv.log
+	touch $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+early: $(PLACED_DEF) views
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+signoff: views $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+test: test-signoff test-model test-lanes place equiv early test-floorplan
+
+test-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci
+
+test-model:
+	python3 model/test_model.py
+
+test-lanes:
+	tests/run_lanes.sh
+
+test-floorplan: place
+	openroad -python -no_init -no_splash tests/check_floorplan.py $(PLACED_DEF) $(SRAM_LEF_FLOW)
+
+versions:
+	$(TOOL_VERSIONS)

@@ -1,0 +1,9 @@
+# ============================================================================
+# shift.sdc : scan shift mode of sabha_bf at 20 MHz
+# ============================================================================
+
+set core_period 50.0
+set reg_period  50.0
+set scan_state  1
+
+source constraints/sabha_bf.sdc

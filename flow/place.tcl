@@ -1,0 +1,52 @@
+# ============================================================================
+# place.tcl : global placement, scan chains, repair and legalization
+# ============================================================================
+
+set place_density 0.5
+
+# conb_1 beside some cells breaks the kit's npc.2 rule.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+# repair_design also builds the buffer tree of scan_en.
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Constraints and supplies
+# ----------------------------------------------------------------------------
+if {![check_setup -verbose -unconstrained_endpoints -generated_clocks]} {
+  error "the constraints leave endpoints untimed"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
+# Timing at ss with estimated wires
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,50 @@
+# ============================================================================
+# setup.tcl : kit views, design, constraints and wire models
+# ============================================================================
+
+set_thread_count 8
+
+set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+read_liberty $kit_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(SRAM_LIB)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_lef $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
+  read_lef $kit_dir/lef/sky130_fd_sc_hd.lef
+  read_lef $::env(SRAM_LEF)
+  read_verilog $::env(NETLIST)
+  link_design sabha_bf
+}
+
+read_sdc $::env(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Routing layers and wire models
+# ----------------------------------------------------------------------------
+# Signals stay on met1 to met4, and met5 carries only power. The layers are
+# set once the design has tracks.
+set signal_layers met1-met4
+set clock_layers  met3-met4
+if {[info exists ::env(INPUT_DB)]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layer met3
+
+# ----------------------------------------------------------------------------
+# Cells kept out of repair
+# ----------------------------------------------------------------------------
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_*
+  sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}

@@ -1,0 +1,18 @@
+run,stage,lanes,cells,registers,cell_area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,record
+unit-stave_ingress,synthesis of one unit,4,2430,820,28665.0,3.83,0.00,,,,unit_trials.rst
+unit-channelizer,synthesis of one unit,4,10897,1764,108766.8,0.02,0.00,,,,unit_trials.rst
+unit-snapshot_buffer,synthesis of one unit,4,213,106,3136.8,5.19,0.00,,,,unit_trials.rst
+unit-focus_sequencer,synthesis of one unit,4,2494,384,23354.9,0.03,0.00,,,,unit_trials.rst
+unit-rotation_lane,synthesis of one unit,1,5209,466,42902.4,0.08,0.00,,,,unit_trials.rst
+unit-rotation_array,synthesis of one unit,4,20780,1868,172161.4,0.08,0.00,,,,unit_trials.rst
+unit-rotation_array-3,synthesis of one unit,3,15668,1401,129315.3,0.05,0.00,,,,unit_trials.rst
+unit-beam_buffer,synthesis of one unit,4,429,138,4862.2,5.18,0.00,,,,unit_trials.rst
+unit-recombiner,synthesis of one unit,4,848,248,9496.6,0.06,0.00,,,,unit_trials.rst
+unit-register_file,synthesis of one unit,4,2365,817,32825.2,1.40,0.00,,,,unit_trials.rst
+unit-register_port,synthesis of one unit,4,180,89,2597.5,8.78,0.00,,,,unit_trials.rst
+synth-top-1,synthesis,4,41775,6291,396866.8,0.07,0.00,,,,synth_top.rst
+synth-top-2,synthesis,4,41911,6291,397773.9,0.13,0.00,,,,synth_top.rst
+equiv-synth-1,equivalence of the synthesized netlist,4,41911,6291,397773.9,,,,,,equiv_synth.rst
+place-1,placement with scan (3_place),4,45583,6291,437187,0.418,0.000,-0.150,,,place_early.rst
+synth-top-lanes3,synthesis,3,36531,5821,353950.7,0.12,0.00,,,,synth_top.rst
+ci-1,clean copy through .ci/run (make test),4,45583,6291,437187,0.418,0.000,-0.150,,,place_early.rst

@@ -1,0 +1,181 @@
+# ============================================================================
+# sabha_bf.toml : sign-off configuration of the sabha_bf block
+# ============================================================================
+
+include  = "signoff/sabha_bf.limits.toml"
+design   = "design.json"
+patience = 3
+
+# ============================================================================
+# Files
+# ============================================================================
+
+[files]
+synth = "build/sabha_bf/synth/sabha_bf.v"
+def   = "build/sabha_bf/6_final.def"
+gds   = "build/sabha_bf/6_final.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The LEF is a run-time copy of the kit's with antenna gate areas on the
+# inputs, made by 'make views'.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/sabha_bf/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Port budgets outside the specification's
+# ============================================================================
+
+# Shift mode keeps the functional budgets of the streams and the register
+# port, and the scan ports get a fifth of the core period in every mode.
+[[timing.port]]
+name      = "stave_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = "beam_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ============================================================================
+# Timing cases
+# ============================================================================
+
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
+reason = "the SRAM view limits these pins to 0.04 ns of slew, which no cell meets; its setup and hold tables are flat in slew, and the SDC holds every net of the design to 0.75 ns"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.req_level"]
+reason = "request level of the register port, clk_reg to clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_file.core_ack"]
+reason = "acknowledge level of the register file, clk_core to clk_reg"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.core_we", "u_register_port.core_addr", "u_register_port.core_wdata"]
+reason = "held request fields, stable from before the request level rises until the acknowledge returns; the register file reads them only behind the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.core_rdata"]
+reason = "read data, held by the register file until the request falls; reg_rdata loads it only behind the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, so the tester drives every asynchronous clear from the pin and holds it still while it shifts"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in and stitched by location during layout; the RTL ties scan_out low"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Both rails are fed at the west and east ends of every met5 strap, where the
+# chip's straps continue. The points are those that the floorplan stage
+# writes to build/sabha_bf/power_sources.toml.
+[power]
+sources.VDD = [
+  ["met5", 4.000, 1054.040], ["met5", 5665.300, 1054.040],
+  ["met5", 4.000, 998.840], ["met5", 5665.300, 998.840],
+  ["met5", 4.000, 943.640], ["met5", 5665.300, 943.640],
+  ["met5", 4.000, 888.440], ["met5", 5665.300, 888.440],
+  ["met5", 4.000, 833.240], ["met5", 5665.300, 833.240],
+  ["met5", 4.000, 778.040], ["met5", 5665.300, 778.040],
+  ["met5", 4.000, 722.840], ["met5", 5665.300, 722.840],
+  ["met5", 4.000, 667.640], ["met5", 5665.300, 667.640],
+  ["met5", 4.000, 612.440], ["met5", 5665.300, 612.440],
+  ["met5", 4.000, 557.240], ["met5", 5665.300, 557.240],
+  ["met5", 4.000, 502.040], ["met5", 5665.300, 502.040],
+  ["met5", 4.000, 446.840], ["met5", 5665.300, 446.840],
+  ["met5", 4.000, 391.640], ["met5", 5665.300, 391.640],
+  ["met5", 4.000, 336.440], ["met5", 5665.300, 336.440],
+  ["met5", 4.000, 281.240], ["met5", 5665.300, 281.240],
+  ["met5", 4.000, 226.040], ["met5", 5665.300, 226.040],
+  ["met5", 4.000, 170.840], ["met5", 5665.300, 170.840],
+  ["met5", 4.000, 115.640], ["met5", 5665.300, 115.640],
+  ["met5", 4.000, 60.440], ["met5", 5665.300, 60.440]
+]
+sources.VSS = [
+  ["met5", 4.000, 1081.640], ["met5", 5665.300, 1081.640],
+  ["met5", 4.000, 1026.440], ["met5", 5665.300, 1026.440],
+  ["met5", 4.000, 971.240], ["met5", 5665.300, 971.240],
+  ["met5", 4.000, 916.040], ["met5", 5665.300, 916.040],
+  ["met5", 4.000, 860.840], ["met5", 5665.300, 860.840],
+  ["met5", 4.000, 805.640], ["met5", 5665.300, 805.640],
+  ["met5", 4.000, 750.440], ["met5", 5665.300, 750.440],
+  ["met5", 4.000, 695.240], ["met5", 5665.300, 695.240],
+  ["met5", 4.000, 640.040], ["met5", 5665.300, 640.040],
+  ["met5", 4.000, 584.840], ["met5", 5665.300, 584.840],
+  ["met5", 4.000, 529.640], ["met5", 5665.300, 529.640],
+  ["met5", 4.000, 474.440], ["met5", 5665.300, 474.440],
+  ["met5", 4.000, 419.240], ["met5", 5665.300, 419.240],
+  ["met5", 4.000, 364.040], ["met5", 5665.300, 364.040],
+  ["met5", 4.000, 308.840], ["met5", 5665.300, 308.840],
+  ["met5", 4.000, 253.640], ["met5", 5665.300, 253.640],
+  ["met5", 4.000, 198.440], ["met5", 5665.300, 198.440],
+  ["met5", 4.000, 143.240], ["met5", 5665.300, 143.240],
+  ["met5", 4.000, 88.040], ["met5", 5665.300, 88.040],
+  ["met5", 4.000, 32.840], ["met5", 5665.300, 32.840]
+]
