@@ -169,7 +169,7 @@ signoff: views $(FINAL_DEF) $(FINAL_GDS)
 test: test-signoff test-model test-lanes place equiv early test-floorplan
 
 test-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 test-model:
 	python3 model/test_model.py

@@ -112,11 +112,13 @@ module register_file #(
       cfg_zone_boundary <= '0;
       cfg_zone_curv     <= '0;
     end else if (write_access) begin
-      if (boundary_hit) begin
-        cfg_zone_boundary[16*zone_index +: 16] <= core_wdata[15:0];
-      end
-      if (curv_hit) begin
-        cfg_zone_curv[24*zone_index +: 24] <= core_wdata[23:0];
+      for (int zone = 0; zone < 16; zone++) begin
+        if (boundary_hit && (zone_index == 4'(zone))) begin
+          cfg_zone_boundary[16*zone +: 16] <= core_wdata[15:0];
+        end
+        if (curv_hit && (zone_index == 4'(zone))) begin
+          cfg_zone_curv[24*zone +: 24] <= core_wdata[23:0];
+        end
       end
     end
   end
@@ -184,6 +186,19 @@ module register_file #(
   // ==========================================================================
 
   logic [31:0] read_value;
+  logic [15:0] boundary_value;
+  logic [23:0] curv_value;
+
+  always_comb begin
+    boundary_value = '0;
+    curv_value     = '0;
+    for (int zone = 0; zone < 16; zone++) begin
+      if (zone_index == 4'(zone)) begin
+        boundary_value = cfg_zone_boundary[16*zone +: 16];
+        curv_value     = cfg_zone_curv[24*zone +: 24];
+      end
+    end
+  end
 
   always_comb begin
     read_value = '0;
@@ -201,9 +216,9 @@ module register_file #(
       ADDR_PING:          read_value = {31'd0, cfg_ping_pending};
       default: begin
         if (boundary_hit) begin
-          read_value = {16'd0, cfg_zone_boundary[16*zone_index +: 16]};
+          read_value = {16'd0, boundary_value};
         end else if (curv_hit) begin
-          read_value = {8'd0, cfg_zone_curv[24*zone_index +: 24]};
+          read_value = {8'd0, curv_value};
         end
       end
     endcase
