@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : floorplan and placement stages
+# flow.mk : layout stages from floorplan to GDS
 # ============================================================================
 
 OPENROAD ?= openroad
@@ -18,12 +18,15 @@ FLOORPLAN_SCRIPTS := flow/2_floorplan.tcl flow/setup.tcl flow/floorplan.tcl flow
 PLACE_SCRIPTS     := flow/3_place.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
                      flow/report_usage.tcl
 
+# The layout reads the flow platform's cell LEF (see flow/setup.tcl).
+LAYOUT_CELL_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LEF_FLOW) $(SRAM_LIB_FLOW) \
-                    $(CELL_LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(FLOORPLAN_SCRIPTS)
+                    $(CELL_LIB_SLOW) $(TECH_LEF) $(LAYOUT_CELL_LEF) $(FLOORPLAN_SCRIPTS)
 PLACE_INPUTS     := $(FLOORPLAN_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
                     $(CELL_LIB_SLOW) $(PLACE_SCRIPTS)
 
-.PHONY: floorplan
+.PHONY: floorplan cts route final gds
 
 floorplan: $(FLOORPLAN_DB)
 
@@ -61,3 +64,106 @@ $(PLACED_IMAGE): $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -exit flow/image.tcl \
 	  > $(FLOW_LOGS)/3_place_image.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/3_place_image.log; exit 1; }
 	test -s $@
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+CTS_DB       := $(BUILD)/4_cts.odb
+CTS_SCRIPTS  := flow/4_cts.tcl flow/setup.tcl flow/cts.tcl flow/report_timing.tcl \
+                flow/report_usage.tcl
+CTS_INPUTS   := $(PLACED_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
+                $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(CTS_SCRIPTS)
+
+# Lines of the stage logs that give the results
+STAGE_SUMMARY := '^route:\|^worst slack\|^tns\|^usage:'
+
+cts: $(CTS_DB)
+
+$(BUILD)/4_cts.sha256: force $(PLACED_DB)
+	$(call content_stamp,$(CTS_INPUTS),PNR=$(PNR))
+
+$(CTS_DB): $(BUILD)/4_cts.sha256
+	@test -n '$(strip $(PNR))' || { echo 'flow.mk: PNR, the layout command, is not set'; exit 1; }
+	@mkdir -p $(FLOW_LOGS)
+	$(FLOW_ENV) $(PNR) flow/4_cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/4_cts.log; exit 1; }
+	grep -h $(STAGE_SUMMARY) $(FLOW_LOGS)/4_cts.log
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+ROUTED_DB     := $(BUILD)/5_route.odb
+ROUTE_SCRIPTS := flow/5_route.tcl flow/setup.tcl flow/route.tcl flow/report_timing.tcl \
+                 flow/report_usage.tcl
+ROUTE_INPUTS  := $(CTS_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
+                 $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(ROUTE_SCRIPTS)
+
+route: $(ROUTED_DB)
+
+$(BUILD)/5_route.sha256: force $(CTS_DB)
+	$(call content_stamp,$(ROUTE_INPUTS),PNR=$(PNR))
+
+# A stop file left from an earlier run would end the detailed route at once.
+$(ROUTED_DB): $(BUILD)/5_route.sha256
+	@test -n '$(strip $(PNR))' || { echo 'flow.mk: PNR, the layout command, is not set'; exit 1; }
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $(BUILD)/5_route.stop
+	$(FLOW_ENV) $(PNR) flow/5_route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/5_route.log; exit 1; }
+	grep -h $(STAGE_SUMMARY) $(FLOW_LOGS)/5_route.log
+
+# ============================================================================
+# Final views
+# ============================================================================
+
+FINAL_DB      := $(BUILD)/6_final.odb
+FINAL_NETLIST := $(BUILD)/6_final.v
+FINAL_IMAGE   := $(BUILD)/6_final.png
+FINAL_SCRIPTS := flow/6_final.tcl flow/setup.tcl flow/finish.tcl flow/report_usage.tcl
+FINAL_INPUTS  := $(ROUTED_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
+                 $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(FINAL_SCRIPTS)
+
+final: $(FINAL_DEF) $(FINAL_IMAGE)
+
+$(BUILD)/6_final.sha256: force $(ROUTED_DB)
+	$(call content_stamp,$(FINAL_INPUTS),PNR=$(PNR))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(BUILD)/6_final.sha256
+	@test -n '$(strip $(PNR))' || { echo 'flow.mk: PNR, the layout command, is not set'; exit 1; }
+	@mkdir -p $(FLOW_LOGS)
+	$(FLOW_ENV) $(PNR) flow/6_final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/6_final.log; exit 1; }
+	grep -h $(STAGE_SUMMARY) $(FLOW_LOGS)/6_final.log
+
+$(FINAL_IMAGE): $(FINAL_DEF) flow/final_image.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -exit flow/final_image.tcl \
+	  > $(FLOW_LOGS)/6_final_image.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/6_final_image.log; exit 1; }
+	test -s $@
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# KLayout merges the routed DEF with the kit's cell layouts and the SRAM's.
+PYTHON_EXE    ?= python3
+KLAYOUT_TECH  := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS      := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS      := $(KIT_LIBS)/sky130_sram_macros/gds/$(SRAM_NAME).gds
+GDS_INPUTS    := $(FINAL_DEF) flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(LAYOUT_CELL_LEF) \
+                 $(SRAM_LEF_FLOW) $(CELL_GDS) $(SRAM_GDS)
+
+gds: $(FINAL_GDS)
+
+$(BUILD)/6_final_gds.sha256: force $(FINAL_DEF)
+	$(call content_stamp,$(GDS_INPUTS),)
+
+$(FINAL_GDS): $(BUILD)/6_final_gds.sha256
+	@test -f '$(KLAYOUT_TECH)' || { echo 'flow.mk: no KLayout technology at $(KLAYOUT_TECH)'; exit 1; }
+	$(PYTHON_EXE) flow/gds.py --technology $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) --lef $(LAYOUT_CELL_LEF) --lef $(SRAM_LEF_FLOW) \
+	  --layout $(CELL_GDS) --layout $(SRAM_GDS) \
+	  --def $(FINAL_DEF) --output $@ > $(FLOW_LOGS)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
+	grep -h '^gds:' $(FLOW_LOGS)/6_final_gds.log

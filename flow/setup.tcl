@@ -9,8 +9,18 @@ set kit_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-read_liberty $kit_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $::env(SRAM_LIB)
+# From the clock tree on, hold is repaired at the fast corner as well. The
+# SRAM has a typical view only, which serves both corners.
+if {[info exists fast_corner] && $fast_corner} {
+  define_corners slow fast
+  read_liberty -corner slow $kit_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+  read_liberty -corner fast $kit_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+  read_liberty -corner slow $::env(SRAM_LIB)
+  read_liberty -corner fast $::env(SRAM_LIB)
+} else {
+  read_liberty $kit_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+  read_liberty $::env(SRAM_LIB)
+}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -19,7 +29,10 @@ if {[info exists ::env(INPUT_DB)]} {
   read_db $::env(INPUT_DB)
 } else {
   read_lef $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
-  read_lef $kit_dir/lef/sky130_fd_sc_hd.lef
+  # The kit's cell LEF gives the antenna diode a gate area, so every diode
+  # hides most of a net's antenna ratio from the router's check. The flow
+  # platform's copy, which sign-off reads too, gives it diffusion area alone.
+  read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
   read_lef $::env(SRAM_LEF)
   read_verilog $::env(NETLIST)
   link_design sabha_bf
