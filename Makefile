@@ -7,7 +7,7 @@ SHELL       := bash
 .DELETE_ON_ERROR:
 
 TOP         := sabha_bf
-LANES       ?= 4
+LANES       ?= 3
 RESET_PORTS := rst_core_n rst_reg_n
 BUILD       := build/$(TOP)
 
@@ -27,6 +27,11 @@ SIGNOFF_HELPERS := /opt/signoff
 # ============================================================================
 # Kit views
 # ============================================================================
+
+# Install locations of the kit and the flow's platform files
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 
 KIT_LIBS      := $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB_SLOW := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib

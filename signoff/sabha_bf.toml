@@ -27,6 +27,16 @@ lef   = "build/sabha_bf/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["stave_tdata[12]", "stave_tdata[13]", "stave_tdata[14]", "stave_tdata[15]",
+          "stave_tdata[28]", "stave_tdata[29]", "stave_tdata[30]", "stave_tdata[31]"]
+reason = "bits 15:12 and 31:28 of a stave word are reserved and ignored, as the interface specification states"
+
+# ============================================================================
 # Modes
 # ============================================================================
 
@@ -137,45 +147,45 @@ reason = "the scan flops are swapped in and stitched by location during layout; 
 # writes to build/sabha_bf/power_sources.toml.
 [power]
 sources.VDD = [
-  ["met5", 4.000, 1054.040], ["met5", 5665.300, 1054.040],
-  ["met5", 4.000, 998.840], ["met5", 5665.300, 998.840],
-  ["met5", 4.000, 943.640], ["met5", 5665.300, 943.640],
-  ["met5", 4.000, 888.440], ["met5", 5665.300, 888.440],
-  ["met5", 4.000, 833.240], ["met5", 5665.300, 833.240],
-  ["met5", 4.000, 778.040], ["met5", 5665.300, 778.040],
-  ["met5", 4.000, 722.840], ["met5", 5665.300, 722.840],
-  ["met5", 4.000, 667.640], ["met5", 5665.300, 667.640],
-  ["met5", 4.000, 612.440], ["met5", 5665.300, 612.440],
-  ["met5", 4.000, 557.240], ["met5", 5665.300, 557.240],
-  ["met5", 4.000, 502.040], ["met5", 5665.300, 502.040],
-  ["met5", 4.000, 446.840], ["met5", 5665.300, 446.840],
-  ["met5", 4.000, 391.640], ["met5", 5665.300, 391.640],
-  ["met5", 4.000, 336.440], ["met5", 5665.300, 336.440],
-  ["met5", 4.000, 281.240], ["met5", 5665.300, 281.240],
-  ["met5", 4.000, 226.040], ["met5", 5665.300, 226.040],
-  ["met5", 4.000, 170.840], ["met5", 5665.300, 170.840],
-  ["met5", 4.000, 115.640], ["met5", 5665.300, 115.640],
-  ["met5", 4.000, 60.440], ["met5", 5665.300, 60.440]
+  ["met5", 4.000, 1054.040], ["met5", 5560.400, 1054.040],
+  ["met5", 4.000, 998.840], ["met5", 5560.400, 998.840],
+  ["met5", 4.000, 943.640], ["met5", 5560.400, 943.640],
+  ["met5", 4.000, 888.440], ["met5", 5560.400, 888.440],
+  ["met5", 4.000, 833.240], ["met5", 5560.400, 833.240],
+  ["met5", 4.000, 778.040], ["met5", 5560.400, 778.040],
+  ["met5", 4.000, 722.840], ["met5", 5560.400, 722.840],
+  ["met5", 4.000, 667.640], ["met5", 5560.400, 667.640],
+  ["met5", 4.000, 612.440], ["met5", 5560.400, 612.440],
+  ["met5", 4.000, 557.240], ["met5", 5560.400, 557.240],
+  ["met5", 4.000, 502.040], ["met5", 5560.400, 502.040],
+  ["met5", 4.000, 446.840], ["met5", 5560.400, 446.840],
+  ["met5", 4.000, 391.640], ["met5", 5560.400, 391.640],
+  ["met5", 4.000, 336.440], ["met5", 5560.400, 336.440],
+  ["met5", 4.000, 281.240], ["met5", 5560.400, 281.240],
+  ["met5", 4.000, 226.040], ["met5", 5560.400, 226.040],
+  ["met5", 4.000, 170.840], ["met5", 5560.400, 170.840],
+  ["met5", 4.000, 115.640], ["met5", 5560.400, 115.640],
+  ["met5", 4.000, 60.440], ["met5", 5560.400, 60.440]
 ]
 sources.VSS = [
-  ["met5", 4.000, 1081.640], ["met5", 5665.300, 1081.640],
-  ["met5", 4.000, 1026.440], ["met5", 5665.300, 1026.440],
-  ["met5", 4.000, 971.240], ["met5", 5665.300, 971.240],
-  ["met5", 4.000, 916.040], ["met5", 5665.300, 916.040],
-  ["met5", 4.000, 860.840], ["met5", 5665.300, 860.840],
-  ["met5", 4.000, 805.640], ["met5", 5665.300, 805.640],
-  ["met5", 4.000, 750.440], ["met5", 5665.300, 750.440],
-  ["met5", 4.000, 695.240], ["met5", 5665.300, 695.240],
-  ["met5", 4.000, 640.040], ["met5", 5665.300, 640.040],
-  ["met5", 4.000, 584.840], ["met5", 5665.300, 584.840],
-  ["met5", 4.000, 529.640], ["met5", 5665.300, 529.640],
-  ["met5", 4.000, 474.440], ["met5", 5665.300, 474.440],
-  ["met5", 4.000, 419.240], ["met5", 5665.300, 419.240],
-  ["met5", 4.000, 364.040], ["met5", 5665.300, 364.040],
-  ["met5", 4.000, 308.840], ["met5", 5665.300, 308.840],
-  ["met5", 4.000, 253.640], ["met5", 5665.300, 253.640],
-  ["met5", 4.000, 198.440], ["met5", 5665.300, 198.440],
-  ["met5", 4.000, 143.240], ["met5", 5665.300, 143.240],
-  ["met5", 4.000, 88.040], ["met5", 5665.300, 88.040],
-  ["met5", 4.000, 32.840], ["met5", 5665.300, 32.840]
+  ["met5", 4.000, 1081.640], ["met5", 5560.400, 1081.640],
+  ["met5", 4.000, 1026.440], ["met5", 5560.400, 1026.440],
+  ["met5", 4.000, 971.240], ["met5", 5560.400, 971.240],
+  ["met5", 4.000, 916.040], ["met5", 5560.400, 916.040],
+  ["met5", 4.000, 860.840], ["met5", 5560.400, 860.840],
+  ["met5", 4.000, 805.640], ["met5", 5560.400, 805.640],
+  ["met5", 4.000, 750.440], ["met5", 5560.400, 750.440],
+  ["met5", 4.000, 695.240], ["met5", 5560.400, 695.240],
+  ["met5", 4.000, 640.040], ["met5", 5560.400, 640.040],
+  ["met5", 4.000, 584.840], ["met5", 5560.400, 584.840],
+  ["met5", 4.000, 529.640], ["met5", 5560.400, 529.640],
+  ["met5", 4.000, 474.440], ["met5", 5560.400, 474.440],
+  ["met5", 4.000, 419.240], ["met5", 5560.400, 419.240],
+  ["met5", 4.000, 364.040], ["met5", 5560.400, 364.040],
+  ["met5", 4.000, 308.840], ["met5", 5560.400, 308.840],
+  ["met5", 4.000, 253.640], ["met5", 5560.400, 253.640],
+  ["met5", 4.000, 198.440], ["met5", 5560.400, 198.440],
+  ["met5", 4.000, 143.240], ["met5", 5560.400, 143.240],
+  ["met5", 4.000, 88.040], ["met5", 5560.400, 88.040],
+  ["met5", 4.000, 32.840], ["met5", 5560.400, 32.840]
 ]
