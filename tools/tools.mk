@@ -28,7 +28,7 @@ TOOL_VERSIONS = gatesyn --version && eqcheck --version && laypnr --version && po
 # ============================================================================
 
 # Four-state simulator for the project's own test scripts
-SIM_COMMAND = poppy sim
+SIM_COMMAND = poppy sim --threads 2 --build-threads 2
 export SIM_COMMAND
 
 # ============================================================================
@@ -37,6 +37,9 @@ export SIM_COMMAND
 
 # The layout scripts in flow/ run under this command.
 PNR = laypnr -no_init -no_splash -exit
+
+# Clock figures of a database
+CLOCK_REPORT_COMMAND = $(PNR)
 
 # The placed database is written out as Verilog for the equivalence job.
 PLACED_NETLIST_COMMAND = $(PNR) \
