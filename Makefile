@@ -164,8 +164,37 @@ $(EQUIV_WORK)/passed: $(EQUIV_WORK)/inputs.sha256 $(EQUIV_NETLIST) $(NETLIST)
 early: $(PLACED_DEF) views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
+# The own checks run even when sign-off fails, so that one run shows every miss.
 signoff: views $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=$$?; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+CLOCK_DB     ?= $(BUILD)/6_final.odb
+CLOCK_SPEF   ?=
+
+.PHONY: scan-shift reset-xcheck port-trace clock-report checks
+
+scan-shift: $(SCAN_NETLIST)
+	tests/scan_shift.sh $(SCAN_NETLIST)
+
+reset-xcheck:
+	tests/reset_xcheck.sh
+
+port-trace:
+	tests/port_trace.sh check
+
+clock-report: $(CLOCK_DB) views
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
+	  SRAM_LIB=$(SRAM_LIB_FLOW) SRAM_LEF=$(SRAM_LEF_FLOW) $(CLOCK_REPORT_COMMAND) tests/clock_report.tcl
+
+checks: scan-shift reset-xcheck port-trace clock-report test-floorplan
 
 # ============================================================================
 # Continuous integration
