@@ -17,7 +17,9 @@ S1 to S4 come from the same kind of review of the later architecture
 changes. Every finding below
 was fixed in the Sabha-BF Receive Beamformer Specification or the Sabha-BF
 Interface Specification. The table gives each failing case, its severity,
-the fix, and the test or run that covers it.
+the fix, and the test or run that covers it. The results come from the
+first whole sign-off run on the routed layout (run ``full-1`` in the run
+table) and from the CI test target.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +42,7 @@ the fix, and the test or run that covers it.
        the FIFO head before a queued job, so a burst never lowers
        ``stave_tready``.
      - ``saturate``, ``burst`` and ``backpressure`` runs against the model
-     - not run yet
+     - pass: ``burst`` never lowered ``stave_tready``; ``saturate`` gives 5,641 cycles a snapshot
    * - R2
      - medium
      - A free-running single-path delay feedback FFT pairs branch 0 with
@@ -49,7 +51,7 @@ the fix, and the test or run that covers it.
      - Job reads are contiguous, the FFT advances only on valid input, and
        it is flushed after the last job of a snapshot.
      - ``workload`` and ``burst`` runs against the model
-     - not run yet
+     - pass
    * - R3
      - medium
      - One curvature for all 16 subbands leaves the focusing phase about
@@ -58,7 +60,7 @@ the fix, and the test or run that covers it.
      - Each lane reloads a per-subband ``curv2`` (``g K``) with its start
        values, and the model derives the phase law from the physics.
      - model's phase-law check of a focused point target, ``zones`` run
-     - not run yet
+     - pass: model phase law within 3 degrees, single curvature off by 45 degrees
    * - R4
      - medium
      - When ``LANES`` does not divide 32, an idle lane in the last pass
@@ -67,7 +69,7 @@ the fix, and the test or run that covers it.
      - A valid bit travels with each lane's pipeline, only valid lanes are
        written, and the gate stays open for the pipeline depth.
      - RTL runs at ``LANES`` = 3 and 6 in CI
-     - not run yet
+     - pass at 3 and 6 lanes
    * - R5
      - high
      - After a core reset alone in mid-traffic the front end resumes at
@@ -77,7 +79,7 @@ the fix, and the test or run that covers it.
      - The ingress discards and counts words until stave 0, and a frame
        count masks taps that hold no sample since the reset.
      - ``core_reset`` and ``order`` runs
-     - not run yet
+     - pass
    * - R6
      - medium
      - A core reset while the acknowledge is in the ``clk_reg`` synchronizer
@@ -90,7 +92,7 @@ the fix, and the test or run that covers it.
        acknowledge synchronizer first chosen here was replaced (S3).
      - ``core_reset`` and ``reg_reset`` runs, each with an access in the
        first cycle after the reset
-     - not run yet
+     - pass
    * - R7
      - medium
      - A ``BEAM_SPACING`` write in pass 3 at subband 8 steers beams 12 to 15
@@ -99,7 +101,7 @@ the fix, and the test or run that covers it.
      - Working copies are taken at the preparation step, and ``FAN_MAP`` is
        copied at the start of each snapshot that the recombiner reads.
      - ``registers`` run against the model
-     - not run yet
+     - pass
    * - R8
      - high
      - Port 0's ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` are met3
@@ -108,7 +110,7 @@ the fix, and the test or run that covers it.
      - Every column has a slot of at least 60 um on its west side, with a
        partial placement blockage.
      - floorplan check in CI, global route with no overflow at the slots
-     - not run yet
+     - pass: slots of 60.26 um, no router violation
    * - R9
      - medium
      - ``clk1`` and ``addr1[1:0]`` on the macro's outer edge cannot be tied
@@ -117,7 +119,7 @@ the fix, and the test or run that covers it.
      - The core is inset by at least 5 um, and the channel edges stand
        0.8 um above a multiple of 6.9 um.
      - structure check for undriven macro pins, global route overflow
-     - not run yet
+     - pass: no undriven macro pin, no router violation
    * - R10
      - medium
      - The 46% was taken without the taps (about 0.06 mm2), so sign-off
@@ -127,7 +129,7 @@ the fix, and the test or run that covers it.
        placed design before the clock tree, ``LANES`` is set before the die,
        and the core is about 6.06 mm2.
      - floorplan check in CI, first synthesis count in the run table
-     - not run yet
+     - pass: 46.01% placed, 46.13% at sign-off
    * - R11
      - medium
      - The IR drop was converted at 1.8 V (54 mV), but at ss, 1.60 V, the
@@ -135,7 +137,7 @@ the fix, and the test or run that covers it.
      - The power corner is ss, and the grid is derived for 48 mV at that
        corner's currents.
      - sign-off IR drop at ss
-     - not run yet
+     - not run yet: the first IR run stopped on source points of the four-lane die
    * - S1
      - high
      - A stave order error left the staves misaligned for the rest of the
@@ -143,7 +145,7 @@ the fix, and the test or run that covers it.
      - Zero words are inserted for the missing staves of the broken
        instant, and the ingress then discards until stave 0.
      - ``order`` run
-     - not run yet
+     - pass
    * - S2
      - medium
      - Pings and settings were sampled at conflicting times, and a ping
@@ -151,7 +153,7 @@ the fix, and the test or run that covers it.
      - One preparation step before the first beam of each snapshot decides
        ping and zone and takes every working copy.
      - ``registers`` and ``zones`` runs
-     - not run yet
+     - pass
    * - S3
      - medium
      - A core reset asynchronously cleared a ``clk_reg`` synchronizer whose
@@ -159,7 +161,7 @@ the fix, and the test or run that covers it.
      - The clear is removed, and the acknowledge may come up to three
        ``clk_reg`` edges after a core reset is asserted, as specified.
      - ``core_reset`` run
-     - not run yet
+     - pass
    * - S4
      - low
      - The specification allowed two readings of how long the base
@@ -167,4 +169,4 @@ the fix, and the test or run that covers it.
      - It lasts exactly one snapshot, because the curvature is taken from
        the zone table at every preparation step.
      - ``zones`` run through the next zone boundary
-     - not run yet
+     - pass

@@ -18,6 +18,8 @@ if {$router_violations > 0 || $antenna_violations > 0} {
   error "$router_violations router and $antenna_violations antenna violations remain"
 }
 
-estimate_parasitics -global_routing
+# Timing on extracted wires
+set stage 5_route
+source $flow_dir/extract.tcl
 source $flow_dir/report_timing.tcl
 source $flow_dir/report_usage.tcl

@@ -8,7 +8,7 @@ set start    [clock milliseconds]
 
 set fast_corner 1
 set ::clock_tree_built 1
-set ::env(INPUT_DB) $results/5_route.odb
+set ::env(INPUT_DB) $results/5_repair.odb
 source $flow_dir/setup.tcl
 source $flow_dir/finish.tcl
 

@@ -15,9 +15,22 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The SRAM clock pins stay on the clk_core tree as ordinary sinks, so that
 # each macro is balanced against the capture registers at its dout0 pins.
 # Without a skew limit the tree builder would spend skew on timing.
+#
+# Sign-off holds register clock pins to 150 ps at the typical corner. Routed
+# clock pins here are 1.65 times slower at the slow corner, so the tree and
+# the clock-net repair aim at 200 ps there (about 120 ps at typical), and leaf
+# clusters are kept small.
+set clock_slew_target    0.2
+set leaf_cluster_size    16
+set leaf_cluster_diameter 60
+set_max_transition -clock_path $clock_slew_target [all_clocks]
+
 clock_tree_synthesis -max_skew $clock_skew_limit \
   -buf_list $clock_buffers \
-  -root_buf sky130_fd_sc_hd__clkbuf_16
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_size $leaf_cluster_size \
+  -sink_clustering_max_diameter $leaf_cluster_diameter
+repair_clock_nets
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
@@ -28,11 +41,16 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Electrical and timing repair
 # ----------------------------------------------------------------------------
-# Setup binds at the slow corner and hold at the fast one. The hold margin
+# Setup binds at the slow corner and hold at the fast one. The setup margin
+# is kept for the functional ECO near the sequencer, and the hold margin
 # covers what routing and extraction take from the shortest paths.
-repair_timing -setup
+set slew_margin  20
+set cap_margin   20
+set setup_margin 0.2
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------

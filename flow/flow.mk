@@ -15,8 +15,8 @@ FLOW_ENV = RESULTS_DIR=$(BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FLOW) \
 FLOORPLAN_SCRIPTS := flow/2_floorplan.tcl flow/setup.tcl flow/floorplan.tcl flow/taps.tcl \
                      flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/power_sources.tcl \
                      flow/report_usage.tcl
-PLACE_SCRIPTS     := flow/3_place.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
-                     flow/report_usage.tcl
+PLACE_SCRIPTS     := flow/3_place.tcl flow/setup.tcl flow/place.tcl flow/sram_capture.tcl \
+                     flow/scan_stitch.tcl flow/report_usage.tcl
 
 # The layout reads the flow platform's cell LEF (see flow/setup.tcl).
 LAYOUT_CELL_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LEF_FLOW) $(SRAM
 PLACE_INPUTS     := $(FLOORPLAN_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
                     $(CELL_LIB_SLOW) $(PLACE_SCRIPTS)
 
-.PHONY: floorplan cts route final gds
+.PHONY: floorplan cts route repair final gds
 
 floorplan: $(FLOORPLAN_DB)
 
@@ -76,7 +76,7 @@ CTS_INPUTS   := $(PLACED_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
                 $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(CTS_SCRIPTS)
 
 # Lines of the stage logs that give the results
-STAGE_SUMMARY := '^route:\|^worst slack\|^tns\|^usage:'
+STAGE_SUMMARY := '^route:\|^repair:\|^worst slack\|^tns\|^timing: worst clock\|^usage:'
 
 cts: $(CTS_DB)
 
@@ -95,8 +95,8 @@ $(CTS_DB): $(BUILD)/4_cts.sha256
 # ============================================================================
 
 ROUTED_DB     := $(BUILD)/5_route.odb
-ROUTE_SCRIPTS := flow/5_route.tcl flow/setup.tcl flow/route.tcl flow/report_timing.tcl \
-                 flow/report_usage.tcl
+ROUTE_SCRIPTS := flow/5_route.tcl flow/setup.tcl flow/route.tcl flow/extract.tcl \
+                 flow/report_timing.tcl flow/report_usage.tcl
 ROUTE_INPUTS  := $(CTS_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
                  $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(ROUTE_SCRIPTS)
 
@@ -115,6 +115,29 @@ $(ROUTED_DB): $(BUILD)/5_route.sha256
 	grep -h $(STAGE_SUMMARY) $(FLOW_LOGS)/5_route.log
 
 # ============================================================================
+# Repair on extracted wires
+# ============================================================================
+
+REPAIRED_DB    := $(BUILD)/5_repair.odb
+REPAIR_SCRIPTS := flow/5_repair.tcl flow/setup.tcl flow/routed_repair.tcl flow/extract.tcl \
+                  flow/report_timing.tcl flow/report_usage.tcl
+REPAIR_INPUTS  := $(ROUTED_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
+                  $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(REPAIR_SCRIPTS)
+
+repair: $(REPAIRED_DB)
+
+$(BUILD)/5_repair.sha256: force $(ROUTED_DB)
+	$(call content_stamp,$(REPAIR_INPUTS),PNR=$(PNR))
+
+$(REPAIRED_DB): $(BUILD)/5_repair.sha256
+	@test -n '$(strip $(PNR))' || { echo 'flow.mk: PNR, the layout command, is not set'; exit 1; }
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $(BUILD)/5_repair.stop
+	$(FLOW_ENV) $(PNR) flow/5_repair.tcl > $(FLOW_LOGS)/5_repair.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/5_repair.log; exit 1; }
+	grep -h $(STAGE_SUMMARY) $(FLOW_LOGS)/5_repair.log
+
+# ============================================================================
 # Final views
 # ============================================================================
 
@@ -122,12 +145,12 @@ FINAL_DB      := $(BUILD)/6_final.odb
 FINAL_NETLIST := $(BUILD)/6_final.v
 FINAL_IMAGE   := $(BUILD)/6_final.png
 FINAL_SCRIPTS := flow/6_final.tcl flow/setup.tcl flow/finish.tcl flow/report_usage.tcl
-FINAL_INPUTS  := $(ROUTED_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
+FINAL_INPUTS  := $(REPAIRED_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
                  $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(FINAL_SCRIPTS)
 
 final: $(FINAL_DEF) $(FINAL_IMAGE)
 
-$(BUILD)/6_final.sha256: force $(ROUTED_DB)
+$(BUILD)/6_final.sha256: force $(REPAIRED_DB)
 	$(call content_stamp,$(FINAL_INPUTS),PNR=$(PNR))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(BUILD)/6_final.sha256

@@ -8,6 +8,13 @@ set place_density 0.5
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ----------------------------------------------------------------------------
+# SRAM read capture
+# ----------------------------------------------------------------------------
+# The capture registers are placed first and held, so that the placer builds
+# the rest around them and never buffers the read data.
+source [file dirname [info script]]/sram_capture.tcl
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
@@ -18,11 +25,21 @@ global_placement -timing_driven -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches gets a buffer of its own, after stitching, so that
+# the scan ports get one too. Clock inputs are left to the tree builder.
+buffer_ports
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
-# repair_design also builds the buffer tree of scan_en.
+# repair_design also builds the buffer tree of scan_en. The margins cover
+# the spread between placement estimates and extracted wires.
+set slew_margin 20
+set cap_margin  20
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -26,6 +26,18 @@ foreach corner {slow fast} {
   report_clock_latency -corner $corner -digits 3
 }
 
+# Worst slew at the register clock pins, over both corners
+set clock_pin_slew 0.0
+set clock_pin_name ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $clock_pin_slew} {
+    set clock_pin_slew $slew
+    set clock_pin_name [get_full_name $pin]
+  }
+}
+puts [format "timing: worst clock pin slew %.3f ns at %s" $clock_pin_slew $clock_pin_name]
+
 # ----------------------------------------------------------------------------
 # SRAM paths
 # ----------------------------------------------------------------------------

@@ -50,6 +50,27 @@ set clock_layers  met3-met4
 if {[info exists ::env(INPUT_DB)]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# Wire values come from the kit's extraction rules that sign-off uses
+# (rules.openrcx.sky130A.max.calibre and its min twin), because the technology
+# LEF gives about half their capacitance and resistance. Resistance is the rules' value
+# at least width, and capacitance the mean per micron, coupling included, of
+# the routed block extracted with them.
+#                 layer  max R (kohm/um)  max C (pF/um)  min R       min C
+set wire_models {
+                  met1   1.665e-3         1.68e-4        0.937e-3    1.45e-4
+                  met2   1.665e-3         1.91e-4        0.937e-3    1.47e-4
+                  met3   0.232e-3         1.62e-4        0.127e-3    1.40e-4
+                  met4   0.232e-3         1.74e-4        0.127e-3    1.46e-4
+}
+foreach {layer max_r max_c min_r min_c} $wire_models {
+  if {[info exists fast_corner] && $fast_corner} {
+    set_layer_rc -layer $layer -corner slow -resistance $max_r -capacitance $max_c
+    set_layer_rc -layer $layer -corner fast -resistance $min_r -capacitance $min_c
+  } else {
+    set_layer_rc -layer $layer -resistance $max_r -capacitance $max_c
+  }
+}
 set_wire_rc -signal -layer met2
 set_wire_rc -clock  -layer met3
 

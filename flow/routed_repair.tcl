@@ -1,0 +1,114 @@
+# ============================================================================
+# routed_repair.tcl : repair and reroute of the changed cells
+# ============================================================================
+
+set block [ord::get_db_block]
+
+set slew_margin  20
+set cap_margin   20
+set setup_margin 0.2
+set hold_margin  0.15
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Extracted wires of the routed design
+# ----------------------------------------------------------------------------
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_route_$corner.spef
+}
+puts "repair: timing on extracted wires before repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Nets that the repairs add are estimated from the placement, the others keep
+# their extracted values.
+set standing [dict create]
+foreach inst [$block getInsts] {
+  dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Legalization of the changed cells
+# ----------------------------------------------------------------------------
+# Every cell that kept its size and place is locked, so that only new,
+# resized and moved cells are legalized.
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $standing $name] \
+      && [dict get $standing $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+puts "repair: [llength $changed] cells new, resized or moved"
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+# The wires of every net at a changed cell are removed and routed again.
+set changed_nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    dict set changed_nets $net 1
+  }
+}
+foreach net [dict keys $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "repair: [dict size $changed_nets] nets to route again"
+global_route -end_incremental
+
+proc route_details {} {
+  global results
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $results/5_repair_drc.rpt \
+    -droute_stop_file $results/5_repair.stop \
+    -verbose 1
+}
+route_details
+
+# Long rerouted nets can break antenna rules again, which one more round of
+# diodes and detailed routing mends.
+set antenna_violations [check_antennas]
+if {$antenna_violations > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  check_placement -verbose
+  global_connect
+  route_details
+  set antenna_violations [check_antennas -report_file $results/5_repair_antenna.rpt]
+}
+puts "repair: antenna violations after detailed route: $antenna_violations"
+
+# ----------------------------------------------------------------------------
+# Router violations
+# ----------------------------------------------------------------------------
+set drc_file [open $results/5_repair_drc.rpt r]
+set router_violations [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
+puts "repair: router violations: $router_violations"
