@@ -603,7 +603,25 @@ With 5 um insets at the west and east ends, the die is then 5,535 by
 1,107 um and the core 5,525 by 1,095.28 um (6.05 mm2). The estimated cell
 area then gives a utilization of 46.0%.
 
-9.3 Pins and Sketch
+9.3 Final Floorplan
+===================
+
+The floorplan was fixed from the scan-inserted netlist at three lanes and is
+frozen with the RTL. The table gives the built figures, from run ``full-1``
+of the run table. The north inset is larger than the stack above because
+the rows snap to 2.72 um from the die corner, and only some core heights put
+both channel edges within 0.1 um of their tile targets.
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+Die                             5,564.40 x 1,112.88 um (6.19 mm2)
+Core                            5,543.46 x 1,074.40 um (5.96 mm2)
+Utilization, placed             46.5% (before the clock tree)
+Utilization, final              47.1% (with tree, repair and hold buffers)
+==============================  ==========================================
+
+9.4 Pins and Sketch
 ===================
 
 The stave pins sit on the west edge at the channel's height, with the
@@ -673,6 +691,13 @@ bounds the drop of a strap fed at both ends. A uniform load would give half of i
 15 mV left to the limit covers the vias, the uneven load and the error of
 the power estimate. With a pitch of 160 um, every macro is crossed by at
 least two straps of each net.
+
+The grid that the flow builds is denser than this minimum, because the
+straps also feed the SRAM columns from both sides. It has met5 straps of
+8.0 um at a pitch of 55.2 um (19 for VDD, 20 for VSS) and met4 straps of
+1.6 um at 41.4 um outside the macros. By the met5 case above, with 2.6 mA a
+strap over 19.7 ohm, its drop is about 13 mV. The measured figure is the
+sign-off run's, given in the README.
 
 --------------------
 11 Scan and Test
