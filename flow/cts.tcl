@@ -6,9 +6,6 @@ set clock_skew_limit 0.2
 set hold_margin      0.15
 set clock_buffers    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
-# conb_1 beside some cells breaks the kit's npc.2 rule.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------

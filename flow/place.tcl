@@ -4,9 +4,6 @@
 
 set place_density 0.5
 
-# conb_1 beside some cells breaks the kit's npc.2 rule.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
 # ----------------------------------------------------------------------------
 # SRAM read capture
 # ----------------------------------------------------------------------------

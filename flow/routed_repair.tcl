@@ -9,8 +9,6 @@ set cap_margin   20
 set setup_margin 0.2
 set hold_margin  0.15
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
 # ----------------------------------------------------------------------------
 # Extracted wires of the routed design
 # ----------------------------------------------------------------------------
