@@ -64,6 +64,8 @@ SIGNOFF_OUT    := build/signoff
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
+-include flow/handoff.mk
 
 .PHONY: all synth views place equiv equiv-synth early test test-signoff \
         test-model test-lanes test-floorplan signoff versions force
@@ -175,11 +177,16 @@ signoff: views $(FINAL_DEF) $(FINAL_GDS)
 # Own checks
 # ============================================================================
 
-SCAN_NETLIST ?= $(FINAL_NETLIST)
-CLOCK_DB     ?= $(BUILD)/6_final.odb
-CLOCK_SPEF   ?=
+SCAN_NETLIST   ?= $(FINAL_NETLIST)
 
-.PHONY: scan-shift reset-xcheck port-trace clock-report checks
+# The final stage only adds fillers, so the repair stage's extracted wires
+# belong to the final database.
+CLOCK_DB       ?= $(BUILD)/6_final.odb
+CLOCK_SPEF     ?= $(BUILD)/5_repair_slow.spef
+PROVISION_DB   ?= $(BUILD)/6_final.odb
+PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
+
+.PHONY: scan-shift reset-xcheck port-trace clock-report eco-provision checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -194,7 +201,11 @@ clock-report: $(CLOCK_DB) views
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
 	  SRAM_LIB=$(SRAM_LIB_FLOW) SRAM_LEF=$(SRAM_LEF_FLOW) $(CLOCK_REPORT_COMMAND) tests/clock_report.tcl
 
-checks: scan-shift reset-xcheck port-trace clock-report test-floorplan
+eco-provision: $(PROVISION_DB) views
+	PROVISION_DB=$(PROVISION_DB) PROVISION_SPEF=$(PROVISION_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
+	  SRAM_LIB=$(SRAM_LIB_FLOW) $(ECO_PROVISION_COMMAND) tests/eco_provision.tcl
+
+checks: scan-shift reset-xcheck port-trace clock-report eco-provision test-floorplan
 
 # ============================================================================
 # Continuous integration

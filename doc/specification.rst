@@ -540,9 +540,67 @@ A level handshake recovers from a reset of either side alone, where a toggle
 handshake would not. The handshake and its latency are specified in the
 Sabha-BF Interface Specification, section 5.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind ``clock_gate``,
-with the scan enable on SCE. There is one gate per lane, one for the
-channelizer's filter and FFT datapath, and one for the recombiner.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``,
+with the scan enable on SCE. The wrapper instantiates the ``_4`` drive, and
+the layout's repair may size a gate down where its load is small. There is
+one gate per lane, one for the channelizer's filter and FFT datapath, and
+one for the recombiner.
+
+8.1 Clock Tree Bounds
+=====================
+
+The ``clk_core`` tree is held to a skew bound and an insertion delay bound at
+ss, 1.60 V, 100 C. The skew ``S`` is the spread of clock arrival over all
+``clk_core`` sinks, and the insertion delay ``L`` is the latest arrival, both
+without derates. Registers count at the rising edge, and each SRAM clock pin
+at both edges, because the macro takes its inputs at the rising edge and
+reads at the falling one.
+
+A setup check from a launching sink ``a`` to a capturing sink ``b`` loses
+``1.05 L_a - 0.95 L_b`` to the clock under the 5% derates. The port budgets
+count from the mean arrival, through the register nearest to it, so a port
+register loses its distance from that register in the same way. Without
+credit for the common part of the tree, both losses are bounded as follows.
+
+.. code-block:: text
+
+  1.05 L_a - 0.95 L_b  <=  S + 0.1 L
+
+The table gives what each path class leaves for this term at ss once its own
+delays are taken. The SRAM figures come from its typical-only Liberty with
+the 10% derate and are estimates. The port delays are those of the worst
+path of each class on the routed base, with extracted wires and derates, and
+they include the hold delays that repair placed on the port inputs.
+
+==========================  ===================  ==================================================  ==========
+Path                        Budget ns            Own delays                                          Left
+==========================  ===================  ==================================================  ==========
+SRAM read to capture        6.25 - 0.35          read data 0.58 ns, capture setup 0.45 ns            4.87 ns
+Stave input                 12.5 - 4.5 - 0.35    pin to register 2.65 ns (1.45 ns of hold delay),    4.58 ns
+                                                 setup 0.42 ns
+``stave_tready``            12.5 - 4.5 - 0.35    clock to output 0.82 ns, register to pin 2.17 ns    4.66 ns
+``beam_tready``             12.5 - 5.5 - 0.35    pin to the output registers' enable 3.65 ns,        2.64 ns
+                                                 setup 0.36 ns
+Beam outputs                12.5 - 5.5 - 0.35    clock to output 0.86 ns, register to pin 1.39 ns    4.40 ns
+==========================  ===================  ==================================================  ==========
+
+The ``beam_tready`` path binds. The tree gets half of its 2.64 ns, because a
+larger clock term also lengthens the hold delays on the port paths at the
+fast corner, and these come back in full at ss. The half is split equally
+between the skew and the derate on the insertion delay. ``clk_reg`` has no
+bound, because its ports leave half of its 40 ns period.
+
+The bounds and the figures of the routed base are listed below.
+``make clock-report`` measures them on the final database with the repair
+stage's extracted wires, and fails when either bound is exceeded.
+
+==================================  ==========  ============
+Quantity                            Bound       Routed base
+==================================  ==========  ============
+``clk_core`` skew ``S``             0.65 ns     0.29 ns
+``clk_core`` insertion delay ``L``  6.5 ns      5.67 ns
+Clock term ``S + 0.1 L``            1.30 ns     0.86 ns
+==================================  ==========  ============
 
 ---------------
 9 Floorplan
@@ -765,6 +823,43 @@ The clock tree, the SRAMs and the pins stay frozen, and at most 300 cells are
 added or moved. The ECO revision is proved equivalent to the patched RTL,
 and the base revision's cycle trace stays unchanged. Both revisions are
 signed off against the same limits.
+
+The provision is measured on the routed base at ss, with extracted wires and
+the 5% derates, by ``make eco-provision``, which fails when a figure misses.
+The staging registers are the copies that the preparation step makes for
+the curvature choice and the start value engine (``crossing_seen``,
+``ping_seen``, ``curv_first_work``, ``curv_current_work``,
+``curv_above_work``, ``spacing_work`` and ``carrier_work``), and the
+curvature load register is ``multiplier_x``. The slack figure is the worst
+setup slack of any path that ends at one of them. The copy of
+``BEAM_START`` (``beam_u_base``) is reported but not held to the limit,
+because it is also the engine's running beam start, and its worst path is
+the u adder, which the ECO does not change.
+
+The density window is the bounding box of those registers, grown by 20 um
+on every side and clipped to the core. Its density is the area of the cells
+inside it, taps included and fillers left out, over the area of the rows
+inside it. A clock leaf is a clock buffer whose output drives register clock
+pins only, and it has spare fanout when it drives fewer than 16 sinks, the
+tree's leaf cluster size. The new flop takes the leaf with spare fanout that
+is nearest to ``ping_seen`` and ``crossing_seen`` among the leaves of the
+registers above, and that leaf must lie inside the window. The scan link of
+the new flop is not checked before the ECO.
+
+The figures of the routed base are given below.
+
+==============================  ==================================  =============================================
+Item                            Requirement                         Routed base
+==============================  ==================================  =============================================
+Density window                  registers grown by 20 um            x 3,313.2 to 3,601.6 um, y 700.8 to 857.8 um
+Placement density               below 60%                           47.7%
+Setup slack, held registers     at least 1 ns                       2.39 ns, from ``state`` to ``multiplier_x``
+Setup slack, ``beam_u_base``    reported only                       0.86 ns, from ``spacing_work`` through the
+                                                                    u adder
+Clock leaf                      fewer than 16 sinks, in the window  ``clkbuf_leaf_119_clk_core``, 6 sinks,
+                                                                    4.8 um from ``ping_seen`` and
+                                                                    ``crossing_seen``
+==============================  ==================================  =============================================
 
 --------------------
 14 Verification

@@ -6,6 +6,7 @@ import argparse
 import cmath
 import math
 import random
+import re
 import sys
 from pathlib import Path
 
@@ -102,6 +103,55 @@ def check_sine():
                     abs(model.table_sine(p) - 32767 * math.sin(angle)),
                     abs(model.table_cosine(p) - 32767 * math.cos(angle)))
     check("sine and cosine", worst <= 0.5, f"worst error {worst:.3f} LSB over 1024 phases (limit 0.5)")
+
+
+# ============================================================================
+# Sine table typed into the rotation lane
+# ============================================================================
+
+LANE_RTL = Path(__file__).resolve().parent.parent / "rtl" / "rotation_lane.sv"
+TABLE_CASE = re.compile(r"function\s+automatic\s+logic\s*\[14:0\]\s*quarter_sine\b.*?\bcase\s*\(index\)(.*?)\bendcase\b",
+                        re.S)
+TABLE_ENTRY = re.compile(r"8'd(\d+)\s*:\s*quarter_sine\s*=\s*15'd(\d+)\s*;")
+
+
+def check_lane_sine(path):
+    try:
+        text = path.read_text()
+    except OSError as error:
+        check("lane sine table", False, f"cannot read {path}: {error.strerror}")
+        return
+    case = TABLE_CASE.search(text)
+    if case is None:
+        check("lane sine table", False, f"no quarter_sine case table in {path}")
+        return
+
+    entries = {}
+    problems = []
+    for line in case.group(1).splitlines():
+        line = line.split("//")[0].strip()
+        if not line:
+            continue
+        entry = TABLE_ENTRY.fullmatch(line)
+        if entry is None:
+            problems.append(f"unparsed line '{line}'")
+            continue
+        index, value = int(entry.group(1)), int(entry.group(2))
+        if index in entries:
+            problems.append(f"index {index} given twice")
+        if index > 255 or value >= 1 << 15:
+            problems.append(f"entry {index} = {value} does not fit 8 and 15 bits")
+        entries[index] = value
+
+    missing = [i for i in range(256) if i not in entries]
+    if missing:
+        problems.append(f"{len(missing)} indices missing, first {missing[0]}")
+    for i in range(256):
+        if i in entries and entries[i] != model.SINE[i]:
+            problems.append(f"T[{i}] is {entries[i]} in the RTL and {model.SINE[i]} in the model")
+    check("lane sine table", not problems,
+          f"{len(entries)} entries of {path.name} equal the model's table" if not problems else
+          "; ".join(problems[:4]) + (f"; {len(problems) - 4} more" if len(problems) > 4 else ""))
 
 
 # ============================================================================
@@ -315,6 +365,8 @@ def main():
     parser = argparse.ArgumentParser(description="Self-checks of the reference model.")
     parser.add_argument("--corrupt", choices=CORRUPTIONS,
                         help="alter one value of the model or of the test input, to see the check fail")
+    parser.add_argument("--lane-rtl", type=Path, default=LANE_RTL,
+                        help="rotation lane source whose sine table is compared with the model's")
     arguments = parser.parse_args()
     if arguments.corrupt:
         corrupt(arguments.corrupt)
@@ -323,6 +375,7 @@ def main():
     generator = random.Random(7)
     check_fft(generator)
     check_sine()
+    check_lane_sine(arguments.lane_rtl)
     check_channelizer(np.random.default_rng(11), arguments.corrupt == "channelizer")
     check_recurrence(generator, 15.0 if arguments.corrupt == "recurrence" else 15.5)
     check_focusing(1.25 if arguments.corrupt == "focus" else 1.0, arguments.corrupt == "plan")

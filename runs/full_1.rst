@@ -57,11 +57,4 @@ unread by design; they are now listed under ``[[allow]]``. ``ir`` stopped
 because the east source points were those of the four-lane die; they now
 follow the three-lane floorplan. ``record`` needs a run with ``--record``.
 
-3. Run full-2
-=============
-
-After the layout closure (commit c008e76) the whole run passed 28 checks:
-setup +0.681 ns and hold +0.161 ns, electrical, clocks, IR drop (0.35% on
-VDD, 0.46% on VSS), equivalence, RTL match, gate-level simulation, LVS. DRC
-failed on five npc.2 markers, which stand in the pending list. The figures
-were recorded in ``runs/signoff.csv`` with ``--record``.
+The next whole run, after the layout closure, is recorded as run full-2.

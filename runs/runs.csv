@@ -17,4 +17,4 @@ place-1,placement with scan (3_place),4,45583,6291,437187,0.418,0.000,-0.150,,,p
 synth-top-lanes3,synthesis,3,36531,5821,353950.7,0.12,0.00,,,,synth_top.rst
 ci-1,clean copy through .ci/run (make test),4,45583,6291,437187,0.418,0.000,-0.150,,,place_early.rst
 full-1,whole sign-off (make signoff),3,40364,5821,410460,-0.664,,0.076,0,0,full_1.rst
-full-2,whole sign-off after closure,3,47964,5821,469480,0.681,0.000,0.161,,5,full_1.rst
+full-2,whole sign-off after closure,3,47964,5821,469480,0.681,0.000,0.161,,5,full_2.rst

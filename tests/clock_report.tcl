@@ -41,6 +41,9 @@ unset_timing_derate
 set_wire_rc -signal -layer met2
 set_wire_rc -clock  -layer met3
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  if {![file exists $::env(CLOCK_SPEF)]} {
+    fail "CLOCK_SPEF names no file"
+  }
   read_spef $::env(CLOCK_SPEF)
   set parasitics "extracted ($::env(CLOCK_SPEF))"
 } else {
@@ -116,65 +119,96 @@ proc clock_of {sink} {
   return [lsort -unique $names]
 }
 
-proc arrival {sink} {
-  set value [get_property [get_pins [pin_name $sink]] arrival_max_rise]
+proc arrival {sink edge offset} {
+  set value [get_property [get_pins [pin_name $sink]] arrival_max_$edge]
   if {![string is double -strict $value] || $value > 1e6} {
     fail "no clock arrival at [pin_name $sink]"
   }
-  return $value
+  return [expr {$value - $offset}]
 }
 
+# An SRAM reads at the falling edge and takes its inputs at the rising one,
+# so both edges of its clock pin count.
+set core_clock [lindex [get_clocks clk_core] 0]
+set fall_time  [sta::time_sta_ui [lindex [$core_clock waveform] 1]]
+
 set groups [dict create]
+set counts [dict create]
 foreach {label sinks} [list registers $register_pins srams $sram_pins] {
   foreach sink $sinks {
     set clocks [clock_of $sink]
     if {[llength $clocks] != 1} {
       fail "[pin_name $sink] is reached by clocks {$clocks}"
     }
-    dict lappend groups "$clocks $label" [arrival $sink]
+    set group "$clocks $label"
+    dict incr counts $group
+    dict lappend groups $group [arrival $sink rise 0.0]
+    if {$label eq "srams"} {
+      dict lappend groups $group [arrival $sink fall $fall_time]
+    }
   }
 }
 if {[dict exists $groups "clk_reg srams"]} {
   fail "an SRAM is clocked by clk_reg"
 }
-dict set groups "clk_core all" [concat [dict get $groups "clk_core registers"] [dict get $groups "clk_core srams"]]
-
-puts ""
-puts "Parasitics: $parasitics. Slow corner, no derates, rising edge, ns."
-puts [format "%-24s %6s %8s %8s %8s %8s" group sinks min mean max skew]
-set figures {}
-foreach group {{clk_core registers} {clk_core srams} {clk_core all} {clk_reg registers}} {
+foreach group {{clk_core registers} {clk_core srams} {clk_reg registers}} {
   if {![dict exists $groups $group]} {
     fail "no sinks in group $group"
   }
-  set values [dict get $groups $group]
+}
+dict set groups "clk_core all" [concat [dict get $groups "clk_core registers"] [dict get $groups "clk_core srams"]]
+dict set counts "clk_core all" [expr {[dict get $counts "clk_core registers"] + [dict get $counts "clk_core srams"]}]
+
+puts ""
+puts "Parasitics: $parasitics. Slow corner, no derates, ns."
+puts "Registers count at the rising edge, SRAM clock pins at both edges."
+puts [format "%-24s %6s %8s %8s %8s %8s" group sinks min mean max skew]
+foreach group {{clk_core registers} {clk_core srams} {clk_core all} {clk_reg registers}} {
+  set values  [dict get $groups $group]
   set minimum [tcl::mathfunc::min {*}$values]
   set maximum [tcl::mathfunc::max {*}$values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  set skew [expr {$maximum - $minimum}]
-  lappend figures $group $skew $maximum
-  puts [format "%-24s %6d %8.3f %8.3f %8.3f %8.3f" $group [llength $values] $minimum $mean $maximum $skew]
+  set mean    [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  dict set skews      $group [expr {$maximum - $minimum}]
+  dict set insertions $group $maximum
+  puts [format "%-24s %6d %8.3f %8.3f %8.3f %8.3f" $group [dict get $counts $group] \
+    $minimum $mean $maximum [dict get $skews $group]]
 }
 
 # ============================================================================
 # Bounds
 # ============================================================================
 
-# The specification states no skew or insertion bound. A bound given in the
-# environment is checked against every group.
-set misses 0
-foreach {group skew maximum} $figures {
-  if {[info exists ::env(CLOCK_SKEW_LIMIT_NS)] && $skew > $::env(CLOCK_SKEW_LIMIT_NS)} {
-    puts [format "miss: %s skew %.3f ns over %s ns" $group $skew $::env(CLOCK_SKEW_LIMIT_NS)]
-    incr misses
-  }
-  if {[info exists ::env(CLOCK_INSERTION_LIMIT_NS)] && $maximum > $::env(CLOCK_INSERTION_LIMIT_NS)} {
-    puts [format "miss: %s insertion %.3f ns over %s ns" $group $maximum $::env(CLOCK_INSERTION_LIMIT_NS)]
-    incr misses
+# The bounds hold every clk_core sink, SRAMs included. A bound given in the
+# environment replaces the specification's, to see the check fail.
+set skew_limit      0.65
+set insertion_limit 6.5
+if {[info exists ::env(CLOCK_SKEW_LIMIT_NS)]} {
+  set skew_limit $::env(CLOCK_SKEW_LIMIT_NS)
+}
+if {[info exists ::env(CLOCK_INSERTION_LIMIT_NS)]} {
+  set insertion_limit $::env(CLOCK_INSERTION_LIMIT_NS)
+}
+foreach limit [list $skew_limit $insertion_limit] {
+  if {![string is double -strict $limit] || $limit <= 0} {
+    fail "bound '$limit' is not a positive number"
   }
 }
-if {$misses > 0} {
-  fail "$misses bounds missed"
+
+set skew      [dict get $skews "clk_core all"]
+set insertion [dict get $insertions "clk_core all"]
+puts ""
+puts [format "clk_core skew      %6.3f ns, bound %.3f ns" $skew $skew_limit]
+puts [format "clk_core insertion %6.3f ns, bound %.3f ns" $insertion $insertion_limit]
+
+set misses {}
+if {$skew > $skew_limit} {
+  lappend misses [format "skew %.3f ns over %.3f ns" $skew $skew_limit]
+}
+if {$insertion > $insertion_limit} {
+  lappend misses [format "insertion %.3f ns over %.3f ns" $insertion $insertion_limit]
+}
+if {[llength $misses] > 0} {
+  fail "clk_core [join $misses {, }]"
 }
 puts "CLOCK REPORT PASS"
 exit 0
