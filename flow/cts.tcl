@@ -6,6 +6,8 @@ set clock_skew_limit 0.2
 set hold_margin      0.15
 set clock_buffers    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
+source [file dirname [info script]]/padding.tcl
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------

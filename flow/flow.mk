@@ -15,7 +15,7 @@ FLOW_ENV = RESULTS_DIR=$(BUILD) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FLOW) \
 FLOORPLAN_SCRIPTS := flow/2_floorplan.tcl flow/setup.tcl flow/floorplan.tcl flow/taps.tcl \
                      flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/power_sources.tcl \
                      flow/report_usage.tcl
-PLACE_SCRIPTS     := flow/3_place.tcl flow/setup.tcl flow/place.tcl flow/sram_capture.tcl \
+PLACE_SCRIPTS     := flow/3_place.tcl flow/setup.tcl flow/padding.tcl flow/place.tcl flow/sram_capture.tcl \
                      flow/scan_stitch.tcl flow/report_usage.tcl
 
 # The layout reads the flow platform's cell LEF (see flow/setup.tcl).
@@ -70,7 +70,7 @@ $(PLACED_IMAGE): $(PLACED_DEF)
 # ============================================================================
 
 CTS_DB       := $(BUILD)/4_cts.odb
-CTS_SCRIPTS  := flow/4_cts.tcl flow/setup.tcl flow/cts.tcl flow/report_timing.tcl \
+CTS_SCRIPTS  := flow/4_cts.tcl flow/setup.tcl flow/padding.tcl flow/cts.tcl flow/report_timing.tcl \
                 flow/report_usage.tcl
 CTS_INPUTS   := $(PLACED_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
                 $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(CTS_SCRIPTS)
@@ -95,7 +95,7 @@ $(CTS_DB): $(BUILD)/4_cts.sha256
 # ============================================================================
 
 ROUTED_DB     := $(BUILD)/5_route.odb
-ROUTE_SCRIPTS := flow/5_route.tcl flow/setup.tcl flow/route.tcl flow/extract.tcl \
+ROUTE_SCRIPTS := flow/5_route.tcl flow/setup.tcl flow/padding.tcl flow/route.tcl flow/extract.tcl \
                  flow/report_timing.tcl flow/report_usage.tcl
 ROUTE_INPUTS  := $(CTS_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
                  $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(ROUTE_SCRIPTS)
@@ -119,7 +119,7 @@ $(ROUTED_DB): $(BUILD)/5_route.sha256
 # ============================================================================
 
 REPAIRED_DB    := $(BUILD)/5_repair.odb
-REPAIR_SCRIPTS := flow/5_repair.tcl flow/setup.tcl flow/routed_repair.tcl flow/extract.tcl \
+REPAIR_SCRIPTS := flow/5_repair.tcl flow/setup.tcl flow/padding.tcl flow/routed_repair.tcl flow/extract.tcl \
                   flow/report_timing.tcl flow/report_usage.tcl
 REPAIR_INPUTS  := $(ROUTED_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
                   $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(REPAIR_SCRIPTS)

@@ -4,10 +4,15 @@
 
 set block [ord::get_db_block]
 
+# On extracted wires the flow's hold figure is within 3 ps of sign-off's, so
+# the hold margin only covers the wires that the ECO reroutes and the flat
+# timing of the chip. The setup margin keeps room near the sequencer.
 set slew_margin  20
 set cap_margin   20
 set setup_margin 0.2
-set hold_margin  0.15
+set hold_margin  0.05
+
+source [file dirname [info script]]/padding.tcl
 
 # ----------------------------------------------------------------------------
 # Extracted wires of the routed design

@@ -82,11 +82,3 @@ set_dont_use {
   sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
 }
-
-# ----------------------------------------------------------------------------
-# Placement padding
-# ----------------------------------------------------------------------------
-# The npc layer of conb_1 and and2_0 ends at the cell edge over a height that
-# most neighbours do not match, so an abutting o21ai, a32oi or buffer breaks
-# the kit's npc.2 spacing. Every legalization keeps one site on either side.
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
