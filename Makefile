@@ -62,6 +62,9 @@ EQUIV_NETLIST  ?= $(PLACED_NETLIST)
 EQUIV_WORK     ?= $(BUILD)/equiv/place
 SIGNOFF_OUT    := build/signoff
 
+# The included rules come first, so the default goal is named.
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk

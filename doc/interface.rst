@@ -19,7 +19,7 @@ output words is given in the Sabha-BF Receive Beamformer Specification,
 section 3.
 
 The top module is ``sabha_bf`` with the parameter ``LANES`` (3 to 6,
-default 4). No other top-level port starts with ``stave_``, ``beam_`` or
+default 3). No other top-level port starts with ``stave_``, ``beam_`` or
 ``reg_``.
 
 ---------
@@ -233,8 +233,9 @@ Address         Name                   Bits    Access  Reset        Takes effect
 
 The fields are defined as follows.
 
-* ``ID`` reads ``{16'h5AB0, LANES, 8'h01}``, which is 0x5AB00401 at four
-  lanes.
+* ``ID`` reads ``{16'h5AB0, LANES, 8'h01}``, which is 0x5AB00301 at the
+  default three lanes. It reads the same in both revisions, so the
+  revision is known from the layout that the chip takes, not from software.
 * ``STATUS`` bit 0 is ``ORDER_ERROR`` and bit 1 is ``INPUT_STALL``. Each is
   set by its event and cleared by writing 1.
 * ``DISCARD_COUNT`` counts dropped stave words and saturates at 65,535.

@@ -569,8 +569,9 @@ credit for the common part of the tree, both losses are bounded as follows.
 The table gives what each path class leaves for this term at ss once its own
 delays are taken. The SRAM figures come from its typical-only Liberty with
 the 10% derate and are estimates. The port delays are those of the worst
-path of each class on the routed base, with extracted wires and derates, and
-they include the hold delays that repair placed on the port inputs.
+path of each class on the routed layout of run full-2, with extracted wires
+and derates, and they include the hold delays that repair placed on the port
+inputs.
 
 ==========================  ===================  ==================================================  ==========
 Path                        Budget ns            Own delays                                          Left
@@ -594,13 +595,13 @@ The bounds and the figures of the routed base are listed below.
 ``make clock-report`` measures them on the final database with the repair
 stage's extracted wires, and fails when either bound is exceeded.
 
-==================================  ==========  ============
-Quantity                            Bound       Routed base
-==================================  ==========  ============
-``clk_core`` skew ``S``             0.65 ns     0.29 ns
-``clk_core`` insertion delay ``L``  6.5 ns      5.67 ns
-Clock term ``S + 0.1 L``            1.30 ns     0.86 ns
-==================================  ==========  ============
+==================================  ==========  ====================
+Quantity                            Bound       Routed base, full-4
+==================================  ==========  ====================
+``clk_core`` skew ``S``             0.65 ns     0.31 ns
+``clk_core`` insertion delay ``L``  6.5 ns      5.11 ns
+Clock term ``S + 0.1 L``            1.30 ns     0.82 ns
+==================================  ==========  ====================
 
 ---------------
 9 Floorplan
@@ -846,20 +847,22 @@ is nearest to ``ping_seen`` and ``crossing_seen`` among the leaves of the
 registers above, and that leaf must lie inside the window. The scan link of
 the new flop is not checked before the ECO.
 
-The figures of the routed base are given below.
+The figures of the routed base in run full-4 are given below.
 
-==============================  ==================================  =============================================
-Item                            Requirement                         Routed base
-==============================  ==================================  =============================================
-Density window                  registers grown by 20 um            x 3,313.2 to 3,601.6 um, y 700.8 to 857.8 um
-Placement density               below 60%                           47.7%
-Setup slack, held registers     at least 1 ns                       2.39 ns, from ``state`` to ``multiplier_x``
-Setup slack, ``beam_u_base``    reported only                       0.86 ns, from ``spacing_work`` through the
-                                                                    u adder
-Clock leaf                      fewer than 16 sinks, in the window  ``clkbuf_leaf_119_clk_core``, 6 sinks,
-                                                                    4.8 um from ``ping_seen`` and
-                                                                    ``crossing_seen``
-==============================  ==================================  =============================================
+============================  ========================  ===================================
+Item                          Requirement               Routed base, run full-4
+============================  ========================  ===================================
+Density window                registers grown by 20 um  x 3,315.0 to 3,600.6 um,
+                                                        y 698.1 to 857.8 um
+Placement density             below 60%                 45.7%
+Setup slack, held registers   at least 1 ns             2.23 ns, from ``state`` to
+                                                        ``multiplier_x``
+Setup slack, ``beam_u_base``  reported only             0.76 ns, from ``spacing_work``
+                                                        through the u adder
+Clock leaf                    fewer than 16 sinks,      ``clkbuf_leaf_5_clk_core``,
+                              in the window             11 sinks, 26.9 um from
+                                                        ``ping_seen`` and ``crossing_seen``
+============================  ========================  ===================================
 
 --------------------
 14 Verification
@@ -870,8 +873,9 @@ at the ports comes before the RTL. It writes the stimulus and the expected
 beam words into ``tests/cases/``, and it checks the focusing phase law of a
 point target against the physics rather than against the RTL. The
 self-checking SystemVerilog testbench reads the vectors and checks every
-port. It is written from this specification and the interface
-specification by an engineer other than the RTL's author.
+port. It was written from this specification and the interface
+specification in a work step separate from the RTL's, and it states its
+checks in the terms of these two documents.
 
 The bench runs are listed below. Together they take under 40 s.
 
