@@ -66,7 +66,9 @@
       "+test=zones",
       "+test=order",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=scan_mode",
+      "+test=job_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -94,6 +94,12 @@ Port             Dir   Width  Description
 The test ports are on the north edge. In functional operation ``scan_en``
 and ``scan_mode`` must be held at 0.
 
+While ``scan_mode`` is high, ``scan_en`` is low and both reset pins are
+high, the block runs as in functional operation except that no SRAM is read
+or written. A stave sample that arrives in that time is lost, and its slot
+in the history keeps the sample written four frames earlier, so the
+snapshots that read that slot differ from those of functional operation.
+
 ===============  ====  =====  ========================================================
 Port             Dir   Width  Description
 ===============  ====  =====  ========================================================
@@ -310,7 +316,8 @@ between the capture of its request and the rise of ``reg_ack``.
      - A request not yet acknowledged waits and is performed after the core
        reset ends, against the reset values. An access whose acknowledge
        left the core before the assertion may instead be acknowledged up to
-       three clk_reg edges after the assertion, with valid read data. If the
+       three clk_reg edges after the assertion, with the read data of that
+       access, as read before the assertion. If the
        reset ends before that request falls, the access is performed once
        more. A register written this way therefore holds either the written
        value or its reset value, and the order is free.

@@ -894,6 +894,12 @@ Run                   Stimulus
 ``core_reset``        ``rst_core_n`` alone in mid-traffic and during a register
                       access, then an access in the first cycle after it ends
 ``reg_reset``         ``rst_reg_n`` alone likewise
+``scan_mode``         ``scan_mode`` high over one instant in each of frames 4 to 7,
+                      one instant every 1,000 cycles, while no job, pass or
+                      output runs, so that those samples are not stored
+``job_reset``         ``rst_core_n`` during a channelizer job, the beam output and a
+                      read whose acknowledge is crossing, then traffic from the
+                      reset state
 ====================  ==================================================================
 
 The sign-off bench runs the default ``LANES``. Separate RTL runs at

@@ -186,13 +186,15 @@ class Case:
     notes: str
     segments: dict
     eco: bool = False
+    unwritten: tuple = ()
     keys: dict = field(default_factory=dict)
     runs: dict = field(default_factory=dict)
 
 
 def run_case(case):
     for label, segment in case.segments.items():
-        case.runs[label] = model.run_segment(segment.words, segment.writes)
+        unwritten = case.unwritten if label == "a" else ()
+        case.runs[label] = model.run_segment(segment.words, segment.writes, unwritten=unwritten)
     if case.eco:
         case.runs["eco"] = model.run_segment(case.segments["a"].words, case.segments["a"].writes, "eco")
 
@@ -427,6 +429,43 @@ def core_reset_case():
     return case
 
 
+def scan_mode_case():
+    # One instant in each of frames 4 to 7 is sent while scan_mode holds the SRAMs deselected, so
+    # each history SRAM misses one instant and keeps the sample four frames older in its place.
+    # An instant every 1,000 cycles leaves the rotation array and the recombiner idle from the end
+    # of the previous snapshot's output to the end of the frame.
+    targets = [
+        Target(0.30, sine_of(8, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 300, duration=900e-6),
+        Target(0.40, sine_of(19, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 260, duration=900e-6),
+    ]
+    snapshots = 9
+    unwritten = tuple(INSTANTS_PER_SNAPSHOT * frame + 10 for frame in range(4, 8))
+    sample_i, sample_q = echo_record(snapshots * INSTANTS_PER_SNAPSHOT, targets, 32, 200e-6, 16.0, 7)
+    writes = [write(0, ZONE_CURV, curvature_register(0.35))]
+    case = Case("scan_mode", "burst",
+                "Instants 74, 90, 106 and 122 are sent with scan_mode high, so their samples are not "
+                "stored and each history SRAM keeps the sample of four frames before.",
+                {"a": Segment(stave_words(sample_i, sample_q), writes)}, unwritten=unwritten)
+    run_case(case)
+    reference = case.runs["a"]
+    if reference.ingress.discard_count or reference.ingress.order_errors:
+        raise GenerationError("the scan_mode input must have no discarded words")
+
+    # Every unwritten instant must change the output of its own snapshot
+    for instant in unwritten:
+        others = [n for n in unwritten if n != instant]
+        alternative = model.run_segment(case.segments["a"].words, writes, unwritten=others)
+        snapshot = instant // INSTANTS_PER_SNAPSHOT
+        if alternative.snapshots[snapshot]["output"] == reference.snapshots[snapshot]["output"]:
+            raise GenerationError(f"unwritten instant {instant} is not visible in snapshot {snapshot}")
+    case.keys["instant_cycles"] = "1000"
+    case.keys["unwritten_instants"] = " ".join(str(n) for n in unwritten)
+    case.keys["visibility"] = "Each unwritten instant, stored alone, changes the output of its snapshot."
+    case.keys["targets"] = check_peaks(reference, targets, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING,
+                                       range(3, snapshots))
+    return case
+
+
 CASE_BUILDERS = {
     "basic": basic_case,
     "fullscale": fullscale_case,
@@ -434,6 +473,7 @@ CASE_BUILDERS = {
     "zones": zones_case,
     "order": order_case,
     "core_reset": core_reset_case,
+    "scan_mode": scan_mode_case,
 }
 
 

@@ -429,12 +429,19 @@ def form_beams(snapshot, settings, clamps=None):
 # ============================================================================
 
 class SabhaBF:
-    """Word-level model of one core reset segment."""
+    """Word-level model of one core reset segment.
 
-    def __init__(self, revision="base", lanes=4, writes=()):
+    unwritten lists instants, counted from the first accepted stave 0, whose
+    samples never reach the history SRAMs (sent while scan_mode holds them
+    deselected). Their slots keep the sample of the same branch four frames
+    earlier.
+    """
+
+    def __init__(self, revision="base", lanes=4, writes=(), unwritten=()):
         if revision not in REVISIONS:
             raise ValueError(f"unknown revision {revision!r}")
         self.revision = revision
+        self.unwritten = frozenset(unwritten)
         self.registers = RegisterFile(lanes)
         self.ingress = StaveIngress()
         self.pending_writes = {}
@@ -451,7 +458,8 @@ class SabhaBF:
         completed = []
         errors_before = self.ingress.order_errors
         for stave, sample_i, sample_q in self.ingress.push(tuser, tdata):
-            self.frames[stave].append((sample_i, sample_q))
+            stored = None if self.samples in self.unwritten else (sample_i, sample_q)
+            self.frames[stave].append(stored)
             if stave == STAVES - 1:
                 self.samples += 1
                 if self.samples % SNAPSHOT_INSTANTS == 0:
@@ -465,8 +473,14 @@ class SabhaBF:
         snapshot_words = [[None] * STAVES for _ in range(SUBBANDS)]
         for stave in range(STAVES):
             history = self.histories[stave]
+            frame = self.frames[stave]
+            if None in frame:
+                if history[TAPS - 1] is None:
+                    raise ValueError("an unwritten sample needs the frame four before it")
+                frame = [sample if sample is not None else history[TAPS - 1][branch]
+                         for branch, sample in enumerate(frame)]
             history[1:] = history[:-1]
-            history[0] = self.frames[stave]
+            history[0] = frame
             self.frames[stave] = []
             for subband, word in enumerate(channelize_stave(history, self.clamps)):
                 snapshot_words[subband][stave] = word
@@ -492,9 +506,9 @@ class SabhaBF:
         return record
 
 
-def run_segment(words, writes=(), revision="base", lanes=4):
+def run_segment(words, writes=(), revision="base", lanes=4, unwritten=()):
     """Model one segment from a core reset. words: (tuser, tdata); writes: (snapshot, addr, data)."""
-    model = SabhaBF(revision, lanes, writes)
+    model = SabhaBF(revision, lanes, writes, unwritten)
     for tuser, tdata in words:
         model.push(tuser, tdata)
     return model
@@ -561,9 +575,22 @@ def format_expected(words):
 # Case check
 # ============================================================================
 
+def read_unwritten(case_dir):
+    """Instants of segment a that case.txt lists as unwritten."""
+    path = Path(case_dir) / "case.txt"
+    if not path.exists():
+        return []
+    for line in path.read_text().splitlines():
+        key, _, value = line.partition("=")
+        if key.strip() == "unwritten_instants":
+            return [int(field) for field in value.split()]
+    return []
+
+
 def check_case(case_dir):
     """Recompute a case's expected files from its input and config. Returns the mismatch count."""
     case_dir = Path(case_dir)
+    unwritten = read_unwritten(case_dir)
     targets = [("a", "expected_a.txt", "base"), ("a", "expected_eco.txt", "eco"),
                ("b", "expected_b.txt", "base")]
     mismatches = 0
@@ -574,7 +601,8 @@ def check_case(case_dir):
             continue
         config_path = case_dir / f"config_{segment}.txt"
         writes = read_config(config_path) if config_path.exists() else []
-        model = run_segment(read_input(case_dir / f"input_{segment}.txt"), writes, revision)
+        model = run_segment(read_input(case_dir / f"input_{segment}.txt"), writes, revision,
+                            unwritten=unwritten if segment == "a" else ())
         got = output_words(model)
         want = read_expected(expected_path)
         checked += 1
