@@ -1,0 +1,275 @@
+.. ==========================================================================
+.. integration.rst : Sabha-BF hard block for chip integration
+.. ==========================================================================
+
+=====================================
+Sabha-BF Chip Integration Notes
+=====================================
+
+--------------
+1 Design
+--------------
+
+Sabha-BF is the focused cross-array receive beamformer of the sonar
+processor, delivered as one flat hard block (``sabha_bf``) in sky130 with
+``sky130_fd_sc_hd`` cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros. It stands between the transmit controller on its north side and the
+detection block on its south side, with the stave front end at its west
+edge. Its die and core are given in the Sabha-BF Receive Beamformer
+Specification, section 9.3, and its ports, register map and reset behaviour
+in the Sabha-BF Interface Specification.
+
+The block ships in two revisions, the base and the functional ECO, with the
+same pins, clock tree and SRAMs (section 9). Each revision has its own set
+of views, built by ``make handoff`` and listed in section 4.
+
+-------------------------
+2 Clocks and Resets
+-------------------------
+
+The block has two clocks and a reset for each. The table gives their
+sources in the chip and the insertion delay from each clock pin to the
+block's registers, as the timing models of the base revision give it (run
+handoff-1, with the block's 5% derate).
+
+==============  =========  =====================================  ==============================
+Port            Rate       Source                                 Insertion delay, ss / tt / ff
+==============  =========  =====================================  ==============================
+``clk_core``    80 MHz     chip core clock, shared with the       5.26 to 5.56 / 2.88 to 3.05 /
+                           stave front end and the detection      1.91 to 2.03 ns
+                           block, whose streams it times
+``clk_reg``     25 MHz     clock of the register master,          0.56 / 0.32 / 0.22 ns
+                           asynchronous to ``clk_core``
+``rst_core_n``  none       chip reset of the core domain,         none
+                           asserted asynchronously
+``rst_reg_n``   none       chip reset of the register port,       none
+                           asserted asynchronously
+==============  =========  =====================================  ==============================
+
+Each reset may be asserted alone and is released through a synchronizer of
+its own domain inside the block. In shift mode both clock pins take the
+tester's 20 MHz shift clock, and both resets are held still.
+
+Because every port budget counts from the block's mean register clock
+arrival (section 3.2), the chip's clock tree must bring ``clk_core`` to the
+neighbours' interface registers at the time it reaches the block's
+registers, that is about one insertion delay after the ``clk_core`` pin.
+The same holds for ``clk_reg`` at the register master.
+
+----------------------------
+3 Constraints by Mode
+----------------------------
+
+3.1 Modes
+=========
+
+The block is timed in two modes, each with an SDC file that the timer wrote
+out after reading the block's own constraints. Every value in them is a
+number, and they read no other file.
+
+=========  ======================  ============  ============  ===========  =============
+Mode       File                    ``clk_core``  ``clk_reg``   ``scan_en``  ``scan_mode``
+=========  ======================  ============  ============  ===========  =============
+func       ``sabha_bf_func.sdc``   12.5 ns       40.0 ns       0            0
+shift      ``sabha_bf_shift.sdc``  50.0 ns       50.0 ns       1            1
+=========  ======================  ============  ============  ===========  =============
+
+Both modes use a setup uncertainty of 0.35 ns and a hold uncertainty of
+50 ps, derates of 0.95 and 1.05 on cells and wires, and 0.90 and 1.10 on the
+SRAMs' own delays.
+
+3.2 What the Block Assumes of Its Neighbours
+============================================
+
+The input and output delays stand for the time spent outside the block.
+They are counted from the clock arrival at the block's register nearest the
+mean arrival, which the SDC names with ``-reference_pin``. That register
+may differ between the revisions. The table gives the budgets of both
+modes, in ns.
+
+==========================  =====  ============  ==================  ==================
+Ports                       Edge   Clock         Input, min / max    Output, min / max
+==========================  =====  ============  ==================  ==================
+``stave_*``                 west   clk_core      0 / 4.5             0 / 4.5
+``beam_*``                  south  clk_core      0 / 5.5             0 / 5.5
+``reg_*``                   north  clk_reg       0 / 20.0            0 / 20.0
+``scan_in``, ``scan_out``   north  clk_core,     0 / 2.5 in func,    0 / 2.5 in func,
+                                   clk_reg for   0 / 10.0 in shift   0 / 10.0 in shift
+                                   chain 8
+==========================  =====  ============  ==================  ==================
+
+Every input, the clock pins included, is driven by a
+``sky130_fd_sc_hd__buf_2``, every output drives 10 fF, and every net is held
+to 0.75 ns of slew. A neighbour that drives harder or loads less is on the
+safe side. ``scan_en`` and ``scan_mode`` are held by case analysis in both
+modes, so the chip must hold them static in the same way.
+
+The SDC also bounds the crossings between the two clocks and the paths from
+both reset pins to 12.5 ns without clock latency, with no hold check on
+them. Note that OpenSTA can neither replace nor remove an input delay that
+has a reference pin, so a chip SDC that reads these files must not set
+those ports' input delays again.
+
+-------------
+4 Views
+-------------
+
+The views of a revision lie in ``build/handoff/base`` or
+``build/handoff/eco``. None of them is committed. The table lists them with
+the corner or mode that each was written at.
+
+=======================  ==============================  =====================================================
+File                     Corner or mode                  Content
+=======================  ==============================  =====================================================
+``sabha_bf.gds``         all                             layout with the cells' and SRAMs' layouts merged,
+                                                         pins on datatype 16 over drawn metal on datatype 20,
+                                                         labels on datatype 5
+``sabha_bf.lef``         all                             abstract with the 190 pins and their antenna
+                                                         figures, li1 and met1 to met5 obstructed over
+                                                         the die
+``sabha_bf_<c>.lib``     ss_100C_1v60, tt_025C_1v80,     timing model, one file a corner
+                         ff_n40C_1v95
+``sabha_bf.v``           all                             final netlist, taps included, without fillers
+                                                         and without supply pins
+``sabha_bf_<c>.spef``    the same three corners          parasitics from the kit's OpenRCX rules, max at
+                                                         ss, nom at tt, min at ff
+``sabha_bf_<m>.sdc``     func, shift                     constraints of section 3
+``sabha_bf_pins.csv``    all                             pin order, a row a signal pin: pin, side, layer,
+                                                         x and y of the pin's centre in um
+=======================  ==============================  =====================================================
+
+Each timing model was written in a session with only its own corner
+loaded, from the functional SDC without its ``set_driving_cell`` lines and
+with the SPEF of that corner, because a driving cell would count into every
+arc and a second corner would lend its figures to the model. The SRAMs have
+a typical Liberty view only, which every corner uses.
+
+The setup and hold arcs of the models contain the block's own derates, so
+the chip must not derate them again. The clock-to-output arcs are written
+without them, and the chip's cell delay derate of 5% on the ``sabha_bf``
+cell restores the block's own figure. ``scan_en`` and ``scan_mode`` carry no
+arcs, since both modes hold them constant. Paths under the crossing and
+reset exceptions are not in the models.
+
+Every view was compared once with the routed database of its revision in
+run handoff-1, and ``make handoff-check`` repeats the comparison.
+
+--------------------------------------
+5 Floorplan, Pins and Keep-outs
+--------------------------------------
+
+Signal pins stand on three edges. The table gives each edge's neighbour and
+the span that its pins cover, measured from the die's south-west corner.
+
+=====  ======================  =================================  =====  ==============================  ===========
+Edge   Neighbour               Pins                               Layer  Span                            Pin shape
+=====  ======================  =================================  =====  ==============================  ===========
+north  transmit controller     ``reg_*``, ``clk_*``, ``rst_*``,   met2   x 2,245.95 to 4,510.07 um       0.14 x
+                               ``scan_*`` (107)                                                          0.485 um
+south  detection block         ``beam_*`` (42)                    met2   x 5,258.95 to 5,296.67 um       0.14 x
+                                                                                                         0.485 um
+west   stave front end         ``stave_*`` (39)                   met3   y 440.98 to 668.10 um           0.8 x 0.3 um
+east   none                    supply straps only                 met5   section 6
+=====  ======================  =================================  =====  ==============================  ===========
+
+The abstract obstructs li1 and met1 to met5 over the whole die, because the
+block's signals use met1 to met4 everywhere and met5 carries its straps.
+The chip can therefore route nothing across the block and reaches each pin
+at the die edge on the pin's own layer. The block needs no keep-out beyond
+its die. Along the pin spans the transmit controller and the detection
+block must leave room for their wires to reach the pins, and outside those
+spans they may abut the block.
+
+-----------------------------------------
+6 Power Connection and IR Drop
+-----------------------------------------
+
+The block has no power ring. Its met5 straps run the full width of the die,
+and the chip's met5 straps must continue every one of them at the west and
+east edges, at the same height and width. The table gives the straps, which
+the abstract and the GDS show as pins of ``VDD`` and ``VSS`` on met5 with a
+shape at each end (x 0 to 1.6 um and 5,562.8 to 5,564.4 um) and one along
+the strap.
+
+=====  ======  ========  ===========  ==============================
+Net    Straps  Width     Pitch        Centres
+=====  ======  ========  ===========  ==============================
+VDD    19      8.0 um    55.2 um      y 60.44 to 1,054.04 um
+VSS    20      8.0 um    55.2 um      y 32.84 to 1,081.64 um
+=====  ======  ========  ===========  ==============================
+
+The block drew 96.9 mW in the workload at ss in run full-2 (an estimate,
+with each SRAM at 6 mW), which is about 61 mA at 1.60 V, or 1.6 mA at each
+of the 38 ends of the VDD straps.
+
+The specification's static IR-drop limit of 3% per rail (48 mV) covers the
+chip and the block together, since their drops add. The block's share is
+1% (16 mV) per rail, which leaves 2% (32 mV) to the chip's grid up to the
+strap ends. In the last whole sign-off run (run full-2) the block dropped
+0.35% on VDD and 0.46% on VSS, with every strap end held at the supply.
+That figure holds only if the chip feeds every strap at both ends, and it
+rests on the SRAM power estimate of section 8.
+
+--------------------
+7 Scan and Test
+--------------------
+
+Every flip-flop is a mux-D scan flop on one of nine chains, which no clock
+crosses and none of which needs a lockup latch. The table gives the chains
+of the base revision. The ECO revision adds its one new flop to the chain of
+an existing ``clk_core`` leaf.
+
+==========  ============  ================================  =========
+Chains      Clock         Ports                             Flops
+==========  ============  ================================  =========
+0 to 6      ``clk_core``  ``scan_in[n]``, ``scan_out[n]``   717 each
+7           ``clk_core``  ``scan_in[7]``, ``scan_out[7]``   715
+8           ``clk_reg``   ``scan_in[8]``, ``scan_out[8]``   87
+==========  ============  ================================  =========
+
+In functional operation ``scan_en`` and ``scan_mode`` must both be held at
+0. For shift both are held at 1. ``scan_en`` then opens every clock gate,
+and ``scan_mode`` bypasses the reset synchronizers, so that the tester
+drives every asynchronous clear from the reset pins, and holds the SRAMs
+deselected, so that they are neither read nor written. The SRAMs are not
+covered by scan. Capture with ``scan_mode`` at 1 is not one of the block's
+timed modes.
+
+---------------------------------------------
+8 Estimates from the Typical-only SRAM Model
+---------------------------------------------
+
+The SRAMs come with a typical Liberty view only, which the block uses at
+every corner with twice the usual derate. The figures below rest on it and
+are therefore estimates.
+
+* The SRAM read path to the capture registers, which sets the block's
+  minimum period for ``clk_core`` at tt and ff in the timing models.
+* The block's power and, through it, the IR drop of section 6, with each
+  SRAM taken at 6 mW.
+* The slack of every path into or out of an SRAM at ss and ff.
+
+The models' port arcs start or end at registers, so none of them passes
+through an SRAM.
+
+--------------------
+9 Revisions
+--------------------
+
+The two revisions differ only in the preparation step of the Sabha-BF
+Receive Beamformer Specification, section 5.3, where a ping start and a zone
+crossing fall in the same step. The base revision then uses the next zone's
+curvature for one snapshot, and the ECO revision uses the first zone's
+curvature. The outcomes seen at the registers are given in the Sabha-BF
+Interface Specification, section 7, and its register map in section 6
+holds for both revisions.
+
+Both revisions have the same pins, pin order, abstract, clock tree and
+SRAMs. Their GDS, netlist, parasitics and timing models differ by the ECO's
+cells, and their SDC files by the reference register of section 3.2. The
+``ID`` register reads the same value in both.
+
+Both revisions ship. The chip takes the views of one folder, and the choice
+awaits the sonar integrator's approval of the transmit controller's
+short-range ping timing, which needs the ECO revision. Until then the chip
+can be built with either, since no pin or view format changes between them.

@@ -1,0 +1,197 @@
+# ============================================================================
+# handoff.mk : views of both revisions for chip integration
+# ============================================================================
+
+include tools/handoff.mk
+
+.PHONY: handoff handoff-check
+
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_REVISIONS ?= base eco
+
+# ============================================================================
+# Revisions
+# ============================================================================
+
+# Routed database, DEF, GDS and final netlist of each revision
+HANDOFF_DB_base      ?= $(FINAL_DB)
+HANDOFF_DEF_base     ?= $(FINAL_DEF)
+HANDOFF_GDS_base     ?= $(FINAL_GDS)
+HANDOFF_NETLIST_base ?= $(FINAL_NETLIST)
+
+ECO_BUILD            ?= build/$(TOP)_eco
+HANDOFF_DB_eco       ?= $(ECO_BUILD)/7_eco.odb
+HANDOFF_DEF_eco      ?= $(ECO_BUILD)/7_eco.def
+HANDOFF_GDS_eco      ?= $(ECO_BUILD)/7_eco.gds
+HANDOFF_NETLIST_eco  ?= $(ECO_BUILD)/7_eco.v
+
+# ============================================================================
+# Corners and modes
+# ============================================================================
+
+# The slow corner comes first: the constraints name its library in every
+# set_driving_cell, and that name is taken out of the written SDC.
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES   := func shift
+
+# Extraction rules of each corner
+HANDOFF_RC_ss_100C_1v60 := max
+HANDOFF_RC_tt_025C_1v80 := nom
+HANDOFF_RC_ff_n40C_1v95 := min
+
+handoff_cell_lib = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
+
+HANDOFF_RC_CORNERS := $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_RC_$(corner)))
+HANDOFF_LIBS       := $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call handoff_cell_lib,$(corner)))
+HANDOFF_CELL_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_cell_lib,$(corner)))
+
+HANDOFF_LIBRARY_LEFS := $(TECH_LEF) $(LAYOUT_CELL_LEF) $(SRAM_LEF_FLOW)
+
+# ============================================================================
+# Views of one revision
+# ============================================================================
+
+# $(1) is the revision. Each group of views has a content stamp of its own,
+# and every session writes its log under work/.
+define handoff_views
+
+HANDOFF_OUT_$(1)   := $(HANDOFF_DIR)/$(1)
+HANDOFF_SPEF_$(1)  := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/$(TOP)_$$(corner).spef)
+HANDOFF_LIB_$(1)   := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/$(TOP)_$$(corner).lib)
+HANDOFF_SDC_$(1)   := $$(foreach mode,$(HANDOFF_MODES),$$(HANDOFF_OUT_$(1))/$(TOP)_$$(mode).sdc)
+HANDOFF_VIEWS_$(1) := $$(HANDOFF_OUT_$(1))/$(TOP).gds $$(HANDOFF_OUT_$(1))/$(TOP).lef \
+                      $$(HANDOFF_OUT_$(1))/$(TOP)_pins.csv $$(HANDOFF_OUT_$(1))/$(TOP).v \
+                      $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_LIB_$(1)) $$(HANDOFF_SDC_$(1))
+HANDOFF_ENV_$(1)    = HANDOFF_DB=$$(HANDOFF_DB_$(1)) HANDOFF_OUT=$$(HANDOFF_OUT_$(1)) \
+                      SRAM_LIB=$$(SRAM_LIB_FLOW)
+
+handoff: $$(HANDOFF_VIEWS_$(1))
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+$$(HANDOFF_OUT_$(1))/work/spef.sha256: force $$(HANDOFF_DB_$(1))
+	$$(call content_stamp,$$(HANDOFF_DB_$(1)) flow/handoff_spef.tcl tools/handoff.mk,$(HANDOFF_RC_CORNERS))
+
+$$(HANDOFF_SPEF_$(1)) &: $$(HANDOFF_OUT_$(1))/work/spef.sha256
+	$$(HANDOFF_ENV_$(1)) HANDOFF_RC_CORNERS='$(HANDOFF_RC_CORNERS)' \
+	  $$(HANDOFF_PNR) flow/handoff_spef.tcl > $$(HANDOFF_OUT_$(1))/work/spef.log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_OUT_$(1))/work/spef.log; exit 1; }
+	grep -h '^handoff:' $$(HANDOFF_OUT_$(1))/work/spef.log
+
+# ----------------------------------------------------------------------------
+# Constraints by mode
+# ----------------------------------------------------------------------------
+# The timer reads each mode's constraints on the routed block and writes
+# them out resolved, so that they stand without the project's files.
+$$(HANDOFF_OUT_$(1))/work/sdc.sha256: force $$(HANDOFF_DB_$(1)) $$(SRAM_LIB_FLOW)
+	$$(call content_stamp,$$(HANDOFF_DB_$(1)) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) \
+	  $(SIGNOFF_HELPERS)/sdc.tcl $$(SRAM_LIB_FLOW) $(HANDOFF_CELL_LIBS) \
+	  flow/handoff_sdc.tcl tools/handoff.mk,$(HANDOFF_MODES))
+
+$$(HANDOFF_OUT_$(1))/$(TOP)_%.sdc $$(HANDOFF_OUT_$(1))/work/%_slack.txt: \
+    $$(HANDOFF_OUT_$(1))/work/sdc.sha256 $$(HANDOFF_SPEF_$(1))
+	$$(HANDOFF_ENV_$(1)) HANDOFF_MODE=$$* HANDOFF_LIBS='$(HANDOFF_LIBS)' \
+	  $$(HANDOFF_PNR) flow/handoff_sdc.tcl > $$(HANDOFF_OUT_$(1))/work/sdc_$$*.log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_OUT_$(1))/work/sdc_$$*.log; exit 1; }
+	grep -h '^handoff:' $$(HANDOFF_OUT_$(1))/work/sdc_$$*.log
+
+# The timing models are written from the functional constraints without
+# the driving cells, which would otherwise count into every arc.
+$$(HANDOFF_OUT_$(1))/work/model.sdc: $$(HANDOFF_OUT_$(1))/$(TOP)_func.sdc
+	grep -v '^set_driving_cell ' $$< > $$@
+	test "$$$$(grep -c '^set_driving_cell ' $$<)" -gt 0
+	! grep -q 'set_driving_cell' $$@
+
+# ----------------------------------------------------------------------------
+# Timing models, one corner a session
+# ----------------------------------------------------------------------------
+$$(HANDOFF_OUT_$(1))/work/liberty.sha256: force $$(HANDOFF_DB_$(1)) $$(SRAM_LIB_FLOW)
+	$$(call content_stamp,$$(HANDOFF_DB_$(1)) $$(SRAM_LIB_FLOW) $(HANDOFF_CELL_LIBS) \
+	  flow/handoff_liberty.tcl tools/handoff.mk,)
+
+$$(HANDOFF_OUT_$(1))/$(TOP)_%.lib: $$(HANDOFF_OUT_$(1))/work/liberty.sha256 \
+    $$(HANDOFF_OUT_$(1))/work/model.sdc $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef
+	$$(HANDOFF_ENV_$(1)) HANDOFF_CORNER=$$* HANDOFF_CELL_LIB=$$(call handoff_cell_lib,$$*) \
+	  $$(HANDOFF_PNR) flow/handoff_liberty.tcl > $$(HANDOFF_OUT_$(1))/work/liberty_$$*.log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_OUT_$(1))/work/liberty_$$*.log; exit 1; }
+	grep -h '^handoff:' $$(HANDOFF_OUT_$(1))/work/liberty_$$*.log
+
+# ----------------------------------------------------------------------------
+# Abstract and pin order
+# ----------------------------------------------------------------------------
+$$(HANDOFF_OUT_$(1))/work/abstract.sha256: force $$(HANDOFF_DB_$(1))
+	$$(call content_stamp,$$(HANDOFF_DB_$(1)) flow/handoff_abstract.tcl tools/handoff.mk,)
+
+$$(HANDOFF_OUT_$(1))/$(TOP).lef $$(HANDOFF_OUT_$(1))/$(TOP)_pins.csv &: \
+    $$(HANDOFF_OUT_$(1))/work/abstract.sha256
+	$$(HANDOFF_ENV_$(1)) $$(HANDOFF_PNR) flow/handoff_abstract.tcl \
+	  > $$(HANDOFF_OUT_$(1))/work/abstract.log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_OUT_$(1))/work/abstract.log; exit 1; }
+	grep -h '^handoff:' $$(HANDOFF_OUT_$(1))/work/abstract.log
+
+# ----------------------------------------------------------------------------
+# Netlist and GDS
+# ----------------------------------------------------------------------------
+$$(HANDOFF_OUT_$(1))/$(TOP).v: $$(HANDOFF_NETLIST_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	grep -q '^module $(TOP) *(' $$@
+
+$$(HANDOFF_OUT_$(1))/work/gds.sha256: force $$(HANDOFF_GDS_$(1)) $$(HANDOFF_DEF_$(1))
+	$$(call content_stamp,$$(HANDOFF_GDS_$(1)) $$(HANDOFF_DEF_$(1)) flow/handoff_gds.py,$(SRAM_NAME))
+
+$$(HANDOFF_OUT_$(1))/$(TOP).gds: $$(HANDOFF_OUT_$(1))/work/gds.sha256
+	$$(PYTHON_EXE) flow/handoff_gds.py --gds $$(HANDOFF_GDS_$(1)) --def $$(HANDOFF_DEF_$(1)) \
+	  --sram $(SRAM_NAME) --output $$@ > $$(HANDOFF_OUT_$(1))/work/gds.log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_OUT_$(1))/work/gds.log; exit 1; }
+	grep -h '^handoff_gds:' $$(HANDOFF_OUT_$(1))/work/gds.log
+
+# ----------------------------------------------------------------------------
+# Checks against the routed database
+# ----------------------------------------------------------------------------
+HANDOFF_CHECKS_$(1) := $$(HANDOFF_OUT_$(1))/checks/lef_pins.passed \
+    $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/checks/liberty_$$(corner).passed) \
+    $$(foreach mode,$(HANDOFF_MODES),$$(HANDOFF_OUT_$(1))/checks/timing_$$(mode).passed)
+
+handoff-check: $$(HANDOFF_CHECKS_$(1))
+
+$$(HANDOFF_OUT_$(1))/checks/lef_pins.passed: tests/check_lef_pins.py $$(HANDOFF_DEF_$(1)) \
+    $$(HANDOFF_OUT_$(1))/$(TOP).lef $$(HANDOFF_OUT_$(1))/$(TOP)_pins.csv $$(SRAM_LEF_FLOW)
+	@mkdir -p $$(@D)
+	$$(PYTHON_EXE) tests/check_lef_pins.py --lef $$(HANDOFF_OUT_$(1))/$(TOP).lef \
+	  --def $$(HANDOFF_DEF_$(1)) --pins $$(HANDOFF_OUT_$(1))/$(TOP)_pins.csv \
+	  $$(addprefix --library-lef ,$$(HANDOFF_LIBRARY_LEFS)) > $$(@:.passed=.log) 2>&1 \
+	  || { tail -n 30 $$(@:.passed=.log); exit 1; }
+	tail -n 1 $$(@:.passed=.log)
+	touch $$@
+
+$$(HANDOFF_OUT_$(1))/checks/liberty_%.passed: tests/check_liberty_arcs.tcl \
+    $$(HANDOFF_OUT_$(1))/$(TOP)_%.lib $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef $$(HANDOFF_OUT_$(1))/work/model.sdc
+	@mkdir -p $$(@D)
+	CHECK_DB=$$(HANDOFF_DB_$(1)) CHECK_CELL_LIB=$$(call handoff_cell_lib,$$*) \
+	  CHECK_SRAM_LIB=$$(SRAM_LIB_FLOW) CHECK_SPEF=$$(HANDOFF_OUT_$(1))/$(TOP)_$$*.spef \
+	  CHECK_SDC=$$(HANDOFF_OUT_$(1))/work/model.sdc CHECK_LIBERTY=$$(HANDOFF_OUT_$(1))/$(TOP)_$$*.lib \
+	  $$(HANDOFF_TIMER) tests/check_liberty_arcs.tcl > $$(@:.passed=.log) 2>&1 \
+	  || { tail -n 30 $$(@:.passed=.log); exit 1; }
+	tail -n 2 $$(@:.passed=.log)
+	touch $$@
+
+# The views are timed from their own folder, so that nothing of the project
+# can stand in for a missing file.
+$$(HANDOFF_OUT_$(1))/checks/timing_%.passed: tests/check_timing_views.tcl \
+    $$(HANDOFF_OUT_$(1))/$(TOP)_%.sdc $$(HANDOFF_OUT_$(1))/work/%_slack.txt \
+    $$(HANDOFF_OUT_$(1))/$(TOP).v $$(HANDOFF_SPEF_$(1))
+	@mkdir -p $$(@D)
+	cd $$(HANDOFF_OUT_$(1)) && \
+	  CHECK_NETLIST=$(TOP).v CHECK_SDC=$(TOP)_$$*.sdc CHECK_REFERENCE=work/$$*_slack.txt \
+	  CHECK_SRAM_LIB=$$(abspath $$(SRAM_LIB_FLOW)) CHECK_LIBS='$(HANDOFF_LIBS)' \
+	  CHECK_SPEFS='$$(foreach corner,$(HANDOFF_CORNERS),$$(corner) $(TOP)_$$(corner).spef)' \
+	  $$(HANDOFF_TIMER) $$(abspath tests/check_timing_views.tcl) > checks/timing_$$*.log 2>&1 \
+	  || { tail -n 30 checks/timing_$$*.log; exit 1; }
+	tail -n 2 $$(@:.passed=.log)
+	touch $$@
+
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_views,$(revision))))
