@@ -28,23 +28,27 @@ of views, built by ``make handoff`` and listed in section 4.
 -------------------------
 
 The block has two clocks and a reset for each. The table gives their
-sources in the chip and the insertion delay from each clock pin to the
-block's registers, as the timing models of the base revision give it (run
-handoff-1, with the block's 5% derate).
+sources in the chip and the mean insertion delay from each clock pin to the
+block's registers, as sign-off measured it on the base revision in run
+full-4, with extracted wires and without derates.
 
 ==============  =========  =====================================  ==============================
 Port            Rate       Source                                 Insertion delay, ss / tt / ff
 ==============  =========  =====================================  ==============================
-``clk_core``    80 MHz     chip core clock, shared with the       5.26 to 5.56 / 2.88 to 3.05 /
-                           stave front end and the detection      1.91 to 2.03 ns
+``clk_core``    80 MHz     chip core clock, shared with the       5.03 / 2.80 / 1.86 ns
+                           stave front end and the detection
                            block, whose streams it times
-``clk_reg``     25 MHz     clock of the register master,          0.56 / 0.32 / 0.22 ns
+``clk_reg``     25 MHz     clock of the register master,          0.68 / 0.38 / 0.26 ns
                            asynchronous to ``clk_core``
 ``rst_core_n``  none       chip reset of the core domain,         none
                            asserted asynchronously
 ``rst_reg_n``   none       chip reset of the register port,       none
                            asserted asynchronously
 ==============  =========  =====================================  ==============================
+
+The ``clk_core`` arrivals at ss spread from 4.80 to 5.11 ns over the
+registers and SRAMs (the clock report of run full-4), within the bounds of
+the Sabha-BF Receive Beamformer Specification, section 8.1.
 
 Each reset may be asserted alone and is released through a synchronizer of
 its own domain inside the block. In shift mode both clock pins take the
@@ -198,26 +202,26 @@ VDD    19      8.0 um    55.2 um      y 60.44 to 1,054.04 um
 VSS    20      8.0 um    55.2 um      y 32.84 to 1,081.64 um
 =====  ======  ========  ===========  ==============================
 
-The block drew 96.9 mW in the workload at ss in run full-2 (an estimate,
+The block drew 96.9 mW in the workload at ss in run full-4 (an estimate,
 with each SRAM at 6 mW), which is about 61 mA at 1.60 V, or 1.6 mA at each
 of the 38 ends of the VDD straps.
 
 The specification's static IR-drop limit of 3% per rail (48 mV) covers the
-chip and the block together, since their drops add. The block's share is
-1% (16 mV) per rail, which leaves 2% (32 mV) to the chip's grid up to the
-strap ends. In the last whole sign-off run (run full-2) the block dropped
-0.35% on VDD and 0.46% on VSS, with every strap end held at the supply.
-That figure holds only if the chip feeds every strap at both ends, and it
-rests on the SRAM power estimate of section 8.
+chip and the block together, since their drops add. The block's share is 1%
+(16 mV) per rail, which leaves 2% (32 mV) to the chip's grid up to the strap
+ends. The block's grid meets that share, as the specification's section 10
+shows. In run full-4 the block dropped at most 0.46% (7.3 mV) on its worse
+rail, with every strap end held at the supply. That figure holds only if the
+chip feeds every strap at both ends, and it rests on the SRAM power estimate
+of section 8.
 
 --------------------
 7 Scan and Test
 --------------------
 
 Every flip-flop is a mux-D scan flop on one of nine chains, which no clock
-crosses and none of which needs a lockup latch. The table gives the chains
-of the base revision. The ECO revision adds its one new flop to the chain of
-an existing ``clk_core`` leaf.
+crosses and none of which needs a lockup latch. The table gives the chains,
+which are the same in both revisions, because the ECO adds no flop.
 
 ==========  ============  ================================  =========
 Chains      Clock         Ports                             Flops

@@ -710,7 +710,11 @@ met1 followpin rails, met4 vertical straps and met5 horizontal straps. Over
 the SRAMs only met5 is used, and it joins the macros' met4 supply rings
 (``vccd1``, ``vssd1``). The chip's met5 straps continue through the block's
 west and east edges, so the supply sources for sign-off are those strap
-ends. The block is one level, so the whole limit belongs to it.
+ends. The block's drop adds to that of the chip's grid up to those ends, so
+the limit is shared: the block takes 1% (16 mV) a rail and leaves 2% to the
+chip, as the Sabha-BF Chip Integration Notes, section 6, state. The minimum
+grid derived below meets only the whole limit, and the grid that the flow
+builds meets the block's share.
 
 Static IR drop is judged at ss, 1.60 V, 100 C, and must stay within 3%
 (48 mV) on each rail. The block power below is an estimate, and it is
@@ -755,8 +759,8 @@ The grid that the flow builds is denser than this minimum, because the
 straps also feed the SRAM columns from both sides. It has met5 straps of
 8.0 um at a pitch of 55.2 um (19 for VDD, 20 for VSS) and met4 straps of
 1.6 um at 41.4 um outside the macros. By the met5 case above, with 2.6 mA a
-strap over 19.7 ohm, its drop is about 13 mV. The measured figure is the
-sign-off run's, given in the README.
+strap over 19.7 ohm, its drop is about 13 mV, within the block's 16 mV. The
+measured figure is the sign-off run's, given in the README.
 
 --------------------
 11 Scan and Test
