@@ -169,11 +169,16 @@ $(EQUIV_WORK)/passed: $(EQUIV_WORK)/inputs.sha256 $(EQUIV_NETLIST) $(NETLIST)
 early: $(PLACED_DEF) views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# The own checks run even when sign-off fails, so that one run shows every miss.
+# Both revisions are signed off, one whole run at a time, and the own checks
+# run even when sign-off fails, so that one run shows every miss. Extra
+# flags such as --record or --release go in SIGNOFF_FLAGS.
+SIGNOFF_FLAGS ?=
+
 signoff: views $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=$$?; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -1,0 +1,181 @@
+# ============================================================================
+# eco.mk : functional ECO on the base's routed database
+# ============================================================================
+
+ECO_BUILD   := build/$(TOP)_eco
+ECO_BASE    ?= build/$(TOP)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# The base's sources are named here, not through RTL_FILES, which the
+# sub-makes below set to the patched copy.
+ECO_BASE_RTL  := $(sort $(wildcard rtl/*.sv))
+ECO_RTL_DIR   := $(ECO_BUILD)/rtl
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(ECO_BASE_RTL))
+ECO_DESIGN    := $(ECO_BUILD)/design.json
+ECO_NETLIST   := $(ECO_BUILD)/synth/$(TOP).v
+
+.PHONY: eco eco-rtl eco-synth eco-equiv eco-signoff eco-checks eco-cells eco-trace eco-scan
+
+eco: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.gds
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+
+eco-rtl: $(ECO_RTL_FILES) $(ECO_DESIGN)
+
+$(ECO_BUILD)/rtl.sha256: force
+	$(call content_stamp,$(ECO_BASE_RTL) $(ECO_PATCHES),)
+
+# The copy is patched in a scratch folder and moved in whole, so that a patch
+# that fails to apply leaves no half-patched sources behind.
+$(ECO_RTL_FILES) &: $(ECO_BUILD)/rtl.sha256
+	rm -rf $(ECO_BUILD)/patching
+	mkdir -p $(ECO_BUILD)/patching
+	cp -r rtl $(ECO_BUILD)/patching/rtl
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_BUILD)/patching -p1 --forward --no-backup-if-mismatch -r - < $$patch; \
+	done
+	! find $(ECO_BUILD)/patching -name '*.orig' -o -name '*.rej' | grep -q .
+	rm -rf $(ECO_RTL_DIR)
+	mv $(ECO_BUILD)/patching/rtl $(ECO_RTL_DIR)
+	rmdir $(ECO_BUILD)/patching
+
+$(ECO_DESIGN): design.json eco/design.py $(ECO_BUILD)/rtl.sha256
+	python3 eco/design.py --design design.json --rtl $(ECO_RTL_DIR) --revision eco --output $@
+
+# ============================================================================
+# Synthesis of the patched sources
+# ============================================================================
+
+# The base's own rule, with the same script and settings, in the ECO folder
+eco-synth: $(ECO_RTL_FILES)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)'
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+# The base's products that the ECO reads. The routed database is the one
+# that the base's own rules rebuild.
+ECO_BASE_DB      := $(ECO_BASE)/6_final.odb
+ECO_BASE_NETLIST := $(ECO_BASE)/6_final.v
+ECO_BASE_DEF     := $(ECO_BASE)/6_final.def
+ECO_BASE_SYNTH   := $(ECO_BASE)/synth/$(TOP).v
+ECO_BASE_SPEF    ?= $(ECO_BASE)/5_repair
+ECO_BASE_SPEFS   := $(ECO_BASE_SPEF)_slow.spef $(ECO_BASE_SPEF)_fast.spef
+ECO_SRAM_LIB     := $(ECO_BASE)/views/$(SRAM_NAME).lib
+ECO_SRAM_LEF     := $(ECO_BASE)/views/$(SRAM_NAME).lef
+
+ECO_PATCH        := $(ECO_BUILD)/eco_patch.tcl
+ECO_LOGS         := $(ECO_BUILD)/logs
+ECO_PATCH_INPUTS := $(ECO_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) flow/eco_patch.py \
+                    $(CELL_LIB_SLOW) $(ECO_SRAM_LIB)
+
+$(ECO_BUILD)/eco_patch.sha256: force eco-synth $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_SRAM_LIB)
+	$(call content_stamp,$(ECO_PATCH_INPUTS),)
+
+$(ECO_PATCH): $(ECO_BUILD)/eco_patch.sha256
+	@mkdir -p $(ECO_LOGS)
+	python3 flow/eco_patch.py --liberty $(CELL_LIB_SLOW) --liberty $(ECO_SRAM_LIB) \
+	  --base $(ECO_BASE_SYNTH) --patched $(ECO_NETLIST) --layout $(ECO_BASE_NETLIST) \
+	  --placement $(ECO_BASE_DEF) --output $@ > $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_patch.log; exit 1; }
+	grep -v '^eco_patch: changed ' $(ECO_LOGS)/eco_patch.log
+
+# ============================================================================
+# ECO stage
+# ============================================================================
+
+ECO_DB           := $(ECO_BUILD)/7_eco.odb
+ECO_DEF          := $(ECO_BUILD)/7_eco.def
+ECO_FINAL        := $(ECO_BUILD)/7_eco.v
+ECO_GDS          := $(ECO_BUILD)/7_eco.gds
+ECO_SCRIPTS      := flow/7_eco.tcl flow/eco.tcl flow/setup.tcl flow/padding.tcl flow/extract.tcl \
+                    flow/report_timing.tcl flow/report_usage.tcl
+ECO_STAGE_INPUTS := $(ECO_PATCH) $(ECO_BASE_DB) $(ECO_BASE_SPEFS) \
+                    $(SDC_FLOW) $(SDC_COMMON) $(ECO_SRAM_LIB) $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(ECO_SCRIPTS)
+ECO_SUMMARY      := '^eco: cells\|^eco: [0-9]\|^eco: antenna\|^eco: placement\|^eco: the base\|^eco: timing\|^worst slack\|^tns\|^usage:'
+
+ECO_ENV = RESULTS_DIR=$(ECO_BUILD) BASE_DB=$(ECO_BASE_DB) BASE_SPEF=$(ECO_BASE_SPEF) \
+          ECO_PATCH=$(ECO_PATCH) SDC_FILE=$(SDC_FLOW) SRAM_LIB=$(ECO_SRAM_LIB) SRAM_LEF=$(ECO_SRAM_LEF)
+
+# The base's repair stage writes its extracted wires beside its database.
+$(ECO_BASE_SPEFS): $(ECO_BASE_DB) ;
+
+$(ECO_BUILD)/7_eco.sha256: force $(ECO_PATCH) $(ECO_BASE_DB) $(ECO_BASE_SPEFS)
+	$(call content_stamp,$(ECO_STAGE_INPUTS),PNR=$(PNR))
+
+# A stop file left from an earlier run would end the detailed route at once.
+# The routed netlist is then compared with the patched one over random
+# patterns, which finds a wrong patch in seconds, ahead of the proof.
+$(ECO_DB) $(ECO_DEF) $(ECO_FINAL) $(ECO_BUILD)/7_eco_frozen.toml &: $(ECO_BUILD)/7_eco.sha256
+	@test -n '$(strip $(PNR))' || { echo 'eco.mk: PNR, the layout command, is not set'; exit 1; }
+	@mkdir -p $(ECO_LOGS)
+	rm -f $(ECO_BUILD)/7_eco.stop
+	$(ECO_ENV) $(PNR) flow/7_eco.tcl > $(ECO_LOGS)/7_eco.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/7_eco.log; exit 1; }
+	grep -h $(ECO_SUMMARY) $(ECO_LOGS)/7_eco.log
+	python3 flow/eco_patch.py --liberty $(CELL_LIB_SLOW) --liberty $(ECO_SRAM_LIB) \
+	  --patched $(ECO_NETLIST) --check $(ECO_FINAL)
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+ECO_GDS_INPUTS := $(ECO_DEF) flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(LAYOUT_CELL_LEF) \
+                  $(ECO_SRAM_LEF) $(CELL_GDS) $(SRAM_GDS)
+
+$(ECO_BUILD)/7_eco_gds.sha256: force $(ECO_DEF)
+	$(call content_stamp,$(ECO_GDS_INPUTS),)
+
+$(ECO_GDS): $(ECO_BUILD)/7_eco_gds.sha256
+	@test -f '$(KLAYOUT_TECH)' || { echo 'eco.mk: no KLayout technology at $(KLAYOUT_TECH)'; exit 1; }
+	$(PYTHON_EXE) flow/gds.py --technology $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) --lef $(LAYOUT_CELL_LEF) --lef $(ECO_SRAM_LEF) \
+	  --layout $(CELL_GDS) --layout $(SRAM_GDS) \
+	  --def $(ECO_DEF) --output $@ > $(ECO_LOGS)/7_eco_gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/7_eco_gds.log; exit 1; }
+	grep -h '^gds:' $(ECO_LOGS)/7_eco_gds.log
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The base's proof rule, on the ECO netlist against the patched sources. The
+# ECO netlist is taken as built, so that the sub-make does not redo it.
+eco-equiv: $(ECO_FINAL) eco-synth
+	$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)' \
+	  EQUIV_NETLIST=$(ECO_FINAL) EQUIV_WORK=$(ECO_BUILD)/equiv/eco -o $(ECO_FINAL)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_OUT    := $(SIGNOFF_OUT)/eco
+
+# The own checks run even when sign-off fails, so that one run shows every
+# miss. The sub-make is named through a variable of its own, because a line
+# that names MAKE runs even under make -n, and this one starts sign-off.
+ECO_CHECKS_MAKE = $(MAKE) --no-print-directory eco-checks ECO_BASE=$(ECO_BASE)
+
+eco-signoff: $(ECO_DEF) $(ECO_GDS) $(ECO_DESIGN) eco-synth
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D base=$(ECO_BASE) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=$$?; \
+	$(ECO_CHECKS_MAKE) || status=1; \
+	exit $$status
+
+# ============================================================================
+# Own checks of the ECO revision
+# ============================================================================
+
+eco-checks: eco-equiv eco-cells eco-trace eco-scan
+
+eco-cells: $(ECO_DEF)
+	python3 tests/eco_cells.py $(ECO_LOGS)/7_eco.log $(ECO_SIGNOFF_OUT)/report.json
+
+eco-trace: $(ECO_RTL_FILES)
+	tests/eco_trace.sh $(ECO_RTL_DIR)
+
+eco-scan: $(ECO_FINAL)
+	tests/scan_shift.sh $(ECO_FINAL)

@@ -1,0 +1,605 @@
+# ============================================================================
+# eco_patch.py : functional patch from the base and patched netlists
+# ============================================================================
+
+import argparse
+import functools
+import random
+import re
+import sys
+from collections import defaultdict
+
+# ============================================================================
+# Liberty
+# ============================================================================
+
+GROUP = re.compile(r'\s*([A-Za-z_]\w*)\s*\(([^)]*)\)\s*\{')
+COMPLEX = re.compile(r'\s*([A-Za-z_]\w*)\s*\(([^)]*)\)\s*;')
+SIMPLE = re.compile(r'\s*([A-Za-z_]\w*)\s*:\s*("[^"]*"|[^;]*?)\s*;')
+CLOSE = re.compile(r'\s*\}')
+SEQUENTIAL_GROUPS = {"ff", "latch", "ff_bank", "latch_bank", "statetable"}
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.directions = {}
+        self.functions = {}
+        self.sequential = False
+
+    def outputs(self):
+        return [pin for pin, direction in self.directions.items() if direction == "output"]
+
+
+def read_liberty(path, cells):
+    with open(path) as file:
+        text = re.sub(r'/\*.*?\*/', '', file.read(), flags=re.S)
+    text = text.replace("\\\n", " ")
+    stack = []
+    cell = None
+    position = 0
+    length = len(text)
+    while position < length:
+        match = GROUP.match(text, position)
+        if match:
+            kind, argument = match.group(1), match.group(2).strip().strip('"')
+            stack.append((kind, argument))
+            if kind == "cell":
+                cell = cells.setdefault(argument, Cell(argument))
+            elif cell is not None and kind in SEQUENTIAL_GROUPS:
+                cell.sequential = True
+            position = match.end()
+            continue
+        match = CLOSE.match(text, position)
+        if match:
+            kind, _ = stack.pop()
+            if kind == "cell":
+                cell = None
+            position = match.end()
+            continue
+        match = COMPLEX.match(text, position) or SIMPLE.match(text, position)
+        if match:
+            name, value = match.group(1), match.group(2).strip().strip('"')
+            if cell is not None and stack and stack[-1][0] in ("pin", "bus"):
+                pin = re.sub(r'\[.*', '', stack[-1][1])
+                if name == "direction":
+                    cell.directions[pin] = value
+                elif name == "function":
+                    cell.functions[pin] = value
+            elif cell is not None and name == "clock_gating_integrated_cell":
+                cell.sequential = True
+            position = match.end()
+            continue
+        if text[position].isspace():
+            position += 1
+            continue
+        raise SystemExit(f"eco_patch: cannot read {path} near offset {position}: {text[position:position + 60]!r}")
+    return cells
+
+
+@functools.lru_cache(maxsize=None)
+def compile_function(expression):
+    """Liberty's ! & | and parentheses, as Python on words of bits (-1 is all ones)."""
+    tokens = re.findall(r'[A-Za-z_]\w*|[!&|^()]|\S', expression)
+    pins = []
+    python = []
+    for token in tokens:
+        if re.fullmatch(r'[A-Za-z_]\w*', token):
+            if token not in pins:
+                pins.append(token)
+            python.append(f"v[{token!r}]")
+        elif token == "!":
+            python.append("~")
+        elif token in "&|^()":
+            python.append(token)
+        elif token in ("0", "1"):
+            python.append("0" if token == "0" else "-1")
+        else:
+            raise SystemExit(f"eco_patch: unknown operator {token!r} in function {expression!r}")
+    return pins, eval("lambda v: " + " ".join(python))
+
+
+# ============================================================================
+# Netlists
+# ============================================================================
+
+IDENTIFIER = re.compile(r'\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?')
+
+
+def net_name(token):
+    return token[1:] if token.startswith("\\") else token
+
+
+def split_bits(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return [net_name(token) for token in IDENTIFIER.findall(expression[1:-1])]
+    if expression == "":
+        return []
+    tokens = IDENTIFIER.findall(expression)
+    if len(tokens) != 1:
+        raise SystemExit(f"eco_patch: cannot read connection {expression!r}")
+    return [net_name(tokens[0])]
+
+
+class Netlist:
+    def __init__(self, path, cells, physical_cells=False):
+        self.path = path
+        self.physical_cells = physical_cells
+        self.inputs = []
+        self.outputs = []
+        self.instances = {}
+        self.read(path, cells)
+
+    def read(self, path, cells):
+        with open(path) as file:
+            text = file.read()
+        text = re.sub(r'//[^\n]*|/\*.*?\*/', '', text, flags=re.S)
+        body = text[text.index(");", text.index("module")) + 2:text.rindex("endmodule")]
+        for statement in self.statements(body):
+            words = statement.split(None, 1)
+            if not words:
+                continue
+            if words[0] in ("input", "output"):
+                bits = self.declared_bits(words[1])
+                (self.inputs if words[0] == "input" else self.outputs).extend(bits)
+            elif words[0] == "wire" or words[0] == "assign":
+                if words[0] == "assign":
+                    raise SystemExit(f"eco_patch: {path} holds an assign, which is not read")
+            else:
+                self.add_instance(statement, cells)
+
+    @staticmethod
+    def statements(body):
+        # Escaped names end at white space and may hold any other character.
+        statement = []
+        position = 0
+        for match in re.finditer(r'\\\S+\s|;', body):
+            if match.group(0) == ";":
+                statement.append(body[position:match.start()])
+                yield "".join(statement).strip()
+                statement = []
+                position = match.end()
+        tail = body[position:].strip()
+        if tail:
+            raise SystemExit(f"eco_patch: unterminated statement {tail[:60]!r}")
+
+    @staticmethod
+    def declared_bits(text):
+        match = re.match(r'\s*\[(\d+):(\d+)\]\s*(.*)', text, re.S)
+        names = [net_name(name) for name in (match.group(3) if match else text).replace(",", " ").split()]
+        if not match:
+            return names
+        high, low = int(match.group(1)), int(match.group(2))
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for name in names for bit in range(high, low + step, step)]
+
+    def add_instance(self, statement, cells):
+        match = re.match(r'(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$', statement, re.S)
+        if not match:
+            raise SystemExit(f"eco_patch: cannot read statement {statement[:80]!r}")
+        cell_name, name, pins = match.group(1), net_name(match.group(2)), match.group(3)
+        if cell_name not in cells:
+            # Taps and fill have no Liberty view and carry no logic.
+            if self.physical_cells:
+                return
+            raise SystemExit(f"eco_patch: {self.path} uses {cell_name}, which no Liberty file has")
+        connections = {}
+        for pin_match in re.finditer(r'\.(\w+)\s*\(((?:\\\S+\s|[^()])*)\)', pins):
+            bits = split_bits(pin_match.group(2))
+            if len(bits) == 1:
+                connections[pin_match.group(1)] = bits[0]
+            else:
+                for index, bit in enumerate(bits):
+                    connections[f"{pin_match.group(1)}[{len(bits) - 1 - index}]"] = bit
+        self.instances[name] = (cell_name, connections)
+
+
+def read_locations(path):
+    """Instance origins of a DEF, in microns, with DEF's escapes taken out."""
+    locations = {}
+    units = 1000.0
+    component = re.compile(r'\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)')
+    with open(path) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = component.match(line)
+            if match:
+                name = match.group(1).replace("\\", "")
+                locations[name] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return locations
+
+
+# ============================================================================
+# Design graph
+# ============================================================================
+
+def base_pin(pin):
+    return re.sub(r'\[\d+\]$', '', pin)
+
+
+class Design:
+    """Combinational gates between registers, ports and macros."""
+
+    def __init__(self, netlist, cells):
+        self.netlist = netlist
+        self.cells = cells
+        self.driver = {}
+        self.registers = {}
+        for name in netlist.inputs:
+            self.driver[name] = ("port", name, None)
+        for name, (cell_name, connections) in netlist.instances.items():
+            cell = cells[cell_name]
+            outputs = set(cell.outputs())
+            is_gate = not cell.sequential and bool(cell.functions) and outputs <= set(cell.functions)
+            for pin, net in connections.items():
+                direction = cell.directions.get(base_pin(pin))
+                if direction is None:
+                    raise SystemExit(f"eco_patch: {cell_name} has no pin {pin}")
+                if direction == "output":
+                    if net in self.driver:
+                        raise SystemExit(f"eco_patch: net {net} has two drivers")
+                    self.driver[net] = ("gate" if is_gate else "leaf", name, pin)
+            if cell.sequential:
+                self.registers[name] = cell_name
+
+    def function(self, name, pin):
+        cell_name, _ = self.netlist.instances[name]
+        return self.cells[cell_name].functions[pin]
+
+    def data_pins(self, name):
+        """Input pins of a register other than its clock."""
+        cell_name, connections = self.netlist.instances[name]
+        cell = self.cells[cell_name]
+        return sorted(pin for pin in connections
+                      if cell.directions.get(base_pin(pin)) == "input"
+                      and pin not in ("CLK", "GATE_N", "clk0", "clk1"))
+
+    def clock_pins(self, name):
+        _, connections = self.netlist.instances[name]
+        return {pin: net for pin, net in connections.items() if pin in ("CLK", "GATE_N")}
+
+
+# ============================================================================
+# Random simulation
+# ============================================================================
+
+def simulate(design, leaf_values, width):
+    """Every net's value over `width` random patterns, from the leaves' values."""
+    mask = (1 << width) - 1
+    value_of = {}
+    sys.setrecursionlimit(100000)
+
+    def visit(net):
+        if net in value_of:
+            return value_of[net]
+        driver = design.driver.get(net)
+        if driver is None:
+            value = 0
+        elif driver[0] == "port":
+            value = leaf_values(("port", net))
+        elif driver[0] == "leaf":
+            value = leaf_values(("leaf", driver[1], driver[2]))
+        else:
+            _, name, pin = driver
+            inputs, evaluate = compile_function(design.function(name, pin))
+            _, connections = design.netlist.instances[name]
+            value = evaluate({input_pin: visit(connections[input_pin]) for input_pin in inputs}) & mask
+        value_of[net] = value
+        return value
+
+    for net in design.driver:
+        visit(net)
+    return value_of
+
+
+def support(design, net, limit):
+    """Leaves of a net's cone, or None past `limit` of them."""
+    leaves = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = design.driver.get(current)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            leaves.add(("port", current))
+        elif driver[0] == "leaf":
+            leaves.add(("leaf", driver[1], driver[2]))
+        else:
+            _, connections = design.netlist.instances[driver[1]]
+            inputs, _ = compile_function(design.function(driver[1], driver[2]))
+            stack.extend(connections[pin] for pin in inputs)
+        if len(leaves) > limit:
+            return None
+    return leaves
+
+
+def cone_value(design, net, leaf_value, mask, memo):
+    if net in memo:
+        return memo[net]
+    driver = design.driver[net]
+    if driver[0] == "port":
+        value = leaf_value[("port", net)]
+    elif driver[0] == "leaf":
+        value = leaf_value[("leaf", driver[1], driver[2])]
+    else:
+        _, name, pin = driver
+        inputs, evaluate = compile_function(design.function(name, pin))
+        _, connections = design.netlist.instances[name]
+        value = evaluate({input_pin: cone_value(design, connections[input_pin], leaf_value, mask, memo)
+                          for input_pin in inputs}) & mask
+    memo[net] = value
+    return value
+
+
+def proved_equal(first, first_net, second, second_net, limit):
+    """Both nets agree on every assignment of their joint leaves (at most `limit`)."""
+    first_leaves = support(first, first_net, limit)
+    second_leaves = support(second, second_net, limit)
+    if first_leaves is None or second_leaves is None:
+        return False
+    leaves = sorted(first_leaves | second_leaves)
+    if len(leaves) > limit:
+        return False
+    width = 1 << len(leaves)
+    mask = (1 << width) - 1
+    leaf_value = {}
+    for index, leaf in enumerate(leaves):
+        block = 1 << index
+        leaf_value[leaf] = mask // ((1 << (2 * block)) - 1) * (((1 << block) - 1) << block)
+    return (cone_value(first, first_net, leaf_value, mask, {})
+            == cone_value(second, second_net, leaf_value, mask, {}))
+
+
+# ============================================================================
+# Patch
+# ============================================================================
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def random_leaves(patterns):
+    """The same random word for a leaf in every netlist that asks for it."""
+    generator = random.Random(1)
+    draws = {}
+
+    def leaf_values(key):
+        if key not in draws:
+            draws[key] = generator.getrandbits(patterns)
+        return draws[key]
+
+    return leaf_values
+
+
+def next_state_changes(reference, candidate, reference_values, candidate_values, extra_pins):
+    """Registers whose inputs differ, by name, over the random patterns."""
+    changes = []
+    for name in sorted(reference.registers):
+        _, reference_connections = reference.netlist.instances[name]
+        _, candidate_connections = candidate.netlist.instances[name]
+        pins = reference.data_pins(name)
+        candidate_pins = candidate.data_pins(name)
+        if not set(pins) <= set(candidate_pins) or (not extra_pins and pins != candidate_pins):
+            raise SystemExit(f"eco_patch: register {name} has other pins in the two netlists")
+        differing = [pin for pin in pins
+                     if reference_values.get(reference_connections[pin], 0)
+                     != candidate_values.get(candidate_connections[pin], 0)]
+        if differing:
+            changes.append((name, differing))
+    return changes
+
+
+def same_registers(first, second):
+    only_first = sorted(set(first.registers) - set(second.registers))
+    only_second = sorted(set(second.registers) - set(first.registers))
+    for name in only_first:
+        print(f"eco_patch: register {name} is only in {first.netlist.path}")
+    for name in only_second:
+        print(f"eco_patch: register {name} is only in {second.netlist.path}")
+    return not only_first and not only_second
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--base", help="synthesized netlist of the base RTL")
+    parser.add_argument("--layout", help="netlist of the base's routed database")
+    parser.add_argument("--placement", help="DEF of the base's routed database")
+    parser.add_argument("--output", help="patch for the layout")
+    parser.add_argument("--check", help="netlist of the ECO's database, compared with the patched netlist")
+    parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--proof-leaves", type=int, default=20)
+    arguments = parser.parse_args()
+    if not arguments.check and not (arguments.base and arguments.layout and arguments.placement and arguments.output):
+        parser.error("give --base, --layout, --placement and --output, or --check")
+
+    cells = {}
+    for path in arguments.liberty:
+        read_liberty(path, cells)
+    patched = Design(Netlist(arguments.patched, cells), cells)
+    leaf_values = random_leaves(arguments.patterns)
+    patched_values = simulate(patched, leaf_values, arguments.patterns)
+
+    # ------------------------------------------------------------------------
+    # Check of the ECO's netlist
+    # ------------------------------------------------------------------------
+    # The scan flops of the layout keep the synthesized flops' names and add
+    # scan pins, which are held out of the comparison.
+    if arguments.check:
+        result = Design(Netlist(arguments.check, cells, physical_cells=True), cells)
+        if not same_registers(patched, result):
+            raise SystemExit("eco_patch: CHECK FAIL the two netlists hold other registers")
+        result_values = simulate(result, leaf_values, arguments.patterns)
+        changes = next_state_changes(patched, result, patched_values, result_values, extra_pins=True)
+        for name, pins in changes[:20]:
+            print(f"eco_patch: {name} ({', '.join(pins)}) differs from the patched netlist")
+        if changes:
+            raise SystemExit(f"eco_patch: CHECK FAIL {len(changes)} of {len(patched.registers)} registers "
+                             f"have another next state than in the patched netlist")
+        print(f"eco_patch: CHECK PASS {len(patched.registers)} registers take the patched netlist's next state "
+              f"in {arguments.patterns} random patterns")
+        return
+
+    base = Design(Netlist(arguments.base, cells), cells)
+    layout = Design(Netlist(arguments.layout, cells, physical_cells=True), cells)
+
+    # ------------------------------------------------------------------------
+    # Registers of both revisions
+    # ------------------------------------------------------------------------
+    print(f"eco_patch: {len(base.registers)} registers in the base, {len(patched.registers)} in the patched netlist")
+    if not same_registers(base, patched):
+        raise SystemExit("eco_patch: the patch adds or removes registers, which this stage does not place or stitch")
+    for name in base.registers:
+        if base.clock_pins(name) != patched.clock_pins(name):
+            raise SystemExit(f"eco_patch: the clock of {name} changed, and the clock tree is frozen")
+
+    # ------------------------------------------------------------------------
+    # Next state of every register, by random patterns
+    # ------------------------------------------------------------------------
+    # Both netlists see the same values at the same register outputs, ports
+    # and macro outputs, so a register whose inputs differ in any pattern has
+    # a new next state.
+    base_values = simulate(base, leaf_values, arguments.patterns)
+    changed = next_state_changes(base, patched, base_values, patched_values, extra_pins=False)
+    print(f"eco_patch: {len(changed)} registers with a new next state")
+    for name, pins in changed:
+        print(f"eco_patch: changed {name} ({', '.join(pins)})")
+    if not changed:
+        raise SystemExit("eco_patch: no register changed, so the patch is empty")
+
+    # ------------------------------------------------------------------------
+    # New cones and the logic that the database already holds
+    # ------------------------------------------------------------------------
+    # A net of the patched netlist is taken from the database wherever a net
+    # there has the same random patterns and an exhaustive run over the joint
+    # leaves of both cones proves it equal. Gate names are no guide: the
+    # base's repair moved inverters across gates that kept their names.
+    layout_values = simulate(layout, leaf_values, arguments.patterns)
+    by_pattern = defaultdict(list)
+    for net, driver in layout.driver.items():
+        if driver[0] in ("gate", "leaf", "port"):
+            by_pattern[layout_values[net]].append(net)
+
+    # Of several equal nets the one driven nearest the changed registers is
+    # taken, which is mostly the last buffer of a repaired tree.
+    locations = read_locations(arguments.placement)
+    changed_points = [locations[name] for name, _ in changed if name in locations]
+    if len(changed_points) != len(changed):
+        raise SystemExit("eco_patch: the DEF lacks changed registers")
+    centre_x = sum(x for x, _ in changed_points) / len(changed_points)
+    centre_y = sum(y for _, y in changed_points) / len(changed_points)
+
+    def distance(net):
+        driver = layout.driver[net]
+        if driver[0] == "port" or driver[1] not in locations:
+            return float("inf")
+        x, y = locations[driver[1]]
+        return abs(x - centre_x) + abs(y - centre_y)
+
+    def layout_reference(net):
+        driver = layout.driver[net]
+        if driver[0] == "port":
+            return ("port", driver[1])
+        return ("pin", driver[1], driver[2])
+
+    found = {}
+
+    def database_source(net):
+        if net not in found:
+            found[net] = None
+            driver = patched.driver.get(net)
+            if driver is not None and driver[0] == "port":
+                found[net] = ("port", driver[1])
+            elif driver is not None and driver[0] == "leaf":
+                if driver[1] not in layout.netlist.instances:
+                    raise SystemExit(f"eco_patch: the database has no {driver[1]}")
+                found[net] = ("pin", driver[1], driver[2])
+            else:
+                for candidate in sorted(by_pattern.get(patched_values.get(net), []), key=distance):
+                    if proved_equal(patched, net, layout, candidate, arguments.proof_leaves):
+                        found[net] = layout_reference(candidate)
+                        break
+        return found[net]
+
+    new_cells = {}
+    new_nets = {}
+    order = []
+
+    def source(net):
+        """Where the patched net's value comes from in the database."""
+        reference = database_source(net)
+        if reference is not None:
+            return reference
+        driver = patched.driver.get(net)
+        if driver is None or driver[0] != "gate":
+            raise SystemExit(f"eco_patch: {net} of the patched netlist has no driver to copy")
+        _, name, _ = driver
+        if name not in new_cells:
+            cell_name, connections = patched.netlist.instances[name]
+            cell = cells[cell_name]
+            new_cells[name] = None
+            inputs = {}
+            for pin, input_net in sorted(connections.items()):
+                if cell.directions[base_pin(pin)] == "input":
+                    inputs[pin] = source(input_net)
+            outputs = {}
+            for pin, output_net in sorted(connections.items()):
+                if cell.directions[base_pin(pin)] == "output":
+                    if output_net not in new_nets:
+                        new_nets[output_net] = f"{arguments.prefix}net_{len(new_nets)}"
+                    outputs[pin] = new_nets[output_net]
+            new_cells[name] = (f"{arguments.prefix}cell_{len(order)}", cell_name, inputs, outputs)
+            order.append(name)
+        return ("net", new_nets[net])
+
+    reconnections = []
+    for name, pins in changed:
+        _, connections = patched.netlist.instances[name]
+        for pin in pins:
+            reconnections.append((name, pin, source(connections[pin])))
+
+    reused = sum(1 for net, item in found.items() if item is not None and patched.driver[net][0] == "gate")
+    print(f"eco_patch: {len(order)} gates to add; {reused} nets of the patched netlist proved equal "
+          f"to nets of the database and taken from there")
+
+    # ------------------------------------------------------------------------
+    # Patch for the layout
+    # ------------------------------------------------------------------------
+    def reference(item):
+        if item[0] == "net":
+            return "{net " + tcl_word(item[1]) + "}"
+        if item[0] == "port":
+            return "{port " + tcl_word(item[1]) + "}"
+        return "{pin " + tcl_word(item[1]) + " " + item[2] + "}"
+
+    with open(arguments.output, "w") as file:
+        file.write("# Generated by flow/eco_patch.py from\n")
+        file.write(f"#   base     {arguments.base}\n")
+        file.write(f"#   patched  {arguments.patched}\n")
+        file.write(f"#   layout   {arguments.layout}\n")
+        file.write(f"#   DEF      {arguments.placement}\n\n")
+        file.write("set eco_cells {\n")
+        for name in order:
+            cell_name, master, inputs, outputs = new_cells[name]
+            pins = " ".join(f"{pin} {reference(item)}" for pin, item in inputs.items())
+            nets = " ".join(f"{pin} {tcl_word(net)}" for pin, net in outputs.items())
+            file.write(f"  {{{cell_name} {master} {{{pins}}} {{{nets}}} {tcl_word(name)}}}\n")
+        file.write("}\n\n")
+        file.write("set eco_registers {\n")
+        for name, pin, item in reconnections:
+            file.write(f"  {{{tcl_word(name)} {pin} {reference(item)}}}\n")
+        file.write("}\n")
+    print(f"eco_patch: {len(order)} cells and {len(reconnections)} register inputs written to {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()
