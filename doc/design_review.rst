@@ -17,9 +17,10 @@ S1 to S4 come from the same kind of review of the later architecture
 changes. Every finding below
 was fixed in the Sabha-BF Receive Beamformer Specification or the Sabha-BF
 Interface Specification. The table gives each failing case, its severity,
-the fix, and the test or run that covers it. The results come from the
-first whole sign-off run on the routed layout (run ``full-1`` in the run
-table) and from the CI test target.
+the fix, and the test or run that covers it. Each result names the run that
+gives it. Run ``full-4`` is the whole sign-off run from a clean checkout
+that is recorded in the run table, and ``lanes`` is the CI script that runs
+the bench at other lane counts.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +43,8 @@ table) and from the CI test target.
        the FIFO head before a queued job, so a burst never lowers
        ``stave_tready``.
      - ``saturate``, ``burst`` and ``backpressure`` runs against the model
-     - pass: ``burst`` never lowered ``stave_tready``; ``saturate`` gives 5,641 cycles a snapshot
+     - pass in run full-4: ``burst`` never lowered ``stave_tready``, and
+       ``saturate`` gives 5,641 cycles a snapshot
    * - R2
      - medium
      - A free-running single-path delay feedback FFT pairs branch 0 with
@@ -51,7 +53,7 @@ table) and from the CI test target.
      - Job reads are contiguous, the FFT advances only on valid input, and
        it is flushed after the last job of a snapshot.
      - ``workload`` and ``burst`` runs against the model
-     - pass
+     - pass in run full-4
    * - R3
      - medium
      - One curvature for all 16 subbands leaves the focusing phase about
@@ -60,7 +62,8 @@ table) and from the CI test target.
      - Each lane reloads a per-subband ``curv2`` (``g K``) with its start
        values, and the model derives the phase law from the physics.
      - model's phase-law check of a focused point target, ``zones`` run
-     - pass: model phase law within 3 degrees, single curvature off by 45 degrees
+     - pass in run full-4 and the model's self-checks: phase law within
+       3 degrees, single curvature off by 45 degrees
    * - R4
      - medium
      - When ``LANES`` does not divide 32, an idle lane in the last pass
@@ -69,7 +72,7 @@ table) and from the CI test target.
      - A valid bit travels with each lane's pipeline, only valid lanes are
        written, and the gate stays open for the pipeline depth.
      - RTL runs at ``LANES`` = 3 and 6 in CI
-     - pass at 3 and 6 lanes
+     - pass in CI (``lanes``) at 3 and 6 lanes
    * - R5
      - high
      - After a core reset alone in mid-traffic the front end resumes at
@@ -79,7 +82,7 @@ table) and from the CI test target.
      - The ingress discards and counts words until stave 0, and a frame
        count masks taps that hold no sample since the reset.
      - ``core_reset`` and ``order`` runs
-     - pass
+     - pass in run full-4
    * - R6
      - medium
      - A core reset while the acknowledge is in the ``clk_reg`` synchronizer
@@ -92,7 +95,7 @@ table) and from the CI test target.
        acknowledge synchronizer first chosen here was replaced (S3).
      - ``core_reset`` and ``reg_reset`` runs, each with an access in the
        first cycle after the reset
-     - pass
+     - pass in run full-4
    * - R7
      - medium
      - A ``BEAM_SPACING`` write in pass 3 at subband 8 steers beams 12 to 15
@@ -101,7 +104,7 @@ table) and from the CI test target.
      - Working copies are taken at the preparation step, and ``FAN_MAP`` is
        copied at the start of each snapshot that the recombiner reads.
      - ``registers`` run against the model
-     - pass
+     - pass in run full-4
    * - R8
      - high
      - Port 0's ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` are met3
@@ -110,7 +113,7 @@ table) and from the CI test target.
      - Every column has a slot of at least 60 um on its west side, with a
        partial placement blockage.
      - floorplan check in CI, global route with no overflow at the slots
-     - pass: slots of 60.26 um, no router violation
+     - pass in run full-4: slots of 60.26 um, no router violation
    * - R9
      - medium
      - ``clk1`` and ``addr1[1:0]`` on the macro's outer edge cannot be tied
@@ -119,7 +122,7 @@ table) and from the CI test target.
      - The core is inset by at least 5 um, and the channel edges stand
        0.8 um above a multiple of 6.9 um.
      - structure check for undriven macro pins, global route overflow
-     - pass: no undriven macro pin, no router violation
+     - pass in run full-4: no undriven macro pin, no router violation
    * - R10
      - medium
      - The 46% was taken without the taps (about 0.06 mm2), so sign-off
@@ -129,7 +132,7 @@ table) and from the CI test target.
        placed design before the clock tree, ``LANES`` is set before the die,
        and the core is about 6.06 mm2.
      - floorplan check in CI, first synthesis count in the run table
-     - pass: 46.01% placed, 46.13% at sign-off
+     - pass in run full-4: 46.47% placed, 46.90% at sign-off
    * - R11
      - medium
      - The IR drop was converted at 1.8 V (54 mV), but at ss, 1.60 V, the
@@ -137,7 +140,7 @@ table) and from the CI test target.
      - The power corner is ss, and the grid is derived for 48 mV at that
        corner's currents.
      - sign-off IR drop at ss
-     - not run yet: the first IR run stopped on source points of the four-lane die
+     - pass in run full-4: 0.46% on the worst rail against 3%
    * - S1
      - high
      - A stave order error left the staves misaligned for the rest of the
@@ -145,7 +148,7 @@ table) and from the CI test target.
      - Zero words are inserted for the missing staves of the broken
        instant, and the ingress then discards until stave 0.
      - ``order`` run
-     - pass
+     - pass in run full-4
    * - S2
      - medium
      - Pings and settings were sampled at conflicting times, and a ping
@@ -153,7 +156,7 @@ table) and from the CI test target.
      - One preparation step before the first beam of each snapshot decides
        ping and zone and takes every working copy.
      - ``registers`` and ``zones`` runs
-     - pass
+     - pass in run full-4
    * - S3
      - medium
      - A core reset asynchronously cleared a ``clk_reg`` synchronizer whose
@@ -161,7 +164,7 @@ table) and from the CI test target.
      - The clear is removed, and the acknowledge may come up to three
        ``clk_reg`` edges after a core reset is asserted, as specified.
      - ``core_reset`` run
-     - pass
+     - pass in run full-4
    * - S4
      - low
      - The specification allowed two readings of how long the base
@@ -169,4 +172,4 @@ table) and from the CI test target.
      - It lasts exactly one snapshot, because the curvature is taken from
        the zone table at every preparation step.
      - ``zones`` run through the next zone boundary
-     - pass
+     - pass in run full-4
