@@ -191,9 +191,9 @@ Check                               Bad input                                   
 5. Not run or not checked
 =========================
 
-* ``make handoff`` on ``build/sabha_bf`` and ``build/sabha_bf_eco``, since
-  the base was being rebuilt. The views in this record come from copies of
-  the databases of that moment.
+* ``make handoff`` on ``build/sabha_bf`` and ``build/sabha_bf_eco`` was not
+  run in handoff-1, since the base was being rebuilt, and its views came
+  from copies of the databases of that moment. Run handoff-2 below did it.
 * The timing models are compared only at zero input slew and zero external
   load, the first point of every table, and only on the sampled ports. The
   resets and the paths under the crossing exceptions are not sampled.
@@ -202,3 +202,23 @@ Check                               Bad input                                   
   block's own GDS passes both in sign-off.
 * The SPEF files are checked only through the timing of section 3.3.
 * No shift-mode timing model was written.
+
+6. Run handoff-2: the real databases
+====================================
+
+``make handoff handoff-check`` was then run on the real paths, on the base
+of commit 190abc6 (the layout of runs layout-4 and full-4) and on the ECO
+revision of run eco-2, into ``build/handoff/base`` and ``build/handoff/eco``.
+Every check passed for both revisions, as the last lines of the logs show.
+
+::
+
+    check_lef_pins: met5: 3614 shapes of the DEF, 1 obstruction rectangles
+    CHECK_LEF_PINS PASS
+    check_liberty_arcs: 96 arcs compared at 100.0 C, 1.60 V
+    CHECK_LIBERTY_ARCS PASS
+    check_timing_views: 420 endpoints compared, largest difference 0.0000 ns
+    CHECK_TIMING_VIEWS PASS
+
+The views read alone gave a worst hold slack of 0.1356 ns at ff in both
+modes and both revisions.

@@ -18,3 +18,11 @@ synth-top-lanes3,synthesis,3,36531,5821,353950.7,0.12,0.00,,,,synth_top.rst
 ci-1,clean copy through .ci/run (make test),4,45583,6291,437187,0.418,0.000,-0.150,,,place_early.rst
 full-1,whole sign-off (make signoff),3,40364,5821,410460,-0.664,,0.076,0,0,full_1.rst
 full-2,whole sign-off after closure,3,47964,5821,469480,0.681,0.000,0.161,,5,full_2.rst
+full-3,whole sign-off after the npc.2 fix,3,48526,5821,462072,0.493,0.000,0.169,0,0,full_3.rst
+trial-hold-1,routed repair at a 0.05 ns hold margin (slack and electrical checks),3,47093,5821,,0.493,0.000,0.118,,,full_3.rst
+trial-padding-1,padding in each legalizing stage and a 0.05 ns hold margin (slack and electrical checks),3,47750,5821,,0.616,0.000,0.129,,,full_3.rst
+eco-1,ECO stage and sign-off without the decks on a copy of the full-2 base,3,47961,5821,469462,0.681,0.000,0.161,,,eco_1.rst
+layout-4,sign-off's layout checks of the rebuilt base with --record,3,47750,5821,456829,0.616,0.000,0.129,,0,full_3.rst
+handoff-1,hand-off views of both revisions and their checks,3,,,,,,,,,handoff_views.rst
+eco-2,whole sign-off of the ECO revision on the rebuilt base with --record,3,47747,5821,456832,0.616,0.000,0.129,,0,eco_1.rst
+full-4,both revisions from a clean checkout with --release (make signoff),3,47750,5821,456829,0.616,0.000,0.129,0,0,full_4.rst
