@@ -174,6 +174,7 @@ module beam_buffer #(
 
   sram_512x32 u_beam0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .cs        (write_bank0 | read_bank0),
     .we        (write_bank0),
@@ -184,6 +185,7 @@ module beam_buffer #(
 
   sram_512x32 u_beam1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .cs        (write_bank1 | read_bank1),
     .we        (write_bank1),

@@ -152,6 +152,7 @@ module channelizer (
 
   sram_512x32 u_hist0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .cs        (request_cs[0]),
     .we        (request_we[0]),
@@ -162,6 +163,7 @@ module channelizer (
 
   sram_512x32 u_hist1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .cs        (request_cs[1]),
     .we        (request_we[1]),
@@ -172,6 +174,7 @@ module channelizer (
 
   sram_512x32 u_hist2 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .cs        (request_cs[2]),
     .we        (request_we[2]),
@@ -182,6 +185,7 @@ module channelizer (
 
   sram_512x32 u_hist3 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .cs        (request_cs[3]),
     .we        (request_we[3]),

@@ -80,6 +80,7 @@ module snapshot_buffer (
 
   sram_512x32 u_snap0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .cs        (sram_cs[0]),
     .we        (sram_we[0]),
@@ -90,6 +91,7 @@ module snapshot_buffer (
 
   sram_512x32 u_snap1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .cs        (sram_cs[1]),
     .we        (sram_we[1]),

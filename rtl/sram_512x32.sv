@@ -4,6 +4,7 @@
 
 module sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        cs,
   input  logic        we,
@@ -12,17 +13,54 @@ module sram_512x32 (
   output logic [31:0] rdata
 );
 
+  logic        select;
+  logic        select_q;
   logic        chip_select_n;
   logic        write_enable_n;
+  logic        macro_clk;
 
   // Port 0 control
-  assign chip_select_n  = ~(cs & ~test_mode);
+  assign select         = cs & ~test_mode;
+  assign chip_select_n  = ~select;
   assign write_enable_n = ~we;
+
+  // ========================================================================
+  // Macro clock gate
+  // ========================================================================
+
+  // The macro draws the same energy on every clock edge, selected or not, so
+  // its clock runs only at the edge of each access and at the edge after the
+  // last access of a run, which takes the select high again. A macro that
+  // stopped at its last access would stay selected in its read or write
+  // phase. The reset sets select_q, so that the gate stays open while the
+  // core reset is asserted. Scan mode deselects the macro and keeps its
+  // clock running.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) select_q <= 1'b1;
+    else        select_q <= select;
+  end
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (select | select_q),
+    .test_enable (test_mode),
+    .gated_clk   (macro_clk)
+  );
+
+  // The edge before each stop deselects the macro. The property reads the
+  // values sampled at each edge of clk: the gate was open at the last edge
+  // and is shut at this one, so the select taken at the last edge was low.
+  property deselected_before_stop;
+    @(posedge clk) disable iff (!rst_n)
+      ($past(select | select_q | test_mode) && !(select | select_q | test_mode)) |-> $past(chip_select_n);
+  endproperty
+  assert property (deselected_before_stop)
+    else $error("sram_512x32: macro clock stops while the macro is selected");
 
   // Port 1 is tied off. Its clock, select and low address pins are on the
   // macro's outer edge and must still be connected in the layout.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (chip_select_n),
     .web0   (write_enable_n),
     .wmask0 (4'hF),
