@@ -68,6 +68,7 @@ ECO_SRAM_LIB     := $(ECO_BASE)/views/$(SRAM_NAME).lib
 ECO_SRAM_LEF     := $(ECO_BASE)/views/$(SRAM_NAME).lef
 
 ECO_PATCH        := $(ECO_BUILD)/eco_patch.tcl
+ECO_DEAD_CELLS   := $(ECO_BUILD)/eco_dead_cells.txt
 ECO_LOGS         := $(ECO_BUILD)/logs
 ECO_PATCH_INPUTS := $(ECO_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) flow/eco_patch.py \
                     $(CELL_LIB_SLOW) $(ECO_SRAM_LIB)
@@ -75,11 +76,14 @@ ECO_PATCH_INPUTS := $(ECO_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST) $(ECO_B
 $(ECO_BUILD)/eco_patch.sha256: force eco-synth $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_SRAM_LIB)
 	$(call content_stamp,$(ECO_PATCH_INPUTS),)
 
-$(ECO_PATCH): $(ECO_BUILD)/eco_patch.sha256
+# The patch comes with the cells that it leaves dead, which the ECO cell
+# check holds against the cells that the stage removed.
+$(ECO_PATCH) $(ECO_DEAD_CELLS) &: $(ECO_BUILD)/eco_patch.sha256
 	@mkdir -p $(ECO_LOGS)
 	python3 flow/eco_patch.py --liberty $(CELL_LIB_SLOW) --liberty $(ECO_SRAM_LIB) \
 	  --base $(ECO_BASE_SYNTH) --patched $(ECO_NETLIST) --layout $(ECO_BASE_NETLIST) \
-	  --placement $(ECO_BASE_DEF) --output $@ > $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_patch.log; exit 1; }
+	  --placement $(ECO_BASE_DEF) --output $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) \
+	  > $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_patch.log; exit 1; }
 	grep -v '^eco_patch: changed ' $(ECO_LOGS)/eco_patch.log
 
 # ============================================================================
@@ -171,8 +175,9 @@ eco-signoff: $(ECO_DEF) $(ECO_GDS) $(ECO_DESIGN) eco-synth
 
 eco-checks: eco-equiv eco-cells eco-trace eco-scan
 
-eco-cells: $(ECO_DEF)
-	python3 tests/eco_cells.py $(ECO_LOGS)/7_eco.log $(ECO_SIGNOFF_OUT)/report.json
+eco-cells: $(ECO_DEF) $(ECO_DEAD_CELLS)
+	python3 tests/eco_cells.py --dead-cells $(ECO_DEAD_CELLS) --base-def $(ECO_BASE_DEF) --eco-def $(ECO_DEF) \
+	  --except $(ECO_BUILD)/7_eco_frozen.toml $(ECO_LOGS)/7_eco.log $(ECO_SIGNOFF_OUT)/report.json
 
 eco-trace: $(ECO_RTL_FILES)
 	tests/eco_trace.sh $(ECO_RTL_DIR)

@@ -9,6 +9,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # eco_cells and eco_registers, as flow/eco_patch.py wrote them
 source $::env(ECO_PATCH)
 
+# flow/eco_patch.py predicts the sweep of dead gates with the same masters.
 set never_swept  {*__df* *__sdf* *__dl* *__sdl* *__conb_* *sram*}
 set diode_cell   sky130_fd_sc_hd__diode_2
 set slew_margin  20

@@ -3,11 +3,12 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import functools
 import random
 import re
 import sys
-from collections import defaultdict
+from collections import defaultdict, deque
 
 # ============================================================================
 # Liberty
@@ -196,10 +197,11 @@ class Netlist:
 
 
 def read_locations(path):
-    """Instance origins of a DEF, in microns, with DEF's escapes taken out."""
+    """Instance origins of a DEF, in microns, and its fixed instances, with DEF's escapes taken out."""
     locations = {}
+    fixed = set()
     units = 1000.0
-    component = re.compile(r'\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)')
+    component = re.compile(r'\s*- (\S+) \S+ .*\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)')
     with open(path) as file:
         for line in file:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -207,8 +209,10 @@ def read_locations(path):
             match = component.match(line)
             if match:
                 name = match.group(1).replace("\\", "")
-                locations[name] = (int(match.group(2)) / units, int(match.group(3)) / units)
-    return locations
+                locations[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
+                if match.group(2) != "PLACED":
+                    fixed.add(name)
+    return locations, fixed
 
 
 # ============================================================================
@@ -358,6 +362,76 @@ def proved_equal(first, first_net, second, second_net, limit):
 
 
 # ============================================================================
+# Dead cells of the layout
+# ============================================================================
+
+# The layout's sweep keeps fixed cells and these masters, and it takes an
+# antenna diode along with the emptied net that the diode sits on. Both must
+# match flow/eco.tcl, and the ECO cell check reports every cell on which
+# this prediction and the stage disagree.
+NEVER_SWEPT = ("*__df*", "*__sdf*", "*__dl*", "*__sdl*", "*__conb_*", "*sram*")
+DIODE_CELL = "sky130_fd_sc_hd__diode_2"
+
+
+def dead_cells(layout, fixed, new_loads, reconnections):
+    """Cells of the layout whose outputs reach nothing live once the registers are reconnected."""
+    netlist = layout.netlist
+    ports = set(netlist.inputs) | set(netlist.outputs)
+    loads = defaultdict(set)
+    diodes = defaultdict(set)
+    drivers = defaultdict(set)
+    inputs = defaultdict(list)
+    outputs = defaultdict(list)
+    for name, (cell_name, connections) in netlist.instances.items():
+        cell = layout.cells[cell_name]
+        for pin, net in connections.items():
+            direction = cell.directions[base_pin(pin)]
+            if direction in ("input", "inout"):
+                if cell_name == DIODE_CELL:
+                    diodes[net].add(name)
+                else:
+                    loads[net].add((name, pin))
+                    inputs[name].append((pin, net))
+            if direction in ("output", "inout"):
+                drivers[net].add(name)
+                outputs[name].append(net)
+
+    # Patch
+    for net, load in new_loads:
+        loads[net].add(load)
+    released = []
+    for name, pin, new_net in reconnections:
+        old_net = netlist.instances[name][1].get(pin)
+        if old_net is not None:
+            loads[old_net].discard((name, pin))
+            released.append(old_net)
+        if new_net is not None:
+            loads[new_net].add((name, pin))
+
+    # Sweep
+    removed = []
+    queue = deque(released)
+    while queue:
+        net = queue.popleft()
+        if net in ports or loads[net]:
+            continue
+        removed.extend(sorted(diodes.pop(net, ())))
+        for name in sorted(drivers[net]):
+            cell_name = netlist.instances[name][0]
+            if name in fixed or any(fnmatch.fnmatchcase(cell_name, pattern) for pattern in NEVER_SWEPT):
+                continue
+            if any(output in ports or loads[output] for output in outputs[name]):
+                continue
+            for pin, input_net in inputs[name]:
+                loads[input_net].discard((name, pin))
+                queue.append(input_net)
+            for output in outputs[name]:
+                drivers[output].discard(name)
+            removed.append(name)
+    return removed
+
+
+# ============================================================================
 # Patch
 # ============================================================================
 
@@ -414,13 +488,15 @@ def main():
     parser.add_argument("--layout", help="netlist of the base's routed database")
     parser.add_argument("--placement", help="DEF of the base's routed database")
     parser.add_argument("--output", help="patch for the layout")
+    parser.add_argument("--dead-cells", help="cells of the layout that the patch leaves dead")
     parser.add_argument("--check", help="netlist of the ECO's database, compared with the patched netlist")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--proof-leaves", type=int, default=20)
     arguments = parser.parse_args()
-    if not arguments.check and not (arguments.base and arguments.layout and arguments.placement and arguments.output):
-        parser.error("give --base, --layout, --placement and --output, or --check")
+    if not arguments.check and not (arguments.base and arguments.layout and arguments.placement and arguments.output
+                                    and arguments.dead_cells):
+        parser.error("give --base, --layout, --placement, --output and --dead-cells, or --check")
 
     cells = {}
     for path in arguments.liberty:
@@ -491,7 +567,7 @@ def main():
 
     # Of several equal nets the one driven nearest the changed registers is
     # taken, which is mostly the last buffer of a repaired tree.
-    locations = read_locations(arguments.placement)
+    locations, fixed = read_locations(arguments.placement)
     changed_points = [locations[name] for name, _ in changed if name in locations]
     if len(changed_points) != len(changed):
         raise SystemExit("eco_patch: the DEF lacks changed registers")
@@ -599,6 +675,43 @@ def main():
             file.write(f"  {{{tcl_word(name)} {pin} {reference(item)}}}\n")
         file.write("}\n")
     print(f"eco_patch: {len(order)} cells and {len(reconnections)} register inputs written to {arguments.output}")
+
+    # ------------------------------------------------------------------------
+    # Cells that the patch leaves dead
+    # ------------------------------------------------------------------------
+    # The new gates' inputs load nets of the layout before the registers let
+    # go of theirs, as in the layout's sweep.
+    def layout_net(item):
+        if item[0] == "net":
+            return None
+        if item[0] == "port":
+            return item[1]
+        net = layout.netlist.instances[item[1]][1].get(item[2])
+        if net is None:
+            raise SystemExit(f"eco_patch: {item[1]}/{item[2]} has no net in the layout")
+        return net
+
+    new_loads = []
+    for name in order:
+        cell_name, _, inputs, _ = new_cells[name]
+        for pin, item in inputs.items():
+            net = layout_net(item)
+            if net is not None:
+                new_loads.append((net, (cell_name, pin)))
+    layout_reconnections = []
+    for name, pin, item in reconnections:
+        if name not in layout.netlist.instances:
+            raise SystemExit(f"eco_patch: the layout has no register {name}")
+        layout_reconnections.append((name, pin, layout_net(item)))
+    dead = dead_cells(layout, fixed, new_loads, layout_reconnections)
+
+    diode_total = sum(1 for name in dead if layout.netlist.instances[name][0] == DIODE_CELL)
+    with open(arguments.dead_cells, "w") as file:
+        file.write(f"# Generated by flow/eco_patch.py from {arguments.layout}: cells that the patch leaves dead\n")
+        for name in sorted(dead):
+            file.write(f"{name}\n")
+    print(f"eco_patch: {len(dead)} cells of the layout left dead, {diode_total} of them antenna diodes, "
+          f"written to {arguments.dead_cells}")
 
 
 if __name__ == "__main__":
