@@ -47,9 +47,15 @@ set macro_area  [expr {[llength $macros] * $sram_width * $sram_height}]
 # Taps fill the share tap_fraction of every row that is not under a macro.
 # Placement repair adds placement_growth to the cell area, as measured on the
 # first placed netlist (436,280 to 452,956 um2).
+#
+# The outline was frozen with the RTL, so it is derived from the cell area of
+# the netlist at the freeze, not from the present one. Netlists after the
+# freeze (the clock gates of the power recovery) keep the die, the core and
+# the pin positions.
+set frozen_cell_area 388017.0
 set tap_fraction     [expr {[$tap_master getWidth] / double($dbu) / $tap_pitch}]
 set placement_growth 1.038
-set core_area [expr {($cell_area * $placement_growth + $macro_area * (1.0 - $tap_fraction)) \
+set core_area [expr {($frozen_cell_area * $placement_growth + $macro_area * (1.0 - $tap_fraction)) \
                      / ($target_utilization - $tap_fraction)}]
 
 # ----------------------------------------------------------------------------
@@ -171,8 +177,8 @@ foreach inst $macros {
 
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
   $die_width $die_height $core_width $core_height $core_left $core_bottom]
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.0f um2" \
-  $cell_area $macro_area [expr {$core_width * $core_height}]]
+puts [format "floorplan: cells %.0f um2 with scan (%.0f at the freeze), macros %.0f um2, core %.0f um2" \
+  $cell_area $frozen_cell_area $macro_area [expr {$core_width * $core_height}]]
 puts [format "floorplan: channel edges at %.3f and %.3f um, tile error %.3f and %.3f um" \
   [expr {$core_bottom + $sram_height}] $north_y \
   [tile_error [expr {$core_bottom + $sram_height}]] [tile_error $north_y]]

@@ -7,6 +7,7 @@ module register_file #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // Access from the register port
   input  logic         core_req,
@@ -86,7 +87,23 @@ module register_file #(
   // Configuration registers
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The configuration and zone registers change only on a register write,
+  // so their clock runs only in the cycle of a write access. The gate is
+  // held open in reset, so that the registers also see the reset in a
+  // simulation that starts with it asserted.
+  logic config_clk;
+  logic config_enable;
+
+  assign config_enable = write_access | ~rst_n;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_beam_start   <= 24'hFC0000;
       cfg_beam_spacing <= 24'h004000;
@@ -107,7 +124,7 @@ module register_file #(
   end
 
   // Zone tables
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_zone_boundary <= '0;
       cfg_zone_curv     <= '0;

@@ -114,6 +114,7 @@ module sabha_bf #(
   ) u_register_file (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .test_enable       (scan_en),
     .core_req          (core_req),
     .core_we           (core_we),
     .core_addr         (core_addr),
@@ -161,6 +162,7 @@ module sabha_bf #(
   stave_ingress u_stave_ingress (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .test_enable       (scan_en),
     .stave_tvalid      (stave_tvalid),
     .stave_tready      (stave_tready),
     .stave_tdata       (stave_tdata),

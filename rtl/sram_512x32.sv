@@ -17,6 +17,7 @@ module sram_512x32 (
   logic        select_q;
   logic        chip_select_n;
   logic        write_enable_n;
+  logic        gate_enable;
   logic        macro_clk;
 
   // Port 0 control
@@ -36,13 +37,18 @@ module sram_512x32 (
   // core reset is asserted. Scan mode deselects the macro and keeps its
   // clock running.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) select_q <= 1'b1;
-    else        select_q <= select;
+    if (!rst_n) begin
+      select_q <= 1'b1;
+    end else begin
+      select_q <= select;
+    end
   end
+
+  assign gate_enable = select | select_q;
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (select | select_q),
+    .enable      (gate_enable),
     .test_enable (test_mode),
     .gated_clk   (macro_clk)
   );
@@ -52,7 +58,7 @@ module sram_512x32 (
   // and is shut at this one, so the select taken at the last edge was low.
   property deselected_before_stop;
     @(posedge clk) disable iff (!rst_n)
-      ($past(select | select_q | test_mode) && !(select | select_q | test_mode)) |-> $past(chip_select_n);
+      ($past(gate_enable | test_mode) && !(gate_enable | test_mode)) |-> $past(chip_select_n);
   endproperty
   assert property (deselected_before_stop)
     else $error("sram_512x32: macro clock stops while the macro is selected");

@@ -5,6 +5,7 @@
 module stave_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        stave_tvalid,
   output logic        stave_tready,
@@ -142,10 +143,19 @@ module stave_ingress (
   // ========================================================================
 
   logic [23:0] fifo_data [32];
+  logic        fifo_clk;
 
   assign pop = in_valid && in_ready;
 
-  always_ff @(posedge clk) begin
+  // The FIFO entries are clocked only in the cycles of a push
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
     if (push) begin
       fifo_data[write_pointer] <= {push_q, push_i};
     end

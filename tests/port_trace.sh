@@ -19,7 +19,7 @@ rtl_dir=${2:-rtl}
 record=tests/port_trace.sha256
 work=${PORT_TRACE_DIR:-build/checks/port_trace}
 threads=2
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+cells=tests/kit_cells.sv
 
 case $mode in
   record)    traces=$work/reference ;;
@@ -41,7 +41,7 @@ if [[ ${#runs[@]} -eq 0 || ${#sources[@]} -eq 0 ]]; then
   echo "PORT TRACE FAIL design.json lists ${#runs[@]} bench runs and ${#sources[@]} sources"
   exit 1
 fi
-for file in "${sources[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
+for file in "${sources[@]}" "$cells"; do
   [[ -f $file ]] || { echo "PORT TRACE FAIL missing $file"; exit 1; }
 done
 
@@ -52,9 +52,9 @@ done
 rm -rf "$traces"
 mkdir -p "$traces"
 verilator --binary --timing -j "$threads" --build-jobs "$threads" \
-  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+  -Wno-fatal -Wno-lint -Wno-style \
   --top-module port_trace_top --Mdir "$traces/obj" -o trace \
-  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${sources[@]}" \
+  "$cells" "${sources[@]}" \
   tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/sabha_bf_tb.sv tests/port_trace_top.sv \
   > "$traces/build.log" 2>&1 || {
   echo "PORT TRACE FAIL the simulation does not build, see $traces/build.log"

@@ -8,7 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-kit_models=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+kit_models=tests/kit_cells.sv
 threads=2
 
 # ----------------------------------------------------------------------------
@@ -20,7 +20,7 @@ if [ "${#rtl_files[@]}" -eq 0 ]; then
   echo "run_lanes: design.json lists no RTL files" >&2
   exit 1
 fi
-for file in "${rtl_files[@]}" "$kit_models/primitives.v" "$kit_models/sky130_fd_sc_hd.v"; do
+for file in "${rtl_files[@]}" "$kit_models"; do
   if [ ! -f "$file" ]; then
     echo "run_lanes: missing $file" >&2
     exit 1
@@ -57,8 +57,8 @@ run_lanes() {
 
   verilator --binary --timing -j "$threads" --build-jobs "$threads" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-UNOPTFLAT \
-    -DFUNCTIONAL -DUNIT_DELAY= --top-module sabha_bf_tb --Mdir "$folder/obj" -o bench \
-    "$kit_models/primitives.v" "$kit_models/sky130_fd_sc_hd.v" "${sources[@]}" \
+    --top-module sabha_bf_tb --Mdir "$folder/obj" -o bench \
+    "$kit_models" "${sources[@]}" \
     tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/sabha_bf_tb.sv > "$folder/build.log" 2>&1 || {
     echo "run_lanes: LANES = $lanes does not build, see $folder/build.log" >&2
     return 1
