@@ -194,7 +194,7 @@ CLOCK_SPEF     ?= $(BUILD)/5_repair_slow.spef
 PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 
-.PHONY: scan-shift reset-xcheck port-trace clock-report eco-provision checks
+.PHONY: scan-shift reset-xcheck port-trace clock-report eco-provision power-report bank-activity checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -213,7 +213,20 @@ eco-provision: $(PROVISION_DB) views
 	PROVISION_DB=$(PROVISION_DB) PROVISION_SPEF=$(PROVISION_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
 	  SRAM_LIB=$(SRAM_LIB_FLOW) $(ECO_PROVISION_COMMAND) tests/eco_provision.tcl
 
-checks: scan-shift reset-xcheck port-trace clock-report eco-provision test-floorplan
+# Power by unit and cell kind, and the flops behind each clock gate, from the
+# whole sign-off run's power check
+POWER_RUN := $(SIGNOFF_OUT)/full
+
+power-report:
+	tests/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/layout/final.v \
+	  signoff/$(TOP).limits.toml
+	tests/clock_gating.py $(POWER_RUN)/layout/final.v $(POWER_RUN)/activity/activity.tcl
+
+# Share of the workload's core cycles in which each large register bank loads
+bank-activity:
+	tests/bank_activity.sh
+
+checks: scan-shift reset-xcheck port-trace clock-report eco-provision test-floorplan power-report
 
 # ============================================================================
 # Continuous integration
