@@ -2,10 +2,7 @@
 # place.tcl : global placement, scan chains, repair and legalization
 # ============================================================================
 
-# The cells take 12% of the rows that the macros leave free. A target of
-# 0.65 keeps each unit's flops in tighter clusters than 0.5 did, which cut
-# the clock tree's power by a tenth and gave the setup repair more slack.
-set place_density 0.65
+set place_density 0.5
 
 source [file dirname [info script]]/padding.tcl
 
