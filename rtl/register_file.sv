@@ -110,7 +110,7 @@ module register_file #(
       cfg_carrier      <= 8'd32;
       cfg_fan_map      <= 64'hFEDCBA98_76543210;
       cfg_zone_count   <= 5'd1;
-    end else if (write_access) begin
+    end else begin
       case (core_addr)
         ADDR_BEAM_START:   cfg_beam_start       <= core_wdata[23:0];
         ADDR_BEAM_SPACING: cfg_beam_spacing     <= core_wdata[23:0];
@@ -128,7 +128,7 @@ module register_file #(
     if (!rst_n) begin
       cfg_zone_boundary <= '0;
       cfg_zone_curv     <= '0;
-    end else if (write_access) begin
+    end else begin
       for (int zone = 0; zone < 16; zone++) begin
         if (boundary_hit && (zone_index == 4'(zone))) begin
           cfg_zone_boundary[16*zone +: 16] <= core_wdata[15:0];

@@ -156,9 +156,7 @@ module stave_ingress (
   );
 
   always_ff @(posedge fifo_clk) begin
-    if (push) begin
-      fifo_data[write_pointer] <= {push_q, push_i};
-    end
+    fifo_data[write_pointer] <= {push_q, push_i};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
