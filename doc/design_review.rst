@@ -14,7 +14,8 @@ The specification was reviewed in its first form, before any design work,
 against the requirements alone, by working concrete cases through it and
 recomputing its budgets. Findings R1 to R11 come from that review. Findings
 S1 to S4 come from the same kind of review of the later architecture
-changes. Every finding below
+changes, and finding P1 from the review of the power recovery plan of
+release 1.1. Every finding below
 was fixed in the Sabha-BF Receive Beamformer Specification or the Sabha-BF
 Interface Specification. The table gives each failing case, its severity,
 the fix, and the test or run that covers it. Each result names the run that
@@ -173,3 +174,19 @@ the bench at other lane counts.
        the zone table at every preparation step.
      - ``zones`` run through the next zone boundary
      - pass in run full-4
+   * - P1
+     - high
+     - An SRAM clock gated to run only in cycles with an access stops right
+       after the last access with ``csb0`` still taken as active, so the
+       macro, which works while ``clk0`` is low, stays selected in its read
+       or write phase until the next access. This follows every history
+       write, the beam SRAMs' last access of a snapshot, a core reset and a
+       scan-mode window, and neither the typical-only view nor the bench's
+       SRAM model shows it.
+     - The gate is also open in the cycle after each access, so that a
+       rising edge takes ``csb0`` high before the clock stops, and it is
+       held open while the core reset is asserted and in scan mode
+       (specification, section 7.1).
+     - Assertion in ``sram_512x32`` in every bench run, seen to fail with
+       the gate enable cut to the select alone
+     - pass in run full-5

@@ -502,6 +502,47 @@ the wire. The macros' Liberty also sets a 0.04 ns slew limit on the address
 and mask pins that no kit cell meets, so the constraints replace it on those
 pins with a limit that the drivers can meet, and give the reason.
 
+7.1 Macro Clock Gate
+====================
+
+The macro's Liberty charges the same energy at every edge of ``clk0``,
+selected or not, so each wrapper runs the macro clock through a clock gate
+of its own. The gate is open for the edge of each access and for the edge
+that follows the last access of a run. The macro takes ``csb0`` at the
+rising edge and works while ``clk0`` is low, so a clock that stopped right
+after an access would leave it selected, in its read or write phase, for as
+long as the clock stayed stopped. The edge after the last access takes
+``csb0`` high, and the clock then stops with the macro deselected.
+
+===========================  ===============================================
+Condition                    Gate
+===========================  ===============================================
+Access in the coming cycle   open
+Access at the last edge      open, and this edge deselects the macro
+Core reset asserted          open, because the reset sets ``select_q``
+``scan_mode``                open through SCE, with the macro deselected
+Otherwise                    closed
+===========================  ===============================================
+
+The enable is ``select | select_q``, where ``select`` is the wrapper's
+``cs & ~test_mode`` and ``select_q`` is ``select`` taken at the last edge.
+An assertion in the wrapper checks, at every edge of every run, that the
+macro took ``csb0`` high at the last edge before each stop.
+
+The gate moves the macro clock pin below a gate, whose delay the tree
+builder takes out of the tree above it, so the macro stays balanced with its
+capture registers as section 7 requires. The half cycle of the read path
+is then
+
+.. code-block:: text
+
+  slack = 6.25 - 0.35 - t_read - t_setup - (1.05 L_macro - 0.95 L_capture)
+
+with the read of 0.58 ns and the capture setup of 0.45 ns of section 8.1.
+The gate's own delay counts only where the builder leaves the macro pin
+later than its capture registers. The figures of the routed base are given
+in section 8.1.
+
 ----------------------------------------
 8 Clocks, Resets and Crossings
 ----------------------------------------
@@ -543,8 +584,36 @@ Sabha-BF Interface Specification, section 5.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``clock_gate``,
 with the scan enable on SCE. The wrapper instantiates the ``_4`` drive, and
 the layout's repair may size a gate down where its load is small. There is
-one gate per lane, one for the channelizer's filter and FFT datapath, and
-one for the recombiner.
+one gate per lane, one for the channelizer's filter and FFT datapath, one
+for the recombiner, one for the register file's configuration and zone
+registers, and one for the stave FIFO's entries. Each SRAM wrapper has a
+gate of its own (section 7.1), whose SCE takes ``scan_mode``. The
+configuration gate opens for each register write and is held open while
+the core reset is asserted, so that the registers also see the reset in a
+simulation that starts with it asserted. The FIFO gate opens for each push.
+
+The table gives the flip-flops and SRAMs behind each gate and the share of
+core clock edges that each gate passes in the ``workload`` run, from
+sign-off's activity of the routed base (``make power-report``).
+
+==================================  ==========  ========  ========================
+Gate                                Flops       SRAMs     Edges passed
+==================================  ==========  ========  ========================
+Channelizer datapath                1,458       0         7.4%
+Stave FIFO                          768         0         6.9%
+Configuration and zone registers    765         0         below 0.1%
+Lanes 0, 1 and 2                    466 each    0         76.0, 76.0 and 69.1%
+Recombiner                          67          0         7.8%
+History SRAMs H0 to H3              0           1 each    10.5 to 10.6%
+Beam SRAMs B0, B1                   0           1 each    8.5%
+Snapshot SRAMs S0, S1               0           1 each    41.6%
+None (``clk_core``)                 1,286       0         every edge
+None (``clk_reg``)                  87          0         every ``clk_reg`` edge
+==================================  ==========  ========  ========================
+
+The flops left on the ungated tree are mainly the focus sequencer's
+(431), which the functional ECO patches, and the units' port and
+handshake registers.
 
 8.1 Clock Tree Bounds
 =====================
@@ -591,17 +660,20 @@ fast corner, and these come back in full at ss. The half is split equally
 between the skew and the derate on the insertion delay. ``clk_reg`` has no
 bound, because its ports leave half of its 40 ns period.
 
-The bounds and the figures of the routed base are listed below.
+The bounds and the figures of the routed bases are listed below. The
+clock gates of release 1.1 left both bounds in place, because the tree
+builder balances the gated SRAM clock pins and the gated banks with the
+other sinks.
 ``make clock-report`` measures them on the final database with the repair
 stage's extracted wires, and fails when either bound is exceeded.
 
-==================================  ==========  ====================
-Quantity                            Bound       Routed base, full-4
-==================================  ==========  ====================
-``clk_core`` skew ``S``             0.65 ns     0.31 ns
-``clk_core`` insertion delay ``L``  6.5 ns      5.11 ns
-Clock term ``S + 0.1 L``            1.30 ns     0.82 ns
-==================================  ==========  ====================
+==================================  ==========  ====================  ====================
+Quantity                            Bound       Release 1.0, full-4   Release 1.1, full-5
+==================================  ==========  ====================  ====================
+``clk_core`` skew ``S``             0.65 ns     0.31 ns               0.36 ns
+``clk_core`` insertion delay ``L``  6.5 ns      5.11 ns               4.77 ns
+Clock term ``S + 0.1 L``            1.30 ns     0.82 ns               0.84 ns
+==================================  ==========  ====================  ====================
 
 ---------------
 9 Floorplan
@@ -666,8 +738,10 @@ area then gives a utilization of 46.0%.
 ===================
 
 The floorplan was fixed from the scan-inserted netlist at three lanes and is
-frozen with the RTL. The table gives the built figures, from run ``full-1``
-of the run table. The north inset is larger than the stack above because
+frozen with the RTL. The floorplan script derives the outline from the cell
+area of that netlist (388,017 um2), so that the clock gates added after the
+freeze for release 1.1 left the die, the core and the pins where they were.
+The table gives the built figures, from run ``full-1`` of the run table. The north inset is larger than the stack above because
 the rows snap to 2.72 um from the die corner, and only some core heights put
 both channel edges within 0.1 um of their tile targets.
 
@@ -717,8 +791,8 @@ grid derived below meets only the whole limit, and the grid that the flow
 builds meets the block's share.
 
 Static IR drop is judged at ss, 1.60 V, 100 C, and must stay within 3%
-(48 mV) on each rail. The block power below is an estimate, and it is
-replaced by the sign-off power figure from the workload run.
+(48 mV) on each rail. The block power below is the estimate that sized the
+grid. The measured figures that follow it replace it.
 
 =================================  ============  =========================================
 Item                               Value         Basis
@@ -731,6 +805,35 @@ Block total                        69 mW         43 mA, designed for 50 mA
 
 The switched capacitance is 37,000 cells at 6 fF with an activity of 0.15
 (33 pF), plus the clock load of about 9,000 flip-flops at 4 fF each (36 pF).
+
+Sign-off measures the power of the routed layout on the ``workload`` run at
+ss, with the SRAMs at the 6 mW of the limits plus the clock energy of their
+typical-only view, so the SRAM figures are estimates. The table gives the
+measured groups of both releases. Release 1.0 is the base of run full-4,
+and release 1.1, with the clock gates of sections 7.1 and 8, is the base
+of run full-5. The specification's power goal is
+85 mW.
+
+==========================  ===========  ===========  ==================================
+Group                       Release 1.0  Release 1.1  Cause of the change
+==========================  ===========  ===========  ==================================
+SRAMs, fixed                48.0 mW      48.0 mW      6 mW a macro
+SRAMs, clock energy         17.8 mW      3.3 mW       macro clocks gated to their access
+Clock network               9.5 mW       7.0 mW       idle banks gated
+Sequential                  12.0 mW      7.9 mW       idle banks gated
+Combinational               9.6 mW       9.6 mW
+Block total                 96.9 mW      75.9 mW      47.4 mA at 1.60 V
+==========================  ===========  ===========  ==================================
+
+Leakage (0.4 mW) is part of the groups. The block total of release 1.0 lay
+above the 69 mW of the estimate, because the SRAM clock energy and the
+clock load of the ungated flops had been left out. Its 60.6 mA passed the
+50 mA that the grid was designed for, and by the met5 case below it gives
+3.2 mA a strap of the built grid and about 16 mV, at the block's share.
+Release 1.1 draws 47.4 mA, within the design current again, and the same
+case gives 2.5 mA a strap and about 12 mV. Sign-off's static analysis
+measured 7.3 mV (0.46%) for release 1.0, and the README gives the figure of
+release 1.1.
 
 The met5 straps dominate the drop, because they carry the whole current
 from the die's ends. The strap sizes and their drops follow.
@@ -772,9 +875,10 @@ balanced in length, and chain 8 is on ``clk_reg``, so no chain crosses a
 clock and no lockup latch is needed. No chain ends on a synchronizer's first
 stage. Shift runs at 20 MHz on both clock pins.
 
-``scan_en`` opens every clock gate through SCE. ``scan_mode`` bypasses the
-reset synchronizers and holds the SRAMs' chip selects inactive, so the
-macros are neither read nor written during shift. ``scan_out`` is tied to 0
+``scan_en`` opens every register clock gate through SCE. ``scan_mode``
+bypasses the reset synchronizers, holds the SRAMs' chip selects inactive,
+so the macros are neither read nor written during shift, and opens the
+SRAMs' clock gates. ``scan_out`` is tied to 0
 in the RTL and driven by the chains after stitching. A simulation shifts a
 pattern through every chain, and a four-state simulation checks that no
 control output is unknown after reset.
@@ -851,22 +955,24 @@ is nearest to ``ping_seen`` and ``crossing_seen`` among the leaves of the
 registers above, and that leaf must lie inside the window. The scan link of
 the new flop is not checked before the ECO.
 
-The figures of the routed base in run full-4 are given below.
+The figures of the routed bases of both releases are given below.
 
-============================  ========================  ===================================
-Item                          Requirement               Routed base, run full-4
-============================  ========================  ===================================
-Density window                registers grown by 20 um  x 3,315.0 to 3,600.6 um,
-                                                        y 698.1 to 857.8 um
-Placement density             below 60%                 45.7%
-Setup slack, held registers   at least 1 ns             2.23 ns, from ``state`` to
-                                                        ``multiplier_x``
-Setup slack, ``beam_u_base``  reported only             0.76 ns, from ``spacing_work``
-                                                        through the u adder
-Clock leaf                    fewer than 16 sinks,      ``clkbuf_leaf_5_clk_core``,
-                              in the window             11 sinks, 26.9 um from
-                                                        ``ping_seen`` and ``crossing_seen``
-============================  ========================  ===================================
+============================  ========================  ============================  ============================
+Item                          Requirement               Release 1.0, run full-4       Release 1.1, run full-5
+============================  ========================  ============================  ============================
+Density window                registers grown by 20 um  x 3,315.0 to 3,600.6 um,      x 2,767.6 to 3,072.1 um,
+                                                        y 698.1 to 857.8 um           y 744.3 to 936.6 um
+Placement density             below 60%                 45.7%                         50.1%
+Setup slack, held registers   at least 1 ns             2.23 ns, from ``state`` to    2.95 ns, from ``zone`` to
+                                                        ``multiplier_x``              ``crossing_seen``
+Setup slack, ``beam_u_base``  reported only             0.76 ns, from                 1.18 ns, from ``beam_u``
+                                                        ``spacing_work`` through the  through the u adder
+                                                        u adder
+Clock leaf                    fewer than 16 sinks,      ``clkbuf_leaf_5_clk_core``,   ``clkbuf_leaf_203_clk_core``,
+                              in the window             11 sinks, 26.9 um from        5 sinks, 19.1 um from
+                                                        ``ping_seen`` and             ``ping_seen`` and
+                                                        ``crossing_seen``             ``crossing_seen``
+============================  ========================  ============================  ============================
 
 --------------------
 14 Verification

@@ -239,7 +239,14 @@ shift through all nine chains.
   The equivalence proof of the result is what decides.
 * ``frozen.except`` is the list of removed cells that the stage writes, so
   sign-off takes the stage's word for them. The equivalence proofs guard
-  that the removals were right.
+  that the removals were right. For release 1.1 the patch computation also
+  predicts the dead cells from the base's routed netlist alone, and the ECO
+  cell check fails on any removal outside that prediction. On the release
+  1.0 base it predicted and found the same 110 cells, and a copy of the ECO
+  DEF with one more cell removed (``_50318_``, an or2) failed it::
+
+      /tmp/eco_cells_bad/7_eco.def: _50318_ (sky130_fd_sc_hd__or2_1) removed but not predicted
+      ECO CELLS FAIL
 * The patch has 79 gates and no flop, where the requirements estimate about
   40 gates and one flop. The choice reads ``ping_seen`` and
   ``crossing_seen``, which the base already registers, and it is 24 bits
