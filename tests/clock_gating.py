@@ -14,7 +14,10 @@ import collections
 import re
 import sys
 
+import power_breakdown
 from power_breakdown import OUTPUT_PINS, fail, read_netlist
+
+power_breakdown.CHECK_NAME = "CLOCK GATING"
 
 CLOCK_PORTS = ("clk_core", "clk_reg")
 TREE_CELL = re.compile(r"__(clkbuf|clkinv|clkinvlp|buf|inv|clkdlybuf4s\d+)_\d+$")

@@ -25,8 +25,11 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "SUM", "COUT", "HI", "LO", "dout0",
 REPAIR_PREFIXES = ("rebuffer", "remap", "load_slew", "input", "output", "split", "wire", "max_length")
 
 
+CHECK_NAME = "POWER BREAKDOWN"
+
+
 def fail(message):
-    print(f"POWER BREAKDOWN FAIL {message}")
+    print(f"{CHECK_NAME} FAIL {message}")
     sys.exit(1)
 
 
