@@ -19,9 +19,10 @@ release 1.1. Every finding below
 was fixed in the Sabha-BF Receive Beamformer Specification or the Sabha-BF
 Interface Specification. The table gives each failing case, its severity,
 the fix, and the test or run that covers it. Each result names the run that
-gives it. Run ``full-4`` is the whole sign-off run from a clean checkout
-that is recorded in the run table, and ``lanes`` is the CI script that runs
-the bench at other lane counts.
+gives it. Runs ``full-4`` and ``full-5`` are the release runs of releases
+1.0 and 1.1, each a whole sign-off from a clean checkout that is recorded in
+the run table, and ``lanes`` is the CI script that runs the bench at other
+lane counts.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,7 @@ the bench at other lane counts.
        the FIFO head before a queued job, so a burst never lowers
        ``stave_tready``.
      - ``saturate``, ``burst`` and ``backpressure`` runs against the model
-     - pass in run full-4: ``burst`` never lowered ``stave_tready``, and
+     - pass in runs full-4 and full-5: ``burst`` never lowered ``stave_tready``, and
        ``saturate`` gives 5,641 cycles a snapshot
    * - R2
      - medium
@@ -54,7 +55,7 @@ the bench at other lane counts.
      - Job reads are contiguous, the FFT advances only on valid input, and
        it is flushed after the last job of a snapshot.
      - ``workload`` and ``burst`` runs against the model
-     - pass in run full-4
+     - pass in runs full-4 and full-5
    * - R3
      - medium
      - One curvature for all 16 subbands leaves the focusing phase about
@@ -63,7 +64,7 @@ the bench at other lane counts.
      - Each lane reloads a per-subband ``curv2`` (``g K``) with its start
        values, and the model derives the phase law from the physics.
      - model's phase-law check of a focused point target, ``zones`` run
-     - pass in run full-4 and the model's self-checks: phase law within
+     - pass in runs full-4 and full-5 and the model's self-checks: phase law within
        3 degrees, single curvature off by 45 degrees
    * - R4
      - medium
@@ -83,7 +84,7 @@ the bench at other lane counts.
      - The ingress discards and counts words until stave 0, and a frame
        count masks taps that hold no sample since the reset.
      - ``core_reset`` and ``order`` runs
-     - pass in run full-4
+     - pass in runs full-4 and full-5
    * - R6
      - medium
      - A core reset while the acknowledge is in the ``clk_reg`` synchronizer
@@ -96,7 +97,7 @@ the bench at other lane counts.
        acknowledge synchronizer first chosen here was replaced (S3).
      - ``core_reset`` and ``reg_reset`` runs, each with an access in the
        first cycle after the reset
-     - pass in run full-4
+     - pass in runs full-4 and full-5
    * - R7
      - medium
      - A ``BEAM_SPACING`` write in pass 3 at subband 8 steers beams 12 to 15
@@ -105,7 +106,7 @@ the bench at other lane counts.
      - Working copies are taken at the preparation step, and ``FAN_MAP`` is
        copied at the start of each snapshot that the recombiner reads.
      - ``registers`` run against the model
-     - pass in run full-4
+     - pass in runs full-4 and full-5
    * - R8
      - high
      - Port 0's ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]`` are met3
@@ -114,7 +115,7 @@ the bench at other lane counts.
      - Every column has a slot of at least 60 um on its west side, with a
        partial placement blockage.
      - floorplan check in CI, global route with no overflow at the slots
-     - pass in run full-4: slots of 60.26 um, no router violation
+     - pass in runs full-4 and full-5: slots of 60.26 um, no router violation
    * - R9
      - medium
      - ``clk1`` and ``addr1[1:0]`` on the macro's outer edge cannot be tied
@@ -123,7 +124,7 @@ the bench at other lane counts.
      - The core is inset by at least 5 um, and the channel edges stand
        0.8 um above a multiple of 6.9 um.
      - structure check for undriven macro pins, global route overflow
-     - pass in run full-4: no undriven macro pin, no router violation
+     - pass in runs full-4 and full-5: no undriven macro pin, no router violation
    * - R10
      - medium
      - The 46% was taken without the taps (about 0.06 mm2), so sign-off
@@ -133,7 +134,8 @@ the bench at other lane counts.
        placed design before the clock tree, ``LANES`` is set before the die,
        and the core is about 6.06 mm2.
      - floorplan check in CI, first synthesis count in the run table
-     - pass in run full-4: 46.47% placed, 46.90% at sign-off
+     - pass in runs full-4 (46.47% placed, 46.90% at sign-off) and full-5
+       (46.50%, 46.89%)
    * - R11
      - medium
      - The IR drop was converted at 1.8 V (54 mV), but at ss, 1.60 V, the
@@ -141,7 +143,8 @@ the bench at other lane counts.
      - The power corner is ss, and the grid is derived for 48 mV at that
        corner's currents.
      - sign-off IR drop at ss
-     - pass in run full-4: 0.46% on the worst rail against 3%
+     - pass in runs full-4 (0.46% on the worst rail against 3%) and full-5
+       (0.38%)
    * - S1
      - high
      - A stave order error left the staves misaligned for the rest of the
@@ -149,7 +152,7 @@ the bench at other lane counts.
      - Zero words are inserted for the missing staves of the broken
        instant, and the ingress then discards until stave 0.
      - ``order`` run
-     - pass in run full-4
+     - pass in runs full-4 and full-5
    * - S2
      - medium
      - Pings and settings were sampled at conflicting times, and a ping
@@ -157,7 +160,7 @@ the bench at other lane counts.
      - One preparation step before the first beam of each snapshot decides
        ping and zone and takes every working copy.
      - ``registers`` and ``zones`` runs
-     - pass in run full-4
+     - pass in runs full-4 and full-5
    * - S3
      - medium
      - A core reset asynchronously cleared a ``clk_reg`` synchronizer whose
@@ -165,7 +168,7 @@ the bench at other lane counts.
      - The clear is removed, and the acknowledge may come up to three
        ``clk_reg`` edges after a core reset is asserted, as specified.
      - ``core_reset`` run
-     - pass in run full-4
+     - pass in runs full-4 and full-5
    * - S4
      - low
      - The specification allowed two readings of how long the base
@@ -173,7 +176,7 @@ the bench at other lane counts.
      - It lasts exactly one snapshot, because the curvature is taken from
        the zone table at every preparation step.
      - ``zones`` run through the next zone boundary
-     - pass in run full-4
+     - pass in runs full-4 and full-5
    * - P1
      - high
      - An SRAM clock gated to run only in cycles with an access stops right
@@ -190,3 +193,38 @@ the bench at other lane counts.
      - Assertion in ``sram_512x32`` in every bench run, seen to fail with
        the gate enable cut to the select alone
      - pass in run full-5
+
+-----------------------------
+2 Changes After RTL Freeze
+-----------------------------
+
+The RTL was frozen for release 1.0. The changes below were made after the
+freeze for release 1.1, and the reason for each is sign-off's power report
+of the routed base (run power-0 of the power recovery record), which gave
+96.9 mW against the goal of 85 mW. Each change keeps every port's cycle
+trace, and the netlist of each is proved equal to its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 22 26
+
+   * - Change
+     - Reason in the power report
+     - Commits
+     - Covered by
+   * - Clock gate in each SRAM wrapper, open for each access, the edge
+       after it, the core reset and scan mode
+     - The SRAM view charges ``clk0`` energy at every edge, selected or
+       not, 17.8 mW for eight macros that are accessed in 8.5% to 41.6% of
+       cycles.
+     - 2922b80
+     - Port trace of all 11 runs, the wrapper's assertion (finding P1),
+       the ``scan_mode`` run; pass in run full-5
+   * - Clock gates for the configuration and zone registers (a write
+       access or the core reset) and for the stave FIFO's entries (a push)
+     - 1,533 flops on the ungated tree, loaded in under 7% of cycles, drew
+       4.5 mW, and their part of the clock tree more.
+     - 1dcfff8, d28c83b
+     - Port trace of all 11 runs, the ``registers``, ``core_reset`` and
+       ``saturate`` runs, scan shift through all nine chains; pass in run
+       full-5

@@ -29,16 +29,16 @@ of views, built by ``make handoff`` and listed in section 4.
 
 The block has two clocks and a reset for each. The table gives their
 sources in the chip and the mean insertion delay from each clock pin to the
-block's registers, as sign-off measured it on the base revision in run
-full-4, with extracted wires and without derates.
+block's registers, as sign-off measured it on the base revision of release
+1.1 in run full-5, with extracted wires and without derates.
 
 ==============  =========  =====================================  ==============================
 Port            Rate       Source                                 Insertion delay, ss / tt / ff
 ==============  =========  =====================================  ==============================
-``clk_core``    80 MHz     chip core clock, shared with the       5.03 / 2.80 / 1.86 ns
+``clk_core``    80 MHz     chip core clock, shared with the       4.71 / 2.62 / 1.74 ns
                            stave front end and the detection
                            block, whose streams it times
-``clk_reg``     25 MHz     clock of the register master,          0.68 / 0.38 / 0.26 ns
+``clk_reg``     25 MHz     clock of the register master,          0.71 / 0.40 / 0.27 ns
                            asynchronous to ``clk_core``
 ``rst_core_n``  none       chip reset of the core domain,         none
                            asserted asynchronously
@@ -46,8 +46,8 @@ Port            Rate       Source                                 Insertion dela
                            asserted asynchronously
 ==============  =========  =====================================  ==============================
 
-The ``clk_core`` arrivals at ss spread from 4.80 to 5.11 ns over the
-registers and SRAMs (the clock report of run full-4), within the bounds of
+The ``clk_core`` arrivals at ss spread from 4.41 to 4.77 ns over the
+registers and SRAMs (the clock report of run full-5), within the bounds of
 the Sabha-BF Receive Beamformer Specification, section 8.1.
 
 Each reset may be asserted alone and is released through a synchronizer of
@@ -156,7 +156,8 @@ arcs, since both modes hold them constant. Paths under the crossing and
 reset exceptions are not in the models.
 
 Every view was compared once with the routed database of its revision in
-run handoff-1, and ``make handoff-check`` repeats the comparison.
+run handoff-1 for release 1.0 and in run handoff-3 for release 1.1, and
+``make handoff-check`` repeats the comparison.
 
 --------------------------------------
 5 Floorplan, Pins and Keep-outs
@@ -202,16 +203,17 @@ VDD    19      8.0 um    55.2 um      y 60.44 to 1,054.04 um
 VSS    20      8.0 um    55.2 um      y 32.84 to 1,081.64 um
 =====  ======  ========  ===========  ==============================
 
-The block drew 96.9 mW in the workload at ss in run full-4 (an estimate,
-with each SRAM at 6 mW), which is about 61 mA at 1.60 V, or 1.6 mA at each
-of the 38 ends of the VDD straps.
+The block of release 1.1 drew 75.9 mW in the workload at ss in run full-5
+(an estimate, with each SRAM at 6 mW), which is about 47 mA at 1.60 V, or
+1.25 mA at each of the 38 ends of the VDD straps. Release 1.0 drew 96.9 mW
+(run full-4).
 
 The specification's static IR-drop limit of 3% per rail (48 mV) covers the
 chip and the block together, since their drops add. The block's share is 1%
 (16 mV) per rail, which leaves 2% (32 mV) to the chip's grid up to the strap
 ends. The block's grid meets that share, as the specification's section 10
-shows. In run full-4 the block dropped at most 0.46% (7.3 mV) on its worse
-rail, with every strap end held at the supply. That figure holds only if the
+shows. In run full-5 the block dropped at most 0.38% (6.1 mV) on its worse
+rail, with every strap end held at the supply (0.46% in run full-4). That figure holds only if the
 chip feeds every strap at both ends, and it rests on the SRAM power estimate
 of section 8.
 
@@ -221,19 +223,23 @@ of section 8.
 
 Every flip-flop is a mux-D scan flop on one of nine chains, which no clock
 crosses and none of which needs a lockup latch. The table gives the chains,
-which are the same in both revisions, because the ECO adds no flop.
+which are the same in both revisions, because the ECO adds no flop. The
+counts are those of release 1.1, whose eight new flops (one in each SRAM
+wrapper) joined the chains.
 
 ==========  ============  ================================  =========
 Chains      Clock         Ports                             Flops
 ==========  ============  ================================  =========
-0 to 6      ``clk_core``  ``scan_in[n]``, ``scan_out[n]``   717 each
+0 to 4, 6   ``clk_core``  ``scan_in[n]``, ``scan_out[n]``   718 each
+5           ``clk_core``  ``scan_in[5]``, ``scan_out[5]``   719
 7           ``clk_core``  ``scan_in[7]``, ``scan_out[7]``   715
 8           ``clk_reg``   ``scan_in[8]``, ``scan_out[8]``   87
 ==========  ============  ================================  =========
 
 In functional operation ``scan_en`` and ``scan_mode`` must both be held at
-0. For shift both are held at 1. ``scan_en`` then opens every clock gate,
-and ``scan_mode`` bypasses the reset synchronizers, so that the tester
+0. For shift both are held at 1. ``scan_en`` then opens every register
+clock gate, ``scan_mode`` opens the SRAMs' clock gates, and ``scan_mode``
+bypasses the reset synchronizers, so that the tester
 drives every asynchronous clear from the reset pins, and holds the SRAMs
 deselected, so that they are neither read nor written. The SRAMs are not
 covered by scan. Capture with ``scan_mode`` at 1 is not one of the block's

@@ -540,8 +540,21 @@ is then
 
 with the read of 0.58 ns and the capture setup of 0.45 ns of section 8.1.
 The gate's own delay counts only where the builder leaves the macro pin
-later than its capture registers. The figures of the routed base are given
-in section 8.1.
+later than its capture registers. The table gives the SRAM margins of the
+routed bases of both releases, from sign-off's timing with extracted wires
+and derates.
+
+============================  ======  ====================  ====================
+Path                          Corner  Release 1.0, full-4   Release 1.1, full-5
+============================  ======  ====================  ====================
+Read data to capture, setup   ss      4.674 ns              4.624 ns
+SRAM inputs, setup            ss      7.145 ns              7.068 ns
+SRAM inputs, hold             ff      0.155 ns              0.148 ns
+SRAM gate enables, setup      ss      no gate               6.507 ns
+SRAM gate enables, hold       ff      no gate               0.375 ns
+============================  ======  ====================  ====================
+
+The gate cost the read path 50 ps and the input hold 7 ps.
 
 ----------------------------------------
 8 Clocks, Resets and Crossings

@@ -169,8 +169,10 @@ so that each unit's flops stand in tighter clusters. The clock tree then
 had 1,137 cells and drew 5.80 mW in place of 6.35 mW, and the routed repair
 ended at +0.54 ns setup in place of +0.25 ns, but the lane buffers kept
 their span (179 um), so their length comes from the size of the lanes'
-arithmetic and not from the placement's spread. The ECO provision failed
-on it, because the window around the focus sequencer reached 60.4%
+arithmetic and not from the placement's spread. Its whole sign-off of the
+base passed every check but the comparison with the recorded figures, with
+setup at +0.752 ns, hold at +0.124 ns and no DRC marker. The ECO provision
+failed on it, because the window around the focus sequencer reached 60.4%
 against the specification's 60%::
 
     ECO PROVISION FAIL density 60.4% not below 60%
