@@ -26,3 +26,12 @@ layout-4,sign-off's layout checks of the rebuilt base with --record,3,47750,5821
 handoff-1,hand-off views of both revisions and their checks,3,,,,,,,,,handoff_views.rst
 eco-2,whole sign-off of the ECO revision on the rebuilt base with --record,3,47747,5821,456832,0.616,0.000,0.129,,0,eco_1.rst
 full-4,both revisions from a clean checkout with --release (make signoff),3,47750,5821,456829,0.616,0.000,0.129,0,0,full_4.rst
+power-0,sign-off's power check on the release 1.0 base (layout of full-4),3,47750,5821,456829,0.616,0.000,0.129,,0,power_1.rst
+power-1,SRAM clock gates (power check),3,,5829,,,,,,,power_1.rst
+power-2,configuration and FIFO clock gates with the frozen outline (power; slack and clocks checks),3,,5829,,0.533,0.000,0.122,,,power_1.rst
+trial-pl-1,timing-driven placement without its own buffering (power check),3,,5829,,,,,,,power_1.rst
+trial-dens-1,placement density 0.65 (whole sign-off of the base; ECO provision failed),3,47272,5829,451278,0.752,0.000,0.124,0,0,power_1.rst
+trial-dens-2,placement density 0.6 (power check and ECO provision),3,,5829,,,,,,,power_1.rst
+rec-5,figures of both revisions of commit d28c83b with --record (selected checks),3,46903,5829,456171,0.543,0.000,0.125,,,full_5.rst
+full-5,both revisions from a clean checkout of release 1.1 with --release (make signoff),3,46903,5829,456171,0.543,0.000,0.125,0,0,full_5.rst
+handoff-3,hand-off views of both revisions of release 1.1 and their checks,3,,,,,,,,,full_5.rst
