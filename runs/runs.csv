@@ -35,3 +35,5 @@ trial-dens-2,placement density 0.6 (power check and ECO provision),3,,5829,,,,,,
 rec-5,figures of both revisions of commit d28c83b with --record (selected checks),3,46903,5829,456171,0.543,0.000,0.125,,,full_5.rst
 full-5,both revisions from a clean checkout of release 1.1 with --release (make signoff),3,46903,5829,456171,0.543,0.000,0.125,0,0,full_5.rst
 handoff-3,hand-off views of both revisions of release 1.1 and their checks,3,,,,,,,,,full_5.rst
+full-6,release 1.1 repeated on a new machine from a clean checkout of ecf1f66 with --release (make signoff),3,46903,5829,456171,0.543,0.000,0.125,0,0,full_6.rst
+handoff-4,hand-off views of both revisions of release 1.1 and their checks on the new machine,3,,,,,,,,,full_6.rst

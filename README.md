@@ -19,7 +19,7 @@ columns, the beam SRAMs in the east column, and the lanes in the middle.
 
 ## Status
 
-**Release 1.1, signed off.** Release 1.1 is commit dc7b8ff; the commits after it change only documents, run records and one failure message of a report script. One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it (run `full-5`, 60 min) gave SIGNOFF PASS for `sabha_bf` (30 checks) and for `sabha_bf-eco` (31 checks) with the release bars and the power goal of 85 mW met, and every own check of both revisions passed; `make handoff handoff-check` then rebuilt and checked the hand-off views of both revisions (run `handoff-3`). The mutant figures are one lower in each draw than release 1.0's, for the reason given under open items. Nothing stands in `signoff/pending`. Release 1.1 recovers power: each SRAM's clock and the idle configuration and FIFO registers are gated, and the workload power at ss fell from 96.9 to 75.9 mW (`runs/power_1.rst`). The clock gates are RTL changes after the freeze, listed with their reasons in the design review record.
+**Release 1.1, signed off.** Release 1.1 is commit dc7b8ff; the commits after it change only documents, run records and one failure message of a report script. One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it (run `full-5`, 60 min) gave SIGNOFF PASS for `sabha_bf` (30 checks) and for `sabha_bf-eco` (31 checks) with the release bars and the power goal of 85 mW met, and every own check of both revisions passed; `make handoff handoff-check` then rebuilt and checked the hand-off views of both revisions (run `handoff-3`). The same run repeated on a new machine with sign-off version 1.6d, from a clean checkout of ecf1f66 (run `full-6`, 58 min, and `handoff-4`), gave the same verdicts and every figure of `full-5` (`runs/full_6.rst`), and CI passed there on a clean checkout in 13 min. The mutant figures are one lower in each draw than release 1.0's, for the reason given under open items. Nothing stands in `signoff/pending`. Release 1.1 recovers power: each SRAM's clock and the idle configuration and FIFO registers are gated, and the workload power at ss fell from 96.9 to 75.9 mW (`runs/power_1.rst`). The clock gates are RTL changes after the freeze, listed with their reasons in the design review record.
 
 Release 1.0 is commit 8ec9d79 (run `full-4`), and it still builds as it did. RTL freeze is at commit a620a94, and the ECO is a patch in `eco/` applied by make to a copy. `doc/integration.rst` gives what chip integration needs.
 
