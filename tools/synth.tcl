@@ -29,6 +29,17 @@ set dont_use {
   sky130_fd_sc_hd__*_0
 }
 
+# A list of further cells to bar, one a line, such as all but the kinds of a
+# spare cell group
+if {[info exists ::env(SYNTH_EXTRA_DONT_USE)] && $::env(SYNTH_EXTRA_DONT_USE) ne ""} {
+  set file [open $::env(SYNTH_EXTRA_DONT_USE) r]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} { lappend dont_use $line }
+  }
+  close $file
+}
+
 # The standard cells first: their library sets the units.
 read_liberty -dont_use $dont_use $::env(CELL_LIB)
 read_liberty $::env(SRAM_LIB)
