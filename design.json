@@ -18,6 +18,7 @@
     "rtl/beam_buffer.sv",
     "rtl/recombiner.sv",
     "rtl/register_port.sv",
+    "rtl/revision_tie.sv",
     "rtl/register_file.sv",
     "rtl/sabha_bf.sv"
   ],

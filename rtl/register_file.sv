@@ -3,7 +3,8 @@
 // ============================================================================
 
 module register_file #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter logic [7:0] REVISION = 8'h01
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -54,7 +55,14 @@ module register_file #(
   localparam logic [11:0] PAGE_BOUNDARY      = 12'h001;
   localparam logic [11:0] PAGE_CURV          = 12'h002;
 
-  localparam logic [31:0] ID_VALUE = {16'h5AB0, 8'(LANES), 8'h01};
+  // Revision field
+  logic [7:0] revision;
+
+  revision_tie #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // ==========================================================================
   // Access control
@@ -220,7 +228,7 @@ module register_file #(
   always_comb begin
     read_value = '0;
     case (core_addr)
-      ADDR_ID:            read_value = ID_VALUE;
+      ADDR_ID:            read_value = {16'h5AB0, 8'(LANES), revision};
       ADDR_STATUS:        read_value = {30'd0, input_stall, order_error};
       ADDR_DISCARD_COUNT: read_value = {16'd0, discard_count};
       ADDR_RANGE:         read_value = {12'd0, range_zone, range_count};

@@ -24,3 +24,14 @@ module sky130_fd_sc_hd__sdlclkp_4 (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+// Tie cell of the revision field
+module sky130_fd_sc_hd__conb_1 (
+  output wire HI,
+  output wire LO
+);
+
+  assign HI = 1'b1;
+  assign LO = 1'b0;
+
+endmodule
