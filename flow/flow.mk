@@ -16,6 +16,7 @@ FLOORPLAN_SCRIPTS := flow/2_floorplan.tcl flow/setup.tcl flow/floorplan.tcl flow
                      flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/power_sources.tcl \
                      flow/report_usage.tcl
 PLACE_SCRIPTS     := flow/3_place.tcl flow/setup.tcl flow/padding.tcl flow/place.tcl flow/sram_capture.tcl \
+                     flow/spares.tcl flow/spare_plan.tcl \
                      flow/scan_stitch.tcl flow/report_usage.tcl
 
 # The layout reads the flow platform's cell LEF (see flow/setup.tcl).
@@ -58,7 +59,7 @@ $(PLACED_DB) $(PLACED_DEF) &: $(BUILD)/3_place.sha256
 	@mkdir -p $(FLOW_LOGS)
 	$(FLOW_ENV) $(PNR) flow/3_place.tcl > $(FLOW_LOGS)/3_place.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/3_place.log; exit 1; }
-	grep -h '^scan_stitch:\|^worst slack\|^tns\|^usage:' $(FLOW_LOGS)/3_place.log
+	grep -h '^spares:\|^scan_stitch:\|^worst slack\|^tns\|^usage:' $(FLOW_LOGS)/3_place.log
 
 $(PLACED_IMAGE): $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -exit flow/image.tcl \

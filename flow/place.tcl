@@ -16,7 +16,15 @@ source [file dirname [info script]]/sram_capture.tcl
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density
+# The buffers and sizes of the placer's timing iterations are taken back, and
+# repair_design on the final placement meets the same limits with about
+# 16,000 um2 less, which leaves room for the spare cells.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -47,6 +55,13 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spares and the revision ties keep their places from here on.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || [string match {*u_revision.g_bit*} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Constraints and supplies

@@ -1,0 +1,63 @@
+# ============================================================================
+# spare_plan.tcl : spare cell groups, places and kinds
+# ============================================================================
+
+# A group stands at a quantile of its anchor registers' places (x, then y),
+# named by the bare instance name. The ECO group holds half as much again of
+# every kind as the release 1.1 focus sequencer patch took, both as the stage
+# then added it and as synthesis maps it onto the group's kinds, which needs
+# a two-input NAND and more inverters. The islands hold a mix for a small
+# patch anywhere along the strip.
+set spare_prefix sky130_fd_sc_hd__
+
+set spare_eco_kinds {
+  a221oi_1      36
+  a22o_1        35
+  o22ai_1       36
+  o2bb2ai_1     18
+  inv_1         44
+  nand2_1        6
+  and2_4         3
+  and3_4         2
+  buf_4         25
+  buf_8         11
+  dlygate4sd3_1  6
+  sdfxtp_1       2
+  sdfrtp_1       1
+}
+
+set spare_island_kinds {
+  nand2_1        5
+  nor2_1         4
+  inv_2          5
+  a21oi_1        3
+  o21ai_1        3
+  mux2_1         3
+  xor2_1         3
+  buf_4          3
+  dlygate4sd3_1  2
+  sdfxtp_1       1
+  sdfrtp_1       1
+}
+
+#   group             anchor registers                                              x     y    kinds
+set spare_groups [list \
+  eco              {^u_focus_sequencer\.(multiplier_x|curv_[a-z]+_work)\[}             0.50  0.50  $spare_eco_kinds \
+  ingress          {^u_stave_ingress\.}                                                0.50  0.50  $spare_island_kinds \
+  channelizer_west {^u_channelizer\.}                                                  0.25  0.50  $spare_island_kinds \
+  channelizer_east {^u_channelizer\.}                                                  0.75  0.50  $spare_island_kinds \
+  snapshot         {^u_snapshot_buffer\.}                                              0.50  0.50  $spare_island_kinds \
+  sequencer        {^u_focus_sequencer\.}                                              0.50  0.25  $spare_island_kinds \
+  lanes_south      {^u_rotation_array\.}                                               0.50  0.25  $spare_island_kinds \
+  lanes_north      {^u_rotation_array\.}                                               0.50  0.75  $spare_island_kinds \
+  beam             {^u_beam_buffer\.}                                                  0.50  0.50  $spare_island_kinds \
+  recombiner       {^u_recombiner\.}                                                   0.50  0.50  $spare_island_kinds \
+  registers        {^u_register_file\.}                                                0.50  0.50  $spare_island_kinds \
+]
+
+# Inputs of this many spares share one tie cell.
+set spare_tie_share 8
+
+# Spares stand on every other row, a cell's width apart, so that the
+# legalizer moves them and their neighbours little.
+set spare_fill 0.25
