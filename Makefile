@@ -87,8 +87,11 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
+# Cells that synthesis may not use beyond its own list, one a line
+SYNTH_EXTRA_DONT_USE ?=
+
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_SYNTH) $(SDC_COMMON) tools/synth.tcl tools/tools.mk \
-                $(CELL_LIB_SLOW) $(SRAM_LIB) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+                $(CELL_LIB_SLOW) $(SRAM_LIB) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SYNTH_EXTRA_DONT_USE)
 
 $(SYNTH_DIR)/inputs.sha256: force
 	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES))

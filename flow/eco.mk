@@ -14,7 +14,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(ECO_BASE_RTL))
 ECO_DESIGN    := $(ECO_BUILD)/design.json
 ECO_NETLIST   := $(ECO_BUILD)/synth/$(TOP).v
 
-.PHONY: eco eco-rtl eco-synth eco-equiv eco-signoff eco-checks eco-cells eco-trace eco-scan
+.PHONY: eco eco-rtl eco-synth eco-synth-spares eco-equiv eco-signoff eco-checks eco-cells eco-trace eco-scan
 
 eco: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.gds
 
@@ -52,6 +52,20 @@ $(ECO_DESIGN): design.json eco/design.py $(ECO_BUILD)/rtl.sha256
 eco-synth: $(ECO_RTL_FILES)
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)'
 
+# The patched sources again, with the combinational cells cut to the kinds of
+# the base's ECO spare group, so that the new gates map onto spares.
+ECO_SPARE_BUILD   := $(ECO_BUILD)/spare_kinds
+ECO_SPARE_NETLIST := $(ECO_SPARE_BUILD)/synth/$(TOP).v
+ECO_SPARE_BARRED  := $(ECO_BUILD)/spare_barred.txt
+
+$(ECO_SPARE_BARRED): flow/spare_library.py flow/spare_plan.tcl $(CELL_LIB_SLOW)
+	@mkdir -p $(@D)
+	python3 flow/spare_library.py --liberty $(CELL_LIB_SLOW) --plan flow/spare_plan.tcl --group eco --output $@
+
+eco-synth-spares: $(ECO_RTL_FILES) $(ECO_SPARE_BARRED)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_SPARE_BUILD) RTL_FILES='$(ECO_RTL_FILES)' \
+	  SYNTH_EXTRA_DONT_USE=$(ECO_SPARE_BARRED)
+
 # ============================================================================
 # Patch
 # ============================================================================
@@ -70,10 +84,10 @@ ECO_SRAM_LEF     := $(ECO_BASE)/views/$(SRAM_NAME).lef
 ECO_PATCH        := $(ECO_BUILD)/eco_patch.tcl
 ECO_DEAD_CELLS   := $(ECO_BUILD)/eco_dead_cells.txt
 ECO_LOGS         := $(ECO_BUILD)/logs
-ECO_PATCH_INPUTS := $(ECO_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) flow/eco_patch.py \
+ECO_PATCH_INPUTS := $(ECO_SPARE_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) flow/eco_patch.py \
                     $(CELL_LIB_SLOW) $(ECO_SRAM_LIB)
 
-$(ECO_BUILD)/eco_patch.sha256: force eco-synth $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_SRAM_LIB)
+$(ECO_BUILD)/eco_patch.sha256: force eco-synth-spares $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_SRAM_LIB)
 	$(call content_stamp,$(ECO_PATCH_INPUTS),)
 
 # The patch comes with the cells that it leaves dead, which the ECO cell
@@ -81,8 +95,8 @@ $(ECO_BUILD)/eco_patch.sha256: force eco-synth $(ECO_BASE_SYNTH) $(ECO_BASE_NETL
 $(ECO_PATCH) $(ECO_DEAD_CELLS) &: $(ECO_BUILD)/eco_patch.sha256
 	@mkdir -p $(ECO_LOGS)
 	python3 flow/eco_patch.py --liberty $(CELL_LIB_SLOW) --liberty $(ECO_SRAM_LIB) \
-	  --base $(ECO_BASE_SYNTH) --patched $(ECO_NETLIST) --layout $(ECO_BASE_NETLIST) \
-	  --placement $(ECO_BASE_DEF) --output $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) \
+	  --base $(ECO_BASE_SYNTH) --patched $(ECO_SPARE_NETLIST) --layout $(ECO_BASE_NETLIST) \
+	  --placement $(ECO_BASE_DEF) --output $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) --spares \
 	  > $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_patch.log; exit 1; }
 	grep -v '^eco_patch: changed ' $(ECO_LOGS)/eco_patch.log
 
@@ -98,7 +112,7 @@ ECO_SCRIPTS      := flow/7_eco.tcl flow/eco.tcl flow/setup.tcl flow/padding.tcl 
                     flow/report_timing.tcl flow/report_usage.tcl
 ECO_STAGE_INPUTS := $(ECO_PATCH) $(ECO_BASE_DB) $(ECO_BASE_SPEFS) \
                     $(SDC_FLOW) $(SDC_COMMON) $(ECO_SRAM_LIB) $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(ECO_SCRIPTS)
-ECO_SUMMARY      := '^eco: cells\|^eco: [0-9]\|^eco: antenna\|^eco: placement\|^eco: the base\|^eco: timing\|^worst slack\|^tns\|^usage:'
+ECO_SUMMARY      := '^eco: cells\|^eco: [0-9]\|^eco: antenna\|^eco: tie\|^eco: base layer\|^eco: timing\|^worst slack\|^tns\|^usage:'
 
 ECO_ENV = RESULTS_DIR=$(ECO_BUILD) BASE_DB=$(ECO_BASE_DB) BASE_SPEF=$(ECO_BASE_SPEF) \
           ECO_PATCH=$(ECO_PATCH) SDC_FILE=$(SDC_FLOW) SRAM_LIB=$(ECO_SRAM_LIB) SRAM_LEF=$(ECO_SRAM_LEF)
@@ -112,7 +126,7 @@ $(ECO_BUILD)/7_eco.sha256: force $(ECO_PATCH) $(ECO_BASE_DB) $(ECO_BASE_SPEFS)
 # A stop file left from an earlier run would end the detailed route at once.
 # The routed netlist is then compared with the patched one over random
 # patterns, which finds a wrong patch in seconds, ahead of the proof.
-$(ECO_DB) $(ECO_DEF) $(ECO_FINAL) $(ECO_BUILD)/7_eco_frozen.toml &: $(ECO_BUILD)/7_eco.sha256
+$(ECO_DB) $(ECO_DEF) $(ECO_FINAL) &: $(ECO_BUILD)/7_eco.sha256
 	@test -n '$(strip $(PNR))' || { echo 'eco.mk: PNR, the layout command, is not set'; exit 1; }
 	@mkdir -p $(ECO_LOGS)
 	rm -f $(ECO_BUILD)/7_eco.stop

@@ -215,6 +215,62 @@ def read_locations(path):
     return locations, fixed
 
 
+def read_spares(path, prefix):
+    """Spare gates of a DEF by name: master and origin in microns. Tie cells are left out."""
+    spares = {}
+    units = 1000.0
+    component = re.compile(r'\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)')
+    with open(path) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = component.match(line)
+            if match and match.group(1).startswith(prefix) and not match.group(2).endswith("__conb_1"):
+                spares[match.group(1)] = (match.group(2), (int(match.group(3)) / units, int(match.group(4)) / units))
+    return spares
+
+
+def used_pin(netlist, name, read_nets):
+    """The output of a tie cell whose net has a load."""
+    _, connections = netlist.instances[name]
+    used = [pin for pin, net in connections.items() if net in read_nets]
+    if len(used) != 1:
+        raise SystemExit(f"eco_patch: tie cell {name} in {netlist.path} drives {len(used)} outputs")
+    return used[0]
+
+
+def tie_changes(base, patched):
+    """Tie cells named by the RTL whose value moved to their other output."""
+    def read_nets(netlist):
+        nets = set(netlist.outputs)
+        for cell_name, connections in netlist.instances.values():
+            for pin, net in connections.items():
+                if pin not in ("HI", "LO") or not cell_name.endswith("__conb_1"):
+                    nets.add(net)
+        return nets
+
+    base_reads = read_nets(base)
+    patched_reads = read_nets(patched)
+    changes = []
+    for name, (cell_name, _) in sorted(patched.instances.items()):
+        if not cell_name.endswith("__conb_1") or name.startswith("_") or name not in base.instances:
+            continue
+        old_pin = used_pin(base, name, base_reads)
+        new_pin = used_pin(patched, name, patched_reads)
+        if old_pin != new_pin:
+            changes.append((name, old_pin, new_pin))
+    return changes
+
+
+def move_tie(netlist, name, old_pin, new_pin):
+    _, connections = netlist.instances[name]
+    if old_pin not in connections:
+        raise SystemExit(f"eco_patch: tie cell {name} of {netlist.path} has no net on {old_pin}")
+    net = connections.pop(old_pin)
+    connections.pop(new_pin, None)
+    connections[new_pin] = net
+
+
 # ============================================================================
 # Design graph
 # ============================================================================
@@ -493,6 +549,9 @@ def main():
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--proof-leaves", type=int, default=20)
+    parser.add_argument("--spares", action="store_true",
+                        help="take the new gates from the layout's spare cells, and add none")
+    parser.add_argument("--spare-prefix", default="spare_")
     arguments = parser.parse_args()
     if not arguments.check and not (arguments.base and arguments.layout and arguments.placement and arguments.output
                                     and arguments.dead_cells):
@@ -512,6 +571,8 @@ def main():
     # scan pins, which are held out of the comparison.
     if arguments.check:
         result = Design(Netlist(arguments.check, cells, physical_cells=True), cells)
+        for name in [name for name in result.registers if name.startswith(arguments.spare_prefix)]:
+            del result.registers[name]
         if not same_registers(patched, result):
             raise SystemExit("eco_patch: CHECK FAIL the two netlists hold other registers")
         result_values = simulate(result, leaf_values, arguments.patterns)
@@ -525,8 +586,23 @@ def main():
               f"in {arguments.patterns} random patterns")
         return
 
-    base = Design(Netlist(arguments.base, cells), cells)
-    layout = Design(Netlist(arguments.layout, cells, physical_cells=True), cells)
+    base_netlist = Netlist(arguments.base, cells)
+    layout_netlist = Netlist(arguments.layout, cells, physical_cells=True)
+
+    # ------------------------------------------------------------------------
+    # Tie cells that change output
+    # ------------------------------------------------------------------------
+    # A bit of the revision field moves to the tie cell's other output. The
+    # base and the layout take the move first, so that it changes no register.
+    ties = tie_changes(base_netlist, patched.netlist)
+    for name, old_pin, new_pin in ties:
+        if name not in layout_netlist.instances:
+            raise SystemExit(f"eco_patch: the layout has no tie cell {name}")
+        move_tie(base_netlist, name, old_pin, new_pin)
+        move_tie(layout_netlist, name, old_pin, new_pin)
+        print(f"eco_patch: tie {name} from {old_pin} to {new_pin}")
+    base = Design(base_netlist, cells)
+    layout = Design(layout_netlist, cells)
 
     # ------------------------------------------------------------------------
     # Registers of both revisions
@@ -534,8 +610,13 @@ def main():
     print(f"eco_patch: {len(base.registers)} registers in the base, {len(patched.registers)} in the patched netlist")
     if not same_registers(base, patched):
         raise SystemExit("eco_patch: the patch adds or removes registers, which this stage does not place or stitch")
+    # Clocks are compared by their drivers, since the two netlists number
+    # their nets apart.
+    def clock_sources(design, name):
+        return {pin: design.driver.get(net, ("none", net))[:2] for pin, net in design.clock_pins(name).items()}
+
     for name in base.registers:
-        if base.clock_pins(name) != patched.clock_pins(name):
+        if clock_sources(base, name) != clock_sources(patched, name):
             raise SystemExit(f"eco_patch: the clock of {name} changed, and the clock tree is frozen")
 
     # ------------------------------------------------------------------------
@@ -648,6 +729,60 @@ def main():
           f"to nets of the database and taken from there")
 
     # ------------------------------------------------------------------------
+    # Spare cells for the new gates
+    # ------------------------------------------------------------------------
+    # Each gate takes the free spare of its kind nearest to the changed
+    # registers that it feeds, gates nearest the registers first.
+    spare_of = {}
+    if arguments.spares:
+        driver_of_net = {}
+        for name in order:
+            for net in new_cells[name][3].values():
+                driver_of_net[net] = name
+        fed = defaultdict(set)
+        queue = deque()
+        for register, _, item in reconnections:
+            if item[0] == "net":
+                fed[driver_of_net[item[1]]].add(register)
+                queue.append(driver_of_net[item[1]])
+        while queue:
+            name = queue.popleft()
+            for item in new_cells[name][2].values():
+                if item[0] == "net" and not fed[name] <= fed[driver_of_net[item[1]]]:
+                    fed[driver_of_net[item[1]]] |= fed[name]
+                    queue.append(driver_of_net[item[1]])
+
+        def target(name):
+            points = [locations[register] for register in fed[name]]
+            if not points:
+                raise SystemExit(f"eco_patch: gate {new_cells[name][0]} feeds no changed register")
+            return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+        spares = read_spares(arguments.placement, arguments.spare_prefix)
+        free = defaultdict(list)
+        for spare, (master, point) in sorted(spares.items()):
+            free[master].append((spare, point))
+        targets = {name: target(name) for name in order}
+
+        def register_distance(name):
+            x, y = targets[name]
+            return min(abs(x - locations[register][0]) + abs(y - locations[register][1]) for register in fed[name])
+
+        for name in sorted(order, key=lambda name: (len(fed[name]), register_distance(name), name)):
+            master = new_cells[name][1]
+            if not free[master]:
+                raise SystemExit(f"eco_patch: no free spare {master} for gate {new_cells[name][0]}")
+            x, y = targets[name]
+            choice = min(free[master], key=lambda entry: (abs(entry[1][0] - x) + abs(entry[1][1] - y), entry[0]))
+            free[master].remove(choice)
+            spare_of[name] = choice[0]
+        kinds = defaultdict(int)
+        for name in order:
+            kinds[new_cells[name][1]] += 1
+        for master in sorted(kinds):
+            print(f"eco_patch: {kinds[master]} gates of kind {master}, {len(free[master])} spares of that kind left")
+
+    # ------------------------------------------------------------------------
     # Patch for the layout
     # ------------------------------------------------------------------------
     def reference(item):
@@ -673,6 +808,15 @@ def main():
         file.write("set eco_registers {\n")
         for name, pin, item in reconnections:
             file.write(f"  {{{tcl_word(name)} {pin} {reference(item)}}}\n")
+        file.write("}\n\n")
+        file.write("set eco_spares {\n")
+        for name in order:
+            if name in spare_of:
+                file.write(f"  {new_cells[name][0]} {tcl_word(spare_of[name])}\n")
+        file.write("}\n\n")
+        file.write("set eco_ties {\n")
+        for name, old_pin, new_pin in ties:
+            file.write(f"  {{{tcl_word(name)} {old_pin} {new_pin}}}\n")
         file.write("}\n")
     print(f"eco_patch: {len(order)} cells and {len(reconnections)} register inputs written to {arguments.output}")
 
@@ -705,6 +849,9 @@ def main():
         layout_reconnections.append((name, pin, layout_net(item)))
     dead = dead_cells(layout, fixed, new_loads, layout_reconnections)
 
+    # Spare cells leave the dead gates in place and their diodes on the nets.
+    if arguments.spares:
+        dead = [name for name in dead if layout.netlist.instances[name][0] != DIODE_CELL]
     diode_total = sum(1 for name in dead if layout.netlist.instances[name][0] == DIODE_CELL)
     with open(arguments.dead_cells, "w") as file:
         file.write(f"# Generated by flow/eco_patch.py from {arguments.layout}: cells that the patch leaves dead\n")

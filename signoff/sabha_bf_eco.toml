@@ -2,9 +2,7 @@
 # sabha_bf_eco.toml : sign-off configuration of the functional ECO revision
 # ============================================================================
 
-# The second file is the ECO stage's list of the base cells that it removed,
-# which [frozen] placement would otherwise count as changes.
-include  = ["signoff/sabha_bf.limits.toml", "build/sabha_bf_eco/7_eco_frozen.toml"]
+include  = "signoff/sabha_bf.limits.toml"
 name     = "sabha_bf-eco"
 design   = "build/sabha_bf_eco/design.json"
 patience = 3
@@ -28,21 +26,24 @@ gds   = "build/sabha_bf_eco/7_eco.gds"
 
 [frozen]
 start  = "$base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["met5", "via4"]
-reason = "the ECO changes the curvature choice of the focus sequencer on the routed base, and the clock tree, SRAMs, pins and power grid stay as they are"
+reason = "the ECO changes the curvature choice of the focus sequencer and the revision field in metal alone, on spare cells and tie cells of the routed base; every cell, the clock tree, SRAMs, pins and power grid stay as they are"
 
 # ============================================================================
 # ECO size
 # ============================================================================
 
+# A metal-only revision adds and moves no cell. The specification's bound of
+# 300 cells added or moved stays on their sum.
+
 [[goal]]
 figure = "cells_added"
-max    = 300
+max    = 0
 
 [[goal]]
 figure = "cells_moved"
-max    = 300
+max    = 0
 
 [[goal]]
 figure = "eco_cells_added_or_moved"
