@@ -42,6 +42,7 @@ PNR = laypnr -no_init -no_splash -exit
 # Clock figures of a database
 CLOCK_REPORT_COMMAND = $(PNR)
 ECO_PROVISION_COMMAND = $(PNR)
+SPARE_REPORT_COMMAND = $(PNR)
 
 # The placed database is written out as Verilog for the equivalence job.
 PLACED_NETLIST_COMMAND = $(PNR) \
