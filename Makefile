@@ -196,8 +196,9 @@ CLOCK_DB       ?= $(BUILD)/6_final.odb
 CLOCK_SPEF     ?= $(BUILD)/5_repair_slow.spef
 PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
+SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift reset-xcheck port-trace clock-report eco-provision power-report bank-activity checks
+.PHONY: scan-shift reset-xcheck port-trace clock-report eco-provision spare-report power-report bank-activity checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -216,6 +217,10 @@ eco-provision: $(PROVISION_DB) views
 	PROVISION_DB=$(PROVISION_DB) PROVISION_SPEF=$(PROVISION_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
 	  SRAM_LIB=$(SRAM_LIB_FLOW) $(ECO_PROVISION_COMMAND) tests/eco_provision.tcl
 
+# Spares, revision ties and scan chain lengths of the routed base
+spare-report: $(SPARE_DB)
+	SPARE_DB=$(SPARE_DB) $(SPARE_REPORT_COMMAND) tests/spare_report.tcl
+
 # Power by unit and cell kind, and the flops behind each clock gate, from the
 # whole sign-off run's power check
 POWER_RUN := $(SIGNOFF_OUT)/full
@@ -229,7 +234,7 @@ power-report:
 bank-activity:
 	tests/bank_activity.sh
 
-checks: scan-shift reset-xcheck port-trace clock-report eco-provision test-floorplan power-report
+checks: scan-shift reset-xcheck port-trace clock-report eco-provision spare-report test-floorplan power-report
 
 # ============================================================================
 # Continuous integration

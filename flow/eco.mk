@@ -14,7 +14,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(ECO_BASE_RTL))
 ECO_DESIGN    := $(ECO_BUILD)/design.json
 ECO_NETLIST   := $(ECO_BUILD)/synth/$(TOP).v
 
-.PHONY: eco eco-rtl eco-synth eco-synth-spares eco-equiv eco-signoff eco-checks eco-cells eco-trace eco-scan
+.PHONY: eco eco-rtl eco-synth eco-synth-spares eco-equiv eco-signoff eco-checks eco-cells eco-trace eco-scan eco-clock
 
 eco: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.gds
 
@@ -187,14 +187,19 @@ eco-signoff: $(ECO_DEF) $(ECO_GDS) $(ECO_DESIGN) eco-synth
 # Own checks of the ECO revision
 # ============================================================================
 
-eco-checks: eco-equiv eco-cells eco-trace eco-scan
+eco-checks: eco-equiv eco-cells eco-trace eco-scan eco-clock
 
-eco-cells: $(ECO_DEF) $(ECO_DEAD_CELLS)
-	python3 tests/eco_cells.py --dead-cells $(ECO_DEAD_CELLS) --base-def $(ECO_BASE_DEF) --eco-def $(ECO_DEF) \
-	  --except $(ECO_BUILD)/7_eco_frozen.toml $(ECO_LOGS)/7_eco.log $(ECO_SIGNOFF_OUT)/report.json
+eco-cells: $(ECO_DEF) $(ECO_PATCH) $(ECO_DEAD_CELLS)
+	python3 tests/eco_cells.py --patch $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) --log $(ECO_LOGS)/7_eco.log \
+	  --report $(ECO_SIGNOFF_OUT)/report.json
 
 eco-trace: $(ECO_RTL_FILES)
 	tests/eco_trace.sh $(ECO_RTL_DIR)
+
+# The ECO reroutes nets beside the clock trunks, so the tree is measured
+# against the specification's bounds on its database too.
+eco-clock: $(ECO_DB)
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_DB) CLOCK_SPEF=$(ECO_BUILD)/7_eco_slow.spef
 
 eco-scan: $(ECO_FINAL)
 	tests/scan_shift.sh $(ECO_FINAL)
