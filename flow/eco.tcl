@@ -241,32 +241,220 @@ while {[llength $queue] > 0} {
   }
 }
 
-# Marks back on the spares and tie nets that stay free
-foreach object $marked {
-  if {[string match *dbInst* $object] && [lsearch -exact $taken $object] >= 0} { continue }
-  $object setDoNotTouch 1
+# ----------------------------------------------------------------------------
+# Spare buffers
+# ----------------------------------------------------------------------------
+# The new gates load decode nets whose buffer trees served other loads, and
+# the weak spare gates drive wires across the group. The stage adds no cell,
+# so spare buffers are all that repair has. Before routing, every net with
+# many new loads gets a buffer for each share of them. After routing, each
+# net that still misses the slew limit on its global route gets the free
+# spare buffer nearest its driver, with half the detour to its new loads
+# added, so that the buffer drives the long wire in place of a weak gate.
+set fanout_share     12
+set slew_margin      0.1
+set buffer_reach_um  150.0
+set buffer_rounds    2
+
+proc free_spare_buffers {} {
+  global block spare_prefix
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]]} { continue }
+    if {[[$inst getMaster] getName] ni {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8}} { continue }
+    if {[[$inst findITerm X] getNet] ne "NULL"} { continue }
+    lappend buffers $inst
+  }
+  return $buffers
+}
+
+# Loads that the ECO gave the net: pins of taken spares and changed registers
+proc new_loads {net} {
+  global taken changed_pins
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[lsearch -exact $taken [$iterm getInst]] >= 0 || [dict exists $changed_pins $name]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc take_buffer {net loads buffer reason} {
+  global block taken buffered
+  set output [odb::dbNet_create $block "eco_buffer_net_[llength $buffered]"]
+  move_pin [$buffer findITerm A] $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    move_pin $iterm $output
+  }
+  lappend taken $buffer
+  lappend buffered $buffer
+  puts "eco: buffer [$buffer getName] [[$buffer getMaster] getName] on [$net getName] for [llength $loads] loads, $reason"
+}
+
+proc distance {x0 y0 x1 y1} {
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+set changed_pins [dict create]
+foreach entry $eco_registers {
+  dict set changed_pins "[lindex $entry 0]/[lindex $entry 1]" 1
+}
+set buffered {}
+
+# Shares of many new loads, by x, each with the buffer nearest its centre
+proc buffer_fanout {net loads} {
+  global fanout_share dbu buffer_reach_um
+  set sorted [lsort -real -index 0 [lmap iterm $loads { list [lindex [[$iterm getInst] getLocation] 0] $iterm }]]
+  set shares [expr {int(ceil([llength $sorted] / double($fanout_share)))}]
+  set size [expr {int(ceil([llength $sorted] / double($shares)))}]
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    set share [lmap entry [lrange $sorted $first [expr {$first + $size - 1}]] { lindex $entry 1 }]
+    lassign [centre $share] x y
+    set best ""
+    set best_distance [expr {$buffer_reach_um * $dbu}]
+    foreach buffer [free_spare_buffers] {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set gap [distance $x $y $buffer_x $buffer_y]
+      if {$gap < $best_distance} {
+        set best $buffer
+        set best_distance $gap
+      }
+    }
+    if {$best eq ""} { error "eco: no free spare buffer within reach of [$net getName]" }
+    take_buffer $net $share $best "fanout"
+  }
+}
+
+foreach net [$block getNets] {
+  if {![signal_net $net]} { continue }
+  set loads [new_loads $net]
+  if {[llength $loads] > $fanout_share / 2} { buffer_fanout $net $loads }
+}
+
+# Nets with new loads, or driven by a taken spare, that miss a limit
+proc missing_nets {} {
+  global block taken slew_margin
+  set nets {}
+  foreach net [$block getNets] {
+    if {![signal_net $net]} { continue }
+    set driver [net_driver $net]
+    if {[llength [new_loads $net]] == 0 && ($driver eq "" || [lsearch -exact $taken $driver] < 0)} { continue }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > 0.75 - $slew_margin} { lappend nets [list $net $worst] }
+  }
+  return $nets
+}
+
+proc buffer_missing {net} {
+  global dbu buffer_reach_um
+  set loads [new_loads $net]
+  set driver [net_driver $net]
+  if {[llength $loads] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} { return 0 }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [centre $loads] x y
+  set direct [distance $driver_x $driver_y $x $y]
+  set best ""
+  set best_cost inf
+  foreach buffer [free_spare_buffers] {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set near [distance $driver_x $driver_y $buffer_x $buffer_y]
+    set cost [expr {$near + 0.5 * ([distance $buffer_x $buffer_y $x $y] + $near - $direct)}]
+    if {$near < $buffer_reach_um * $dbu && $cost < $best_cost} {
+      set best $buffer
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} { return 0 }
+  take_buffer $net $loads $best "slew on global routes"
+  return 1
 }
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-# Only the nets that gained or lost a pin lose their wires.
-proc net_changed {net} {
-  global standing_nets
-  set name [$net getName]
-  return [expr {![dict exists $standing_nets $name] || [dict get $standing_nets $name] ne [net_pins $net]}]
+# Only the nets that gained or lost a pin lose their wires. The global routes
+# then show which nets still miss the slew limit, less a margin for the
+# detailed wires, and those get spare buffers and a global route again.
+proc signal_pins {} {
+  global block
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[signal_net $net]} { dict set pins [$net getName] [net_pins $net] }
+  }
+  return $pins
+}
+
+proc unroute_changed {before} {
+  global block rerouted
+  foreach net [$block getNets] {
+    if {![signal_net $net]} { continue }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} { continue }
+    dict set rerouted $name 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
 }
 
 set rerouted [dict create]
-foreach net [$block getNets] {
-  if {![signal_net $net] || ![net_changed $net]} { continue }
-  dict set rerouted [$net getName] 1
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+unroute_changed $standing_nets
 global_route -end_incremental
+
+for {set round 1} {$round <= $buffer_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  set missing [missing_nets]
+  foreach entry $missing {
+    puts [format "eco: round %d, %s at %.3f ns on global routes" $round [[lindex $entry 0] getName] [lindex $entry 1]]
+  }
+  if {[llength $missing] == 0} { break }
+  set before [signal_pins]
+  global_route -start_incremental
+  foreach entry $missing {
+    buffer_missing [lindex $entry 0]
+  }
+  unroute_changed $before
+  global_route -end_incremental
+}
 foreach name [dict keys $rerouted] {
   puts "eco: rerouted $name"
+}
+
+# Marks back on the spares and tie nets that stay free
+foreach object $marked {
+  if {[string match *dbInst* $object] && [lsearch -exact $taken $object] >= 0} { continue }
+  $object setDoNotTouch 1
 }
 
 proc eco_detailed_route {} {
@@ -332,6 +520,6 @@ if {[llength $changes] > 0} {
 }
 
 puts "eco: cells added 0, removed 0, resized 0, moved 0 (fill included)"
-puts "eco: [llength $taken] spares taken, [llength $dead] gates left dead on tie nets, [llength $eco_ties] tie outputs moved"
+puts "eco: [llength $taken] spares taken, [llength $buffered] of them buffers for slew and load, [llength $dead] gates left dead on tie nets, [llength $eco_ties] tie outputs moved"
 puts "eco: [dict size $rerouted] nets rerouted"
 puts "eco: antenna violations $antenna_violations after $antenna_rounds rounds of bridges, router violations $router_violations"

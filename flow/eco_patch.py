@@ -731,56 +731,64 @@ def main():
     # ------------------------------------------------------------------------
     # Spare cells for the new gates
     # ------------------------------------------------------------------------
-    # Each gate takes the free spare of its kind nearest to the changed
-    # registers that it feeds, gates nearest the registers first.
+    # Each gate takes the free spare of its kind nearest to what it drives:
+    # the gates next to the changed registers first, each at the mean place
+    # of its registers, and then every gate at the mean place of the spares
+    # and registers that its output reaches, so that a chain stays short.
     spare_of = {}
     if arguments.spares:
         driver_of_net = {}
         for name in order:
             for net in new_cells[name][3].values():
                 driver_of_net[net] = name
-        fed = defaultdict(set)
-        queue = deque()
+        consumers = defaultdict(list)
         for register, _, item in reconnections:
             if item[0] == "net":
-                fed[driver_of_net[item[1]]].add(register)
-                queue.append(driver_of_net[item[1]])
-        while queue:
-            name = queue.popleft()
+                consumers[driver_of_net[item[1]]].append(("register", register))
+        for name in order:
             for item in new_cells[name][2].values():
-                if item[0] == "net" and not fed[name] <= fed[driver_of_net[item[1]]]:
-                    fed[driver_of_net[item[1]]] |= fed[name]
-                    queue.append(driver_of_net[item[1]])
+                if item[0] == "net":
+                    consumers[driver_of_net[item[1]]].append(("gate", name))
 
-        def target(name):
-            points = [locations[register] for register in fed[name]]
-            if not points:
-                raise SystemExit(f"eco_patch: gate {new_cells[name][0]} feeds no changed register")
-            return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-
+        # The ECO group's spares come first, and an island's only where the
+        # group has no free spare of the kind left.
         spares = read_spares(arguments.placement, arguments.spare_prefix)
+        group_prefix = f"{arguments.spare_prefix}eco_"
         free = defaultdict(list)
+        reserve = defaultdict(list)
         for spare, (master, point) in sorted(spares.items()):
-            free[master].append((spare, point))
-        targets = {name: target(name) for name in order}
+            (free if spare.startswith(group_prefix) else reserve)[master].append((spare, point))
 
-        def register_distance(name):
-            x, y = targets[name]
-            return min(abs(x - locations[register][0]) + abs(y - locations[register][1]) for register in fed[name])
-
-        for name in sorted(order, key=lambda name: (len(fed[name]), register_distance(name), name)):
-            master = new_cells[name][1]
-            if not free[master]:
-                raise SystemExit(f"eco_patch: no free spare {master} for gate {new_cells[name][0]}")
-            x, y = targets[name]
-            choice = min(free[master], key=lambda entry: (abs(entry[1][0] - x) + abs(entry[1][1] - y), entry[0]))
-            free[master].remove(choice)
-            spare_of[name] = choice[0]
+        placed_at = {}
+        pending = set(order)
+        while pending:
+            ready = sorted(name for name in pending
+                           if all(kind == "register" or other in placed_at for kind, other in consumers[name]))
+            if not ready:
+                raise SystemExit("eco_patch: the new gates form a loop")
+            for name in ready:
+                points = [locations[other] if kind == "register" else placed_at[other]
+                          for kind, other in consumers[name]]
+                if not points:
+                    raise SystemExit(f"eco_patch: gate {new_cells[name][0]} drives nothing")
+                x = sum(point[0] for point in points) / len(points)
+                y = sum(point[1] for point in points) / len(points)
+                master = new_cells[name][1]
+                if not free[master]:
+                    free[master], reserve[master] = reserve[master], []
+                if not free[master]:
+                    raise SystemExit(f"eco_patch: no free spare {master} for gate {new_cells[name][0]}")
+                choice = min(free[master], key=lambda entry: (abs(entry[1][0] - x) + abs(entry[1][1] - y), entry[0]))
+                free[master].remove(choice)
+                spare_of[name] = choice[0]
+                placed_at[name] = choice[1]
+                pending.discard(name)
         kinds = defaultdict(int)
         for name in order:
             kinds[new_cells[name][1]] += 1
         for master in sorted(kinds):
-            print(f"eco_patch: {kinds[master]} gates of kind {master}, {len(free[master])} spares of that kind left")
+            print(f"eco_patch: {kinds[master]} gates of kind {master}, {len(free[master])} spares of that kind left "
+                  f"in the ECO group, {len(reserve[master])} in the islands")
 
     # ------------------------------------------------------------------------
     # Patch for the layout
