@@ -451,6 +451,11 @@ foreach name [dict keys $rerouted] {
   puts "eco: rerouted $name"
 }
 
+# Antenna faults are mended with bridges to a higher layer alone, on the
+# global routes and again after the detailed route, since a diode would be a
+# new cell in the base layers.
+repair_antennas $diode_cell -jumper_only
+
 # Marks back on the spares and tie nets that stay free
 foreach object $marked {
   if {[string match *dbInst* $object] && [lsearch -exact $taken $object] >= 0} { continue }
@@ -466,8 +471,6 @@ proc eco_detailed_route {} {
 }
 eco_detailed_route
 
-# Antenna faults are mended with bridges to a higher layer alone, since a
-# diode would be a new cell in the base layers.
 set antenna_violations [check_antennas -report_file $results/7_eco_antenna.rpt]
 set antenna_rounds 0
 while {$antenna_violations > 0 && $antenna_rounds < 3} {
