@@ -6,7 +6,7 @@
 # named by the bare instance name. The ECO group holds half as much again of
 # every kind as the release 1.1 focus sequencer patch took, both as the stage
 # then added it and as synthesis maps it onto the group's kinds, which needs
-# a two-input NAND and more inverters. Its gates have twice the drive of the
+# a two-input NAND and more AND-OR gates. Its gates have twice the drive of the
 # patch's, since a spare stands farther from its loads than a placed gate:
 # with drive 1 the complex gates' outputs missed the slew limit at ss in a
 # trial. The islands hold a mix for a small patch anywhere along the strip.
@@ -14,14 +14,14 @@ set spare_prefix sky130_fd_sc_hd__
 
 set spare_eco_kinds {
   a221oi_2      36
-  a22o_2        35
+  a22o_2        69
   o22ai_2       36
   o2bb2ai_2     18
   inv_2         44
   nand2_2        6
   and2_4         3
   and3_4         2
-  buf_4         25
+  buf_4         30
   buf_8         11
   dlygate4sd3_1  6
   sdfxtp_1       2
