@@ -37,3 +37,13 @@ full-5,both revisions from a clean checkout of release 1.1 with --release (make 
 handoff-3,hand-off views of both revisions of release 1.1 and their checks,3,,,,,,,,,full_5.rst
 full-6,release 1.1 repeated on a new machine from a clean checkout of ecf1f66 with --release (make signoff),3,46903,5829,456171,0.543,0.000,0.125,0,0,full_6.rst
 handoff-4,hand-off views of both revisions of release 1.1 and their checks on the new machine,3,,,,,,,,,full_6.rst
+trial-sp-1,placement with the first spare plan (4080 um2) and the placer's own buffering kept,3,,5852,,0.218,0.000,0.292,,,spares_1.rst
+trial-sp-2,placement with the first spare plan and buffering left to the electrical repair (checks of the routed base with --only),3,,5852,,0.431,0.000,0.115,,,spares_1.rst
+trial-eco-1,metal-only ECO on drive 1 spares without buffers (checks with --only; electrical failed),3,,5852,,,,,,,spares_1.rst
+trial-eco-2,metal-only ECO with spare buffers and backward mapping (checks with --only; electrical failed),3,,5852,,,,,,,spares_1.rst
+trial-eco-3,metal-only ECO on drive 2 spares with antenna bridges at a 30% margin (checks with --only),3,,5852,,0.486,0.000,0.116,,,spares_1.rst
+trial-eco-4,metal-only ECO with antenna bridges for real faults only (checks with --only),3,,5852,,0.486,0.000,0.116,,0,spares_1.rst
+trial-held-1,held-net route of the ECO with the changed nets' detailed route on met1 to met3 (stopped),3,,,,,,,,165,spares_1.rst
+trial-held-2,held-net route of the ECO with the changed nets on met1 to met3 (stopped),3,,,,,,,,106,spares_1.rst
+rec-7,figures of the release 1.2 base with --record (selected checks),3,,5852,466780,0.526,0.000,0.116,,,full_7.rst
+rec-7e,figures of the release 1.2 ECO revision with --record (selected checks),3,,5852,466780,0.486,0.000,0.116,,,full_7.rst
