@@ -15,14 +15,16 @@ against the requirements alone, by working concrete cases through it and
 recomputing its budgets. Findings R1 to R11 come from that review. Findings
 S1 to S4 come from the same kind of review of the later architecture
 changes, and finding P1 from the review of the power recovery plan of
-release 1.1. Every finding below
+release 1.1. Findings M1 to M5 come from the review of the release 1.2
+plan, which puts spare cells in the base, sets the revision field in metal
+and makes the ECO revision a change of metal alone. Every finding below
 was fixed in the Sabha-BF Receive Beamformer Specification or the Sabha-BF
 Interface Specification. The table gives each failing case, its severity,
 the fix, and the test or run that covers it. Each result names the run that
-gives it. Runs ``full-4`` and ``full-5`` are the release runs of releases
-1.0 and 1.1, each a whole sign-off from a clean checkout that is recorded in
-the run table, and ``lanes`` is the CI script that runs the bench at other
-lane counts.
+gives it. Runs ``full-4``, ``full-5`` and FIGURE-TBD are the release runs
+of releases 1.0, 1.1 and 1.2, each a whole sign-off from a clean checkout
+that is recorded in the run table, and ``lanes`` is the CI script that
+runs the bench at other lane counts.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +195,73 @@ lane counts.
      - Assertion in ``sram_512x32`` in every bench run, seen to fail with
        the gate enable cut to the select alone
      - pass in run full-5
+   * - M1
+     - high
+     - Release 1.1 was placed at 46.498%, about 120 um2 below the top of
+       the 45.5% to 46.5% band, and some 500 spares with their tie cells
+       need 3,000 to 5,000 um2. The obvious buffers to recover lie in the
+       lanes' product cones, which hold the worst setup path (0.543 ns).
+     - The band holds on the placed design, with the final figure reported
+       beside it. Placement no longer keeps the buffers and sizes of its
+       timing-driven iterations and leaves them to the electrical repair,
+       which frees about 16,000 um2, and the worst setup slack is recorded
+       before and after (specification, section 9.1).
+     - floorplan check on the placed base, area and slack table of the
+       release run's record
+     - FIGURE-TBD
+   * - M2
+     - high
+     - Sized on the patch's 76 gates, the spare group would hold no
+       buffers, although the ECO stage of release 1.1 needed 22 of its 98
+       cells for slew and load. A metal-only change also leaves the dead
+       gates loading ``ping_seen``, ``crossing_seen`` and ``curv_*_work``,
+       so slew, capacitance or setup into the staging registers fails with
+       nothing to add.
+     - The ECO group holds 1.5 times the release 1.1 patch by kind, with
+       36 buffers of drive 4 and 8, and the dead gates' inputs move onto
+       spare tie nets (specification, sections 13.1 and 13.3).
+     - metal-only ECO stage on the release 1.1 patch, slew, capacitance and
+       timing in the ECO revision's sign-off
+     - FIGURE-TBD
+   * - M3
+     - medium
+     - A spare flop on a gated bank's leaf (the configuration bank passes
+       under 0.1% of edges) is clocked only when that bank is, so an ECO
+       that takes it fails equivalence. A spare report rule of tied inputs
+       and open outputs fails every spare flop, whose clock and scan pins
+       are live, and the do-not-touch mark on a flop stops the tree
+       builder.
+     - Spare flops are on the ungated ``clk_core`` tree, every spare is
+       held by its placement status, and only gates and tie cells carry
+       the mark. The spare report has a rule of its own for flops (D tied,
+       Q only to the next scan input, clock root and gate named).
+     - spare report on the routed base, seen to fail once
+     - FIGURE-TBD
+   * - M4
+     - high
+     - A model rule that every access is followed within one core period
+       by a deselecting edge fails every back-to-back access (16-read
+       channelizer jobs, 512-read snapshot passes), so every bench run of
+       the unchanged design would fail.
+     - After every rising edge of ``clk0`` that samples ``csb0`` low, the
+       next rising edge must come within one core period, counted from the
+       first reset on (specification, section 7.1).
+     - all 11 bench runs, both SRAM clock gate mutants failing the bench
+       through the model
+     - FIGURE-TBD
+   * - M5
+     - medium
+     - The router also moves neighbouring wires and clock trunks, and the
+       clock routes on met3 and met4, so a patch routed below met4 still
+       changes met4 and via3 (release 1.0's ECO rerouted 395 nets by
+       sign-off's count against the stage's 253). Listing those layers as
+       kept would fail the frozen check, and the ECO's clock tree was never
+       measured after its trunks moved.
+     - The frozen comparison sets the list of changed masks, with met5 and
+       via4 kept at least, and the clock report is run on the ECO database.
+     - sign-off's frozen check of the ECO revision, clock report on the ECO
+       database
+     - FIGURE-TBD
 
 -----------------------------
 2 Changes After RTL Freeze
@@ -228,3 +297,9 @@ trace, and the netlist of each is proved equal to its RTL.
      - Port trace of all 11 runs, the ``registers``, ``core_reset`` and
        ``saturate`` runs, scan shift through all nine chains; pass in run
        full-5
+
+For release 1.2 the revision field of ``ID`` was moved onto eight placed
+tie cells (commit f78d2a9), so that a revision is a change of metal. The
+base still reads 0x5AB00301, so its port trace is kept, and the change is
+covered by the port trace of all 11 runs and the equivalence of the
+netlist with its RTL, with result FIGURE-TBD.

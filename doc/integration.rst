@@ -19,9 +19,10 @@ edge. Its die and core are given in the Sabha-BF Receive Beamformer
 Specification, section 9.3, and its ports, register map and reset behaviour
 in the Sabha-BF Interface Specification.
 
-The block ships in two revisions, the base and the functional ECO, with the
-same pins, clock tree and SRAMs (section 9). Each revision has its own set
-of views, built by ``make handoff`` and listed in section 4.
+The block ships in two revisions, the base and the functional ECO. They
+have the same cells, pins, clock tree and SRAMs, and differ only in metal
+(section 9). Each revision has its own set of views, built by
+``make handoff`` and listed in section 4.
 
 -------------------------
 2 Clocks and Resets
@@ -224,15 +225,13 @@ of section 8.
 Every flip-flop is a mux-D scan flop on one of nine chains, which no clock
 crosses and none of which needs a lockup latch. The table gives the chains,
 which are the same in both revisions, because the ECO adds no flop. The
-counts are those of release 1.1, whose eight new flops (one in each SRAM
-wrapper) joined the chains.
+counts are those of release 1.2, whose 23 spare flops joined the chains.
 
 ==========  ============  ================================  =========
 Chains      Clock         Ports                             Flops
 ==========  ============  ================================  =========
-0 to 4, 6   ``clk_core``  ``scan_in[n]``, ``scan_out[n]``   718 each
-5           ``clk_core``  ``scan_in[5]``, ``scan_out[5]``   719
-7           ``clk_core``  ``scan_in[7]``, ``scan_out[7]``   715
+0 to 6      ``clk_core``  ``scan_in[n]``, ``scan_out[n]``   721 each
+7           ``clk_core``  ``scan_in[7]``, ``scan_out[7]``   718
 8           ``clk_reg``   ``scan_in[8]``, ``scan_out[8]``   87
 ==========  ============  ================================  =========
 
@@ -266,18 +265,22 @@ through an SRAM.
 9 Revisions
 --------------------
 
-The two revisions differ only in the preparation step of the Sabha-BF
-Receive Beamformer Specification, section 5.3, where a ping start and a zone
-crossing fall in the same step. The base revision then uses the next zone's
-curvature for one snapshot, and the ECO revision uses the first zone's
-curvature. The outcomes seen at the registers are given in the Sabha-BF
-Interface Specification, section 7, and its register map in section 6
-holds for both revisions.
+In function the two revisions differ only where a ping start and a zone
+crossing fall in the same preparation step (Sabha-BF Receive Beamformer
+Specification, section 5.3), and in the ``ID`` register. At such a step
+the base revision uses the next zone's curvature for one snapshot, and the
+ECO revision uses the first zone's. The outcomes seen at the registers are
+given in the Sabha-BF Interface Specification, section 7, and its register
+map in section 6 holds for both revisions. Bits 7:0 of ``ID`` read 0x01 in
+the base and 0x02 in the ECO revision, so software can tell the revisions
+apart.
 
-Both revisions have the same pins, pin order, abstract, clock tree and
-SRAMs. Their GDS, netlist, parasitics and timing models differ by the ECO's
-cells, and their SDC files by the reference register of section 3.2. The
-``ID`` register reads the same value in both.
+Both revisions have the same cells, pins, pin order, abstract, clock tree
+and SRAMs. The ECO revision rewires spare and tie cells of the base in
+metal alone, so a change between the revisions replaces only the masks
+that differ (FIGURE-TBD). Their GDS, netlist, parasitics and timing models
+differ by the ECO's connections, and their SDC files by the reference
+register of section 3.2.
 
 Both revisions ship. The chip takes the views of one folder, and the choice
 awaits the sonar integrator's approval of the transmit controller's

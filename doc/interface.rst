@@ -239,9 +239,10 @@ Address         Name                   Bits    Access  Reset        Takes effect
 
 The fields are defined as follows.
 
-* ``ID`` reads ``{16'h5AB0, LANES, 8'h01}``, which is 0x5AB00301 at the
-  default three lanes. It reads the same in both revisions, so the
-  revision is known from the layout that the chip takes, not from software.
+* ``ID`` bits 31:16 read 0x5AB0, bits 15:8 ``LANES`` and bits 7:0 the
+  revision (0x01 in the base, 0x02 in the ECO revision). At the default
+  three lanes the base reads 0x5AB00301 and the ECO revision 0x5AB00302,
+  so software tells the revisions apart by bits 7:0.
 * ``STATUS`` bit 0 is ``ORDER_ERROR`` and bit 1 is ``INPUT_STALL``. Each is
   set by its event and cleared by writing 1.
 * ``DISCARD_COUNT`` counts dropped stave words and saturates at 65,535.

@@ -527,7 +527,10 @@ Otherwise                    closed
 The enable is ``select | select_q``, where ``select`` is the wrapper's
 ``cs & ~test_mode`` and ``select_q`` is ``select`` taken at the last edge.
 An assertion in the wrapper checks, at every edge of every run, that the
-macro took ``csb0`` high at the last edge before each stop.
+macro took ``csb0`` high at the last edge before each stop. The bench's
+SRAM model checks the macro's side of the same rule. After every rising
+edge of ``clk0`` that samples ``csb0`` low, the next rising edge must come
+within one core period, counted from the first reset on, or the run fails.
 
 The gate moves the macro clock pin below a gate, whose delay the tree
 builder takes out of the tree above it, so the macro stays balanced with its
@@ -713,6 +716,29 @@ The cell area of 0.45 mm2 is the estimate for about 37,000 cells, and
 its inset is about 5,520 by 1,104 um, and section 9.2 aligns it to the
 routing tile. The final figures are filled in from the first scan-inserted
 netlist, after ``LANES`` is set, and frozen with the RTL.
+
+The floorplan check holds the placed figure between 45.5% and 46.5%, and
+the final figure, with tree, repair and hold buffers, is reported beside
+it. Release 1.1 was placed at 46.498%, about 120 um2 below the top of that
+band, and the spare and tie cells of section 13.1 take about 5,480 um2. The
+placer's timing-driven iterations kept their own buffers and sizes, about
+10.5% of the cell area, and with these the spares put the placed figure
+above the band. Placement now takes them back and leaves the buffering to
+the one electrical repair on the final placement, which meets the same
+limits. The table gives the area of cells, taps and macros of the placed
+design.
+
+==========================================  ==============  ==========  ==========
+Placement                                   Area            Placed      Final
+==========================================  ==============  ==========  ==========
+Release 1.1, run full-5, no spares                          46.498%     46.89%
+Trial with spares, placer's buffers kept    2,772,944 um2   46.56%
+Trial with spares, buffers left to repair   2,757,194 um2   46.29%
+Release 1.2, run FIGURE-TBD                 FIGURE-TBD      FIGURE-TBD  FIGURE-TBD
+==========================================  ==============  ==========  ==========
+
+The worst setup slack of the base, 0.543 ns in run full-5, is FIGURE-TBD in
+release 1.2.
 
 9.2 Macro Placement
 ===================
@@ -938,13 +964,16 @@ The base layout is prepared for it as listed.
 
 * Placement density stays below 60% around the focus sequencer.
 * The staging and curvature load paths keep at least 1 ns of setup slack.
-* The new flop joins an existing ``clk_core`` clock leaf with spare fanout
-  and is linked into the scan chain next to it.
+* Spare cells and their tie cells stand in the base (section 13.1), so that
+  the ECO is a change of metal alone (section 13.3).
+* A new flop takes a spare flop of the ECO group, which already has a leaf
+  of the ungated ``clk_core`` tree and a place in a scan chain.
 
 The clock tree, the SRAMs and the pins stay frozen, and at most 300 cells are
-added or moved. The ECO revision is proved equivalent to the patched RTL,
-and the base revision's cycle trace stays unchanged. Both revisions are
-signed off against the same limits.
+added or moved. The metal-only ECO of release 1.2 adds and moves none. The
+ECO revision is proved equivalent to the patched RTL, and the base
+revision's cycle trace stays unchanged. Both revisions are signed off
+against the same limits.
 
 The provision is measured on the routed base at ss, with extracted wires and
 the 5% derates, by ``make eco-provision``, which fails when a figure misses.
@@ -963,29 +992,206 @@ on every side and clipped to the core. Its density is the area of the cells
 inside it, taps included and fillers left out, over the area of the rows
 inside it. A clock leaf is a clock buffer whose output drives register clock
 pins only, and it has spare fanout when it drives fewer than 16 sinks, the
-tree's leaf cluster size. The new flop takes the leaf with spare fanout that
+tree's leaf cluster size. The check takes the leaf with spare fanout that
 is nearest to ``ping_seen`` and ``crossing_seen`` among the leaves of the
-registers above, and that leaf must lie inside the window. The scan link of
-the new flop is not checked before the ECO.
+registers above, and that leaf must lie inside the window. The spare flops'
+scan links are covered by the scan shift simulation of section 11.
 
-The figures of the routed bases of both releases are given below.
+The figures of the routed bases of the three releases are given below.
 
-============================  ========================  ============================  ============================
-Item                          Requirement               Release 1.0, run full-4       Release 1.1, run full-5
-============================  ========================  ============================  ============================
-Density window                registers grown by 20 um  x 3,315.0 to 3,600.6 um,      x 2,767.6 to 3,072.1 um,
+============================  ========================  ============================  ==============================  ============
+Item                          Requirement               Release 1.0, run full-4       Release 1.1, run full-5         Release 1.2
+============================  ========================  ============================  ==============================  ============
+Density window                registers grown by 20 um  x 3,315.0 to 3,600.6 um,      x 2,767.6 to 3,072.1 um,        FIGURE-TBD
                                                         y 698.1 to 857.8 um           y 744.3 to 936.6 um
-Placement density             below 60%                 45.7%                         50.1%
-Setup slack, held registers   at least 1 ns             2.23 ns, from ``state`` to    2.95 ns, from ``zone`` to
+Placement density             below 60%                 45.7%                         50.1%                           FIGURE-TBD
+Setup slack, held registers   at least 1 ns             2.23 ns, from ``state`` to    2.95 ns, from ``zone`` to       FIGURE-TBD
                                                         ``multiplier_x``              ``crossing_seen``
-Setup slack, ``beam_u_base``  reported only             0.76 ns, from                 1.18 ns, from ``beam_u``
+Setup slack, ``beam_u_base``  reported only             0.76 ns, from                 1.18 ns, from ``beam_u``        FIGURE-TBD
                                                         ``spacing_work`` through the  through the u adder
                                                         u adder
-Clock leaf                    fewer than 16 sinks,      ``clkbuf_leaf_5_clk_core``,   ``clkbuf_leaf_203_clk_core``,
+Clock leaf                    fewer than 16 sinks,      ``clkbuf_leaf_5_clk_core``,   ``clkbuf_leaf_203_clk_core``,   FIGURE-TBD
                               in the window             11 sinks, 26.9 um from        5 sinks, 19.1 um from
                                                         ``ping_seen`` and             ``ping_seen`` and
                                                         ``crossing_seen``             ``crossing_seen``
-============================  ========================  ============================  ============================
+============================  ========================  ============================  ==============================  ============
+
+The release 1.2 figures are those of run FIGURE-TBD.
+
+13.1 Spare Cells
+================
+
+The base holds 594 spare cells in eleven groups, and 83 tie cells that drive
+their inputs. They are placed after global placement, legalized with the
+other cells, and then held in place (status FIRM), so that no later stage
+moves, sizes or removes them. The spare gates and the tie cells also carry
+the do-not-touch mark, so that repair leaves them alone. The spare flops do
+not carry it, because the mark would stop the tree builder from clocking
+them.
+
+The ECO group is sized on the focus sequencer patch of release 1.1. The
+ECO stage of that release added it as 76 gates and 22 buffers for slew and
+load, and synthesis maps the same patch onto the group's kinds as 102
+gates (46 ``a22o``, 24 ``a221oi``, 24 inverters, 2 ``o22ai``, one
+``nand2``, one ``and3_4`` and 4 ``buf_4``). Each logic kind has 1.5 times
+the larger of its two counts, rounded up. Synthesis cannot map onto the
+kinds without a two-input NAND, so ``nand2`` is included. The gates have
+drive 2 where the patch had drive 1, because a spare stands farther from
+its loads than a placed gate. With drive 1 the outputs of the AND-OR-INVERT
+gates reached 1.1 ns of slew at ss against the limit of 0.75 ns in a
+trial. There are 41 buffers (``buf_4`` and ``buf_8``) for the select loads
+and for long wires, delay cells for hold fixes, and three scan flops, one
+of them with a reset. The islands hold a general mix for a small patch
+anywhere along the strip. The kinds are listed below without the
+``sky130_fd_sc_hd__`` prefix.
+
+==================  ===========  ===========
+Kind                ECO group    Each island
+==================  ===========  ===========
+``a221oi_2``        36
+``a22o_2``          69
+``o22ai_2``         36
+``o2bb2ai_2``       18
+``a21oi_1``                      3
+``o21ai_1``                      3
+``and2_4``          3
+``and3_4``          2
+``nand2_2``         6
+``nand2_1``                      5
+``nor2_1``                       4
+``xor2_1``                       3
+``mux2_1``                       3
+``inv_2``           44           5
+``buf_4``           30           3
+``buf_8``           11
+``dlygate4sd3_1``   6            2
+``sdfxtp_1``        2            1
+``sdfrtp_1``        1            1
+Spares              264          33
+Tie cells           33           5
+==================  ===========  ===========
+
+Each group stands at quantiles of the x and y places of its anchor cells,
+taken separately. The ECO group stands at the median of the curvature
+staging registers and ``multiplier_x``, which the patch's gates feed, inside
+the density window above. The channelizer and the lane region are the
+longest units, so each gets two islands, at the 25% and 75% quantiles of
+the channelizer's x and of the lanes' y. The table gives the groups, with
+their area including the tie cells.
+
+======================  ==========================================  ==========  ============  ==========
+Group                   Anchor cells                                x, y        Cells, ties   Area um2
+======================  ==========================================  ==========  ============  ==========
+``eco``                 ``multiplier_x`` and ``curv_*_work`` of     50%, 50%    264, 33       2,861.5
+                        ``u_focus_sequencer``
+``ingress``             ``u_stave_ingress``                         50%, 50%    33, 5         261.5
+``channelizer_west``    ``u_channelizer``                           25%, 50%    33, 5         261.5
+``channelizer_east``    ``u_channelizer``                           75%, 50%    33, 5         261.5
+``snapshot``            ``u_snapshot_buffer``                       50%, 50%    33, 5         261.5
+``sequencer``           ``u_focus_sequencer``                       50%, 25%    33, 5         261.5
+``lanes_south``         ``u_rotation_array``                        50%, 25%    33, 5         261.5
+``lanes_north``         ``u_rotation_array``                        50%, 75%    33, 5         261.5
+``beam``                ``u_beam_buffer``                           50%, 50%    33, 5         261.5
+``recombiner``          ``u_recombiner``                            50%, 50%    33, 5         261.5
+``registers``           ``u_register_file``                         50%, 50%    33, 5         261.5
+All                                                                             594, 83       5,476.5
+======================  ==========================================  ==========  ============  ==========
+
+A group is laid out in a square around its anchor point, on every other row
+and a cell's width apart, so that the legalizer moves the spares and their
+neighbours little. The kinds are taken in turn, so every kind is spread
+over the square.
+
+A tie cell (``conb_1``) leads every eight spares of a group. Every input of
+the spare gates that follow it is tied to its LO output, and their outputs
+are left open. A spare flop has D tied low and RESET_B tied high, so that a
+scan shift passes through it.
+
+The CLK pin of every spare flop is joined to the ``clk_core`` root net, so
+the tree builder gives it a leaf of the ungated ``clk_core`` tree with no
+clock gate before it. A flop that an ECO takes is then clocked at every core
+edge, like the focus sequencer's own registers (section 8). The scan
+stitching of section 11 joins the 23 spare flops to the ``clk_core`` chains
+by place, as it does every other flop. The chain lengths before and after
+are given below.
+
+========  ============  ===========  ===========
+Chain     Clock         Release 1.1  Release 1.2
+========  ============  ===========  ===========
+0 to 4    ``clk_core``  718 each     721 each
+5         ``clk_core``  719          721
+6         ``clk_core``  718          721
+7         ``clk_core``  715          718
+8         ``clk_reg``   87           87
+========  ============  ===========  ===========
+
+13.2 Revision Field
+===================
+
+Bits 7:0 of the ``ID`` register hold the revision, 0x01 in the base and
+0x02 in the ECO revision. Each bit is driven by a tie cell of its own
+(``sky130_fd_sc_hd__conb_1`` in ``revision_tie``), and the register file's
+``REVISION`` parameter selects the HI or LO output for the bit's net. The
+ECO revision's RTL patch sets the parameter to 0x02. The eight tie cells
+are placed in one row beside the register file's read data registers, and
+they are held in place and marked do-not-touch like the spares. The table
+gives the tie output that each bit's net takes.
+
+==========  ===========  ===========
+Bits        Base (0x01)  ECO (0x02)
+==========  ===========  ===========
+0           HI           LO
+1           LO           HI
+2 to 7      LO           LO
+==========  ===========  ===========
+
+The ECO revision moves the nets of bits 0 and 1 to the other output of
+their tie cells, which is a change of metal alone.
+
+13.3 Metal-only ECO
+===================
+
+The ECO revision is made from the routed base in the steps below.
+
+1. The patched RTL is synthesized a second time, with the combinational
+   cells limited to the ECO group's kinds.
+2. Every new gate of the patch takes the nearest free spare of its kind,
+   measured from the changed registers (``multiplier_x[23:0]``) that it
+   feeds.
+3. Gates that the patch leaves without a load stay in place. Their inputs
+   move to the nearest spare tie net, so that they neither float nor load
+   ``ping_seen``, ``crossing_seen`` and ``curv_*_work``.
+4. The revision field's nets move as in section 13.2.
+5. Nets that gained many loads, or that miss the slew limit after routing,
+   are driven through the nearest free spare buffers, since no buffer can
+   be added.
+6. Only the nets whose pins changed are rerouted, on met1 to met4. An
+   antenna fault is mended with a bridge to a higher layer, never with a
+   diode, because a diode would be a new cell.
+
+No cell is added, removed, moved or resized, and the fill is unchanged. The
+stage stops on any change of the base layers. The ECO's sign-off
+configuration freezes the base layers, the ports, pins, pin order, outline
+and clock tree, and lists the metal layers that stay unchanged (met5 and
+via4 at least). Its goals are no cell added, no cell moved, and at most 300
+for their sum. The ECO revision's port trace may differ from the base's
+only in snapshot 9 of the ``zones`` run and in ``ID`` reads.
+
+The table gives the figures of the ECO revision of release 1.2, from run
+FIGURE-TBD.
+
+================================  ===================  ============
+Item                              Goal                 Release 1.2
+================================  ===================  ============
+Spares taken                                           FIGURE-TBD
+Gates left dead on tie nets                            FIGURE-TBD
+Nets rerouted                                          FIGURE-TBD
+Antenna bridges                                        FIGURE-TBD
+Cells added                       0                    FIGURE-TBD
+Cells moved                       0                    FIGURE-TBD
+Metal layers kept                 met5, via4 at least  FIGURE-TBD
+Masks changed                                          FIGURE-TBD
+================================  ===================  ============
 
 --------------------
 14 Verification
@@ -1025,6 +1231,9 @@ Run                   Stimulus
                       reset state
 ====================  ==================================================================
 
+A run is told the revision by ``+revision=base`` or ``+revision=eco``, and
+then expects that revision's ``ID`` value and, in the ``zones`` run, its
+beams.
 The sign-off bench runs the default ``LANES``. Separate RTL runs at
 ``LANES`` = 3 and 6 in CI cover a last pass with idle lanes. The review
 findings on this specification and the tests that cover them are kept in
