@@ -120,7 +120,9 @@ ECO_ENV = RESULTS_DIR=$(ECO_BUILD) BASE_DB=$(ECO_BASE_DB) BASE_SPEF=$(ECO_BASE_S
 # The base's repair stage writes its extracted wires beside its database.
 $(ECO_BASE_SPEFS): $(ECO_BASE_DB) ;
 
-$(ECO_BUILD)/7_eco.sha256: force $(ECO_PATCH) $(ECO_BASE_DB) $(ECO_BASE_SPEFS)
+# The patch comes from the spare-kind netlist, and the check after the stage
+# compares with the ordinary synthesis of the patched sources.
+$(ECO_BUILD)/7_eco.sha256: force eco-synth $(ECO_PATCH) $(ECO_BASE_DB) $(ECO_BASE_SPEFS)
 	$(call content_stamp,$(ECO_STAGE_INPUTS),PNR=$(PNR))
 
 # A stop file left from an earlier run would end the detailed route at once.
