@@ -278,9 +278,10 @@ apart.
 Both revisions have the same cells, pins, pin order, abstract, clock tree
 and SRAMs. The ECO revision rewires spare and tie cells of the base in
 metal alone, so a change between the revisions replaces only the masks
-that differ (FIGURE-TBD). Their GDS, netlist, parasitics and timing models
-differ by the ECO's connections, and their SDC files by the reference
-register of section 3.2.
+that differ: li1, mcon, met1, via, met2, via2, met3, via3 and met4. The
+base layers, via4 and met5 are shared. Their GDS, netlist, parasitics and
+timing models differ by the ECO's connections, and their SDC files by the
+reference register of section 3.2.
 
 Both revisions ship. The chip takes the views of one folder, and the choice
 awaits the sonar integrator's approval of the transmit controller's

@@ -732,13 +732,16 @@ design.
 Placement                                   Area            Placed      Final
 ==========================================  ==============  ==========  ==========
 Release 1.1, run full-5, no spares                          46.498%     46.89%
-Trial with spares, placer's buffers kept    2,772,944 um2   46.56%
-Trial with spares, buffers left to repair   2,757,194 um2   46.29%
-Release 1.2, run FIGURE-TBD                 FIGURE-TBD      FIGURE-TBD  FIGURE-TBD
+Run trial-sp-1, placer's buffers kept       2,772,944 um2   46.56%
+Run trial-sp-2, buffers left to repair      2,757,194 um2   46.29%
+Release 1.2, run full-8                     2,758,181 um2   46.31%      47.07%
 ==========================================  ==============  ==========  ==========
 
-The worst setup slack of the base, 0.543 ns in run full-5, is FIGURE-TBD in
-release 1.2.
+The two trials used the first spare plan of 4,080 um2, and release 1.2 the
+final one of 5,477 um2. The recovery takes no buffer or size from the lanes'
+product stage in particular, which held the worst setup path of release 1.1
+(0.543 ns in run full-5). In run full-8 its worst path has 0.532 ns, and
+the worst path of the base, 0.526 ns, runs through the FFT twiddle product.
 
 9.2 Macro Placement
 ===================
@@ -999,24 +1002,26 @@ scan links are covered by the scan shift simulation of section 11.
 
 The figures of the routed bases of the three releases are given below.
 
-============================  ========================  ============================  ==============================  ============
-Item                          Requirement               Release 1.0, run full-4       Release 1.1, run full-5         Release 1.2
-============================  ========================  ============================  ==============================  ============
-Density window                registers grown by 20 um  x 3,315.0 to 3,600.6 um,      x 2,767.6 to 3,072.1 um,        FIGURE-TBD
-                                                        y 698.1 to 857.8 um           y 744.3 to 936.6 um
-Placement density             below 60%                 45.7%                         50.1%                           FIGURE-TBD
-Setup slack, held registers   at least 1 ns             2.23 ns, from ``state`` to    2.95 ns, from ``zone`` to       FIGURE-TBD
-                                                        ``multiplier_x``              ``crossing_seen``
-Setup slack, ``beam_u_base``  reported only             0.76 ns, from                 1.18 ns, from ``beam_u``        FIGURE-TBD
-                                                        ``spacing_work`` through the  through the u adder
+============================  ========================  ============================  ==============================  ==============================
+Item                          Requirement               Release 1.0, run full-4       Release 1.1, run full-5         Release 1.2, run full-8
+============================  ========================  ============================  ==============================  ==============================
+Density window                registers grown by 20 um  x 3,315.0 to 3,600.6 um,      x 2,767.6 to 3,072.1 um,        x 3,112.6 to 3,371.6 um,
+                                                        y 698.1 to 857.8 um           y 744.3 to 936.6 um             y 714.4 to 895.8 um
+Placement density             below 60%                 45.7%                         50.1%                           59.1%, with the ECO group
+Setup slack, held registers   at least 1 ns             2.23 ns, from ``state`` to    2.95 ns, from ``zone`` to       2.57 ns, from ``zone`` to
+                                                        ``multiplier_x``              ``crossing_seen``               ``crossing_seen``
+Setup slack, ``beam_u_base``  reported only             0.76 ns, from                 1.18 ns, from ``beam_u``        0.72 ns, from ``beam_u``
+                                                        ``spacing_work`` through the  through the u adder             through the u adder
                                                         u adder
-Clock leaf                    fewer than 16 sinks,      ``clkbuf_leaf_5_clk_core``,   ``clkbuf_leaf_203_clk_core``,   FIGURE-TBD
-                              in the window             11 sinks, 26.9 um from        5 sinks, 19.1 um from
-                                                        ``ping_seen`` and             ``ping_seen`` and
-                                                        ``crossing_seen``             ``crossing_seen``
-============================  ========================  ============================  ==============================  ============
+Clock leaf                    fewer than 16 sinks,      ``clkbuf_leaf_5_clk_core``,   ``clkbuf_leaf_203_clk_core``,   ``clkbuf_leaf_262_clk_core``,
+                              in the window             11 sinks, 26.9 um from        5 sinks, 19.1 um from           6 sinks, 13.4 um from
+                                                        ``ping_seen`` and             ``ping_seen`` and               ``ping_seen`` and
+                                                        ``crossing_seen``             ``crossing_seen``               ``crossing_seen``
+============================  ========================  ============================  ==============================  ==============================
 
-The release 1.2 figures are those of run FIGURE-TBD.
+The ECO group takes about 2,860 um2 of the window, which leaves the density
+close to its limit. With spares in place a metal-only ECO needs no room in
+the window, and the limit is kept for a later ECO that adds cells.
 
 13.1 Spare Cells
 ================
@@ -1155,19 +1160,24 @@ The ECO revision is made from the routed base in the steps below.
 
 1. The patched RTL is synthesized a second time, with the combinational
    cells limited to the ECO group's kinds.
-2. Every new gate of the patch takes the nearest free spare of its kind,
-   measured from the changed registers (``multiplier_x[23:0]``) that it
-   feeds.
+2. Every new gate of the patch takes the nearest free spare of its kind in
+   the ECO group, an island's only where the group has none left. The
+   gates next to the changed registers (``multiplier_x[23:0]``) go first,
+   each at the mean place of its registers, and every other gate at the
+   mean place of the spares and registers that it drives, so that a chain
+   of gates stays short.
 3. Gates that the patch leaves without a load stay in place. Their inputs
    move to the nearest spare tie net, so that they neither float nor load
    ``ping_seen``, ``crossing_seen`` and ``curv_*_work``.
 4. The revision field's nets move as in section 13.2.
-5. Nets that gained many loads, or that miss the slew limit after routing,
-   are driven through the nearest free spare buffers, since no buffer can
-   be added.
+5. A net with more than six new loads gets a spare buffer for each share
+   of twelve, nearest the share. After the global route, each net that
+   misses 0.65 ns of slew gets the free spare buffer nearest its driver.
+   No buffer can be added.
 6. Only the nets whose pins changed are rerouted, on met1 to met4. An
-   antenna fault is mended with a bridge to a higher layer, never with a
-   diode, because a diode would be a new cell.
+   antenna fault is mended on the global routes and in the detailed route
+   by a bridge or a route on other layers, never with a diode, because a
+   diode would be a new cell.
 
 No cell is added, removed, moved or resized, and the fill is unchanged. The
 stage stops on any change of the base layers. The ECO's sign-off
@@ -1178,20 +1188,24 @@ for their sum. The ECO revision's port trace may differ from the base's
 only in snapshot 9 of the ``zones`` run and in ``ID`` reads.
 
 The table gives the figures of the ECO revision of release 1.2, from run
-FIGURE-TBD.
+full-8. The held-net route, which would keep met4 and via3, did not converge
+in two trials (runs trial-held-1 and trial-held-2) and is not used.
 
-================================  ===================  ============
+================================  ===================  ===============================
 Item                              Goal                 Release 1.2
-================================  ===================  ============
-Spares taken                                           FIGURE-TBD
-Gates left dead on tie nets                            FIGURE-TBD
-Nets rerouted                                          FIGURE-TBD
-Antenna bridges                                        FIGURE-TBD
-Cells added                       0                    FIGURE-TBD
-Cells moved                       0                    FIGURE-TBD
-Metal layers kept                 met5, via4 at least  FIGURE-TBD
-Masks changed                                          FIGURE-TBD
-================================  ===================  ============
+================================  ===================  ===============================
+Spares taken for the patch                             102
+Spare buffers for slew and load                        26
+Gates left dead on tie nets                            97
+Tie outputs moved                                      2
+Nets rerouted                                          412
+Nets rerouted for antennas                             1, on other layers, no diode
+Cells added                       0                    0
+Cells moved                       0                    0
+Metal layers kept                 met5, via4 at least  met5, via4
+Masks changed                                          li1, mcon, met1, via, met2,
+                                                       via2, met3, via3, met4
+================================  ===================  ===============================
 
 --------------------
 14 Verification

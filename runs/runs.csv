@@ -47,3 +47,7 @@ trial-held-1,held-net route of the ECO with the changed nets' detailed route on 
 trial-held-2,held-net route of the ECO with the changed nets on met1 to met3 (stopped),3,,,,,,,,106,spares_1.rst
 rec-7,figures of the release 1.2 base with --record (selected checks),3,,5852,466780,0.526,0.000,0.116,,,full_7.rst
 rec-7e,figures of the release 1.2 ECO revision with --record (selected checks),3,,5852,466780,0.486,0.000,0.116,,,full_7.rst
+full-7,both revisions from a clean checkout of 8d1480a with --release (base signed off; stopped in the ECO stage on a missing prerequisite),3,42884,5852,466781,0.526,0.000,0.116,0,0,full_8.rst
+ci-12,CI (.ci/run with an empty home folder) on a clean checkout of cd30a65,3,,,,,,,,,full_8.rst
+full-8,both revisions from a clean checkout of release 1.2 (cd30a65) with --release (make signoff),3,42884,5852,466781,0.526,0.000,0.116,0,0,full_8.rst
+handoff-5,hand-off views of both revisions of release 1.2 and their checks,3,,,,,,,,,full_8.rst
