@@ -47,7 +47,8 @@ full-8 then ran through. Its base figures equal full-7's.
 ``make handoff handoff-check`` followed in the same clone (run handoff-5)
 and rebuilt and checked the hand-off views of both revisions. CI
 (``.ci/run`` with an empty home folder) passed on a clean clone of cd30a65
-in 14 min (run ci-12).
+in 14 min (run ci-12), and on a clean clone of 4b55a8c, which adds this
+record, in 13 min (run ci-13).
 
 2. Worst paths
 ==============

@@ -20,7 +20,7 @@ columns, the beam SRAMs in the east column, and the lanes in the middle.
 
 ## Status
 
-**Release 1.2, signed off.** Release 1.2 is commit cd30a65; the commits after it change only documents, run records and the tool table. One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it (run `full-8`, 57 min) gave SIGNOFF PASS for `sabha_bf` (30 checks) and for `sabha_bf-eco` (31 checks), and every own check of both revisions passed, the spare report and the ECO cell check among them. `make handoff handoff-check` then rebuilt and checked the hand-off views of both revisions (run `handoff-5`). Nothing stands in `signoff/pending`. CI passed on a clean checkout in 14 min (run `ci-12`).
+**Release 1.2, signed off.** Release 1.2 is commit cd30a65; the commits after it change only documents, run records and the tool table. One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it (run `full-8`, 57 min) gave SIGNOFF PASS for `sabha_bf` (30 checks) and for `sabha_bf-eco` (31 checks), and every own check of both revisions passed, the spare report and the ECO cell check among them. `make handoff handoff-check` then rebuilt and checked the hand-off views of both revisions (run `handoff-5`). Nothing stands in `signoff/pending`. CI passed on a clean checkout of it in 14 min (run `ci-12`) and of commit 4b55a8c, which adds the release record, in 13 min (run `ci-13`).
 
 Release 1.2 puts 594 spare cells and 83 tie cells in the base, in an ECO group beside the focus sequencer's staging registers and ten islands along the strip, and makes the functional ECO a metal-only revision on them: no cell is added, removed, moved or resized, and the frozen comparison shows every base layer, via4 and met5 unchanged. The revision field of `ID` (bits 7:0) is set by eight placed tie cells, so the base reads 0x5AB00301 and the ECO revision 0x5AB00302. The area for the spares came from placement, which no longer keeps the buffering of its timing iterations (`runs/spares_1.rst`). The bench's SRAM model now checks the macro's clock rule, which brought the mutant figures back to release 1.0's. The release is recorded in `runs/full_8.rst`.
 
