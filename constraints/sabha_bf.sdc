@@ -6,7 +6,8 @@
 # Clocks
 # ============================================================================
 
-# The periods and scan_state are set by the mode file that reads this one.
+# The periods and the test controls' states are set by the mode file that
+# reads this one.
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg  -period $reg_period  [get_ports clk_reg]
 
@@ -36,12 +37,20 @@ set_timing_derate -late  1.10 -cell_delay $sram_cell
 # Test controls
 # ============================================================================
 
-if {$scan_state ne "free"} {
-  # Scan enable is held at 0 in function and at 1 in shift.
-  set_case_analysis $scan_state [get_ports scan_en]
-  # Scan mode is held with it. At 1 it bypasses the reset synchronizers and
-  # deselects the SRAMs.
-  set_case_analysis $scan_state [get_ports scan_mode]
+# The mode file sets scan_mode_state and scan_enable_state to 0, 1 or free.
+# Scan mode changes only on entering and leaving test, never within a shift
+# or capture cycle, so every sign-off mode holds it: 0 in function, 1 in
+# shift and capture. At 1 it bypasses the reset synchronizers and deselects
+# the SRAMs.
+if {$scan_mode_state ne "free"} {
+  set_case_analysis $scan_mode_state [get_ports scan_mode]
+}
+
+# Scan enable is held at 0 in function and at 1 in shift. Capture leaves it
+# free, so that one mode times the capture cycle, the shift cycle and the
+# enable's own tree to every scan flop and clock gate.
+if {$scan_enable_state ne "free"} {
+  set_case_analysis $scan_enable_state [get_ports scan_en]
 }
 
 # ============================================================================
@@ -104,12 +113,28 @@ set_output_delay {*}$reg_edge  -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_edge  -min 0.0          [get_ports {scan_out[8]}]
 
 # Test controls that the mode leaves free reach both domains.
-if {$scan_state eq "free"} {
-  set test_inputs [get_ports {scan_en scan_mode}]
-  set_input_delay {*}$core_edge -max $scan_budget $test_inputs
-  set_input_delay {*}$core_edge -min 0.0          $test_inputs
-  set_input_delay {*}$reg_edge  -max $scan_budget $test_inputs -add_delay
-  set_input_delay {*}$reg_edge  -min 0.0          $test_inputs -add_delay
+set test_inputs {}
+if {$scan_enable_state eq "free"} {
+  lappend test_inputs scan_en
+}
+if {$scan_mode_state eq "free"} {
+  lappend test_inputs scan_mode
+}
+if {[llength $test_inputs] > 0} {
+  set test_ports [get_ports $test_inputs]
+  set_input_delay {*}$core_edge -max $scan_budget $test_ports
+  set_input_delay {*}$core_edge -min 0.0          $test_ports
+  set_input_delay {*}$reg_edge  -max $scan_budget $test_ports -add_delay
+  set_input_delay {*}$reg_edge  -min 0.0          $test_ports -add_delay
+
+  # A test control reaches each domain's flops from its delay on that
+  # domain's clock. The pairs across (the delay on one clock to the flops of
+  # the other) count the same tester edge a second time, so they are bound
+  # by one period of the mode, the time that the tester gives the control,
+  # in place of the crossing bound.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -through $test_ports -to [get_clocks clk_reg]
+  # Same bound and reason, from the register clock's delay to the core's flops
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -through $test_ports -to [get_clocks clk_core]
 }
 
 # ============================================================================
@@ -119,7 +144,10 @@ if {$scan_state eq "free"} {
 # The held request fields are stable two clk_core cycles before the register
 # file reads them, and the read data two clk_reg cycles before reg_rdata
 # loads it. One clk_core period bounds both directions with a full core cycle
-# of margin. Hold is not checked across the crossing.
+# of margin. Hold is not checked across the crossing. A capture cycle pulses
+# one of the two clocks, never both, so a crossing's launching flops hold
+# still while its capturing flops are clocked, and the same bound and hold
+# exception stand in every mode.
 set crossing_bound 12.5
 
 # Request level and held fields, clk_reg to clk_core

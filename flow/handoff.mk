@@ -32,7 +32,7 @@ HANDOFF_NETLIST_eco  ?= $(ECO_BUILD)/7_eco.v
 # The slow corner comes first: the constraints name its library in every
 # set_driving_cell, and that name is taken out of the written SDC.
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES   := func shift
+HANDOFF_MODES   := func shift capture
 
 # Extraction rules of each corner
 HANDOFF_RC_ss_100C_1v60 := max
@@ -85,7 +85,7 @@ $$(HANDOFF_SPEF_$(1)) &: $$(HANDOFF_OUT_$(1))/work/spef.sha256
 # The timer reads each mode's constraints on the routed block and writes
 # them out resolved, so that they stand without the project's files.
 $$(HANDOFF_OUT_$(1))/work/sdc.sha256: force $$(HANDOFF_DB_$(1)) $$(SRAM_LIB_FLOW)
-	$$(call content_stamp,$$(HANDOFF_DB_$(1)) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) \
+	$$(call content_stamp,$$(HANDOFF_DB_$(1)) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SDC_COMMON) \
 	  $(SIGNOFF_HELPERS)/sdc.tcl $$(SRAM_LIB_FLOW) $(HANDOFF_CELL_LIBS) \
 	  flow/handoff_sdc.tcl tools/handoff.mk,$(HANDOFF_MODES))
 
@@ -195,3 +195,6 @@ $$(HANDOFF_OUT_$(1))/checks/timing_%.passed: tests/check_timing_views.tcl \
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_views,$(revision))))
+
+# Chip-context checks of the abstract and the GDS
+-include flow/handoff_chip.mk

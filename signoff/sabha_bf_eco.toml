@@ -81,25 +81,29 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ============================================================================
 # Port budgets outside the specification's
 # ============================================================================
 
 [[timing.port]]
 name      = "stave_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name      = "beam_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 5.5]
 output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name      = "reg_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
@@ -111,7 +115,7 @@ output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name      = "scan_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
@@ -156,8 +160,8 @@ reason = "each reset is asserted asynchronously and released through a two-stage
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_reg_n"]
-modes  = ["shift"]
-reason = "scan mode bypasses the reset synchronizers, so the tester drives every asynchronous clear from the pin and holds it still while it shifts"
+modes  = ["shift", "capture"]
+reason = "scan mode bypasses the reset synchronizers, so the tester drives every asynchronous clear from the pin and holds it still while it shifts and captures"
 
 # ============================================================================
 # Scan
