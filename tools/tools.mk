@@ -43,6 +43,7 @@ PNR = laypnr -no_init -no_splash -exit
 CLOCK_REPORT_COMMAND = $(PNR)
 ECO_PROVISION_COMMAND = $(PNR)
 SPARE_REPORT_COMMAND = $(PNR)
+SCAN_ENABLE_REPORT_COMMAND = $(PNR)
 
 # The placed database is written out as Verilog for the equivalence job.
 PLACED_NETLIST_COMMAND = $(PNR) \
