@@ -70,6 +70,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include tests/power_modes.mk
 
 .PHONY: all synth views place equiv equiv-synth early test test-signoff \
         test-model test-lanes test-floorplan signoff versions force
@@ -199,7 +200,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift reset-xcheck port-trace clock-report eco-provision spare-report power-report bank-activity checks
+.PHONY: scan-shift reset-xcheck port-trace clock-report capture-report eco-provision spare-report power-report bank-activity checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -218,6 +219,24 @@ eco-provision: $(PROVISION_DB) views
 	PROVISION_DB=$(PROVISION_DB) PROVISION_SPEF=$(PROVISION_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
 	  SRAM_LIB=$(SRAM_LIB_FLOW) $(ECO_PROVISION_COMMAND) tests/eco_provision.tcl
 
+# Worst scan enable and crossing paths of the capture mode at each corner,
+# on sign-off's parasitics of the whole run
+CAPTURE_DB   ?= $(BUILD)/6_final.odb
+CAPTURE_RUN  ?= $(SIGNOFF_OUT)/full
+CAPTURE_LOGS ?= build/checks/capture_base
+CAPTURE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+capture-report: $(CAPTURE_DB) views
+	@mkdir -p $(CAPTURE_LOGS)
+	for corner in $(CAPTURE_CORNERS); do \
+	  CAPTURE_DB=$(CAPTURE_DB) CAPTURE_SPEF=$(CAPTURE_RUN)/parasitics/$$corner.spef \
+	    CAPTURE_CELL_LIB=$(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	    SRAM_LIB=$(SRAM_LIB_FLOW) $(SCAN_ENABLE_REPORT_COMMAND) tests/scan_enable_report.tcl \
+	    > $(CAPTURE_LOGS)/$$corner.log 2>&1 || { tail -n 20 $(CAPTURE_LOGS)/$$corner.log; exit 1; }; \
+	  grep -q '^SCAN ENABLE REPORT DONE' $(CAPTURE_LOGS)/$$corner.log; \
+	  echo "$$corner"; grep '^scan_enable_report:' $(CAPTURE_LOGS)/$$corner.log; \
+	done
+
 # Spares, revision ties and scan chain lengths of the routed base
 spare-report: $(SPARE_DB)
 	SPARE_DB=$(SPARE_DB) $(SPARE_REPORT_COMMAND) tests/spare_report.tcl
@@ -235,7 +254,7 @@ power-report:
 bank-activity:
 	tests/bank_activity.sh
 
-checks: scan-shift reset-xcheck port-trace clock-report eco-provision spare-report test-floorplan power-report
+checks: scan-shift reset-xcheck port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report
 
 # ============================================================================
 # Continuous integration

@@ -915,15 +915,90 @@ Every flip-flop is a mux-D scan flop. Nine chains are stitched by location
 after the first global placement. Chains 0 to 7 are on ``clk_core`` and are
 balanced in length, and chain 8 is on ``clk_reg``, so no chain crosses a
 clock and no lockup latch is needed. No chain ends on a synchronizer's first
-stage. Shift runs at 20 MHz on both clock pins.
+stage.
 
-``scan_en`` opens every register clock gate through SCE. ``scan_mode``
-bypasses the reset synchronizers, holds the SRAMs' chip selects inactive,
-so the macros are neither read nor written during shift, and opens the
-SRAMs' clock gates. ``scan_out`` is tied to 0
-in the RTL and driven by the chains after stitching. A simulation shifts a
+``scan_en`` opens every register clock gate through SCE and selects the
+scan input of every flop. ``scan_mode`` bypasses the reset synchronizers,
+holds the SRAMs' chip selects inactive, so the macros are neither read nor
+written in test, and opens the SRAMs' clock gates. ``scan_out`` is tied to
+0 in the RTL and driven by the chains after stitching. A simulation shifts a
 pattern through every chain, and a four-state simulation checks that no
 control output is unknown after reset.
+
+11.1 Test Protocol
+==================
+
+A pattern is loaded and unloaded in shift cycles and applied in one or
+more capture cycles, all at the tester's period of 50 ns (20 MHz).
+``scan_mode`` is set to 1 before the first shift cycle and returns to 0
+only after the last unload, so it never changes within a pattern. The table
+gives what each test pin does in the two kinds of cycle.
+
+=================================  ===================================  ===================================
+Pin                                Shift cycle                          Capture cycle
+=================================  ===================================  ===================================
+``scan_mode``                      1                                    1
+``scan_en``                        1                                    0
+``clk_core``                       one pulse                            one pulse, or low when ``clk_reg``
+                                                                        captures
+``clk_reg``                        one pulse, at the same tester time   one pulse, or low when ``clk_core``
+                                   as ``clk_core``                      captures
+``rst_core_n``, ``rst_reg_n``      held at 1                            held at 1
+``scan_in[8:0]``                   chain data, 10 ns after the edge     not used
+                                   at most
+``scan_out[8:0]``                  chain data, valid 10 ns before the   not used
+                                   next edge
+=================================  ===================================  ===================================
+
+``scan_en`` changes while both clocks are low, and must settle at every
+scan flop and clock gate within one tester period less its 10 ns input
+delay. In scan mode every asynchronous clear follows its reset pin, so the
+reset pins are held inactive through shift and capture. The capture
+registers at the SRAM outputs load the deselected macros' held outputs in
+a capture cycle, which a pattern must treat as unknown.
+
+A capture cycle pulses one clock domain, ``clk_core`` or ``clk_reg``,
+never both. The two pins have separate sources at the chip, and the
+``clk_reg`` tree (about 0.7 ns of insertion at ss) is far shorter than the
+``clk_core`` tree (about 5 ns). A capture of both domains at one tester
+edge would need several ns of hold delay on every crossing path and a skew
+budget between the two pins that the chip cannot give. With one domain a
+cycle, the flops that launch a crossing hold still whenever the flops that
+capture it are clocked, so the crossings keep their 12.5 ns bound and their
+hold exception in capture, as in function. A pattern that tests both
+domains captures them in two cycles.
+
+11.2 Test Timing
+================
+
+The block is signed off in three modes. The shift and capture modes both
+run the two clocks at the tester's 50 ns, keep the functional budgets of
+the streams and the register port, and give the scan ports a fifth of the
+period (10 ns). ``scan_mode`` is held at 1 by case analysis in both,
+because it changes only on entering and leaving test.
+
+==========  ============  ===========  ===========  =============  =============================================
+Mode        ``clk_core``  ``clk_reg``  ``scan_en``  ``scan_mode``  What it times
+==========  ============  ===========  ===========  =============  =============================================
+func        12.5 ns       40 ns        0            0              every functional path and port
+shift       50 ns         50 ns        1            1              the chains, at the tester's period
+capture     50 ns         50 ns        free         1              the capture paths, the chains and the scan
+                                                                   enable together
+==========  ============  ===========  ===========  =============  =============================================
+
+In the capture mode ``scan_en`` has input delays on both clocks, so its
+paths to the SCE pins of every scan flop and of the seven register clock
+gates are timed for setup and hold at every corner within one period less
+its input delay. The input delay on one clock also reaches the other
+domain's flops. Those pairs count the same tester edge twice, so they are
+bound by one period of the mode in place of the 12.5 ns crossing bound. No
+multicycle path is used.
+
+The layout flow leaves both test controls free at the functional periods,
+with a fifth of the core period (2.5 ns) as their input delay. It builds
+and sizes the ``scan_en`` tree for 10 ns, a quarter of the capture mode's
+40 ns, so a tree that closes in the flow closes in capture, and its hold
+repair sees the shift paths.
 
 ----------------------
 12 Timing Budget
@@ -932,7 +1007,7 @@ control output is unknown after reset.
 Setup is checked at ss, 1.60 V, 100 C, and hold at ss and at ff, both with
 5% OCV. The setup uncertainty is 0.35 ns and the hold uncertainty 50 ps. The
 functional mode has ``clk_core`` at 12.5 ns and ``clk_reg`` at 40 ns, and
-the shift mode has both at 50 ns. The paths that set the architecture are
+the shift and capture modes have both at 50 ns (section 11.2). The paths that set the architecture are
 listed below, with about 8 ns of logic a stage at ss.
 
 ===============================  ====================  ===============================================

@@ -14,7 +14,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(ECO_BASE_RTL))
 ECO_DESIGN    := $(ECO_BUILD)/design.json
 ECO_NETLIST   := $(ECO_BUILD)/synth/$(TOP).v
 
-.PHONY: eco eco-rtl eco-synth eco-synth-spares eco-equiv eco-signoff eco-checks eco-cells eco-trace eco-scan eco-clock
+.PHONY: eco eco-rtl eco-synth eco-synth-spares eco-equiv eco-signoff eco-checks eco-cells eco-trace eco-scan eco-clock eco-capture
 
 eco: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.gds
 
@@ -189,7 +189,7 @@ eco-signoff: $(ECO_DEF) $(ECO_GDS) $(ECO_DESIGN) eco-synth
 # Own checks of the ECO revision
 # ============================================================================
 
-eco-checks: eco-equiv eco-cells eco-trace eco-scan eco-clock
+eco-checks: eco-equiv eco-cells eco-trace eco-scan eco-clock eco-capture
 
 eco-cells: $(ECO_DEF) $(ECO_PATCH) $(ECO_DEAD_CELLS)
 	python3 tests/eco_cells.py --patch $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) --log $(ECO_LOGS)/7_eco.log \
@@ -202,6 +202,10 @@ eco-trace: $(ECO_RTL_FILES)
 # against the specification's bounds on its database too.
 eco-clock: $(ECO_DB)
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_DB) CLOCK_SPEF=$(ECO_BUILD)/7_eco_slow.spef
+
+eco-capture: $(ECO_DB)
+	$(MAKE) --no-print-directory capture-report CAPTURE_DB=$(ECO_DB) CAPTURE_RUN=$(ECO_SIGNOFF_OUT) \
+	  CAPTURE_LOGS=build/checks/capture_eco
 
 eco-scan: $(ECO_FINAL)
 	tests/scan_shift.sh $(ECO_FINAL)
