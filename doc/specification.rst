@@ -1323,6 +1323,15 @@ Run                   Stimulus
 A run is told the revision by ``+revision=base`` or ``+revision=eco``, and
 then expects that revision's ``ID`` value and, in the ``zones`` run, its
 beams.
+
+A run passes only when its last line is ``BENCH PASS``. Every fault of a
+check prints a line that starts with ``BENCH FAIL``, and the last line then
+gives the number of errors and how many of them came from the SRAM model.
+The SRAM model's clock rule reports its breaks to the testbench, which
+counts each as one of its own errors, because a model error alone does not
+end a four-state run and stops a Verilator run before the verdict. The run
+stops after five errors.
+
 The sign-off bench runs the default ``LANES``. Separate RTL runs at
 ``LANES`` = 3 and 6 in CI cover a last pass with idle lanes. The review
 findings on this specification and the tests that cover them are kept in

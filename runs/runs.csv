@@ -52,3 +52,4 @@ ci-12,CI (.ci/run with an empty home folder) on a clean checkout of cd30a65,3,,,
 full-8,both revisions from a clean checkout of release 1.2 (cd30a65) with --release (make signoff),3,42884,5852,466781,0.526,0.000,0.116,0,0,full_8.rst
 handoff-5,hand-off views of both revisions of release 1.2 and their checks,3,,,,,,,,,full_8.rst
 ci-13,CI (.ci/run with an empty home folder) on a clean checkout of 4b55a8c,3,,,,,,,,,full_8.rst
+bench-sram-1,bench runs of the unchanged design and of release 1.1's SRAM clock gate mutants in both simulators,3,,,,,,,,,bench_sram_rule.rst
