@@ -46,6 +46,10 @@ def main():
     config.macro_layout_files = [os.path.abspath(path) for path in arguments.layout]
     config.macro_resolution_mode = 2
 
+    # The DEF's soft placement blockages have no layer in the kit's map, and
+    # the reader would put them on a layer number of its own choice.
+    config.produce_placement_blockages = False
+
     # ------------------------------------------------------------------------
     # Merge
     # ------------------------------------------------------------------------
@@ -98,6 +102,30 @@ def main():
         if count == 0:
             sys.exit(f"gds: the routed wires have no {name} cuts")
         print(f"gds: {count} vias with {name} cuts in the top cell")
+
+    # ------------------------------------------------------------------------
+    # Cell names
+    # ------------------------------------------------------------------------
+    # The reader names each via cell after the via alone (VIA_M1M2_PR), as it
+    # does in every block, so a chip that merges two blocks would keep only
+    # one of each name. Every cell that the kit's layouts do not hold takes
+    # the block's name as a prefix.
+    library_cells = set()
+    for path in arguments.layout:
+        library = db.Layout()
+        library.read(os.path.abspath(path))
+        library_cells.update(cell.name for cell in library.each_cell())
+
+    prefix = f"{top.name}_"
+    own = [cell for cell in layout.each_cell()
+           if cell.cell_index() != top.cell_index() and cell.name not in library_cells]
+    for cell in own:
+        name = prefix + cell.name
+        if layout.has_cell(name):
+            sys.exit(f"gds: cannot rename {cell.name}, the layout already has {name}")
+        cell.name = name
+    print(f"gds: {len(own)} cells of the block's own renamed to {prefix}*, "
+          f"{layout.cells() - len(own) - 1} cells from the kit's layouts")
 
     layout.write(arguments.output)
     print(f"gds: {layout.cells()} cells, {copied} pin shapes drawn, written to {arguments.output}")

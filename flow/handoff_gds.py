@@ -1,8 +1,10 @@
 # ============================================================================
-# handoff_gds.py : hand-off GDS with pins drawn and labelled
+# handoff_gds.py : hand-off GDS checked and copied unchanged
 # ============================================================================
 
 import argparse
+import filecmp
+import shutil
 import sys
 from collections import Counter
 
@@ -138,9 +140,10 @@ def main():
     # ------------------------------------------------------------------------
     # Pins
     # ------------------------------------------------------------------------
-    # Every pin must stand on the pin datatype with its label. Where drawn
-    # metal does not cover a pin, the pin shape is copied to the drawing
-    # datatype, or the top's wires can stop short of it.
+    # Every pin must stand on the pin datatype with drawn metal under it and
+    # its label on it. The flow's GDS writing draws the pins, and a pin found
+    # without drawn metal here is a fault of that step, because the hand-off
+    # GDS must be the signed-off one.
     # The layers are cut down to the pins first, because the drawn metal of
     # the whole die makes every test against it slow.
     regions = {}
@@ -154,26 +157,24 @@ def main():
                 if pin_layer == layer:
                     window.insert(box)
         regions[layer] = (db.Region(top.shapes(pin_index)) & window,
-                          db.Region(top.shapes(drawing_index)) & window, drawing_index)
+                          db.Region(top.shapes(drawing_index)) & window)
         label_index = layout.layer(number, LABEL_DATATYPE)
         for shape in top.shapes(label_index).each(db.Shapes.STexts):
             text = shape.text
             labels.setdefault(text.string, []).append((layer, db.Point(text.x, text.y)))
 
     faults = []
-    copied = 0
     for name, rectangles in sorted(pins.items()):
         labelled = False
         for layer, box in rectangles:
             if layer not in regions:
                 faults.append(f"{name} is on {layer}, which has no GDS layer here")
                 continue
-            pin_region, drawing_region, drawing_index = regions[layer]
+            pin_region, drawing_region = regions[layer]
             if not (db.Region(box) - pin_region).is_empty():
                 faults.append(f"{name} has no pin shape at {box} on {layer}")
             if not (db.Region(box) - drawing_region).is_empty():
-                top.shapes(drawing_index).insert(box)
-                copied += 1
+                faults.append(f"{name} has no drawn metal under its pin shape at {box} on {layer}")
             if any(label_layer == layer and box.contains(point) for label_layer, point in labels.get(name, [])):
                 labelled = True
         if not labelled:
@@ -182,11 +183,15 @@ def main():
         for fault in faults[:20]:
             print(f"handoff_gds: {fault}")
         sys.exit(f"handoff_gds: {len(faults)} pin faults")
-    print(f"handoff_gds: {len(pins)} pins on the pin datatype and labelled, "
-          f"{copied} pin shapes copied to the drawing datatype")
+    print(f"handoff_gds: {len(pins)} pins on the pin datatype, over drawn metal and labelled")
 
-    layout.write(arguments.output)
-    print(f"handoff_gds: written to {arguments.output}")
+    # ------------------------------------------------------------------------
+    # Copy
+    # ------------------------------------------------------------------------
+    shutil.copyfile(arguments.gds, arguments.output)
+    if not filecmp.cmp(arguments.gds, arguments.output, shallow=False):
+        sys.exit(f"handoff_gds: {arguments.output} differs from {arguments.gds}")
+    print(f"handoff_gds: {arguments.gds} copied unchanged to {arguments.output}")
 
 
 if __name__ == "__main__":
