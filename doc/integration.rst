@@ -52,8 +52,8 @@ registers and SRAMs (the clock report of run full-5), within the bounds of
 the Sabha-BF Receive Beamformer Specification, section 8.1.
 
 Each reset may be asserted alone and is released through a synchronizer of
-its own domain inside the block. In shift mode both clock pins take the
-tester's 20 MHz shift clock, and both resets are held still.
+its own domain inside the block. In test both clock pins take the tester's
+20 MHz clock, and both resets are held still (section 7).
 
 Because every port budget counts from the block's mean register clock
 arrival (section 3.2), the chip's clock tree must bring ``clk_core`` to the
@@ -68,18 +68,20 @@ The same holds for ``clk_reg`` at the register master.
 3.1 Modes
 =========
 
-The block is timed in two modes, each with an SDC file that the timer wrote
-out after reading the block's own constraints. Every value in them is a
-number, and they read no other file.
+The block is timed in three modes, each with an SDC file that the timer
+wrote out after reading the block's own constraints. Every value in them is
+a number, and they read no other file.
 
-=========  ======================  ============  ============  ===========  =============
-Mode       File                    ``clk_core``  ``clk_reg``   ``scan_en``  ``scan_mode``
-=========  ======================  ============  ============  ===========  =============
-func       ``sabha_bf_func.sdc``   12.5 ns       40.0 ns       0            0
-shift      ``sabha_bf_shift.sdc``  50.0 ns       50.0 ns       1            1
-=========  ======================  ============  ============  ===========  =============
+=========  ========================  ============  ============  ===========  =============
+Mode       File                      ``clk_core``  ``clk_reg``   ``scan_en``  ``scan_mode``
+=========  ========================  ============  ============  ===========  =============
+func       ``sabha_bf_func.sdc``     12.5 ns       40.0 ns       0            0
+shift      ``sabha_bf_shift.sdc``    50.0 ns       50.0 ns       1            1
+capture    ``sabha_bf_capture.sdc``  50.0 ns       50.0 ns       free         1
+=========  ========================  ============  ============  ===========  =============
 
-Both modes use a setup uncertainty of 0.35 ns and a hold uncertainty of
+The capture mode times the capture cycle, the shift cycle and the scan
+enable's tree together, as section 7 describes. All modes use a setup uncertainty of 0.35 ns and a hold uncertainty of
 50 ps, derates of 0.95 and 1.05 on cells and wires, and 0.90 and 1.10 on the
 SRAMs' own delays.
 
@@ -100,18 +102,24 @@ Ports                       Edge   Clock         Input, min / max    Output, min
 ``reg_*``                   north  clk_reg       0 / 20.0            0 / 20.0
 ``scan_in``, ``scan_out``   north  clk_core,     0 / 2.5 in func,    0 / 2.5 in func,
                                    clk_reg for   0 / 10.0 in shift   0 / 10.0 in shift
-                                   chain 8
+                                   chain 8       and capture         and capture
+``scan_en``                 north  both          0 / 10.0 in         none
+                                                 capture
 ==========================  =====  ============  ==================  ==================
 
 Every input, the clock pins included, is driven by a
 ``sky130_fd_sc_hd__buf_2``, every output drives 10 fF, and every net is held
 to 0.75 ns of slew. A neighbour that drives harder or loads less is on the
-safe side. ``scan_en`` and ``scan_mode`` are held by case analysis in both
-modes, so the chip must hold them static in the same way.
+safe side. ``scan_mode`` is held by case analysis in every mode, so the
+chip must hold it static in function and in test. ``scan_en`` is held at 0
+in function and is timed in the capture mode from the tester's edge on
+either clock.
 
 The SDC also bounds the crossings between the two clocks and the paths from
 both reset pins to 12.5 ns without clock latency, with no hold check on
-them. Note that OpenSTA can neither replace nor remove an input delay that
+them, in every mode. In the capture mode the delay of ``scan_en`` on one
+clock also reaches the other domain's flops, and those pairs are bound by
+one period (50 ns) instead, because they count the same tester edge twice. Note that OpenSTA can neither replace nor remove an input delay that
 has a reference pin, so a chip SDC that reads these files must not set
 those ports' input delays again.
 
@@ -138,7 +146,7 @@ File                     Corner or mode                  Content
                                                          and without supply pins
 ``sabha_bf_<c>.spef``    the same three corners          parasitics from the kit's OpenRCX rules, max at
                                                          ss, nom at tt, min at ff
-``sabha_bf_<m>.sdc``     func, shift                     constraints of section 3
+``sabha_bf_<m>.sdc``     func, shift, capture            constraints of section 3
 ``sabha_bf_pins.csv``    all                             pin order, a row a signal pin: pin, side, layer,
                                                          x and y of the pin's centre in um
 =======================  ==============================  =====================================================
@@ -236,13 +244,42 @@ Chains      Clock         Ports                             Flops
 ==========  ============  ================================  =========
 
 In functional operation ``scan_en`` and ``scan_mode`` must both be held at
-0. For shift both are held at 1. ``scan_en`` then opens every register
-clock gate, ``scan_mode`` opens the SRAMs' clock gates, and ``scan_mode``
-bypasses the reset synchronizers, so that the tester
-drives every asynchronous clear from the reset pins, and holds the SRAMs
+0. A pattern is loaded and unloaded in shift cycles and applied in capture
+cycles, all at the tester's 50 ns. ``scan_mode`` is set to 1 before the
+first shift and cleared after the last unload. The table gives each test
+pin in the two kinds of cycle, as the Sabha-BF Receive Beamformer
+Specification, section 11.1, defines them.
+
+=================================  ===================================  ===================================
+Pin                                Shift cycle                          Capture cycle
+=================================  ===================================  ===================================
+``scan_mode``                      1                                    1
+``scan_en``                        1                                    0
+``clk_core``                       one pulse                            one pulse, or low when ``clk_reg``
+                                                                        captures
+``clk_reg``                        one pulse, at the same tester time   one pulse, or low when ``clk_core``
+                                   as ``clk_core``                      captures
+``rst_core_n``, ``rst_reg_n``      held at 1                            held at 1
+``scan_in[8:0]``                   chain data, 10 ns after the edge     not used
+                                   at most
+``scan_out[8:0]``                  chain data, valid 10 ns before the   not used
+                                   next edge
+=================================  ===================================  ===================================
+
+A capture cycle pulses one clock domain, never both. The two clock pins
+have separate sources at the chip, and the ``clk_reg`` tree is far shorter
+than the ``clk_core`` tree (section 2), so a capture of both at one edge
+would need hold delay on every crossing and a skew budget between the pins
+that the chip cannot give. A pattern that tests both domains captures them
+in two cycles, and the crossings keep their 12.5 ns bound in capture.
+``scan_en`` changes while both clocks are low and settles at every scan
+flop and register clock gate within one tester period less its 10 ns
+input delay. ``scan_en`` opens every register clock gate, ``scan_mode``
+opens the SRAMs' clock gates, bypasses the reset synchronizers, so that
+the reset pins drive every asynchronous clear, and holds the SRAMs
 deselected, so that they are neither read nor written. The SRAMs are not
-covered by scan. Capture with ``scan_mode`` at 1 is not one of the block's
-timed modes.
+covered by scan, and the registers at their outputs capture unknown data
+in a capture cycle.
 
 ---------------------------------------------
 8 Estimates from the Typical-only SRAM Model
