@@ -48,6 +48,31 @@ HANDOFF_CELL_LIBS  := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_cell_li
 HANDOFF_LIBRARY_LEFS := $(TECH_LEF) $(LAYOUT_CELL_LEF) $(SRAM_LEF_FLOW)
 
 # ============================================================================
+# Timing model check
+# ============================================================================
+
+HANDOFF_LIBERTY_TESTS := tests/check_liberty_common.tcl tests/check_liberty_model.tcl \
+                         tests/check_liberty_arcs.tcl
+
+# $(1) model, $(2) corner, $(3) mode, $(4) revision
+define check_liberty
+@mkdir -p $(@D)
+CHECK_LIBERTY=$(1) CHECK_SDC=$(HANDOFF_OUT_$(4))/work/model_$(3).sdc \
+  CHECK_FIGURES=$(@:.passed=_model.txt) CHECK_RESET_PORTS='$(RESET_PORTS)' \
+  $(HANDOFF_TIMER) tests/check_liberty_model.tcl > $(@:.passed=_model.log) 2>&1 \
+  || { tail -n 30 $(@:.passed=_model.log); exit 1; }
+CHECK_LIBERTY=$(1) CHECK_SDC=$(HANDOFF_OUT_$(4))/work/model_$(3).sdc \
+  CHECK_FIGURES=$(@:.passed=_model.txt) CHECK_RESET_PORTS='$(RESET_PORTS)' \
+  CHECK_DB=$(HANDOFF_DB_$(4)) CHECK_CELL_LIB=$(call handoff_cell_lib,$(2)) \
+  CHECK_SRAM_LIB=$(SRAM_LIB_FLOW) CHECK_SPEF=$(HANDOFF_OUT_$(4))/$(TOP)_$(2).spef \
+  $(HANDOFF_TIMER) tests/check_liberty_arcs.tcl > $(@:.passed=.log) 2>&1 \
+  || { grep '^check_liberty_arcs:' $(@:.passed=.log) | tail -n 40; tail -n 1 $(@:.passed=.log); exit 1; }
+grep '^check_liberty_arcs: .*\(points\|capacitance\|chip gets\|bound\|compared\)' $(@:.passed=.log)
+tail -n 1 $(@:.passed=.log)
+touch $@
+endef
+
+# ============================================================================
 # Views of one revision
 # ============================================================================
 
@@ -58,10 +83,12 @@ define handoff_views
 HANDOFF_OUT_$(1)   := $(HANDOFF_DIR)/$(1)
 HANDOFF_SPEF_$(1)  := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/$(TOP)_$$(corner).spef)
 HANDOFF_LIB_$(1)   := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/$(TOP)_$$(corner).lib)
+HANDOFF_TEST_LIB_$(1) := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/$(TOP)_capture_$$(corner).lib)
 HANDOFF_SDC_$(1)   := $$(foreach mode,$(HANDOFF_MODES),$$(HANDOFF_OUT_$(1))/$(TOP)_$$(mode).sdc)
 HANDOFF_VIEWS_$(1) := $$(HANDOFF_OUT_$(1))/$(TOP).gds $$(HANDOFF_OUT_$(1))/$(TOP).lef \
                       $$(HANDOFF_OUT_$(1))/$(TOP)_pins.csv $$(HANDOFF_OUT_$(1))/$(TOP).v \
-                      $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_LIB_$(1)) $$(HANDOFF_SDC_$(1))
+                      $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_LIB_$(1)) $$(HANDOFF_TEST_LIB_$(1)) \
+                      $$(HANDOFF_SDC_$(1))
 HANDOFF_ENV_$(1)    = HANDOFF_DB=$$(HANDOFF_DB_$(1)) HANDOFF_OUT=$$(HANDOFF_OUT_$(1)) \
                       SRAM_LIB=$$(SRAM_LIB_FLOW)
 
@@ -96,26 +123,37 @@ $$(HANDOFF_OUT_$(1))/$(TOP)_%.sdc $$(HANDOFF_OUT_$(1))/work/%_slack.txt: \
 	  || { tail -n 20 $$(HANDOFF_OUT_$(1))/work/sdc_$$*.log; exit 1; }
 	grep -h '^handoff:' $$(HANDOFF_OUT_$(1))/work/sdc_$$*.log
 
-# The timing models are written from the functional constraints without
-# the driving cells, which would otherwise count into every arc.
-$$(HANDOFF_OUT_$(1))/work/model.sdc: $$(HANDOFF_OUT_$(1))/$(TOP)_func.sdc
+# The timing models are written from a mode's constraints without the
+# driving cells, which would otherwise count into every arc.
+$$(HANDOFF_OUT_$(1))/work/model_%.sdc: $$(HANDOFF_OUT_$(1))/$(TOP)_%.sdc
 	grep -v '^set_driving_cell ' $$< > $$@
 	test "$$$$(grep -c '^set_driving_cell ' $$<)" -gt 0
 	! grep -q 'set_driving_cell' $$@
 
 # ----------------------------------------------------------------------------
-# Timing models, one corner a session
+# Timing models, one mode and corner a session
 # ----------------------------------------------------------------------------
+# The functional model is the one for timing the chip, the capture model,
+# with scan_en free and scan_mode at 1, the one for timing its test.
 $$(HANDOFF_OUT_$(1))/work/liberty.sha256: force $$(HANDOFF_DB_$(1)) $$(SRAM_LIB_FLOW)
 	$$(call content_stamp,$$(HANDOFF_DB_$(1)) $$(SRAM_LIB_FLOW) $(HANDOFF_CELL_LIBS) \
-	  flow/handoff_liberty.tcl tools/handoff.mk,)
+	  flow/handoff_liberty.tcl tools/handoff.mk,$(RESET_PORTS))
 
-$$(HANDOFF_OUT_$(1))/$(TOP)_%.lib: $$(HANDOFF_OUT_$(1))/work/liberty.sha256 \
-    $$(HANDOFF_OUT_$(1))/work/model.sdc $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef
-	$$(HANDOFF_ENV_$(1)) HANDOFF_CORNER=$$* HANDOFF_CELL_LIB=$$(call handoff_cell_lib,$$*) \
+$$(HANDOFF_LIB_$(1)): $$(HANDOFF_OUT_$(1))/$(TOP)_%.lib: $$(HANDOFF_OUT_$(1))/work/liberty.sha256 \
+    $$(HANDOFF_OUT_$(1))/work/model_func.sdc $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef
+	$$(HANDOFF_ENV_$(1)) HANDOFF_CORNER=$$* HANDOFF_MODE=func HANDOFF_RESET_PORTS='$(RESET_PORTS)' \
+	  HANDOFF_CELL_LIB=$$(call handoff_cell_lib,$$*) \
 	  $$(HANDOFF_PNR) flow/handoff_liberty.tcl > $$(HANDOFF_OUT_$(1))/work/liberty_$$*.log 2>&1 \
 	  || { tail -n 20 $$(HANDOFF_OUT_$(1))/work/liberty_$$*.log; exit 1; }
 	grep -h '^handoff:' $$(HANDOFF_OUT_$(1))/work/liberty_$$*.log
+
+$$(HANDOFF_TEST_LIB_$(1)): $$(HANDOFF_OUT_$(1))/$(TOP)_capture_%.lib: $$(HANDOFF_OUT_$(1))/work/liberty.sha256 \
+    $$(HANDOFF_OUT_$(1))/work/model_capture.sdc $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef
+	$$(HANDOFF_ENV_$(1)) HANDOFF_CORNER=$$* HANDOFF_MODE=capture HANDOFF_RESET_PORTS='$(RESET_PORTS)' \
+	  HANDOFF_CELL_LIB=$$(call handoff_cell_lib,$$*) \
+	  $$(HANDOFF_PNR) flow/handoff_liberty.tcl > $$(HANDOFF_OUT_$(1))/work/liberty_capture_$$*.log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_OUT_$(1))/work/liberty_capture_$$*.log; exit 1; }
+	grep -h '^handoff:' $$(HANDOFF_OUT_$(1))/work/liberty_capture_$$*.log
 
 # ----------------------------------------------------------------------------
 # Abstract and pin order
@@ -150,8 +188,10 @@ $$(HANDOFF_OUT_$(1))/$(TOP).gds: $$(HANDOFF_OUT_$(1))/work/gds.sha256
 # ----------------------------------------------------------------------------
 # Checks against the routed database
 # ----------------------------------------------------------------------------
+HANDOFF_LIB_CHECKS_$(1)  := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/checks/liberty_$$(corner).passed)
+HANDOFF_TEST_CHECKS_$(1) := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/checks/liberty_capture_$$(corner).passed)
 HANDOFF_CHECKS_$(1) := $$(HANDOFF_OUT_$(1))/checks/lef_pins.passed \
-    $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/checks/liberty_$$(corner).passed) \
+    $$(HANDOFF_LIB_CHECKS_$(1)) $$(HANDOFF_TEST_CHECKS_$(1)) \
     $$(foreach mode,$(HANDOFF_MODES),$$(HANDOFF_OUT_$(1))/checks/timing_$$(mode).passed)
 
 handoff-check: $$(HANDOFF_CHECKS_$(1))
@@ -166,16 +206,18 @@ $$(HANDOFF_OUT_$(1))/checks/lef_pins.passed: tests/check_lef_pins.py $$(HANDOFF_
 	tail -n 1 $$(@:.passed=.log)
 	touch $$@
 
-$$(HANDOFF_OUT_$(1))/checks/liberty_%.passed: tests/check_liberty_arcs.tcl \
-    $$(HANDOFF_OUT_$(1))/$(TOP)_%.lib $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef $$(HANDOFF_OUT_$(1))/work/model.sdc
-	@mkdir -p $$(@D)
-	CHECK_DB=$$(HANDOFF_DB_$(1)) CHECK_CELL_LIB=$$(call handoff_cell_lib,$$*) \
-	  CHECK_SRAM_LIB=$$(SRAM_LIB_FLOW) CHECK_SPEF=$$(HANDOFF_OUT_$(1))/$(TOP)_$$*.spef \
-	  CHECK_SDC=$$(HANDOFF_OUT_$(1))/work/model.sdc CHECK_LIBERTY=$$(HANDOFF_OUT_$(1))/$(TOP)_$$*.lib \
-	  $$(HANDOFF_TIMER) tests/check_liberty_arcs.tcl > $$(@:.passed=.log) 2>&1 \
-	  || { tail -n 30 $$(@:.passed=.log); exit 1; }
-	tail -n 2 $$(@:.passed=.log)
-	touch $$@
+# Each model is timed twice: first as a cell of a chip of its own, whose
+# figures go to a file, then the block at the same table points, which is
+# held to them. CHECK_LIBERTY_FAULT plants a fault in a copy of the model.
+$$(HANDOFF_LIB_CHECKS_$(1)): $$(HANDOFF_OUT_$(1))/checks/liberty_%.passed: \
+    $$(HANDOFF_OUT_$(1))/$(TOP)_%.lib $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef \
+    $$(HANDOFF_OUT_$(1))/work/model_func.sdc $$(HANDOFF_LIBERTY_TESTS)
+	$$(call check_liberty,$$(HANDOFF_OUT_$(1))/$(TOP)_$$*.lib,$$*,func,$(1))
+
+$$(HANDOFF_TEST_CHECKS_$(1)): $$(HANDOFF_OUT_$(1))/checks/liberty_capture_%.passed: \
+    $$(HANDOFF_OUT_$(1))/$(TOP)_capture_%.lib $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef \
+    $$(HANDOFF_OUT_$(1))/work/model_capture.sdc $$(HANDOFF_LIBERTY_TESTS)
+	$$(call check_liberty,$$(HANDOFF_OUT_$(1))/$(TOP)_capture_$$*.lib,$$*,capture,$(1))
 
 # The views are timed from their own folder, so that nothing of the project
 # can stand in for a missing file.
