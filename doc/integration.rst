@@ -129,44 +129,101 @@ those ports' input delays again.
 
 The views of a revision lie in ``build/handoff/base`` or
 ``build/handoff/eco``. None of them is committed. The table lists them with
-the corner or mode that each was written at.
+the corner or mode that each was written at and what each is for.
 
-=======================  ==============================  =====================================================
-File                     Corner or mode                  Content
-=======================  ==============================  =====================================================
-``sabha_bf.gds``         all                             layout with the cells' and SRAMs' layouts merged,
-                                                         pins on datatype 16 over drawn metal on datatype 20,
-                                                         labels on datatype 5
-``sabha_bf.lef``         all                             abstract with the 190 pins and their antenna
-                                                         figures, li1 and met1 to met5 obstructed over
-                                                         the die
-``sabha_bf_<c>.lib``     ss_100C_1v60, tt_025C_1v80,     timing model, one file a corner
-                         ff_n40C_1v95
-``sabha_bf.v``           all                             final netlist, taps included, without fillers
-                                                         and without supply pins
-``sabha_bf_<c>.spef``    the same three corners          parasitics from the kit's OpenRCX rules, max at
-                                                         ss, nom at tt, min at ff
-``sabha_bf_<m>.sdc``     func, shift, capture            constraints of section 3
-``sabha_bf_pins.csv``    all                             pin order, a row a signal pin: pin, side, layer,
-                                                         x and y of the pin's centre in um
-=======================  ==============================  =====================================================
+==============================  ==============================  =====================================================
+File                            Corner or mode                  Content and use
+==============================  ==============================  =====================================================
+``sabha_bf.gds``                all                             signed-off layout with the cells' and SRAMs'
+                                                                installed layouts, pins on datatype 16 over drawn
+                                                                metal on datatype 20, labels on datatype 5, the
+                                                                block's own cells named ``sabha_bf_*``
+``sabha_bf.lef``                all                             abstract with the 190 pins and their antenna
+                                                                figures, li1 and met1 to met5 obstructed over
+                                                                the die
+``sabha_bf_<c>.lib``            func, at ss_100C_1v60,          timing model for timing the chip in function,
+                                tt_025C_1v80 and ff_n40C_1v95   one file a corner
+``sabha_bf_capture_<c>.lib``    capture, at the same corners    timing model for timing the chip's scan test,
+                                                                with arcs on ``scan_en``, ``scan_in`` and
+                                                                ``scan_out``, one file a corner
+``sabha_bf.v``                  all                             final netlist, taps included, without fillers
+                                                                and without supply pins
+``sabha_bf_<c>.spef``           the same three corners          parasitics from the kit's OpenRCX rules, max at
+                                                                ss, nom at tt, min at ff
+``sabha_bf_<m>.sdc``            func, shift, capture            constraints of section 3
+``sabha_bf_pins.csv``           all                             pin order, a row a signal pin: pin, side, layer,
+                                                                x and y of the pin's centre in um
+==============================  ==============================  =====================================================
 
 Each timing model was written in a session with only its own corner
-loaded, from the functional SDC without its ``set_driving_cell`` lines and
-with the SPEF of that corner, because a driving cell would count into every
-arc and a second corner would lend its figures to the model. The SRAMs have
-a typical Liberty view only, which every corner uses.
+loaded, from its mode's SDC without the ``set_driving_cell`` lines and with
+the SPEF of that corner, because a driving cell would count into every arc
+and a second corner would lend its figures to the model. Both models have
+the cell name ``sabha_bf``, so the chip swaps the capture model in for its
+test timing. The capture model is written with ``scan_mode`` at 1 and
+``scan_en`` free, so it also times the shift paths. The SRAMs have a
+typical Liberty view only, which every corner uses.
 
 The setup and hold arcs of the models contain the block's own derates, so
-the chip must not derate them again. The clock-to-output arcs are written
-without them, and the chip's cell delay derate of 5% on the ``sabha_bf``
-cell restores the block's own figure. ``scan_en`` and ``scan_mode`` carry no
-arcs, since both modes hold them constant. Paths under the crossing and
-reset exceptions are not in the models.
+the chip must not derate them again. The clock-to-output arcs and the clock
+tree paths are written without them, and the chip's cell delay derate of 5%
+on the ``sabha_bf`` cell restores the block's own clock-to-output figure.
+The minimum pulse widths hold no clock reconvergence pessimism removal and
+are pessimistic by up to a tenth of the insertion delay (0.51 ns at ss).
+``scan_mode`` carries no arc in either model, and ``scan_en`` none in the
+functional model.
 
-Every view was compared once with the routed database of its revision in
-run handoff-1 for release 1.0 and in run handoff-3 for release 1.1, and
-``make handoff-check`` repeats the comparison.
+Each reset pin has a setup arc to its own clock and no hold (removal) arc,
+because the block times reset release only to the 12.5 ns bound of section
+3.2 and has no hold check on it. The arc holds the block's own figure under
+that bound: the delay to the synchronizer (in capture, to every register and
+clock gate) plus its recovery or setup time, without clock latency. The
+chip must time the release of each reset to the 12.5 ns bound with
+``set_max_delay -ignore_clock_latency`` from the reset's source through the
+block's pin, and set no hold check on it. The crossings between the clocks
+and, in capture, the pairs of ``scan_en`` across the clocks are not in the
+models, and the chip keeps their bounds of section 3.2.
+
+The models give the chip the pin capacitances and limits of the table, at
+ss, tt and ff. An output's load is bound first by its slew limit of
+0.75 ns, and only then by its cell's capacitance limit.
+
+=======================================  ===================  ===================  ===================
+Item                                     ss_100C_1v60         tt_025C_1v80         ff_n40C_1v95
+=======================================  ===================  ===================  ===================
+input pin capacitance                    2.9 to 11.8 fF       2.8 to 11.5 fF       2.8 to 11.3 fF
+``clk_core``, rise and fall              18.6 and 17.7 fF     17.8 and 16.8 fF     17.3 and 16.4 fF
+``clk_reg``, rise and fall               12.1 and 11.2 fF     11.7 and 10.7 fF     11.4 and 10.5 fF
+output pin capacitance                   1.3 to 4.2 fF        1.2 to 3.9 fF        1.1 to 3.6 fF
+input slew limit                         0.749 ns             0.749 ns             0.749 ns
+largest output load                      36.1 fF              61.1 fF              83.6 fF
+=======================================  ===================  ===================  ===================
+
+Eight inputs (``stave_tdata[12:15]`` and ``stave_tdata[28:31]``) reach no
+cell. The models give them 0.1 fF and the library's default slew limit.
+
+``make handoff-check`` times every model twice at each corner: as the only
+cell of a chip, and the routed block with its SPEF, with the same input
+slews and output loads, at the least and greatest slew and load and one
+inner point of every table of every arc. An arc may be pessimistic by up to
+20 ps and optimistic by 1 ps of rounding, a pulse width pessimistic by a
+tenth of the longest insertion delay. Pin capacitances must agree to
+0.01 fF and the limits to 1 ps and 0.1 fF. Every view was compared with the
+routed database of its revision in run handoff-6.
+
+The GDS of a revision is its signed-off GDS, copied unchanged. Every cell
+in it that carries the name of a ``sky130_fd_sc_hd`` cell or of an SRAM
+cell is the layout installed with the PDK. The cells that the block writes
+itself, the router's via cells, are named ``sabha_bf_`` and the via's name,
+so a chip that merges the block with other blocks shares only the kit's own
+cells with them.
+
+``make handoff-check`` also places the GDS in a small chip top cell, turned
+by 90 degrees and offset, and holds its boundary, pins, labels and the met5
+strap ends of section 6 against the abstract placed the same way. DRC and
+LVS of the block's own GDS are part of its sign-off. DRC and LVS of the
+chip with the block placed in it are the chip integrator's, and no check of
+the hand-off does either.
 
 --------------------------------------
 5 Floorplan, Pins and Keep-outs
@@ -193,6 +250,32 @@ at the die edge on the pin's own layer. The block needs no keep-out beyond
 its die. Along the pin spans the transmit controller and the detection
 block must leave room for their wires to reach the pins, and outside those
 spans they may abut the block.
+
+5.1 Antenna Figures
+===================
+
+Every signal pin of the abstract carries the antenna figures of the routed
+block, each named at the layer that first joins it to the pin. The table
+gives their ranges, which are the same in both revisions.
+
+===========================  ======================  ==========================
+Figure                       Pins                    Range
+===========================  ======================  ==========================
+gate area                    96 inputs               0.126 to 0.852 um2
+diffusion area               84 outputs              0.3406 um2
+partial metal side area      180 pins                0.504 to 77.26 um2
+cumulative area ratio        96 inputs               3.9 to 32.4
+===========================  ======================  ==========================
+
+``stave_tdata[15:12]`` and ``stave_tdata[31:28]`` reach no gate in the block
+and carry no figures. A chip antenna check that reads only the gate and
+diffusion areas, as OpenROAD's ``check_antennas`` does, leaves out the
+block's own metal on the pin's layer. On met2 that metal takes up to 36% of
+the side-area ratio limit of a net that no diffusion has yet joined
+(``reg_addr[9]``), so the chip must keep its part of the nets into the
+block's inputs below about 60% of the limit, for example with
+``repair_antennas -ratio_margin 40``, unless its checker adds the abstract's
+partial areas.
 
 -----------------------------------------
 6 Power Connection and IR Drop

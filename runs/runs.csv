@@ -55,3 +55,5 @@ ci-13,CI (.ci/run with an empty home folder) on a clean checkout of 4b55a8c,3,,,
 bench-sram-1,bench runs of the unchanged design and of release 1.1's SRAM clock gate mutants in both simulators,3,,,,,,,,,bench_sram_rule.rst
 rec-8,figures of the release 1.3 base with --record (selected checks) on a layout equal to release 1.2's,3,,5852,466781,0.526,0.000,0.116,,,full_9.rst
 rec-8e,figures of the release 1.3 ECO revision with --record (selected checks),3,,5852,466781,0.486,0.000,0.116,,,full_9.rst
+models-1,timing models of both revisions of release 1.2 compared with the blocks over their tables,3,,,,,,,,,handoff_models.rst
+chip-1,abstract antenna figures and chip-context read of the GDS on release 1.2's databases,3,,,,,,,,,handoff_chip.rst
