@@ -17,12 +17,15 @@ S1 to S4 come from the same kind of review of the later architecture
 changes, and finding P1 from the review of the power recovery plan of
 release 1.1. Findings M1 to M5 come from the review of the release 1.2
 plan, which puts spare cells in the base, sets the revision field in metal
-and makes the ECO revision a change of metal alone. Every finding below
+and makes the ECO revision a change of metal alone. Findings H1 to H6 come
+from the review of the release 1.3 plan, which adds a capture mode, times
+the scan enable at sign-off and compares the hand-off views as a chip uses
+them. Every finding below
 was fixed in the Sabha-BF Receive Beamformer Specification or the Sabha-BF
 Interface Specification. The table gives each failing case, its severity,
 the fix, and the test or run that covers it. Each result names the run that
-gives it. Runs ``full-4``, ``full-5`` and ``full-8`` are the release runs
-of releases 1.0, 1.1 and 1.2, each a whole sign-off from a clean checkout
+gives it. Runs ``full-4``, ``full-5``, ``full-8`` and ``full-9`` are the
+release runs of releases 1.0, 1.1, 1.2 and 1.3, each a whole sign-off from a clean checkout
 that is recorded in the run table, and ``lanes`` is the CI script that
 runs the bench at other lane counts.
 
@@ -269,6 +272,88 @@ runs the bench at other lane counts.
      - met5 and via4 kept, met1 to met4 and via to via3 changed; held-net
        route tried twice and not converged; ECO clock skew 0.366 ns,
        insertion 5.101 ns; pass in run full-8
+   * - H1
+     - high
+     - With both clock pins pulsed in one capture cycle and the crossing
+       exceptions dropped, the ``clk_reg`` to ``clk_core`` paths (request
+       level, held write fields, about 50) need about 4 ns of hold delay at
+       ss and 1.5 ns at ff, because ``clk_reg``'s insertion is about 0.7 ns
+       against ``clk_core``'s 4.7 ns, and either fix assumes no skew between
+       two pins with separate sources at the chip.
+     - The protocol pulses one domain per capture cycle, so a crossing's
+       launching flops hold still when its capturing flops are clocked, and
+       the crossings keep their 12.5 ns bound and hold exception in capture
+       (specification, section 11.1).
+     - sign-off's constrained, exceptions and crossings checks in the
+       capture mode; the protocol in the specification and the integration
+       notes
+     - pass in run full-9; worst crossing in capture +2.912 ns at ss
+       (``make capture-report``)
+   * - H2
+     - high
+     - A capture mode with ``scan_en`` held at 0 leaves the scan enable
+       untimed in every mode, and a test model written from it has no arcs
+       on ``scan_in`` or ``scan_en``.
+     - The capture mode holds only ``scan_mode`` at 1 and leaves
+       ``scan_en`` free with input delays on both clocks; its pairs across
+       the clocks are bound by one period, and no multicycle path is used.
+     - sign-off's timing of the capture mode at every corner, the test
+       model's comparison
+     - pass in runs full-9 and handoff-6; ``scan_en`` setup +32.287 ns at
+       ss, hold +0.275 ns at ff, to 5,852 scan flops and seven register
+       clock gates
+   * - H3
+     - medium
+     - The functional workload's 76.9 mW holds 48 mW of fixed SRAM power
+       next to the feed points, while the drop peaks mid-strip in the
+       logic. In shift every clock gate is open and the SRAMs are
+       deselected, so the logic's power can exceed its functional share
+       while the total stays lower.
+     - The standard-cell parts of the shift and functional figures are
+       compared with the SRAMs apart, a scaled drop is given as an
+       estimate where the logic's shift power is higher, and every SRAM
+       share is marked an estimate.
+     - the power-by-mode table in the integration notes, each figure with
+       its run (``make power-modes``)
+     - POWER_RESULT
+   * - H4
+     - medium
+     - CI runs sign-off's lock and early checks on every landing. With the
+       new limits copied before the project has a ``capture`` mode, or the
+       mode added before the copy, every landing fails.
+     - The copy of the limits, the ``capture`` mode in both configurations
+       and its SDC landed in one commit (9a0a129).
+     - CI on that landing
+     - the lock and early checks pass on that commit's content (run
+       trial-cap-3 and the early check before it landed); CI on the
+       release commit
+   * - H5
+     - medium
+     - The block sets a hold false path and only a 12.5 ns bound on both
+       reset pins, so a comparison of recovery and removal arcs has no
+       removal figure on either side and holds a recovery arc against a
+       bound.
+     - The model's setup arc on each reset pin is compared with the
+       block's recovery check in the same mode and corner, and the
+       integration notes say that no removal arc is modelled and that the
+       chip times reset release to the 12.5 ns bound.
+     - the hand-off timing model comparison
+     - the written reset arcs were optimistic by up to 4.4 ns at ss (run
+       models-1) and are now rewritten from the block's checks; pass in
+       run handoff-6
+   * - H6
+     - medium
+     - The hand-off GDS holds the SRAM macro's own sub-cells and generic
+       via cells written by the flow. A rule that every structure not
+       named after a kit cell be unique to the block fails on the macro's
+       cells, and generic via names collide between blocks at a chip merge.
+     - Kit and SRAM macro structures equal their installed layouts, and
+       every structure that the flow writes is named ``sabha_bf_*`` where
+       the flow writes its GDS, so the signed-off and handed-over GDS are
+       one file.
+     - the chip-context GDS check, seen to fail once (run chip-1)
+     - 14 via cells renamed, 380 cells equal to their installed layouts;
+       pass in run handoff-6
 
 -----------------------------
 2 Changes After RTL Freeze

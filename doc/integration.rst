@@ -21,7 +21,7 @@ in the Sabha-BF Interface Specification.
 
 The block ships in two revisions, the base and the functional ECO. They
 have the same cells, pins, clock tree and SRAMs, and differ only in metal
-(section 9). Each revision has its own set of views, built by
+(section 10). Each revision has its own set of views, built by
 ``make handoff`` and listed in section 4.
 
 -------------------------
@@ -53,7 +53,7 @@ the Sabha-BF Receive Beamformer Specification, section 8.1.
 
 Each reset may be asserted alone and is released through a synchronizer of
 its own domain inside the block. In test both clock pins take the tester's
-20 MHz clock, and both resets are held still (section 7).
+20 MHz clock, and both resets are held still (section 8).
 
 Because every port budget counts from the block's mean register clock
 arrival (section 3.2), the chip's clock tree must bring ``clk_core`` to the
@@ -81,8 +81,8 @@ capture    ``sabha_bf_capture.sdc``  50.0 ns       50.0 ns       free         1
 =========  ========================  ============  ============  ===========  =============
 
 The capture mode times the capture cycle, the shift cycle and the scan
-enable's tree together, as section 7 describes. All modes use a setup uncertainty of 0.35 ns and a hold uncertainty of
-50 ps, derates of 0.95 and 1.05 on cells and wires, and 0.90 and 1.10 on the
+enable's tree together, as section 8 describes. All modes use a setup
+uncertainty of 0.35 ns and a hold uncertainty of 50 ps, derates of 0.95 and 1.05 on cells and wires, and 0.90 and 1.10 on the
 SRAMs' own delays.
 
 3.2 What the Block Assumes of Its Neighbours
@@ -295,22 +295,78 @@ VDD    19      8.0 um    55.2 um      y 60.44 to 1,054.04 um
 VSS    20      8.0 um    55.2 um      y 32.84 to 1,081.64 um
 =====  ======  ========  ===========  ==============================
 
-The block of release 1.1 drew 75.9 mW in the workload at ss in run full-5
-(an estimate, with each SRAM at 6 mW), which is about 47 mA at 1.60 V, or
-1.25 mA at each of the 38 ends of the VDD straps. Release 1.0 drew 96.9 mW
-(run full-4).
+The block of release 1.3 drew 76.9 mW in the workload at ss in run full-9
+(an estimate, with each SRAM at 6 mW), which is about 48 mA at 1.60 V, or
+1.26 mA at each of the 38 ends of the VDD straps. Section 7 gives the
+other states.
 
 The specification's static IR-drop limit of 3% per rail (48 mV) covers the
 chip and the block together, since their drops add. The block's share is 1%
 (16 mV) per rail, which leaves 2% (32 mV) to the chip's grid up to the strap
 ends. The block's grid meets that share, as the specification's section 10
-shows. In run full-5 the block dropped at most 0.38% (6.1 mV) on its worse
-rail, with every strap end held at the supply (0.46% in run full-4). That figure holds only if the
-chip feeds every strap at both ends, and it rests on the SRAM power estimate
-of section 8.
+shows. In run full-9 the block dropped at most 0.38% (6.1 mV) on its worse
+rail in the workload, with every strap end held at the supply. That figure
+holds only if the chip feeds every strap at both ends, and it rests on the
+SRAM power estimate of section 9.
+
+----------------------
+7 Power by Mode
+----------------------
+
+The block's power at ss (1.60 V, 100 C) is given below for each state that
+the chip can hold it in. Each figure comes from a simulation of the routed
+netlist of release 1.3 in that state, whose toggles were summed with the
+extracted wires of that netlist in run power-4 (``make power-modes``). The
+SRAM column holds the 6 mW a macro that the specification sets for the IR
+drop plus the power of the SRAMs' typical-only view, so the SRAM figures and
+the totals are estimates. Leakage is part of the groups.
+
+=====================  =================================  =====  =====  =====  ==========  =============  =======
+State                  Activity                           Total  SRAMs  Clock  Sequential  Combinational  Leakage
+=====================  =================================  =====  =====  =====  ==========  =============  =======
+Functional workload    bench run ``workload``,            76.9   51.3   7.5    8.2         9.9            0.41
+                       59,443 core cycles
+Idle                   reset released, no traffic,        57.0   48.1   5.1    3.6         0.2            0.41
+                       4,000 core cycles
+Core reset held        ``rst_core_n`` low, both clocks,   98.9   65.8   12.4   13.6        7.1            0.40
+                       4,000 core cycles
+Scan shift             20 MHz on both clock pins, random  70.7   52.6   3.5    6.4         8.3            0.42
+                       bits in all nine chains,
+                       2,000 cycles
+=====================  =================================  =====  =====  =====  ==========  =============  =======
+
+The figures are in mW. Both clocks run at their functional rates except in
+shift. The functional figure is within 0.02% of sign-off's 76.9 mW in run
+full-9.
+
+While ``rst_core_n`` is asserted, the gates of the SRAMs, of the
+configuration registers, of the channelizer's datapath and of the three
+lanes are held open, so that every register sees a reset that is asserted
+from the start. The datapath registers have no reset and keep toggling, so
+the block draws more in reset than in the workload (61.8 mA at 1.60 V). The
+SRAMs' clock energy rises from 3.3 to 17.8 mW and the standard cells from
+25.7 to 33.1 mW.
+
+Leakage alone is listed by corner below, in the idle state and without
+wires. The SRAMs' figure is that of their typical view at every corner.
+
+==============  ==========  ==========  ==========
+Corner          Block       SRAMs       Cells
+==============  ==========  ==========  ==========
+ss_100C_1v60    406 uW      142 uW      264 uW
+tt_025C_1v80    142 uW      142 uW      0.2 uW
+ff_n40C_1v95    142 uW      142 uW      0.5 uW
+==============  ==========  ==========  ==========
+
+The static drop of section 6 was measured on the workload. The SRAMs' fixed
+power enters near the strap ends, while the drop peaks over the lanes in the
+middle of the strip, so it follows the standard cells. In shift these draw
+0.71 times their workload power. In core reset they draw 1.29 times as much,
+which scales the drop to about 7.9 mV (0.49%, an estimate), within the
+block's share of 16 mV. Neither state has been through sign-off's IR check.
 
 --------------------
-7 Scan and Test
+8 Scan and Test
 --------------------
 
 Every flip-flop is a mux-D scan flop on one of nine chains, which no clock
@@ -365,7 +421,7 @@ covered by scan, and the registers at their outputs capture unknown data
 in a capture cycle.
 
 ---------------------------------------------
-8 Estimates from the Typical-only SRAM Model
+9 Estimates from the Typical-only SRAM Model
 ---------------------------------------------
 
 The SRAMs come with a typical Liberty view only, which the block uses at
@@ -381,9 +437,9 @@ are therefore estimates.
 The models' port arcs start or end at registers, so none of them passes
 through an SRAM.
 
---------------------
-9 Revisions
---------------------
+---------------------
+10 Revisions
+---------------------
 
 In function the two revisions differ only where a ping start and a zone
 crossing fall in the same preparation step (Sabha-BF Receive Beamformer

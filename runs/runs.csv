@@ -57,3 +57,9 @@ rec-8,figures of the release 1.3 base with --record (selected checks) on a layou
 rec-8e,figures of the release 1.3 ECO revision with --record (selected checks),3,,5852,466781,0.486,0.000,0.116,,,full_9.rst
 models-1,timing models of both revisions of release 1.2 compared with the blocks over their tables,3,,,,,,,,,handoff_models.rst
 chip-1,abstract antenna figures and chip-context read of the GDS on release 1.2's databases,3,,,,,,,,,handoff_chip.rst
+trial-cap-1,capture mode on the release 1.2 base (timing and crossings checks): scan_en pairs across the clocks failed the crossing bound,3,,5852,,-5.212,,0.116,,,full_9.rst
+trial-cap-2,capture mode with a false path on those pairs: constrained check failed for want of a bound,3,,5852,,0.526,0.000,0.116,,,full_9.rst
+trial-cap-3,capture mode with a one-period bound on those pairs: slack constrained exceptions and sdc pass,3,,5852,,0.526,0.000,0.116,,,full_9.rst
+full-9,both revisions from a clean checkout of c6c9292 with --release (make signoff),3,42884,5852,466781,0.526,0.000,0.116,0,0,full_9.rst
+handoff-6,hand-off views of both revisions of release 1.3 and their checks (dd3b3b4),3,,,,,,,,,full_9.rst
+power-3,power by mode of the release 1.2 base from simulations of the routed netlist (make power-modes),3,,,,,,,,,power_3.rst
