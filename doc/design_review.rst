@@ -315,7 +315,9 @@ runs the bench at other lane counts.
        share is marked an estimate.
      - the power-by-mode table in the integration notes, each figure with
        its run (``make power-modes``)
-     - POWER_RESULT
+     - run power-4: standard cells 18.1 mW in shift against 25.7 mW in
+       the workload (0.71 times); in core reset 33.1 mW (1.29 times), a
+       scaled drop of about 7.9 mV (estimate), listed as open
    * - H4
      - medium
      - CI runs sign-off's lock and early checks on every landing. With the

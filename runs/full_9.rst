@@ -159,7 +159,24 @@ areas, 84 diffusion areas and the partial areas of 180 pins. The trials
 before the release are recorded in runs models-1 (the reset arcs'
 optimism, found and fixed) and chip-1.
 
-7. Not checked
+7. Power by mode
+================
+
+``make power-modes`` on the routed base of this run, with sign-off's ss
+parasitics (run power-4, 11 minutes, status 0), gave the figures of run
+power-3 on release 1.2's copy to the last digit, since the netlist and its
+parasitics are the same. The integration notes, section 7, give them.
+
+::
+
+    mode     corner            total     SRAM    fixed  Liberty    clock      seq     comb    cells  leakage  unannotated
+    func     ss_100C_1v60     76.938   51.288   48.000    3.288    7.541    8.176    9.934   25.650    0.408  0.00%
+    idle     ss_100C_1v60     56.950   48.142   48.000    0.142    5.059    3.590    0.159    8.808    0.406  0.00%
+    reset    ss_100C_1v60     98.911   65.817   48.000   17.817   12.355   13.594    7.145   33.094    0.403  0.00%
+    shift    ss_100C_1v60     70.707   52.560   48.000    4.560    3.458    6.357    8.331   18.146    0.423  0.00%
+    POWER MODES PASS
+
+8. Not checked
 ==============
 
 No pattern generator was run, so the capture mode's timing is judged on

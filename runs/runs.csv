@@ -63,3 +63,4 @@ trial-cap-3,capture mode with a one-period bound on those pairs: slack constrain
 full-9,both revisions from a clean checkout of c6c9292 with --release (make signoff),3,42884,5852,466781,0.526,0.000,0.116,0,0,full_9.rst
 handoff-6,hand-off views of both revisions of release 1.3 and their checks (dd3b3b4),3,,,,,,,,,full_9.rst
 power-3,power by mode of the release 1.2 base from simulations of the routed netlist (make power-modes),3,,,,,,,,,power_3.rst
+power-4,power by mode of the release 1.3 base of run full-9 (make power-modes),3,,,,,,,,,full_9.rst
