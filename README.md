@@ -14,7 +14,8 @@ carries spare cells, and the ECO revision differs from it in metal alone.
 
 ![Routed layout](doc/sabha_bf_layout.png)
 
-The picture is the routed base of release 1.2, drawn by the flow
+The picture is the routed base of release 1.2, whose layout release 1.3
+keeps, drawn by the flow
 (`flow/final_image.tcl`): the history and snapshot SRAMs stand in the west
 columns, the beam SRAMs in the east column, and the lanes in the middle.
 
