@@ -176,7 +176,13 @@ parasitics are the same. The integration notes, section 7, give them.
     shift    ss_100C_1v60     70.707   52.560   48.000    4.560    3.458    6.357    8.331   18.146    0.423  0.00%
     POWER MODES PASS
 
-8. Not checked
+8. CI
+=====
+
+``.ci/run`` with an empty home folder on a clean clone of the release
+commit bf1e75a passed in 13 minutes (run ci-14).
+
+9. Not checked
 ==============
 
 No pattern generator was run, so the capture mode's timing is judged on

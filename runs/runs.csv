@@ -64,3 +64,4 @@ full-9,both revisions from a clean checkout of c6c9292 with --release (make sign
 handoff-6,hand-off views of both revisions of release 1.3 and their checks (dd3b3b4),3,,,,,,,,,full_9.rst
 power-3,power by mode of the release 1.2 base from simulations of the routed netlist (make power-modes),3,,,,,,,,,power_3.rst
 power-4,power by mode of the release 1.3 base of run full-9 (make power-modes),3,,,,,,,,,full_9.rst
+ci-14,CI (.ci/run with an empty home folder) on a clean checkout of bf1e75a,3,,,,,,,,,full_9.rst
