@@ -180,7 +180,7 @@ parasitics are the same. The integration notes, section 7, give them.
 =====
 
 ``.ci/run`` with an empty home folder on a clean clone of the release
-commit bf1e75a passed in 13 minutes (run ci-14).
+commit bf1e75a passed in 15 minutes (run ci-14).
 
 9. Not checked
 ==============
