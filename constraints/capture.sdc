@@ -8,5 +8,6 @@ set core_period       50.0
 set reg_period        50.0
 set scan_mode_state   1
 set scan_enable_state free
+set crossing_bound    12.5
 
 source constraints/sabha_bf.sdc

@@ -143,12 +143,12 @@ if {[llength $test_inputs] > 0} {
 
 # The held request fields are stable two clk_core cycles before the register
 # file reads them, and the read data two clk_reg cycles before reg_rdata
-# loads it. One clk_core period bounds both directions with a full core cycle
-# of margin. Hold is not checked across the crossing. A capture cycle pulses
-# one of the two clocks, never both, so a crossing's launching flops hold
-# still while its capturing flops are clocked, and the same bound and hold
-# exception stand in every mode.
-set crossing_bound 12.5
+# loads it. One clk_core period of the functional grade bounds both
+# directions with a full core cycle of margin: 12.5 ns at 80 MHz and 10 ns at
+# 100 MHz. The mode file sets crossing_bound. Hold is not checked across the
+# crossing. A capture cycle pulses one of the two clocks, never both, so a
+# crossing's launching flops hold still while its capturing flops are
+# clocked, and the test modes keep the 80 MHz bound and the hold exception.
 
 # Request level and held fields, clk_reg to clk_core
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]

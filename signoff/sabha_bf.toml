@@ -45,6 +45,10 @@ name = "func"
 sdc  = ["constraints/func.sdc"]
 
 [[mode]]
+name = "func100"
+sdc  = ["constraints/func100.sdc"]
+
+[[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
@@ -58,7 +62,7 @@ sdc  = ["constraints/capture.sdc"]
 
 # The shift and capture modes keep the functional budgets of the streams and
 # the register port, and the scan ports get a fifth of the core period in
-# every mode.
+# every mode: 2.5 ns at 80 MHz, 2.0 ns at 100 MHz and 10 ns in test.
 [[timing.port]]
 name      = "stave_*"
 modes     = ["shift", "capture"]
@@ -82,6 +86,12 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func100"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name      = "scan_*"
@@ -124,7 +134,7 @@ reason = "read data, held by the register file until the request falls; reg_rdat
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
-modes  = ["func"]
+modes  = ["func", "func100"]
 reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer of its own domain"
 
 [[crossing]]

@@ -78,6 +78,10 @@ name = "func"
 sdc  = ["constraints/func.sdc"]
 
 [[mode]]
+name = "func100"
+sdc  = ["constraints/func100.sdc"]
+
+[[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
@@ -112,6 +116,12 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func100"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name      = "scan_*"
@@ -154,7 +164,7 @@ reason = "read data, held by the register file until the request falls; reg_rdat
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
-modes  = ["func"]
+modes  = ["func", "func100"]
 reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer of its own domain"
 
 [[crossing]]
