@@ -17,11 +17,12 @@ BUILD       := build/$(TOP)
 
 RTL_FILES       := $(sort $(wildcard rtl/*.sv))
 SDC_FUNC        := constraints/func.sdc
+SDC_FUNC100     := constraints/func100.sdc
 SDC_SHIFT       := constraints/shift.sdc
 SDC_CAPTURE     := constraints/capture.sdc
 SDC_FLOW        := constraints/flow.sdc
 SDC_COMMON      := constraints/sabha_bf.sdc
-SDC_SYNTH       := $(SDC_FUNC)
+SDC_SYNTH       := $(SDC_FUNC100)
 SIGNOFF_CONFIG  := signoff/$(TOP).toml
 SIGNOFF_HELPERS := /opt/signoff
 
