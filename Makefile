@@ -201,7 +201,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift reset-xcheck port-trace clock-report capture-report eco-provision spare-report power-report bank-activity checks
+.PHONY: scan-shift reset-xcheck port-trace clock-report capture-report path-classes eco-provision spare-report power-report bank-activity checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -236,6 +236,26 @@ capture-report: $(CAPTURE_DB) views
 	    > $(CAPTURE_LOGS)/$$corner.log 2>&1 || { tail -n 20 $(CAPTURE_LOGS)/$$corner.log; exit 1; }; \
 	  grep -q '^SCAN ENABLE REPORT DONE' $(CAPTURE_LOGS)/$$corner.log; \
 	  echo "$$corner"; grep '^scan_enable_report:' $(CAPTURE_LOGS)/$$corner.log; \
+	done
+
+# Setup and hold slack by path class at each corner, on sign-off's parasitics
+# of a whole run, in any mode
+PATH_CLASSES_RUN     ?= $(SIGNOFF_OUT)/full
+PATH_CLASSES_MODE    ?= func100
+PATH_CLASSES_LOGS    ?= build/checks/path_classes
+PATH_CLASSES_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+path-classes:
+	@mkdir -p $(PATH_CLASSES_LOGS)
+	for corner in $(PATH_CLASSES_CORNERS); do \
+	  log=$(PATH_CLASSES_LOGS)/$(PATH_CLASSES_MODE)_$$corner; \
+	  PATH_CLASSES_RUN=$(PATH_CLASSES_RUN) PATH_CLASSES_CORNER=$$corner \
+	    PATH_CLASSES_SDC=constraints/$(PATH_CLASSES_MODE).sdc PATH_CLASSES_PATHS=$$log.paths \
+	    CELL_LIB=$(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib SRAM_LIB=$(SRAM_LIB) \
+	    $(OPENROAD) -no_init -no_splash -exit tests/path_classes.tcl \
+	    > $$log.log 2>&1 || { tail -n 20 $$log.log; exit 1; }; \
+	  grep -q '^PATH CLASSES DONE' $$log.log || { echo "$$log.log has no done line"; exit 1; }; \
+	  echo "$(PATH_CLASSES_MODE) $$corner"; grep '^path_classes:' $$log.log; \
 	done
 
 # Spares, revision ties and scan chain lengths of the routed base
