@@ -38,7 +38,7 @@ read_liberty $::env(SRAM_LIB)
 read_db $::env(PROVISION_DB)
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/func100.sdc
 
 set_wire_rc -signal -layer met2
 set_wire_rc -clock  -layer met3
