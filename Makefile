@@ -258,6 +258,20 @@ bank-activity:
 checks: scan-shift reset-xcheck port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report
 
 # ============================================================================
+# Checks of the 100 MHz grade
+# ============================================================================
+
+.PHONY: bench-100 reg-latency-100
+
+# Every bench run with clk_core at 10 ns
+bench-100:
+	tests/bench_100.sh
+
+# Register handshake latency at 10 ns, at several phases of clk_reg
+reg-latency-100:
+	tests/reg_latency.sh
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

@@ -20,7 +20,8 @@ plan, which puts spare cells in the base, sets the revision field in metal
 and makes the ECO revision a change of metal alone. Findings H1 to H6 come
 from the review of the release 1.3 plan, which adds a capture mode, times
 the scan enable at sign-off and compares the hand-off views as a chip uses
-them. Every finding below
+them. Findings G1 to G5, on the 100 MHz grade of release 2.0, are in
+section 1.1. Every finding below
 was fixed in the Sabha-BF Receive Beamformer Specification or the Sabha-BF
 Interface Specification. The table gives each failing case, its severity,
 the fix, and the test or run that covers it. Each result names the run that
@@ -356,6 +357,101 @@ runs the bench at other lane counts.
      - the chip-context GDS check, seen to fail once (run chip-1)
      - 14 via cells renamed, 380 cells equal to their installed layouts;
        pass in run handoff-6
+
+1.1 Speed Grade, Release 2.0
+============================
+
+Findings G1 to G5 come from the review of the release 2.0 plan, which adds
+a 100 MHz grade of both revisions in the mode ``func100`` as a drop-in for
+the chip, with the testbench unchanged. The plan was read against the
+limits with the new mode, the constraints and sign-off configurations, the
+clocking, ECO and floorplan sections of the Sabha-BF Receive Beamformer
+Specification and the register map of the Sabha-BF Interface
+Specification, with the figures of release 1.3. The table has the columns
+of the one above. Run ``full-10`` is the first whole sign-off of release 2.0,
+and ``ci-15`` is the CI run of the landing that added ``func100``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 18 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - high
+     - A list of open items in the testbench folder beside
+       ``signoff/pending`` makes sign-off refuse to run, because it takes
+       two lists as a fault. A mutant survivor listed as an open item while
+       the mutant bars are met fails as a row under which nothing fails,
+       and a row left open fails the release run.
+     - ``signoff/pending`` stays the only list. Survivors within the bars
+       are named in the README and the run record, each with the test that
+       would catch it, and only a missed bar stands in the list, where it
+       holds the release.
+     - sign-off's lock and pending checks on every landing, the release
+       run
+     - not yet run (``ci-15``, ``full-10``)
+   * - G2
+     - high
+     - The sign-off configurations gave the ``scan_*`` port budget and the
+       reset pins' crossing scheme only for ``func``, ``shift`` and
+       ``capture``. A ``func100`` mode added alone fails CI's early check,
+       which finds no input budget on the scan ports, and the crossings
+       check, which finds the reset pins without a scheme. The 2.5 ns scan
+       budget of ``func`` would also disagree with the constraints' fifth
+       of 10 ns.
+     - The commit that added ``func100`` (fadb161) also gave the scan ports
+       a budget of 2 ns in that mode and added ``func100`` to the modes of
+       the reset crossing entry.
+     - CI's early check on that landing, the crossings check of the first
+       whole sign-off
+     - early check passed in ``ci-15`` (lock, constrained, exceptions and
+       sdc); crossings not yet run (``full-10``)
+   * - G3
+     - medium
+     - ``beam_tready`` took 3.65 ns from the pin to the output registers'
+       enable and 0.36 ns of setup at 80 MHz. At 10 ns the budget of
+       10 - 5.5 - 0.35 ns leaves 0.14 ns for the clock term, against
+       0.88 ns in release 1.3, so the clock bounds cannot be derived again
+       and the port path fails.
+     - The path is shortened cycle-exactly to about 2.2 ns or less before
+       the bounds are derived, and the insertion delay may have to come
+       down.
+     - placed and routed ``func100`` timing of ``beam_tready``,
+       ``make clock-report`` with the new bounds
+     - not yet run (``full-10``)
+   * - G4
+     - medium
+     - The ECO provision's held registers (``zone`` to ``crossing_seen``)
+       had 2.57 ns of setup slack at 80 MHz, about 0.07 ns at 10 ns against
+       the 1 ns kept for the patch. The window around them is at 59.1%
+       density, so sizing inside it cannot recover the difference.
+     - The RTL of the path is changed cycle-exactly, with the decision
+       taken earlier in the last beam period or split over two cycles, and
+       the provision is reported in ``func100`` at placement.
+     - provision report at placement and on the routed base, the metal-only
+       ECO and its sign-off
+     - not yet run (``full-10``)
+   * - G5
+     - medium
+     - ``CARRIER`` counts in subband spacings and ``ZONE_BOUNDARY`` in
+       snapshots, and both follow the stave rate. At 250 kS/s the spacing
+       is 15.625 kHz, so 400 kHz is 25.6 units and has no setting, and a
+       snapshot is 64 us. A grade that changed only the clock would steer
+       and focus wrongly at the rate it is meant for.
+     - The interface specification gives the units of ``CARRIER``,
+       ``ZONE_BOUNDARY``, ``RANGE`` and the beam and curvature phases as
+       functions of the stave rate, with the carriers that each rate can
+       express. The integration notes make the reprogramming a software
+       change that goes with the rate.
+     - the integration notes' section on the grade, the interface
+       specification's register map
+     - written (Sabha-BF Interface Specification, section 6.1, Sabha-BF
+       Chip Integration Notes, section 11.1)
 
 -----------------------------
 2 Changes After RTL Freeze

@@ -51,6 +51,9 @@ The ``clk_core`` arrivals at ss spread from 4.41 to 4.77 ns over the
 registers and SRAMs (the clock report of run full-5), within the bounds of
 the Sabha-BF Receive Beamformer Specification, section 8.1.
 
+The 100 MHz grade of section 11 takes ``clk_core`` at 10 ns and keeps
+``clk_reg`` at 25 MHz.
+
 Each reset may be asserted alone and is released through a synchronizer of
 its own domain inside the block. In test both clock pins take the tester's
 20 MHz clock, and both resets are held still (section 8).
@@ -463,3 +466,99 @@ Both revisions ship. The chip takes the views of one folder, and the choice
 awaits the sonar integrator's approval of the transmit controller's
 short-range ping timing, which needs the ECO revision. Until then the chip
 can be built with either, since no pin or view format changes between them.
+
+---------------------------
+11 100 MHz Speed Grade
+---------------------------
+
+From release 2.0 each revision is also signed off as a 100 MHz grade, in
+the functional mode ``func100``. The grade is the same block, with the same
+cells, pins, pin order, die, met5 straps, SRAMs and scan chains, so the
+chip takes it without a change of floorplan or wiring. What changes is the
+clock and the stave rate that the block can serve, as the table shows.
+
+==============================  ======================  ======================
+Item                            80 MHz                  100 MHz
+==============================  ======================  ======================
+``clk_core``                    12.5 ns                 10 ns
+``clk_reg``                     40 ns                   40 ns
+Stave rate                      up to 200 kS/s          up to 250 kS/s
+Stave words, all staves         up to 6.4 MS/s          up to 8 MS/s
+Snapshot interval               80 us, 6,400 cycles     64 us, 6,400 cycles
+Stream and register budgets     section 3.2             the same, in ns
+``scan_in``, ``scan_out``       2.5 ns in func          2.0 ns in func100
+Crossing and reset bound        12.5 ns                 10 ns
+Register handshake latency      3 to 5 ``clk_reg``      3 to 4 ``clk_reg``
+                                edges                   edges
+Test modes                      shift, capture          the same
+==============================  ======================  ======================
+
+The handshake latency is specified in the Sabha-BF Interface Specification,
+section 5. At 100 MHz the chip times the release of each reset to the
+10 ns bound in the way section 3.2 gives for 12.5 ns.
+
+All 11 testbench runs pass on the RTL with ``clk_core`` at 10 ns
+(``make bench-100``). The testbench times the register handshake only at
+12.5 ns, so a separate test (``make reg-latency-100``) measures it at ten
+phases of ``clk_reg`` against ``clk_core`` and finds 3 edges in both
+directions at every phase.
+
+11.1 Register Settings by Stave Rate
+====================================
+
+The block is never told the stave rate. ``CARRIER`` counts in subband
+spacings of ``fs / 16``, ``ZONE_BOUNDARY[k]`` in snapshots of ``16 / fs``,
+and the phases of ``BEAM_START``, ``BEAM_SPACING`` and ``ZONE_CURV[k]``
+are taken at the frequency ``fs / 16`` (Sabha-BF Interface Specification,
+section 6.1). Software must rewrite these registers whenever the front end
+changes the stave rate, because the same values steer, focus and switch
+zones differently at another rate. The table gives the change from
+200 kS/s to 250 kS/s for the same carrier, beam angles and zone ranges.
+
+===========================================  =======================================
+Register                                     Value at 250 kS/s
+===========================================  =======================================
+``CARRIER``                                  0.8 times the 200 kS/s value, which
+                                             must be a whole number
+``BEAM_START``, ``BEAM_SPACING``             1.25 times the 200 kS/s value
+``ZONE_CURV[k]``                             1.25 times the 200 kS/s value
+``ZONE_BOUNDARY[k]``                         1.25 times the 200 kS/s value
+===========================================  =======================================
+
+A carrier of 400 kHz has no setting at 250 kS/s, where the nearest are
+390.625 kHz and 406.25 kHz. The carriers that both rates can express are
+the multiples of 62.5 kHz. The new values apply from the next preparation
+step, so the snapshots between the change of rate and that step are
+formed with the old units. It is therefore best to change the rate while
+the stave stream is stopped, write the registers, and start the stream
+again with a ping, so that the zone count also restarts in the new unit.
+
+11.2 Constraints
+================
+
+The grade is timed in ``func100`` at every corner, with the uncertainties
+and derates of section 3.1. Its SDC differs from the functional one in the
+``clk_core`` period, the scan ports' budget and the crossing bound.
+
+(figures from the sign-off run: the ``func100`` row of the table of
+section 3.1 and the hand-off files of the grade)
+
+11.3 Clock Tree Bounds
+======================
+
+At 10 ns the ``beam_tready`` path leaves far less for the clock term than at
+12.5 ns, so the bounds of the Sabha-BF Receive Beamformer Specification,
+section 8.1, are derived again for the grade.
+
+(figures from the sign-off run: skew and insertion delay bounds at 10 ns,
+and the measured ``clk_core`` skew and insertion delay of each revision)
+
+11.4 Power by Mode
+==================
+
+The grade's power target is 94 mW in the workload at ss, which is the
+SRAMs' 48 mW plus the rest of the 85 mW goal scaled by 100/80 (94.25 mW),
+rounded down. The sign-off power mode stays ``func`` at 80 MHz.
+
+(figures from the sign-off run: the table of section 7 at 10 ns, and the
+static IR drop of the workload at 10 ns)

@@ -34,7 +34,7 @@ The block has two clocks and a reset for each.
 ==============  ====  =====  ===========================================================
 Port            Dir   Width  Description
 ==============  ====  =====  ===========================================================
-``clk_core``    in    1      core clock, 80 MHz
+``clk_core``    in    1      core clock, 80 MHz, or 100 MHz in the 100 MHz grade
 ``rst_core_n``  in    1      core reset, active low, asserted asynchronously
 ``clk_reg``     in    1      register clock, 25 MHz, asynchronous to ``clk_core``
 ``rst_reg_n``   in    1      register port reset, active low, asserted asynchronously
@@ -120,9 +120,10 @@ A word is transferred at a rising edge of ``clk_core`` at which both
 ``stave_tvalid`` in the same cycle. The stream has no ``tlast``.
 
 The staves of one sampling instant are sent in order, stave 0 to stave 31,
-and the instants follow each other. The rated input is 6.4 MS/s on average,
-one word every 12.5 clk_core cycles. Words may also come in bursts of one a
-cycle. At the rated average with ``beam_tready`` high, ``stave_tready`` stays
+and the instants follow each other. The rated input is one word every 12.5
+clk_core cycles on average, which is 6.4 MS/s (200 kS/s a stave) at 80 MHz
+and 8 MS/s (250 kS/s a stave) in the 100 MHz grade. Words may also come in
+bursts of one a cycle. At the rated average with ``beam_tready`` high, ``stave_tready`` stays
 high after reset, even when every instant arrives as a burst of 32 words,
 and falls only while zero words are inserted after an order error. Faster
 input is throttled through ``stave_tready`` and is never dropped.
@@ -193,16 +194,27 @@ follows.
 5. ``reg_ack`` falls, and the port is idle. The next request may be raised
    once ``reg_ack`` is low.
 
-The latency at the rated clock frequencies is given in ``clk_reg`` rising
-edges. The range covers the phase between the clocks and the two
-synchronizers.
+The latency is given below in ``clk_reg`` rising edges, with ``clk_reg``
+at 40 ns and ``clk_core`` at the period of each grade. The range covers the
+phase between the clocks and the two synchronizers.
 
-=========================================  ==========================================
-From                                       To, in ``clk_reg`` edges
-=========================================  ==========================================
-Edge that captures the request             ``reg_ack`` high, 3 to 5 edges later
-Edge that first sees ``reg_req`` low       ``reg_ack`` low, 3 to 5 edges later
-=========================================  ==========================================
+=====================================  =======================  ==============  ==============
+From                                   To                       ``clk_core``    ``clk_core``
+                                                                12.5 ns         10 ns
+=====================================  =======================  ==============  ==============
+Edge that captures the request         ``reg_ack`` high         3 to 5 edges    3 to 4 edges
+Edge that first sees ``reg_req`` low   ``reg_ack`` low          3 to 5 edges    3 to 4 edges
+=====================================  =======================  ==============  ==============
+
+The 10 ns figures follow from the port's structure. The request level
+passes a two-stage synchronizer on ``clk_core``, and the register file
+performs the access and changes its acknowledge level at the next
+``clk_core`` edge. That takes two to three core periods after the request
+level changes, which is at most 30 ns at 10 ns. The acknowledge level
+therefore reaches the two-stage synchronizer on ``clk_reg`` before the
+first ``clk_reg`` edge after the capture, and ``reg_ack`` changes at the
+third edge. The fourth edge covers crossing wires up to the one core period
+that the constraints allow each of them. A fall follows the same path.
 
 A master that lowers ``reg_req`` before ``reg_ack`` has still made its
 request, because the fields are captured at step 2. The access is performed,
@@ -249,10 +261,11 @@ The fields are defined as follows.
 * ``RANGE`` holds the snapshot count in bits 15:0 and the zone in bits 19:16,
   as left by the last preparation step.
 * ``BEAM_START``, ``BEAM_SPACING`` and ``ZONE_CURV[k]`` are signed 24-bit
-  phases, with one turn as 2^24. With the reset values, beam 16 is at
-  broadside and the 32 beams are spaced evenly about it.
-* ``CARRIER`` is the carrier frequency in units of the subband spacing
-  (12.5 kHz), unsigned. The reset value 32 is 400 kHz.
+  phases, with one turn as 2^24, taken at the frequency of one subband
+  spacing (section 6.1). With the reset values, beam 16 is at broadside and
+  the 32 beams are spaced evenly about it.
+* ``CARRIER`` is the carrier frequency in units of the subband spacing,
+  unsigned. The reset value 32 is 400 kHz at 200 kS/s a stave.
 * Nibble ``4 f' + i`` of ``FAN_MAP0`` (fans 0 and 1) or ``FAN_MAP1`` (fans 2
   and 3), with ``f'`` = fan mod 2, is the subband of slot ``i`` of the fan.
   The reset values give fan ``f`` the subbands ``4f`` to ``4f + 3``.
@@ -266,6 +279,55 @@ The fields are defined as follows.
 The preparation step, and how it uses the zone registers and ``PING``, is
 given in the Sabha-BF Receive Beamformer Specification, section 5.3. It
 runs once a snapshot, before the snapshot's first beam.
+
+6.1 Units and the Stave Rate
+============================
+
+The block counts samples and snapshots and is never told the stave rate
+``fs``, which the front end sets. It can be up to 200 kS/s at 80 MHz and up
+to 250 kS/s in the 100 MHz grade, where a snapshot takes 6,400 ``clk_core``
+cycles in both cases. Each stave is split by a 16-point FFT, so the subband
+spacing is ``fs / 16``, and a snapshot holds 16 samples of every stave, so
+it lasts ``16 / fs``. Every unit below therefore follows the stave rate.
+
+* ``CARRIER`` counts in ``fs / 16``, and subband ``s`` is centred at
+  ``g(s) fs / 16`` with ``g(s)`` = ``CARRIER`` + ``off(s)`` (Sabha-BF
+  Receive Beamformer Specification, section 3.5).
+* ``ZONE_BOUNDARY[k]`` and the count in ``RANGE`` count snapshots of
+  ``16 / fs`` since the last ping start.
+* ``u`` = ``BEAM_START`` + ``b`` ``BEAM_SPACING`` is the phase step between
+  neighbouring staves for beam ``b``, and ``ZONE_CURV[k]`` is the second
+  difference of the focusing phase, both at the frequency ``fs / 16``.
+  For a stave pitch ``d`` and a sound speed ``c``, a beam at angle ``a``
+  from broadside needs ``u = 2^24 (fs / 16) d sin(a) / c``, and a focus at
+  range ``R`` needs ``ZONE_CURV[k] = 2^24 (fs / 16) d^2 / (R c)``.
+
+The table gives the units at the two highest stave rates.
+
+====================================  =====================  =====================
+Quantity                              200 kS/s               250 kS/s
+====================================  =====================  =====================
+``CARRIER`` unit, ``fs / 16``         12.5 kHz               15.625 kHz
+Carriers for ``CARRIER`` 8 to 255     100 to 3,187.5 kHz     125 to 3,984.375 kHz
+``CARRIER`` for 400 kHz               32                     none, 25 is 390.625
+                                                             and 26 is 406.25 kHz
+Snapshot, ``16 / fs``                 80 us                  64 us
+Longest ``ZONE_BOUNDARY`` (65,535)    5.243 s                4.194 s
+Phases for one angle or range         from the formulas      1.25 times the
+                                                             200 kS/s values
+====================================  =====================  =====================
+
+A carrier can be set exactly only when it is a whole multiple of
+``fs / 16`` and ``CARRIER`` stays within 8 to 255. Below 8 the lowest
+subbands would have a centre frequency below 0 Hz. A carrier that both
+rates can express is a multiple of 62.5 kHz, for example 375 kHz (30 at
+200 kS/s, 24 at 250 kS/s).
+
+Software must rewrite ``CARRIER``, ``BEAM_START``, ``BEAM_SPACING``,
+``ZONE_CURV[k]`` and ``ZONE_BOUNDARY[k]`` whenever the stave rate changes.
+The reset values keep beam 16 at broadside at every rate, but the other
+beams lie closer to it at a higher rate, and ``CARRIER`` = 32 stands for
+500 kHz at 250 kS/s.
 
 -------------------------------
 7 Requests That Meet
