@@ -121,6 +121,25 @@ module focus_sequencer #(
     end
   end
 
+  // The preparation step enables every working copy, so it is also held in
+  // a register of its own, which keeps the state decode off those paths.
+  logic preparing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preparing <= 1'b0;
+    end else begin
+      preparing <= (state == IDLE) && snap_ready && beam_free;
+    end
+  end
+
+  property preparing_in_step;
+    @(posedge clk) disable iff (!rst_n)
+      preparing == (state == PREPARE);
+  endproperty
+  assert property (preparing_in_step)
+    else $error("focus_sequencer: registered preparation step differs from the state");
+
   assign snap_rd_en   = (state == RUN);
   assign snap_rd_addr = {subband, stave};
   assign snap_release = (state == RELEASE);
@@ -160,38 +179,74 @@ module focus_sequencer #(
   logic [15:0] count;
   logic [3:0]  zone;
   logic [15:0] count_next;
+  logic [15:0] count_ahead;
   logic [3:0]  zone_above;
+  logic [15:0] zone_above_select;
   logic [15:0] boundary_above;
   logic        crossing;
   logic        ping;
 
-  assign count_next     = (count == 16'hffff) ? count : count + 16'd1;
-  assign zone_above     = zone + 4'd1;
-  assign boundary_above = cfg_zone_boundary[16*zone_above +: 16];
-  assign ping           = cfg_ping_pending;
+  assign count_next = (count == 16'hffff) ? count : count + 16'd1;
+  assign ping       = cfg_ping_pending;
+
+  // Count and zone change only in the preparation step, which never lasts
+  // two cycles. The next count and the zone above, also as a one-hot select,
+  // are registered from them in the cycle before, so that the incrementers
+  // and the zone decode stay off the paths into the staging registers, which
+  // must keep slack for the ECO.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_ahead       <= 16'd1;
+      zone_above        <= 4'd1;
+      zone_above_select <= 16'd2;
+    end else begin
+      count_ahead       <= count_next;
+      zone_above        <= zone + 4'd1;
+      zone_above_select <= 16'd1 << (zone + 4'd1);
+    end
+  end
+
+  property ahead_of_preparation;
+    @(posedge clk) disable iff (!rst_n)
+      (state == PREPARE) |-> (count_ahead == count_next)
+                          && (zone_above == zone + 4'd1)
+                          && (zone_above_select == 16'd1 << (zone + 4'd1));
+  endproperty
+  assert property (ahead_of_preparation)
+    else $error("focus_sequencer: registered count or zone above differs in the preparation step");
+
+  // Boundary of the zone above
+  always_comb begin
+    boundary_above = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (zone_above_select[k]) begin
+        boundary_above = boundary_above | cfg_zone_boundary[16*k +: 16];
+      end
+    end
+  end
 
   // Zone 15 has no zone above it, whatever the zone count says.
   assign crossing = (zone != 4'd15)
                   && ((5'(zone) + 5'd1) < cfg_zone_count)
-                  && (count_next >= boundary_above);
+                  && (count_ahead >= boundary_above);
 
   // Range state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       zone  <= '0;
-    end else if (state == PREPARE) begin
+    end else if (preparing) begin
       if (ping) begin
         count <= '0;
         zone  <= '0;
       end else begin
-        count <= count_next;
+        count <= count_ahead;
         zone  <= crossing ? zone_above : zone;
       end
     end
   end
 
-  assign ping_taken  = (state == PREPARE) && ping;
+  assign ping_taken  = preparing && ping;
   assign range_count = count;
   assign range_zone  = zone;
 
@@ -208,14 +263,14 @@ module focus_sequencer #(
     if (!rst_n) begin
       crossing_seen <= 1'b0;
       ping_seen     <= 1'b0;
-    end else if (state == PREPARE) begin
+    end else if (preparing) begin
       crossing_seen <= crossing;
       ping_seen     <= ping;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
+    if (preparing) begin
       curv_first_work   <= cfg_zone_curv[23:0];
       curv_current_work <= cfg_zone_curv[24*zone +: 24];
       curv_above_work   <= cfg_zone_curv[24*zone_above +: 24];
@@ -248,8 +303,25 @@ module focus_sequencer #(
   logic [23:0] beam_u_base;
   logic [23:0] beam_u;
 
-  assign engine_start = ((state == PRECOMPUTE) && (precompute_count == 3'd0))
-                      || (snap_rd_en && (stave == 5'd0));
+  // The engine starts in the first precompute cycle and at every beam start.
+  // The start is registered from the state a cycle ahead, so that the loads
+  // of multiplier_x and beam_u do not wait on the state decode.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_start <= 1'b0;
+    end else begin
+      engine_start <= preparing
+                   || ((state == PRECOMPUTE) && (precompute_count == 3'(PRECOMPUTE_END)))
+                   || (snap_rd_en && (stave == 5'd31) && !last_read);
+    end
+  end
+
+  property engine_start_on_time;
+    @(posedge clk) disable iff (!rst_n)
+      engine_start == (((state == PRECOMPUTE) && (precompute_count == 3'd0)) || (snap_rd_en && (stave == 5'd0)));
+  endproperty
+  assert property (engine_start_on_time)
+    else $error("focus_sequencer: registered engine start differs from the state");
 
   logic signed [9:0]  multiplier_g;
   logic signed [23:0] multiplier_x;
@@ -262,7 +334,7 @@ module focus_sequencer #(
       engine_remaining <= '0;
       multiplier_slot  <= '0;
       multiplier_valid <= 1'b0;
-    end else if (state == PREPARE) begin
+    end else if (preparing) begin
       engine_subband   <= '0;
       multiplier_valid <= 1'b0;
     end else if (engine_start) begin
@@ -283,7 +355,7 @@ module focus_sequencer #(
 
   // Subband frequency index g = CARRIER + off(s), with off(s) the subband read as a signed nibble
   always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
+    if (preparing) begin
       beam_u_base <= cfg_beam_start;
     end else if (engine_start) begin
       multiplier_g <= signed'({2'b00, carrier_work}) + 10'(signed'(engine_subband));

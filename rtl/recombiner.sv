@@ -43,7 +43,6 @@ module recombiner (
   logic        issue;
   logic        group_start;
   logic        last_read;
-  logic        pop;
   logic [3:0]  subband;
 
   // beam_ready still shows the snapshot being read until the buffer has taken
@@ -53,7 +52,6 @@ module recombiner (
   assign group_start    = running && (slot == 2'd0) && (credits_used < 2'(CREDITS));
   assign issue          = group_start || (running && (slot != 2'd0));
   assign last_read      = (fan == 2'd3) && (beam == 5'd31) && (slot == 2'd3);
-  assign pop            = beam_tvalid && beam_tready;
   assign subband        = fan_map[16*fan + 4*slot +: 4];
 
   always_ff @(posedge clk) begin
@@ -88,11 +86,19 @@ module recombiner (
     end
   end
 
+  // Credit count after a transfer and without one, chosen by beam_tready as
+  // for the output registers below
+  (* keep *) logic [1:0] credits_accepted;
+  (* keep *) logic [1:0] credits_stalled;
+
+  assign credits_stalled  = credits_used + 2'(group_start);
+  assign credits_accepted = credits_stalled - 2'(beam_tvalid);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits_used <= '0;
     end else begin
-      credits_used <= credits_used + 2'(group_start) - 2'(pop);
+      credits_used <= beam_tready ? credits_accepted : credits_stalled;
     end
   end
 
@@ -219,13 +225,36 @@ module recombiner (
   // Beam stream output
   // ==========================================================================
 
+  // beam_tready arrives late in the cycle. Every register that depends on it
+  // has its next value for both levels formed from registers, and the port
+  // only selects between the two. The two values are kept nets, so that
+  // synthesis does not fold the port back into a shared enable.
   logic        hold_valid;
   logic [31:0] hold_data;
   logic [6:0]  hold_user;
   logic        hold_last;
-  logic        output_free;
 
-  assign output_free = !beam_tvalid || beam_tready;
+  // Word offered to the output registers
+  (* keep *) logic        offer_valid;
+  (* keep *) logic [31:0] offer_data;
+  (* keep *) logic [6:0]  offer_user;
+  (* keep *) logic        offer_last;
+
+  assign offer_valid = hold_valid || sum_valid;
+  assign offer_data  = hold_valid ? hold_data : (sum_valid ? result_data : beam_tdata);
+  assign offer_user  = hold_valid ? hold_user : (sum_valid ? sum_user : beam_tuser);
+  assign offer_last  = hold_valid ? hold_last : (sum_valid ? sum_last : beam_tlast);
+
+  // Output registers without a transfer
+  (* keep *) logic        stalled_valid;
+  (* keep *) logic [31:0] stalled_data;
+  (* keep *) logic [6:0]  stalled_user;
+  (* keep *) logic        stalled_last;
+
+  assign stalled_valid = beam_tvalid || offer_valid;
+  assign stalled_data  = beam_tvalid ? beam_tdata : offer_data;
+  assign stalled_user  = beam_tvalid ? beam_tuser : offer_user;
+  assign stalled_last  = beam_tvalid ? beam_tlast : offer_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,33 +262,49 @@ module recombiner (
       beam_tdata  <= '0;
       beam_tuser  <= '0;
       beam_tlast  <= 1'b0;
-      hold_valid  <= 1'b0;
-    end else if (output_free) begin
-      if (hold_valid) begin
-        beam_tvalid <= 1'b1;
-        beam_tdata  <= hold_data;
-        beam_tuser  <= hold_user;
-        beam_tlast  <= hold_last;
-        hold_valid  <= sum_valid;
-      end else begin
-        beam_tvalid <= sum_valid;
-        if (sum_valid) begin
-          beam_tdata <= result_data;
-          beam_tuser <= sum_user;
-          beam_tlast <= sum_last;
-        end
-      end
-    end else if (sum_valid) begin
-      hold_valid <= 1'b1;
+    end else begin
+      beam_tvalid <= beam_tready ? offer_valid : stalled_valid;
+      beam_tdata  <= beam_tready ? offer_data : stalled_data;
+      beam_tuser  <= beam_tready ? offer_user : stalled_user;
+      beam_tlast  <= beam_tready ? offer_last : stalled_last;
+    end
+  end
+
+  // Hold registers after a transfer and without one
+  logic        hold_load_accepted;
+  logic        hold_load_stalled;
+  (* keep *) logic        hold_valid_accepted;
+  (* keep *) logic        hold_valid_stalled;
+  (* keep *) logic [31:0] hold_data_accepted;
+  (* keep *) logic [31:0] hold_data_stalled;
+  (* keep *) logic [6:0]  hold_user_accepted;
+  (* keep *) logic [6:0]  hold_user_stalled;
+  (* keep *) logic        hold_last_accepted;
+  (* keep *) logic        hold_last_stalled;
+
+  assign hold_load_accepted  = sum_valid && hold_valid;
+  assign hold_load_stalled   = sum_valid && (hold_valid || beam_tvalid);
+  assign hold_valid_accepted = hold_load_accepted;
+  assign hold_valid_stalled  = beam_tvalid ? offer_valid : hold_load_accepted;
+  assign hold_data_accepted  = hold_load_accepted ? result_data : hold_data;
+  assign hold_data_stalled   = hold_load_stalled ? result_data : hold_data;
+  assign hold_user_accepted  = hold_load_accepted ? sum_user : hold_user;
+  assign hold_user_stalled   = hold_load_stalled ? sum_user : hold_user;
+  assign hold_last_accepted  = hold_load_accepted ? sum_last : hold_last;
+  assign hold_last_stalled   = hold_load_stalled ? sum_last : hold_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= beam_tready ? hold_valid_accepted : hold_valid_stalled;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid && (hold_valid || !output_free)) begin
-      hold_data <= result_data;
-      hold_user <= sum_user;
-      hold_last <= sum_last;
-    end
+    hold_data <= beam_tready ? hold_data_accepted : hold_data_stalled;
+    hold_user <= beam_tready ? hold_user_accepted : hold_user_stalled;
+    hold_last <= beam_tready ? hold_last_accepted : hold_last_stalled;
   end
 
 endmodule
