@@ -201,7 +201,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift reset-xcheck port-trace clock-report capture-report path-classes eco-provision spare-report power-report bank-activity checks
+.PHONY: scan-shift reset-xcheck port-trace clock-report capture-report path-classes lane-wires eco-provision spare-report power-report bank-activity checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -257,6 +257,22 @@ path-classes:
 	  grep -q '^PATH CLASSES DONE' $$log.log || { echo "$$log.log has no done line"; exit 1; }; \
 	  echo "$(PATH_CLASSES_MODE) $$corner"; grep '^path_classes:' $$log.log; \
 	done
+
+# Broadcast word, reload decision and lane controls to every lane at ss, on
+# sign-off's parasitics of a whole run
+LANE_WIRES_RUN  ?= $(SIGNOFF_OUT)/full
+LANE_WIRES_MODE ?= func100
+LANE_WIRES_LOGS ?= build/checks/lane_wires
+
+lane-wires:
+	@mkdir -p $(LANE_WIRES_LOGS)
+	log=$(LANE_WIRES_LOGS)/$(LANE_WIRES_MODE)_ss_100C_1v60.log; \
+	LANE_WIRES_RUN=$(LANE_WIRES_RUN) LANE_WIRES_CORNER=ss_100C_1v60 \
+	  LANE_WIRES_SDC=constraints/$(LANE_WIRES_MODE).sdc CELL_LIB=$(CELL_LIB_SLOW) SRAM_LIB=$(SRAM_LIB) \
+	  $(OPENROAD) -no_init -no_splash -exit tests/lane_wires.tcl \
+	  > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	grep -q '^LANE WIRES DONE' $$log || { echo "$$log has no done line"; exit 1; }; \
+	grep '^lane_wires:' $$log
 
 # Spares, revision ties and scan chain lengths of the routed base
 spare-report: $(SPARE_DB)
