@@ -201,6 +201,10 @@ def table(arguments):
     for mode in (1, 2, 3):
         ratio = rows[mode]["cells_mw"] / rows[0]["cells_mw"]
         print(f"cells in {rows[mode]['mode']} / cells in func = {ratio:.3f}")
+    workload = rows[0]["total_mw"]
+    print(f"workload {workload:.3f} mW, target {arguments.target_mw:.1f} mW")
+    if workload > arguments.target_mw:
+        fail(f"the workload draws {workload:.3f} mW, above the target of {arguments.target_mw:.1f} mW")
     print("POWER MODES PASS")
 
 
@@ -217,6 +221,7 @@ def main():
     table_parser.add_argument("limits")
     table_parser.add_argument("csv")
     table_parser.add_argument("--unannotated-pct", type=float, default=2.0)
+    table_parser.add_argument("--target-mw", type=float, required=True)
     arguments = parser.parse_args()
     if arguments.command == "window":
         window(arguments)

@@ -20,6 +20,11 @@ spef=$2
 out=$3
 threads=${POWER_MODES_THREADS:-6}
 
+# The functional modes run at the grade's core period, with its constraints.
+period=${POWER_MODES_PERIOD_NS:-10}
+mode_sdc=${POWER_MODES_SDC:-constraints/func100.sdc}
+target=${POWER_MODES_TARGET_MW:?POWER_MODES_TARGET_MW is not set}
+
 # ============================================================================
 # Inputs
 # ============================================================================
@@ -30,7 +35,7 @@ done
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 for file in "$netlist" "$spef" "$CELL_LIB_SLOW" "$CELL_LIB_TYP" "$CELL_LIB_FAST" "$SRAM_LIB" \
             "$TECH_LEF" "$CELL_LEF" "$SRAM_LEF" "$LIMITS" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-            constraints/func.sdc constraints/shift.sdc tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/sabha_bf_tb.sv \
+            "$mode_sdc" constraints/shift.sdc tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/sabha_bf_tb.sv \
             tests/power_workload_top.sv tests/power_idle_tb.sv tests/power_reset_tb.sv tests/power_shift_tb.sv \
             tests/power_cells.sv tests/power_modes.tcl tests/power_modes.py; do
   [[ -s $file ]] || fail "missing or empty $file"
@@ -56,7 +61,8 @@ grep -q '^module sabha_bf\b' "$out/netlist.v" || fail "$netlist holds no module 
 declare -A top=([func]=power_workload_top [idle]=power_idle_tb [reset]=power_reset_tb [shift]=power_shift_tb)
 declare -A harness=([func]="tb/sabha_bf_tb.sv tests/power_workload_top.sv" [idle]=tests/power_idle_tb.sv
                     [reset]=tests/power_reset_tb.sv [shift]=tests/power_shift_tb.sv)
-declare -A plusargs=([func]="+test=workload +period_ns=12.5" [idle]="" [reset]=""
+declare -A plusargs=([func]="+test=workload +period_ns=$period +sram_period_ns=$period"
+                     [idle]="+period_ns=$period" [reset]="+period_ns=$period"
                      [shift]="+seed=1 +sram_period_ns=50")
 declare -A scope=([func]=power_workload_top/bench/dut [idle]=power_idle_tb/dut
                   [reset]=power_reset_tb/dut [shift]=power_shift_tb/dut)
@@ -157,8 +163,8 @@ declare -A run_mode=([func]=func [idle]=idle [reset]=reset [shift]=shift [leakag
 declare -A run_lib=([func]=$CELL_LIB_SLOW [idle]=$CELL_LIB_SLOW [reset]=$CELL_LIB_SLOW [shift]=$CELL_LIB_SLOW
                     [leakage_tt]=$CELL_LIB_TYP [leakage_ff]=$CELL_LIB_FAST)
 declare -A run_spef=([func]=$spef [idle]=$spef [reset]=$spef [shift]=$spef [leakage_tt]= [leakage_ff]=)
-declare -A run_sdc=([func]=constraints/func.sdc [idle]=constraints/func.sdc [reset]=constraints/func.sdc
-                    [shift]=constraints/shift.sdc [leakage_tt]=constraints/func.sdc [leakage_ff]=constraints/func.sdc)
+declare -A run_sdc=([func]=$mode_sdc [idle]=$mode_sdc [reset]=$mode_sdc
+                    [shift]=constraints/shift.sdc [leakage_tt]=$mode_sdc [leakage_ff]=$mode_sdc)
 runs=(func idle reset shift leakage_tt leakage_ff)
 
 commands=()
@@ -189,4 +195,5 @@ echo "power runs in $(( SECONDS - start )) s"
 # Table
 # ============================================================================
 
-python3 tests/power_modes.py table "$out/power" "$LIMITS" "$out/power_modes.csv" | tee "$out/power_modes.txt"
+python3 tests/power_modes.py table "$out/power" "$LIMITS" "$out/power_modes.csv" --target-mw "$target" \
+  | tee "$out/power_modes.txt"

@@ -6,7 +6,6 @@
 
 module power_reset_tb;
 
-  localparam real CORE_PERIOD   = 12.5;
   localparam real REG_PERIOD    = 40.0;
   localparam real REG_OFFSET    = 7.3;
   localparam int  RESET_CYCLES  = 12;
@@ -61,7 +60,14 @@ module power_reset_tb;
   // Clocks
   // ==========================================================================
 
-  always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+  // The core period is that of the 100 MHz grade unless +period_ns gives
+  // another.
+  real core_period = 10.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
 
   initial begin
     #(REG_OFFSET);
