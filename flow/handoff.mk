@@ -32,7 +32,7 @@ HANDOFF_NETLIST_eco  ?= $(ECO_BUILD)/7_eco.v
 # The slow corner comes first: the constraints name its library in every
 # set_driving_cell, and that name is taken out of the written SDC.
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES   := func shift capture
+HANDOFF_MODES   := func func100 shift capture
 
 # Extraction rules of each corner
 HANDOFF_RC_ss_100C_1v60 := max
@@ -84,11 +84,12 @@ HANDOFF_OUT_$(1)   := $(HANDOFF_DIR)/$(1)
 HANDOFF_SPEF_$(1)  := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/$(TOP)_$$(corner).spef)
 HANDOFF_LIB_$(1)   := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/$(TOP)_$$(corner).lib)
 HANDOFF_TEST_LIB_$(1) := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/$(TOP)_capture_$$(corner).lib)
+HANDOFF_GRADE_LIB_$(1) := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/$(TOP)_func100_$$(corner).lib)
 HANDOFF_SDC_$(1)   := $$(foreach mode,$(HANDOFF_MODES),$$(HANDOFF_OUT_$(1))/$(TOP)_$$(mode).sdc)
 HANDOFF_VIEWS_$(1) := $$(HANDOFF_OUT_$(1))/$(TOP).gds $$(HANDOFF_OUT_$(1))/$(TOP).lef \
                       $$(HANDOFF_OUT_$(1))/$(TOP)_pins.csv $$(HANDOFF_OUT_$(1))/$(TOP).v \
-                      $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_LIB_$(1)) $$(HANDOFF_TEST_LIB_$(1)) \
-                      $$(HANDOFF_SDC_$(1))
+                      $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_LIB_$(1)) $$(HANDOFF_GRADE_LIB_$(1)) \
+                      $$(HANDOFF_TEST_LIB_$(1)) $$(HANDOFF_SDC_$(1))
 HANDOFF_ENV_$(1)    = HANDOFF_DB=$$(HANDOFF_DB_$(1)) HANDOFF_OUT=$$(HANDOFF_OUT_$(1)) \
                       SRAM_LIB=$$(SRAM_LIB_FLOW)
 
@@ -112,8 +113,8 @@ $$(HANDOFF_SPEF_$(1)) &: $$(HANDOFF_OUT_$(1))/work/spef.sha256
 # The timer reads each mode's constraints on the routed block and writes
 # them out resolved, so that they stand without the project's files.
 $$(HANDOFF_OUT_$(1))/work/sdc.sha256: force $$(HANDOFF_DB_$(1)) $$(SRAM_LIB_FLOW)
-	$$(call content_stamp,$$(HANDOFF_DB_$(1)) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SDC_COMMON) \
-	  $(SIGNOFF_HELPERS)/sdc.tcl $$(SRAM_LIB_FLOW) $(HANDOFF_CELL_LIBS) \
+	$$(call content_stamp,$$(HANDOFF_DB_$(1)) $(SDC_FUNC) $(SDC_FUNC100) $(SDC_SHIFT) $(SDC_CAPTURE) \
+	  $(SDC_COMMON) $(SIGNOFF_HELPERS)/sdc.tcl $$(SRAM_LIB_FLOW) $(HANDOFF_CELL_LIBS) \
 	  flow/handoff_sdc.tcl tools/handoff.mk,$(HANDOFF_MODES))
 
 $$(HANDOFF_OUT_$(1))/$(TOP)_%.sdc $$(HANDOFF_OUT_$(1))/work/%_slack.txt: \
@@ -133,8 +134,9 @@ $$(HANDOFF_OUT_$(1))/work/model_%.sdc: $$(HANDOFF_OUT_$(1))/$(TOP)_%.sdc
 # ----------------------------------------------------------------------------
 # Timing models, one mode and corner a session
 # ----------------------------------------------------------------------------
-# The functional model is the one for timing the chip, the capture model,
-# with scan_en free and scan_mode at 1, the one for timing its test.
+# The functional models are the ones for timing the chip at 80 MHz and at
+# the 100 MHz grade, the capture model, with scan_en free and scan_mode at
+# 1, the one for timing its test.
 $$(HANDOFF_OUT_$(1))/work/liberty.sha256: force $$(HANDOFF_DB_$(1)) $$(SRAM_LIB_FLOW)
 	$$(call content_stamp,$$(HANDOFF_DB_$(1)) $$(SRAM_LIB_FLOW) $(HANDOFF_CELL_LIBS) \
 	  flow/handoff_liberty.tcl tools/handoff.mk,$(RESET_PORTS))
@@ -146,6 +148,14 @@ $$(HANDOFF_LIB_$(1)): $$(HANDOFF_OUT_$(1))/$(TOP)_%.lib: $$(HANDOFF_OUT_$(1))/wo
 	  $$(HANDOFF_PNR) flow/handoff_liberty.tcl > $$(HANDOFF_OUT_$(1))/work/liberty_$$*.log 2>&1 \
 	  || { tail -n 20 $$(HANDOFF_OUT_$(1))/work/liberty_$$*.log; exit 1; }
 	grep -h '^handoff:' $$(HANDOFF_OUT_$(1))/work/liberty_$$*.log
+
+$$(HANDOFF_GRADE_LIB_$(1)): $$(HANDOFF_OUT_$(1))/$(TOP)_func100_%.lib: $$(HANDOFF_OUT_$(1))/work/liberty.sha256 \
+    $$(HANDOFF_OUT_$(1))/work/model_func100.sdc $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef
+	$$(HANDOFF_ENV_$(1)) HANDOFF_CORNER=$$* HANDOFF_MODE=func100 HANDOFF_RESET_PORTS='$(RESET_PORTS)' \
+	  HANDOFF_CELL_LIB=$$(call handoff_cell_lib,$$*) \
+	  $$(HANDOFF_PNR) flow/handoff_liberty.tcl > $$(HANDOFF_OUT_$(1))/work/liberty_func100_$$*.log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_OUT_$(1))/work/liberty_func100_$$*.log; exit 1; }
+	grep -h '^handoff:' $$(HANDOFF_OUT_$(1))/work/liberty_func100_$$*.log
 
 $$(HANDOFF_TEST_LIB_$(1)): $$(HANDOFF_OUT_$(1))/$(TOP)_capture_%.lib: $$(HANDOFF_OUT_$(1))/work/liberty.sha256 \
     $$(HANDOFF_OUT_$(1))/work/model_capture.sdc $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef
@@ -190,8 +200,9 @@ $$(HANDOFF_OUT_$(1))/$(TOP).gds: $$(HANDOFF_OUT_$(1))/work/gds.sha256
 # ----------------------------------------------------------------------------
 HANDOFF_LIB_CHECKS_$(1)  := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/checks/liberty_$$(corner).passed)
 HANDOFF_TEST_CHECKS_$(1) := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/checks/liberty_capture_$$(corner).passed)
+HANDOFF_GRADE_CHECKS_$(1) := $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_OUT_$(1))/checks/liberty_func100_$$(corner).passed)
 HANDOFF_CHECKS_$(1) := $$(HANDOFF_OUT_$(1))/checks/lef_pins.passed \
-    $$(HANDOFF_LIB_CHECKS_$(1)) $$(HANDOFF_TEST_CHECKS_$(1)) \
+    $$(HANDOFF_LIB_CHECKS_$(1)) $$(HANDOFF_GRADE_CHECKS_$(1)) $$(HANDOFF_TEST_CHECKS_$(1)) \
     $$(foreach mode,$(HANDOFF_MODES),$$(HANDOFF_OUT_$(1))/checks/timing_$$(mode).passed)
 
 handoff-check: $$(HANDOFF_CHECKS_$(1))
@@ -213,6 +224,11 @@ $$(HANDOFF_LIB_CHECKS_$(1)): $$(HANDOFF_OUT_$(1))/checks/liberty_%.passed: \
     $$(HANDOFF_OUT_$(1))/$(TOP)_%.lib $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef \
     $$(HANDOFF_OUT_$(1))/work/model_func.sdc $$(HANDOFF_LIBERTY_TESTS)
 	$$(call check_liberty,$$(HANDOFF_OUT_$(1))/$(TOP)_$$*.lib,$$*,func,$(1))
+
+$$(HANDOFF_GRADE_CHECKS_$(1)): $$(HANDOFF_OUT_$(1))/checks/liberty_func100_%.passed: \
+    $$(HANDOFF_OUT_$(1))/$(TOP)_func100_%.lib $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef \
+    $$(HANDOFF_OUT_$(1))/work/model_func100.sdc $$(HANDOFF_LIBERTY_TESTS)
+	$$(call check_liberty,$$(HANDOFF_OUT_$(1))/$(TOP)_func100_$$*.lib,$$*,func100,$(1))
 
 $$(HANDOFF_TEST_CHECKS_$(1)): $$(HANDOFF_OUT_$(1))/checks/liberty_capture_%.passed: \
     $$(HANDOFF_OUT_$(1))/$(TOP)_capture_%.lib $$(HANDOFF_OUT_$(1))/$(TOP)_%.spef \
