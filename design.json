@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",
     "rtl/stave_ingress.sv",
+    "rtl/prefix_adder.sv",
     "rtl/channelizer_fir.sv",
     "rtl/channelizer_butterfly.sv",
     "rtl/channelizer_twiddle.sv",

@@ -484,14 +484,34 @@ module rotation_lane (
 
   logic signed [22:0] accumulator_i;
   logic signed [22:0] accumulator_q;
+  logic signed [22:0] accumulated_i;
+  logic signed [22:0] accumulated_q;
+
+  prefix_adder #(
+    .WIDTH (23)
+  ) u_accumulator_i_adder (
+    .a        (accumulator_i),
+    .b        (23'(rotated_i)),
+    .carry_in (1'b0),
+    .sum      (accumulated_i)
+  );
+
+  prefix_adder #(
+    .WIDTH (23)
+  ) u_accumulator_q_adder (
+    .a        (accumulator_q),
+    .b        (23'(rotated_q)),
+    .carry_in (1'b0),
+    .sum      (accumulated_q)
+  );
 
   always_ff @(posedge clk) begin
     if (first_3) begin
       accumulator_i <= 23'(rotated_i);
       accumulator_q <= 23'(rotated_q);
     end else begin
-      accumulator_i <= accumulator_i + 23'(rotated_i);
-      accumulator_q <= accumulator_q + 23'(rotated_q);
+      accumulator_i <= accumulated_i;
+      accumulator_q <= accumulated_q;
     end
   end
 
