@@ -19,7 +19,7 @@ set spare_eco_kinds {
   o2bb2ai_2     18
   inv_2         44
   nand2_2        6
-  and2_4         3
+  and2_4         6
   and3_4         2
   buf_4         30
   buf_8         11
