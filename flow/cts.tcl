@@ -28,8 +28,7 @@ clock_tree_synthesis -max_skew $clock_skew_limit \
   -buf_list $clock_buffers \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_size $leaf_cluster_size \
-  -sink_clustering_max_diameter $leaf_cluster_diameter \
-  -clone_clock_gates
+  -sink_clustering_max_diameter $leaf_cluster_diameter
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
