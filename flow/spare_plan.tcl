@@ -4,23 +4,25 @@
 
 # A group stands at a quantile of its anchor registers' places (x, then y),
 # named by the bare instance name. The ECO group holds half as much again of
-# every kind as the release 1.1 focus sequencer patch took, both as the stage
-# then added it and as synthesis maps it onto the group's kinds, which needs
-# a two-input NAND and more AND-OR gates. Its gates have twice the drive of the
-# patch's, since a spare stands farther from its loads than a placed gate:
+# every kind as synthesis maps the focus sequencer patch onto the group's
+# kinds at 10 ns, rounded up: on the sequencer of release 2.0, whose zone
+# select is one-hot, that takes mostly two-input NAND and AND gates, and two
+# of the kinds are kept in small numbers so that the mapping keeps them. Its
+# gates have twice the drive of the patch's, since a spare stands farther
+# from its loads than a placed gate:
 # with drive 1 the complex gates' outputs missed the slew limit at ss in a
 # trial. The islands hold a mix for a small patch anywhere along the strip.
 set spare_prefix sky130_fd_sc_hd__
 
 set spare_eco_kinds {
-  a221oi_2      36
-  a22o_2        69
-  o22ai_2       36
-  o2bb2ai_2     18
-  inv_2         44
-  nand2_2        6
-  and2_4         6
-  and3_4         2
+  a221oi_2      30
+  a22o_2        35
+  o22ai_2        2
+  o2bb2ai_2      4
+  inv_2          6
+  nand2_2       89
+  and2_4        33
+  and3_4         8
   buf_4         30
   buf_8         11
   dlygate4sd3_1  6
