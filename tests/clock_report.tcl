@@ -178,37 +178,78 @@ foreach group {{clk_core registers} {clk_core srams} {clk_core all} {clk_reg reg
 # Bounds
 # ============================================================================
 
-# The bounds hold every clk_core sink, SRAMs included. A bound given in the
-# environment replaces the specification's, to see the check fail.
-set skew_limit      0.65
-set insertion_limit 6.5
+# The bounds hold every clk_core sink, SRAMs included: those of the 80 MHz
+# mode and those of the 100 MHz grade. A bound given in the environment
+# replaces the specification's, to see the check fail.
+set bounds [dict create \
+  func    [dict create skew 0.65 insertion 6.5] \
+  func100 [dict create skew 0.35 insertion 3.5]]
 if {[info exists ::env(CLOCK_SKEW_LIMIT_NS)]} {
-  set skew_limit $::env(CLOCK_SKEW_LIMIT_NS)
+  dict set bounds func skew $::env(CLOCK_SKEW_LIMIT_NS)
 }
 if {[info exists ::env(CLOCK_INSERTION_LIMIT_NS)]} {
-  set insertion_limit $::env(CLOCK_INSERTION_LIMIT_NS)
+  dict set bounds func insertion $::env(CLOCK_INSERTION_LIMIT_NS)
 }
-foreach limit [list $skew_limit $insertion_limit] {
-  if {![string is double -strict $limit] || $limit <= 0} {
-    fail "bound '$limit' is not a positive number"
+dict for {mode limits} $bounds {
+  dict for {name limit} $limits {
+    if {![string is double -strict $limit] || $limit <= 0} {
+      fail "$mode $name bound '$limit' is not a positive number"
+    }
   }
+}
+
+# A miss of the grade's bounds that signoff/pending lists under
+# clock_bounds_100 is printed as a listed miss, and a listed key whose
+# bounds are met fails the check, so that the row is removed.
+set listed_keys {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+  set channel [open $pending_file r]
+  foreach row [split [read $channel] \n] {
+    set key [lindex $row 0]
+    if {$key ne "" && ![string match #* $key]} {
+      lappend listed_keys $key
+    }
+  }
+  close $channel
 }
 
 set skew      [dict get $skews "clk_core all"]
 set insertion [dict get $insertions "clk_core all"]
 puts ""
-puts [format "clk_core skew      %6.3f ns, bound %.3f ns" $skew $skew_limit]
-puts [format "clk_core insertion %6.3f ns, bound %.3f ns" $insertion $insertion_limit]
-
 set misses {}
-if {$skew > $skew_limit} {
-  lappend misses [format "skew %.3f ns over %.3f ns" $skew $skew_limit]
-}
-if {$insertion > $insertion_limit} {
-  lappend misses [format "insertion %.3f ns over %.3f ns" $insertion $insertion_limit]
+set listed {}
+dict for {mode limits} $bounds {
+  set skew_limit      [dict get $limits skew]
+  set insertion_limit [dict get $limits insertion]
+  puts [format "clk_core skew      %6.3f ns, bound %.3f ns (%s)" $skew $skew_limit $mode]
+  puts [format "clk_core insertion %6.3f ns, bound %.3f ns (%s)" $insertion $insertion_limit $mode]
+  set mode_misses {}
+  if {$skew > $skew_limit} {
+    lappend mode_misses [format "skew %.3f ns over %.3f ns" $skew $skew_limit]
+  }
+  if {$insertion > $insertion_limit} {
+    lappend mode_misses [format "insertion %.3f ns over %.3f ns" $insertion $insertion_limit]
+  }
+  set key [expr {$mode eq "func100" ? "clock_bounds_100" : ""}]
+  if {$key ne "" && $key in $listed_keys} {
+    if {[llength $mode_misses] == 0} {
+      lappend misses "signoff/pending lists $key, whose bounds are met: remove the row"
+    } else {
+      lappend listed "$mode [join $mode_misses {, }]"
+    }
+  } else {
+    foreach miss $mode_misses {
+      lappend misses "$mode $miss"
+    }
+  }
 }
 if {[llength $misses] > 0} {
-  fail "clk_core [join $misses {, }]"
+  fail "clk_core [join $misses {; }]"
 }
-puts "CLOCK REPORT PASS"
+if {[llength $listed] > 0} {
+  puts "CLOCK REPORT OPEN: every other bound met; listed in signoff/pending as clock_bounds_100: [join $listed {; }]"
+} else {
+  puts "CLOCK REPORT PASS"
+}
 exit 0
