@@ -104,9 +104,15 @@ gatesyn -e "$candidate_settings" \
   tail -n 20 "$work/candidate.log"; echo "EQUIV FAIL $module: no candidate"; exit 1; }
 
 # An x in the reference may take any value only where the reference has one.
+# The checker then compares from reset, as the whole-design job does, in
+# place of pairing the registers.
 golden_x=free
+pairing="registers: paired"
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
   golden_x=dont_care
+  pairing="mode: replace
+reset: {$reset: 0}
+reset_cycles: 4"
 fi
 
 clock_list=$(IFS=,; echo "${clocks[*]}")
@@ -117,7 +123,7 @@ input_paths:
 verilog_design1_top: '$module'
 verilog_design2_top: '$module'
 liberty_files: ['$cell_lib']
-registers: paired
+$pairing
 golden_x: $golden_x
 coarse_cells: true
 clock: [$clock_list]
@@ -141,8 +147,12 @@ if [[ $status -ne 0 ]]; then
   echo "EQUIV FAIL $module: the checker exits with $status, see $work/equiv.log"
   exit 1
 fi
-python3 -c 'import json, sys
+if [[ $golden_x == free ]]; then
+  python3 -c 'import json, sys
 registers = json.load(open(sys.argv[1]))["registers"]
 print("registers paired", registers["paired"], "unpaired", registers["unpaired"])' "$work/report.json"
+else
+  echo "registers free, compared from reset"
+fi
 touch "$work/passed"
 echo "EQUIV PASS $module"
