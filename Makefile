@@ -291,7 +291,8 @@ power-report:
 bank-activity:
 	tests/bank_activity.sh
 
-checks: scan-shift reset-xcheck port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report
+checks: scan-shift reset-xcheck port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report \
+        bench-100 reg-latency-100 path-classes lane-wires
 
 # ============================================================================
 # Checks of the 100 MHz grade
