@@ -201,7 +201,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift reset-xcheck port-trace clock-report capture-report path-classes lane-wires eco-provision spare-report power-report bank-activity checks
+.PHONY: scan-shift reset-xcheck port-trace clock-report capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -219,6 +219,11 @@ clock-report: $(CLOCK_DB) views
 eco-provision: $(PROVISION_DB) views
 	PROVISION_DB=$(PROVISION_DB) PROVISION_SPEF=$(PROVISION_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
 	  SRAM_LIB=$(SRAM_LIB_FLOW) $(ECO_PROVISION_COMMAND) tests/eco_provision.tcl
+
+# The same figures on the placed database with estimated wires and ideal
+# clocks, where the layout is judged first
+eco-provision-placed: $(PLACED_DB) views
+	$(MAKE) --no-print-directory eco-provision PROVISION_DB=$(PLACED_DB) PROVISION_SPEF=
 
 # Worst scan enable and crossing paths of the capture mode at each corner,
 # on sign-off's parasitics of the whole run
@@ -292,7 +297,7 @@ bank-activity:
 	tests/bank_activity.sh
 
 checks: scan-shift reset-xcheck port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report \
-        bench-100 reg-latency-100 path-classes lane-wires
+        bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed
 
 # ============================================================================
 # Checks of the 100 MHz grade

@@ -37,7 +37,10 @@ read_liberty $::env(CELL_LIB_SLOW)
 read_liberty $::env(SRAM_LIB)
 read_db $::env(PROVISION_DB)
 
-set ::clock_tree_built 1
+# A placed database has no clock tree yet, so its clocks stay ideal and the
+# clock leaf is judged on the routed base alone.
+set placed [expr {![info exists ::env(PROVISION_SPEF)] || $::env(PROVISION_SPEF) eq ""}]
+set ::clock_tree_built [expr {!$placed}]
 read_sdc constraints/func100.sdc
 
 set_wire_rc -signal -layer met2
@@ -274,7 +277,9 @@ if {$density >= $density_limit} {
 if {$worst_slack < $slack_limit_ns} {
   lappend misses [format "setup slack %.3f ns into %s under %.1f ns" $worst_slack $worst_group $slack_limit_ns]
 }
-if {$chosen eq ""} {
+if {$placed} {
+  puts "Clock leaf: none yet at placement, judged on the routed base"
+} elseif {$chosen eq ""} {
   lappend misses "no clock leaf with spare fanout clocks the provision registers"
 } else {
   lassign [centre [lindex $chosen 0]] leaf_x leaf_y
