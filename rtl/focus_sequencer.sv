@@ -133,8 +133,10 @@ module focus_sequencer #(
     end
   end
 
+  // The registered copies are checked from the first reset on. Before it a
+  // four-state power-up leaves them unknown.
   property preparing_in_step;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $isunknown({state, preparing}))
       preparing == (state == PREPARE);
   endproperty
   assert property (preparing_in_step)
@@ -207,7 +209,7 @@ module focus_sequencer #(
   end
 
   property ahead_of_preparation;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $isunknown({state, count, zone, count_ahead, zone_above, zone_above_select}))
       (state == PREPARE) |-> (count_ahead == count_next)
                           && (zone_above == zone + 4'd1)
                           && (zone_above_select == 16'd1 << (zone + 4'd1));
@@ -317,7 +319,7 @@ module focus_sequencer #(
   end
 
   property engine_start_on_time;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $isunknown({state, engine_start, precompute_count, stave}))
       engine_start == (((state == PRECOMPUTE) && (precompute_count == 3'd0)) || (snap_rd_en && (stave == 5'd0)));
   endproperty
   assert property (engine_start_on_time)
