@@ -251,10 +251,12 @@ while {[llength $queue] > 0} {
 # net that still misses the slew limit on its global route gets the free
 # spare buffer nearest its driver, with half the detour to its new loads
 # added, so that the buffer drives the long wire in place of a weak gate.
+# The margin covers what the detailed wires add: on the 10 ns base a net
+# below 0.65 ns on its global route reached 0.78 ns after detailed routing.
 set fanout_share     12
-set slew_margin      0.1
+set slew_margin      0.2
 set buffer_reach_um  150.0
-set buffer_rounds    2
+set buffer_rounds    3
 
 proc free_spare_buffers {} {
   global block spare_prefix
