@@ -368,8 +368,9 @@ limits with the new mode, the constraints and sign-off configurations, the
 clocking, ECO and floorplan sections of the Sabha-BF Receive Beamformer
 Specification and the register map of the Sabha-BF Interface
 Specification, with the figures of release 1.3. The table has the columns
-of the one above. Run ``full-10`` is the first whole sign-off of release 2.0,
-and ``ci-15`` is the CI run of the landing that added ``func100``.
+of the one above. Run ``full-11`` is the first whole sign-off of release 2.0,
+and ``ci-15`` and ``ci-16`` are the CI runs of the landing that added
+``func100``.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +395,11 @@ and ``ci-15`` is the CI run of the landing that added ``func100``.
        holds the release.
      - sign-off's lock and pending checks on every landing, the release
        run
-     - not yet run (``ci-15``, ``full-10``)
+     - passed: sign-off's lock check in ``ci-15`` and ``ci-16``, and
+       SIGNOFF PASS with ``--release`` in ``full-11`` with the two open
+       items of ``signoff/pending`` under keys of the project's own. The
+       mutant bars were met (27 of 30, 19 of 20), and the four survivors
+       are named in the README.
    * - G2
      - high
      - The sign-off configurations gave the ``scan_*`` port budget and the
@@ -409,8 +414,8 @@ and ``ci-15`` is the CI run of the landing that added ``func100``.
        the reset crossing entry.
      - CI's early check on that landing, the crossings check of the first
        whole sign-off
-     - early check passed in ``ci-15`` (lock, constrained, exceptions and
-       sdc); crossings not yet run (``full-10``)
+     - early check passed on that commit (lock, constrained, exceptions and
+       sdc) and in ``ci-15``; crossings passed in ``full-11``
    * - G3
      - medium
      - ``beam_tready`` took 3.65 ns from the pin to the output registers'
@@ -423,7 +428,10 @@ and ``ci-15`` is the CI run of the landing that added ``func100``.
        down.
      - placed and routed ``func100`` timing of ``beam_tready``,
        ``make clock-report`` with the new bounds
-     - not yet run (``full-10``)
+     - path shortened to one gate, 2.10 ns from the pin with 0.42 ns of
+       hold delay, +0.662 ns in ``func100`` (``full-11``); the bounds
+       derived from it, 0.35 ns and 3.5 ns, are missed by the tree
+       (0.385 ns, 5.227 ns) and listed in ``signoff/pending``
    * - G4
      - medium
      - The ECO provision's held registers (``zone`` to ``crossing_seen``)
@@ -435,7 +443,9 @@ and ``ci-15`` is the CI run of the landing that added ``func100``.
        the provision is reported in ``func100`` at placement.
      - provision report at placement and on the routed base, the metal-only
        ECO and its sign-off
-     - not yet run (``full-10``)
+     - next count and zone above registered a cycle ahead; 2.35 ns at
+       placement and 2.52 ns on the routed base, density 58.7%; the
+       metal-only ECO signed off in ``full-11``
    * - G5
      - medium
      - ``CARRIER`` counts in subband spacings and ``ZONE_BOUNDARY`` in

@@ -71,7 +71,7 @@ The same holds for ``clk_reg`` at the register master.
 3.1 Modes
 =========
 
-The block is timed in three modes, each with an SDC file that the timer
+The block is timed in four modes, each with an SDC file that the timer
 wrote out after reading the block's own constraints. Every value in them is
 a number, and they read no other file.
 
@@ -79,6 +79,7 @@ a number, and they read no other file.
 Mode       File                      ``clk_core``  ``clk_reg``   ``scan_en``  ``scan_mode``
 =========  ========================  ============  ============  ===========  =============
 func       ``sabha_bf_func.sdc``     12.5 ns       40.0 ns       0            0
+func100    ``sabha_bf_func100.sdc``  10.0 ns       40.0 ns       0            0
 shift      ``sabha_bf_shift.sdc``    50.0 ns       50.0 ns       1            1
 capture    ``sabha_bf_capture.sdc``  50.0 ns       50.0 ns       free         1
 =========  ========================  ============  ============  ===========  =============
@@ -146,6 +147,8 @@ File                            Corner or mode                  Content and use
                                                                 the die
 ``sabha_bf_<c>.lib``            func, at ss_100C_1v60,          timing model for timing the chip in function,
                                 tt_025C_1v80 and ff_n40C_1v95   one file a corner
+``sabha_bf_func100_<c>.lib``    func100, at the same corners    timing model for timing the chip at the 100 MHz
+                                                                grade, one file a corner
 ``sabha_bf_capture_<c>.lib``    capture, at the same corners    timing model for timing the chip's scan test,
                                                                 with arcs on ``scan_en``, ``scan_in`` and
                                                                 ``scan_out``, one file a corner
@@ -153,7 +156,7 @@ File                            Corner or mode                  Content and use
                                                                 and without supply pins
 ``sabha_bf_<c>.spef``           the same three corners          parasitics from the kit's OpenRCX rules, max at
                                                                 ss, nom at tt, min at ff
-``sabha_bf_<m>.sdc``            func, shift, capture            constraints of section 3
+``sabha_bf_<m>.sdc``            func, func100, shift, capture   constraints of section 3
 ``sabha_bf_pins.csv``           all                             pin order, a row a signal pin: pin, side, layer,
                                                                 x and y of the pin's centre in um
 ==============================  ==============================  =====================================================
@@ -317,38 +320,40 @@ SRAM power estimate of section 9.
 ----------------------
 
 The block's power at ss (1.60 V, 100 C) is given below for each state that
-the chip can hold it in. Each figure comes from a simulation of the routed
-netlist of release 1.3 in that state, whose toggles were summed with the
-extracted wires of that netlist in run power-4 (``make power-modes``). The
-SRAM column holds the 6 mW a macro that the specification sets for the IR
-drop plus the power of the SRAMs' typical-only view, so the SRAM figures and
-the totals are estimates. Leakage is part of the groups.
+the chip can hold it in, with ``clk_core`` at the 100 MHz grade's 10 ns.
+Each figure comes from a simulation of the routed netlist of release 2.0 in
+that state, whose toggles were summed with the extracted wires of that
+netlist in run power-5 (``make power-modes``). The SRAM column holds the
+6 mW a macro that the specification sets for the IR drop plus the power of
+the SRAMs' typical-only view, so the SRAM figures and the totals are
+estimates. Leakage is part of the groups.
 
 =====================  =================================  =====  =====  =====  ==========  =============  =======
 State                  Activity                           Total  SRAMs  Clock  Sequential  Combinational  Leakage
 =====================  =================================  =====  =====  =====  ==========  =============  =======
-Functional workload    bench run ``workload``,            76.9   51.3   7.5    8.2         9.9            0.41
-                       59,443 core cycles
-Idle                   reset released, no traffic,        57.0   48.1   5.1    3.6         0.2            0.41
+Functional workload    bench run ``workload``, at 10 ns   85.0   52.1   9.2    10.2        13.5           0.43
+Idle                   reset released, no traffic,        58.9   48.1   6.0    4.6         0.2            0.43
                        4,000 core cycles
-Core reset held        ``rst_core_n`` low, both clocks,   98.9   65.8   12.4   13.6        7.1            0.40
+Core reset held        ``rst_core_n`` low, both clocks,   111.5  70.2   15.3   17.0        9.1            0.42
                        4,000 core cycles
-Scan shift             20 MHz on both clock pins, random  70.7   52.6   3.5    6.4         8.3            0.42
+Scan shift             20 MHz on both clock pins, random  71.4   52.6   3.4    6.4         9.0            0.44
                        bits in all nine chains,
                        2,000 cycles
 =====================  =================================  =====  =====  =====  ==========  =============  =======
 
 The figures are in mW. Both clocks run at their functional rates except in
-shift. The functional figure is within 0.02% of sign-off's 76.9 mW in run
-full-9.
+shift. At 10 ns the workload draws 85.0 mW, under the grade's target of
+94 mW. Sign-off's power check times the same workload at 80 MHz, its power
+mode, at 77.8 mW, and at 10 ns at 84.96 mW (run ir100-1), within 0.03% of
+the simulation here.
 
 While ``rst_core_n`` is asserted, the gates of the SRAMs, of the
 configuration registers, of the channelizer's datapath and of the three
 lanes are held open, so that every register sees a reset that is asserted
 from the start. The datapath registers have no reset and keep toggling, so
-the block draws more in reset than in the workload (61.8 mA at 1.60 V). The
-SRAMs' clock energy rises from 3.3 to 17.8 mW and the standard cells from
-25.7 to 33.1 mW.
+the block draws more in reset than in the workload (69.7 mA at 1.60 V). The
+SRAMs' clock energy rises from 4.1 to 22.2 mW and the standard cells from
+32.9 to 41.3 mW.
 
 Leakage alone is listed by corner below, in the idle state and without
 wires. The SRAMs' figure is that of their typical view at every corner.
@@ -356,17 +361,19 @@ wires. The SRAMs' figure is that of their typical view at every corner.
 ==============  ==========  ==========  ==========
 Corner          Block       SRAMs       Cells
 ==============  ==========  ==========  ==========
-ss_100C_1v60    406 uW      142 uW      264 uW
+ss_100C_1v60    426 uW      142 uW      284 uW
 tt_025C_1v80    142 uW      142 uW      0.2 uW
 ff_n40C_1v95    142 uW      142 uW      0.5 uW
 ==============  ==========  ==========  ==========
 
-The static drop of section 6 was measured on the workload. The SRAMs' fixed
-power enters near the strap ends, while the drop peaks over the lanes in the
-middle of the strip, so it follows the standard cells. In shift these draw
-0.71 times their workload power. In core reset they draw 1.29 times as much,
-which scales the drop to about 7.9 mV (0.49%, an estimate), within the
-block's share of 16 mV. Neither state has been through sign-off's IR check.
+The static drop of section 6 was measured on the workload, at 80 MHz in
+sign-off and at 10 ns in run ir100-1 (0.41%, 6.6 mV on VSS). The SRAMs'
+fixed power enters near the strap ends, while the drop peaks over the lanes
+in the middle of the strip, so it follows the standard cells. In shift these
+draw 0.57 times their workload power. In core reset they draw 1.25 times as
+much, which scales the 10 ns drop to about 8.3 mV (0.52%, an estimate),
+within the block's share of 16 mV. Neither state has been through
+sign-off's IR check.
 
 --------------------
 8 Scan and Test
@@ -375,13 +382,15 @@ block's share of 16 mV. Neither state has been through sign-off's IR check.
 Every flip-flop is a mux-D scan flop on one of nine chains, which no clock
 crosses and none of which needs a lockup latch. The table gives the chains,
 which are the same in both revisions, because the ECO adds no flop. The
-counts are those of release 1.2, whose 23 spare flops joined the chains.
+counts are those of release 2.0, whose 23 spare flops and 38 sequencer
+flops added since release 1.3 joined the chains.
 
 ==========  ============  ================================  =========
 Chains      Clock         Ports                             Flops
 ==========  ============  ================================  =========
-0 to 6      ``clk_core``  ``scan_in[n]``, ``scan_out[n]``   721 each
-7           ``clk_core``  ``scan_in[7]``, ``scan_out[7]``   718
+0 to 5      ``clk_core``  ``scan_in[n]``, ``scan_out[n]``   726 each
+6           ``clk_core``  ``scan_in[6]``, ``scan_out[6]``   727
+7           ``clk_core``  ``scan_in[7]``, ``scan_out[7]``   720
 8           ``clk_reg``   ``scan_in[8]``, ``scan_out[8]``   87
 ==========  ============  ================================  =========
 
@@ -540,8 +549,13 @@ The grade is timed in ``func100`` at every corner, with the uncertainties
 and derates of section 3.1. Its SDC differs from the functional one in the
 ``clk_core`` period, the scan ports' budget and the crossing bound.
 
-(figures from the sign-off run: the ``func100`` row of the table of
-section 3.1 and the hand-off files of the grade)
+The hand-off holds ``sabha_bf_func100.sdc`` and the timing models
+``sabha_bf_func100_<c>.lib`` at ss, tt and ff (section 4), written from that
+SDC and compared with the block over their tables like the functional ones.
+In run full-11 both revisions meet ``func100`` with +0.442 ns of setup at ss
+and +0.128 ns of hold at ff, and the worst path is ``beam_tready`` to the
+recombiner's credit count. The chip times the grade with the ``func100``
+models and its own clock at 10 ns.
 
 11.3 Clock Tree Bounds
 ======================
@@ -550,8 +564,15 @@ At 10 ns the ``beam_tready`` path leaves far less for the clock term than at
 12.5 ns, so the bounds of the Sabha-BF Receive Beamformer Specification,
 section 8.1, are derived again for the grade.
 
-(figures from the sign-off run: skew and insertion delay bounds at 10 ns,
-and the measured ``clk_core`` skew and insertion delay of each revision)
+The ``beam_tready`` path now takes 2.10 ns from the pin to the register,
+0.42 ns of it hold delay, and 0.66 ns of setup, which leaves 1.39 ns of
+the 4.15 ns budget and gives bounds of 0.35 ns of skew and 3.5 ns of
+insertion delay. The tree of both revisions has 0.385 ns and 5.227 ns, so
+the bounds are not met, and the miss is listed as open. The chip's port
+timing does not rest on the bounds: the models carry the block's own
+clock arrival, and sign-off's port budget check with the tree as built
+passes with 0.66 ns. A chip that drives ``beam_tready`` later than 5.5 ns
+after the clock at the block's pins loses that margin first.
 
 11.4 Power by Mode
 ==================
@@ -560,5 +581,6 @@ The grade's power target is 94 mW in the workload at ss, which is the
 SRAMs' 48 mW plus the rest of the 85 mW goal scaled by 100/80 (94.25 mW),
 rounded down. The sign-off power mode stays ``func`` at 80 MHz.
 
-(figures from the sign-off run: the table of section 7 at 10 ns, and the
-static IR drop of the workload at 10 ns)
+Section 7 gives every state at 10 ns. The workload draws 85.0 mW at ss,
+under the target, and its static drop is 0.41% (6.6 mV), within the
+block's share of the 3% limit. The grid needs no change.

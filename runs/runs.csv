@@ -65,3 +65,25 @@ handoff-6,hand-off views of both revisions of release 1.3 and their checks (dd3b
 power-3,power by mode of the release 1.2 base from simulations of the routed netlist (make power-modes),3,,,,,,,,,power_3.rst
 power-4,power by mode of the release 1.3 base of run full-9 (make power-modes),3,,,,,,,,,full_9.rst
 ci-14,CI (.ci/run with an empty home folder) on a clean checkout of bf1e75a,3,,,,,,,,,full_9.rst
+speed-1,release 1.3's routed base timed in func100 at ss tt and ff on sign-off's parasitics of run full-9 (make path-classes),3,,5852,,-1.974,-816.911,0.116,,,speed_1.rst
+l1,release 1.3 RTL synthesized and laid out for 10 ns; sign-off slack and electrical with --only,3,39632,5829,435084,0.350,0.000,0.122,78,0,speed_1.rst
+dataflow-1,lane and sequencer regions along the data flow at placement (stopped at global route),3,39632,5829,,-2.944,-686.483,0.150,21477,,speed_1.rst
+l5,release 2.0 RTL (beam_tready and the sequencer's staging) laid out for 10 ns; sign-off slack and electrical with --only,3,40162,5867,438651,0.700,0.000,0.123,12,0,speed_1.rst
+syn-high,synthesis of release 1.3 RTL at 10 ns at high effort,3,38741,5829,,,,,,,speed_1.rst
+syn-max,synthesis of release 1.3 RTL at 10 ns at the highest effort,3,37968,5829,,,,,,,speed_1.rst
+l6,release 2.0 RTL with synthesis at the highest effort (stopped after the clock tree stage),3,38022,5867,,-2.477,-666.587,0.106,154,,speed_1.rst
+cts-1,clock tree with clkbuf_8 and clkbuf_16 only and 400 um between buffers on run l5's placement,3,40162,5867,,0.089,,0.150,,,speed_1.rst
+cts-2,clock tree with clock gate copies on run l5's placement,3,40162,5867,,0.125,,0.150,,,speed_1.rst
+l7,highest-effort synthesis with scan_mode held in the flow and clock gate copies,3,38132,5867,438558,0.374,0.000,0.113,138,0,speed_1.rst
+area-goal-1,synthesis for area at 10 ns through placement,3,39854,5867,,,,,,,speed_1.rst
+area-recover-1,area recovery on paths with slack at placement (laypnr repair_timing -recover_power) on run l7,3,38132,5867,438558,-0.331,-2.649,,,,speed_1.rst
+l8,synthesis at medium effort with scan_mode held and clock gate copies; sign-off slew failed,3,40168,5867,437767,0.196,0.000,0.121,269,0,speed_1.rst
+l9,as l8 without clock gate copies; sign-off slew failed on the unbuffered scan_mode net,3,40168,5867,437767,0.452,0.000,0.107,264,0,speed_1.rst
+l10,scan_mode free in the flow with its paths bounded by one shift period; the ECO ran out of spares of two kinds,3,40168,5867,438011,0.547,0.000,0.133,174,0,speed_1.rst
+l11,ECO group sized on the release 2.0 patch; sign-off slack and electrical with --only; metal-only ECO,3,40168,5867,437623,0.442,0.000,0.128,,0,speed_1.rst
+rec-10,figures of the release 2.0 base with --record (selected checks),3,40160,5867,485480,0.442,0.000,0.128,,,speed_1.rst
+rec-10e,figures of the release 2.0 ECO revision with --record (selected checks),3,39986,5867,485480,,,,,,speed_1.rst
+full-10,both revisions from a clean checkout of 10c3d10 with --release (base SIGNOFF PASS; ECO failed slew by 0.03 ns; reset X-check failed on assertions before the first reset),3,40160,5867,485476,0.442,0.000,0.128,,0,speed_1.rst
+ci-15,CI (.ci/run with an empty home folder) on a clean checkout of 10c3d10,3,,,,,,,,,speed_1.rst
+power-5,power by mode at 10 ns on the routed base of run l11 (make power-modes),3,,,,,,,,,speed_1.rst
+ir100-1,sign-off's power and IR checks alone with the power mode func100 and the workload at 10 ns,3,,,,,,,,,speed_1.rst
