@@ -301,17 +301,18 @@ VDD    19      8.0 um    55.2 um      y 60.44 to 1,054.04 um
 VSS    20      8.0 um    55.2 um      y 32.84 to 1,081.64 um
 =====  ======  ========  ===========  ==============================
 
-The block of release 1.3 drew 76.9 mW in the workload at ss in run full-9
-(an estimate, with each SRAM at 6 mW), which is about 48 mA at 1.60 V, or
-1.26 mA at each of the 38 ends of the VDD straps. Section 7 gives the
-other states.
+The block of release 2.0 draws 77.8 mW in the workload at ss at 80 MHz in
+run full-11 (an estimate, with each SRAM at 6 mW), which is about 49 mA at
+1.60 V, or 1.28 mA at each of the 38 ends of the VDD straps, and 85.0 mW
+at 10 ns, about 53 mA or 1.40 mA an end. Section 7 gives the other states.
 
 The specification's static IR-drop limit of 3% per rail (48 mV) covers the
 chip and the block together, since their drops add. The block's share is 1%
 (16 mV) per rail, which leaves 2% (32 mV) to the chip's grid up to the strap
 ends. The block's grid meets that share, as the specification's section 10
-shows. In run full-9 the block dropped at most 0.38% (6.1 mV) on its worse
-rail in the workload, with every strap end held at the supply. That figure
+shows. In run full-11 the block dropped at most 0.38% (6.1 mV) on its worse
+rail in the workload at 80 MHz, and 0.41% (6.6 mV) at 10 ns (run ir100-1),
+with every strap end held at the supply. That figure
 holds only if the chip feeds every strap at both ends, and it rests on the
 SRAM power estimate of section 9.
 

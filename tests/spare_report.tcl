@@ -148,25 +148,34 @@ proc source_port {net} {
   return [list "" $gates]
 }
 
-# Scan inputs that a net reaches through buffers, which repair adds on scan
-# paths for hold: {flop inst}, {port name}, or {other pin} for any other load.
-proc scan_targets {net} {
+# Scan inputs that a net reaches through buffers and inverter pairs, which
+# repair adds on scan paths for hold and load: {flop inst}, {port name}, or
+# {other pin} for any other load. A scan input behind an odd number of
+# inverters counts as other.
+proc is_inverter {inst} {
+  return [regexp {__(inv|clkinv)_} [[$inst getMaster] getName]]
+}
+
+proc scan_targets {net {inverted 0}} {
   set targets {}
   if {$net eq "NULL"} { return $targets }
   foreach iterm [loads $net] {
     set inst [$iterm getInst]
+    set pin  "[bare_name $inst]/[[$iterm getMTerm] getName]"
     if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend targets [list flop $inst]
+      lappend targets [expr {$inverted ? [list other "$pin, inverted"] : [list flop $inst]}]
     } elseif {[is_buffer $inst]} {
-      lappend targets {*}[scan_targets [output_net $inst]]
+      lappend targets {*}[scan_targets [output_net $inst] $inverted]
+    } elseif {[is_inverter $inst]} {
+      lappend targets {*}[scan_targets [output_net $inst] [expr {!$inverted}]]
     } else {
-      lappend targets [list other "[bare_name $inst]/[[$iterm getMTerm] getName]"]
+      lappend targets [list other $pin]
     }
   }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} { continue }
-    lappend targets [list [expr {[regexp {^scan_out\[[0-9]+\]$} [$bterm getName]] ? "port" : "other"}] \
-      [$bterm getName]]
+    set port [regexp {^scan_out\[[0-9]+\]$} [$bterm getName]]
+    lappend targets [list [expr {$port && !$inverted ? "port" : "other"}] [$bterm getName]]
   }
   return $targets
 }
