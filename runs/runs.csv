@@ -87,3 +87,7 @@ full-10,both revisions from a clean checkout of 10c3d10 with --release (base SIG
 ci-15,CI (.ci/run with an empty home folder) on a clean checkout of 10c3d10,3,,,,,,,,,speed_1.rst
 power-5,power by mode at 10 ns on the routed base of run l11 (make power-modes),3,,,,,,,,,speed_1.rst
 ir100-1,sign-off's power and IR checks alone with the power mode func100 and the workload at 10 ns,3,,,,,,,,,speed_1.rst
+ci-16,CI (.ci/run with an empty home folder) on a clean checkout of b3061fd,3,,,,,,,,,speed_1.rst
+handoff-7,hand-off views of both revisions of release 2.0 with the grade's models and their checks (b3061fd build),3,,,,,,,,,speed_1.rst
+full-11,both revisions from a clean checkout of b3061fd with --release (make signoff),3,40160,5867,485476,0.442,0.000,0.128,,0,speed_1.rst
+checks-11,the base's own checks from the spare report on in the full-11 clone at 01f9e00,3,,,,,,,,,speed_1.rst
