@@ -201,7 +201,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift reset-xcheck port-trace clock-report capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity checks
+.PHONY: scan-shift reset-xcheck port-trace clock-report clock-arrival capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -215,6 +215,10 @@ port-trace:
 clock-report: $(CLOCK_DB) views
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
 	  SRAM_LIB=$(SRAM_LIB_FLOW) SRAM_LEF=$(SRAM_LEF_FLOW) $(CLOCK_REPORT_COMMAND) tests/clock_report.tcl
+
+clock-arrival: $(CLOCK_DB) views
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
+	  SRAM_LIB=$(SRAM_LIB_FLOW) $(CLOCK_REPORT_COMMAND) tests/clock_arrival.tcl
 
 eco-provision: $(PROVISION_DB) views
 	PROVISION_DB=$(PROVISION_DB) PROVISION_SPEF=$(PROVISION_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \

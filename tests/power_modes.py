@@ -208,6 +208,86 @@ def table(arguments):
     print("POWER MODES PASS")
 
 
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+GATE_CELL = re.compile(r"^\s*sky130_fd_sc_hd__s?dlclkp_\d+\s+\\?(\S+)\s*\(")
+GCLK_PIN = re.compile(r"\.GCLK\(\s*\\?([^\s)]+)\s*\)")
+INSTANCE_LINE = re.compile(r"^(\s*)\(INSTANCE (\S+)")
+
+
+def read_gates(netlist):
+    gates = {}
+    name = None
+    with open(netlist) as source:
+        for line in source:
+            match = GATE_CELL.match(line)
+            if match:
+                name = match.group(1)
+                continue
+            if name is None:
+                continue
+            match = GCLK_PIN.search(line)
+            if match:
+                gates[name.removesuffix(".u_gate")] = match.group(1).replace("\\", "")
+                name = None
+            elif line.rstrip().endswith(");"):
+                fail(f"{netlist}: clock gate {name} has no GCLK net")
+    if not gates:
+        fail(f"{netlist}: no clock gates")
+    return gates
+
+
+def read_toggles(path, nets):
+    toggles = {}
+    dut_indent = None
+    with open(path) as activity:
+        for line in activity:
+            match = INSTANCE_LINE.match(line)
+            if match:
+                if match.group(2) == "dut" and dut_indent is None:
+                    dut_indent = len(match.group(1))
+                continue
+            if dut_indent is None:
+                continue
+            if line.rstrip("\n") == " " * dut_indent + ")":
+                break
+            match = NET_LINE.match(line)
+            if match and len(match.group(1)) - len(match.group(1).lstrip()) == dut_indent + 2:
+                name = match.group(1).strip()[1:].replace("\\", "")
+                if name in nets:
+                    toggles[name] = int(match.group(4))
+    missing = sorted(set(nets) - set(toggles))
+    if missing:
+        fail(f"{path}: no activity for {', '.join(missing[:5])}")
+    return toggles
+
+
+# The share of clk_core edges that each gate passes, in each mode's window.
+def gates(arguments):
+    gate_nets = read_gates(arguments.netlist)
+    nets = set(gate_nets.values()) | {"clk_core"}
+    shares = {}
+    for mode in arguments.modes:
+        toggles = read_toggles(f"{arguments.out}/{mode}/window.saif", nets)
+        if toggles["clk_core"] == 0:
+            fail(f"{arguments.out}/{mode}/window.saif: clk_core does not toggle")
+        shares[mode] = {gate: toggles[net] / toggles["clk_core"] for gate, net in gate_nets.items()}
+    with open(arguments.csv, "w", newline="") as csv_file:
+        writer = csv.writer(csv_file)
+        writer.writerow(["gate"] + arguments.modes)
+        for gate in sorted(gate_nets):
+            writer.writerow([gate] + [f"{shares[mode][gate]:.6f}" for mode in arguments.modes])
+    print("Share of clk_core edges passed by each clock gate")
+    print(f"{'gate':48s} " + " ".join(f"{mode:>8s}" for mode in arguments.modes))
+    for gate in sorted(gate_nets):
+        print(f"{gate:48s} " + " ".join(f"{100 * shares[mode][gate]:7.1f}%" for mode in arguments.modes))
+    for mode in arguments.modes:
+        opened = sum(1 for gate in gate_nets if shares[mode][gate] > 0.5)
+        print(f"{mode}: {opened} of {len(gate_nets)} gates pass more than half of the edges")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -222,9 +302,16 @@ def main():
     table_parser.add_argument("csv")
     table_parser.add_argument("--unannotated-pct", type=float, default=2.0)
     table_parser.add_argument("--target-mw", type=float, required=True)
+    gates_parser = commands.add_parser("gates")
+    gates_parser.add_argument("netlist")
+    gates_parser.add_argument("out")
+    gates_parser.add_argument("csv")
+    gates_parser.add_argument("--modes", nargs="+", default=["func", "idle", "reset", "shift"])
     arguments = parser.parse_args()
     if arguments.command == "window":
         window(arguments)
+    elif arguments.command == "gates":
+        gates(arguments)
     else:
         table(arguments)
 

@@ -46,7 +46,7 @@ done
 
 mkdir -p "$out"
 rm -rf "$out/netlist.v" "$out/func" "$out/idle" "$out/reset" "$out/shift" "$out/power" \
-  "$out/power_modes.csv" "$out/power_modes.txt"
+  "$out/power_modes.csv" "$out/power_modes.txt" "$out/gates.csv" "$out/gates.txt"
 
 # Tap cells carry no logic and only slow the build down.
 grep -vE '^\s*sky130_fd_sc_hd__tapvpwrvgnd_[0-9]+\s+\S+\s*\(.*\);\s*$' "$netlist" > "$out/netlist.v" || true
@@ -195,5 +195,6 @@ echo "power runs in $(( SECONDS - start )) s"
 # Table
 # ============================================================================
 
+python3 tests/power_modes.py gates "$out/netlist.v" "$out" "$out/gates.csv" | tee "$out/gates.txt"
 python3 tests/power_modes.py table "$out/power" "$LIMITS" "$out/power_modes.csv" --target-mw "$target" \
   | tee "$out/power_modes.txt"
