@@ -114,8 +114,10 @@ proc tie_source {net pin} {
   return [bare_name [$iterm getInst]]
 }
 
+# bufinv is an inverter, though its name starts like a buffer's.
 proc is_buffer {inst} {
-  return [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {![is_inverter $inst] && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]}]
 }
 
 proc output_net {inst} {
@@ -153,7 +155,7 @@ proc source_port {net} {
 # {other pin} for any other load. A scan input behind an odd number of
 # inverters counts as other.
 proc is_inverter {inst} {
-  return [regexp {__(inv|clkinv)_} [[$inst getMaster] getName]]
+  return [regexp {__(inv|clkinv|clkinvlp|bufinv)_} [[$inst getMaster] getName]]
 }
 
 proc scan_targets {net {inverted 0}} {
