@@ -41,10 +41,13 @@ buffer_ports
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
-# repair_design also builds the buffer tree of scan_en. The margins cover
-# the spread between placement estimates and extracted wires.
-set slew_margin 20
-set cap_margin  20
+# repair_design also builds the buffer tree of scan_en. Slew keeps a 10%
+# margin, because extracted wires raised the slew of nets near the limit by
+# up to 7% over their placement estimate. Capacitance keeps none: at the
+# 0.75 ns slew limit no cell of the kit drives more than 0.57 of its own
+# capacitance limit.
+set slew_margin 10
+set cap_margin  0
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_connect
