@@ -58,6 +58,17 @@ set_design_rules -same_polarity -keep_cells
 set_reset_inputs $::env(SYNTH_RESETS)
 
 # ============================================================================
+# Floorplan
+# ============================================================================
+
+# Wire loads come from a rough placement in the layout's die, round the SRAMs
+# and towards the pins. Without the floorplan the lanes and the FIR and FFT
+# products came out about 5,000 um2 larger for the same slack.
+if {[info exists ::env(SYNTH_FLOORPLAN)] && $::env(SYNTH_FLOORPLAN) ne ""} {
+  read_def $::env(SYNTH_FLOORPLAN)
+}
+
+# ============================================================================
 # Sources and constraints
 # ============================================================================
 

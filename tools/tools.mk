@@ -19,8 +19,12 @@ SYNTH_ENV = SYNTH_THREADS=$(TOOL_THREADS) \
             CELL_LEF=$(CELL_LEF) \
             SRAM_LEF=$(SRAM_LEF)
 
-SYNTH_COMMAND = $(SYNTH_ENV) gatesyn tools/synth.tcl $(TOP) $(NETLIST) $(SDC_SYNTH) \
-                $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1
+SYNTH_COMMAND = $(SYNTH_ENV) SYNTH_FLOORPLAN=$(SYNTH_FLOORPLAN) gatesyn tools/synth.tcl $(TOP) $(NETLIST) \
+                $(SDC_SYNTH) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1
+
+# The netlist from which the floorplan for synthesis is made, built without one
+FRAME_SYNTH_COMMAND = $(SYNTH_ENV) SYNTH_FLOORPLAN= gatesyn tools/synth.tcl $(TOP) $(FRAME_NETLIST) \
+                      $(SDC_SYNTH) $(FRAME_DIR) $(RTL_FILES) > $(FRAME_DIR)/synth.log 2>&1
 
 TOOL_VERSIONS = gatesyn --version && eqcheck --version && laypnr --version && poppy --version
 
