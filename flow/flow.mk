@@ -34,6 +34,32 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_IMAGE)
 
 # ============================================================================
+# Floorplan for synthesis
+# ============================================================================
+
+# Synthesis reads the die, pins and SRAM places from the floorplan of a first
+# netlist. The outline is frozen, so they are those of the layout.
+FRAME_DIR       := $(SYNTH_DIR)/frame
+FRAME_NETLIST   := $(FRAME_DIR)/$(TOP).v
+SYNTH_FLOORPLAN := $(FRAME_DIR)/frame.def
+FRAME_INPUTS    := $(FRAME_NETLIST) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LEF_FLOW) $(SRAM_LIB_FLOW) \
+                   flow/frame.tcl flow/setup.tcl flow/floorplan.tcl flow/pins.tcl
+
+$(FRAME_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(FRAME_DIR)
+	$(FRAME_SYNTH_COMMAND) || { tail -n 20 $(FRAME_DIR)/synth.log; exit 1; }
+
+$(FRAME_DIR)/frame.sha256: force $(FRAME_NETLIST) $(SRAM_LEF_FLOW) $(SRAM_LIB_FLOW)
+	$(call content_stamp,$(FRAME_INPUTS),PNR=$(PNR))
+
+$(SYNTH_FLOORPLAN): $(FRAME_DIR)/frame.sha256
+	$(FLOW_ENV) NETLIST=$(FRAME_NETLIST) FRAME_DEF=$@ $(PNR) flow/frame.tcl > $(FRAME_DIR)/frame.log 2>&1 \
+	  || { tail -n 20 $(FRAME_DIR)/frame.log; exit 1; }
+	test -s $@
+
+$(NETLIST): $(SYNTH_FLOORPLAN)
+
+# ============================================================================
 # Floorplan
 # ============================================================================
 
