@@ -42,6 +42,25 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------
+# Sizing down
+# ----------------------------------------------------------------------------
+# Cells on paths with more than 1 ns of setup slack are made smaller, to take
+# back area and power that the repairs after the clock tree spent. The bound
+# is the ECO provision's slack, so the provision and every path below it keep
+# what repair gave them. Spares and revision ties keep their kinds for the
+# ECO. Sizing may not turn an inverter into a bufinv, which the spare report
+# takes for a buffer when it follows the scan paths.
+set sizing_margin 1.0
+set_dont_use sky130_fd_sc_hd__bufinv_*
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || [string match {*u_revision.g_bit*} [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+repair_timing -recover_power 100 -setup_margin $sizing_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
 # Legalization of the changed cells
 # ----------------------------------------------------------------------------
 # Every cell that kept its size and place is locked, so that only new,
