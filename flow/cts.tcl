@@ -11,20 +11,20 @@ source [file dirname [info script]]/padding.tcl
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# The SRAM clock pins stay on the clk_core tree as ordinary sinks, so that
-# each macro is balanced against the capture registers at its dout0 pins.
-# Without a skew limit the tree builder would spend skew on timing.
-#
 # Sign-off holds register clock pins to 150 ps at the typical corner. Routed
-# clock pins here are 1.65 times slower at the slow corner, so the tree and
-# the clock-net repair aim at 200 ps there (about 120 ps at typical), and leaf
-# clusters are kept small.
-set clock_slew_target    0.2
-set leaf_cluster_size    16
-set leaf_cluster_diameter 60
+# clock pins here are 1.65 times slower at the slow corner, so the trees and
+# the clock-net repair aim at 200 ps there (about 120 ps at typical).
+set clock_slew_target 0.2
 set_max_transition -clock_path $clock_slew_target [all_clocks]
 
-clock_tree_synthesis -max_skew $clock_skew_limit \
+# clk_core gets the trunk and leaves of its own.
+source [file dirname [info script]]/clock_trunk.tcl
+
+# The tree builder builds clk_reg's tree alone. Without a skew limit it
+# would spend skew on timing.
+set leaf_cluster_size     16
+set leaf_cluster_diameter 60
+clock_tree_synthesis -clk_nets clk_reg -max_skew $clock_skew_limit \
   -buf_list $clock_buffers \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_size $leaf_cluster_size \
@@ -50,6 +50,13 @@ set cap_margin   20
 set setup_margin 0.2
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# The repair's cells crowd the routes, most of all in the west channel, so
+# clk_core is balanced again on a trial route of the repaired placement, and
+# hold is repaired once more against the moved arrivals.
+balance_clock_tree 1
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 
 # ----------------------------------------------------------------------------
