@@ -275,6 +275,8 @@ set half_period [expr {[get_property [get_clocks $trunk_clock] period] / 2.0}]
 # routes before the timing repair missed the extracted tree by up to 0.15 ns,
 # because the repair's cells crowd the channel, so the last balance takes the
 # trial route. Its wires are removed again, and the routing stage routes anew.
+set trial_spef $::env(RESULTS_DIR)/4_cts_trial_slow.spef
+
 proc route_estimate {routed} {
   clear_routes
   detailed_placement
