@@ -97,7 +97,7 @@ $(PLACED_IMAGE): $(PLACED_DEF)
 # ============================================================================
 
 CTS_DB       := $(BUILD)/4_cts.odb
-CTS_SCRIPTS  := flow/4_cts.tcl flow/setup.tcl flow/padding.tcl flow/cts.tcl flow/report_timing.tcl \
+CTS_SCRIPTS  := flow/4_cts.tcl flow/setup.tcl flow/padding.tcl flow/cts.tcl flow/clock_trunk.tcl flow/report_timing.tcl \
                 flow/report_usage.tcl
 CTS_INPUTS   := $(PLACED_DB) $(SDC_FLOW) $(SDC_COMMON) $(SRAM_LIB_FLOW) \
                 $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(CTS_SCRIPTS)
