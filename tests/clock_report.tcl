@@ -179,11 +179,12 @@ foreach group {{clk_core registers} {clk_core srams} {clk_core all} {clk_reg reg
 # ============================================================================
 
 # The bounds hold every clk_core sink, SRAMs included: those of the 80 MHz
-# mode and those of the 100 MHz grade. A bound given in the environment
-# replaces the specification's, to see the check fail.
+# mode and those of the 100 MHz grade, each with the clock term S + 0.1 L
+# that its skew and insertion bounds add up to. A bound given in the
+# environment replaces the specification's, to see the check fail.
 set bounds [dict create \
-  func    [dict create skew 0.65 insertion 6.5] \
-  func100 [dict create skew 0.35 insertion 3.5]]
+  func    [dict create skew 0.65 insertion 6.5 term 1.30] \
+  func100 [dict create skew 0.30 insertion 4.0 term 0.70]]
 if {[info exists ::env(CLOCK_SKEW_LIMIT_NS)]} {
   dict set bounds func skew $::env(CLOCK_SKEW_LIMIT_NS)
 }
@@ -222,14 +223,20 @@ set listed {}
 dict for {mode limits} $bounds {
   set skew_limit      [dict get $limits skew]
   set insertion_limit [dict get $limits insertion]
+  set term_limit      [dict get $limits term]
+  set term            [expr {$skew + 0.1 * $insertion}]
   puts [format "clk_core skew      %6.3f ns, bound %.3f ns (%s)" $skew $skew_limit $mode]
   puts [format "clk_core insertion %6.3f ns, bound %.3f ns (%s)" $insertion $insertion_limit $mode]
+  puts [format "clk_core term      %6.3f ns, bound %.3f ns (%s)" $term $term_limit $mode]
   set mode_misses {}
   if {$skew > $skew_limit} {
     lappend mode_misses [format "skew %.3f ns over %.3f ns" $skew $skew_limit]
   }
   if {$insertion > $insertion_limit} {
     lappend mode_misses [format "insertion %.3f ns over %.3f ns" $insertion $insertion_limit]
+  }
+  if {$term > $term_limit} {
+    lappend mode_misses [format "term %.3f ns over %.3f ns" $term $term_limit]
   }
   set key [expr {$mode eq "func100" ? "clock_bounds_100" : ""}]
   if {$key ne "" && $key in $listed_keys} {
