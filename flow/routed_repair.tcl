@@ -37,6 +37,26 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# ECO drivers
+# ----------------------------------------------------------------------------
+# The ECO adds loads to the focus sequencer's registers, and the stage can
+# only add spare buffers there. With the weakest flops the patched nets came
+# within 8 ps of the slew limit on release 2.0's base and over it on every
+# other placement tried, so the sequencer's flops get twice the drive.
+set eco_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match u_focus_sequencer.* [$inst getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(sky130_fd_sc_hd__sdf[rsx]tp)_1$} $master -> kind]} {
+      replace_cell [$inst getName] ${kind}_2
+      lappend eco_drivers $inst
+    }
+  }
+}
+puts "repair: [llength $eco_drivers] sequencer flops with twice the drive"
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -47,18 +67,27 @@ repair_timing -hold -hold_margin $hold_margin
 # Cells on paths with more than 1 ns of setup slack are made smaller, to take
 # back area and power that the repairs after the clock tree spent. The bound
 # is the ECO provision's slack, so the provision and every path below it keep
-# what repair gave them. Spares and revision ties keep their kinds for the
-# ECO. Sizing may not turn an inverter into a bufinv, which the spare report
-# takes for a buffer when it follows the scan paths.
+# what repair gave them. Spares, revision ties and the sequencer's flops keep
+# their kinds for the ECO. Sizing may not turn an inverter into a bufinv,
+# which the spare report takes for a buffer when it follows the scan paths.
 set sizing_margin 1.0
 set_dont_use sky130_fd_sc_hd__bufinv_*
+set held {}
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] || [string match {*u_revision.g_bit*} [$inst getName]]} {
-    set_dont_touch [$inst getName]
+  set name [$inst getName]
+  if {([string match spare_* $name] || [string match {*u_revision.g_bit*} $name] || $inst in $eco_drivers)
+      && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
 }
 repair_timing -recover_power 100 -setup_margin $sizing_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The ECO stage rewires these cells, so the marks go again.
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 
 # ----------------------------------------------------------------------------
 # Legalization of the changed cells
