@@ -68,8 +68,8 @@ repair_timing -hold -hold_margin $hold_margin
 # back area and power that the repairs after the clock tree spent. The bound
 # is the ECO provision's slack, so the provision and every path below it keep
 # what repair gave them. Spares, revision ties and the sequencer's flops keep
-# their kinds for the ECO. Sizing may not turn an inverter into a bufinv,
-# which the spare report takes for a buffer when it follows the scan paths.
+# their kinds for the ECO. Inverters are not sized into bufinv cells, so
+# that the scan paths keep the cells that timing repair chose for them.
 set sizing_margin 1.0
 set_dont_use sky130_fd_sc_hd__bufinv_*
 set held {}
