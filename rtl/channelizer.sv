@@ -281,17 +281,21 @@ module channelizer (
   // Datapath clock
   // ========================================================================
 
-  // The FIR and FFT advance only on a history read or a flush sample. The
-  // clock also runs during reset, so that a simulation that starts with the
-  // reset already asserted still clears the datapath's control registers.
+  // The FIR and FFT advance only on a history read or a flush sample. In
+  // reset the clock runs only while a register of theirs with a reset is
+  // still set. A simulation that starts in reset gives each register its
+  // reset at a clock edge, so one edge clears them all and the gate then
+  // shuts, while the data registers, which have no reset, hold.
   logic       advance;
   logic       advance_done;
   logic       datapath_enable;
   logic       datapath_clk;
+  logic       fir_tags_set;
+  logic       fft_tags_set;
   logic [3:0] sample_position;
 
   assign advance         = read_valid || flushing;
-  assign datapath_enable = advance || !rst_n;
+  assign datapath_enable = advance || (!rst_n && (fir_tags_set || fft_tags_set));
   assign sample_position = read_valid ? read_position : flush_count[3:0];
 
   clock_gate u_datapath_gate (
@@ -332,7 +336,8 @@ module channelizer (
     .branch_q        (branch_q),
     .branch_valid    (branch_valid),
     .branch_stave    (branch_stave),
-    .branch_position (branch_position)
+    .branch_position (branch_position),
+    .tags_set        (fir_tags_set)
   );
 
   logic signed [20:0] subband_i;
@@ -350,8 +355,17 @@ module channelizer (
     .out_i        (subband_i),
     .out_q        (subband_q),
     .out_position (subband_position),
-    .out_tag      (subband_tag)
+    .out_tag      (subband_tag),
+    .tags_set     (fft_tags_set)
   );
+
+  // A register with a reset left set in reset would hold the gate open.
+  property datapath_clear_in_reset;
+    @(negedge clk) disable iff (rst_n || $isunknown({rst_n, fir_tags_set, fft_tags_set}))
+      $past(!rst_n) |-> !(fir_tags_set || fft_tags_set);
+  endproperty
+  assert property (datapath_clear_in_reset)
+    else $error("channelizer: datapath register still set in reset");
 
   // ========================================================================
   // Snapshot words

@@ -18,7 +18,8 @@ module channelizer_butterfly #(
   output logic signed [WIDTH:0]   out_i,
   output logic signed [WIDTH:0]   out_q,
   output logic [3:0]              out_position,
-  output logic [5:0]              out_tag
+  output logic [5:0]              out_tag,
+  output logic                    tags_set
 );
 
   localparam int LEVEL = $clog2(SPAN);
@@ -93,5 +94,7 @@ module channelizer_butterfly #(
       end
     end
   end
+
+  assign tags_set = (|out_position) | (|out_tag) | (|last_tag);
 
 endmodule

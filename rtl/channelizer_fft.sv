@@ -14,8 +14,18 @@ module channelizer_fft (
   output logic signed [20:0] out_i,
   output logic signed [20:0] out_q,
   output logic [3:0]         out_position,
-  output logic [5:0]         out_tag
+  output logic [5:0]         out_tag,
+  output logic               tags_set
 );
+
+  // Stages with a register set, for the datapath gate in reset
+  logic a_tags_set;
+  logic b_tags_set;
+  logic c_tags_set;
+  logic d_tags_set;
+  logic e_tags_set;
+
+  assign tags_set = a_tags_set | b_tags_set | c_tags_set | d_tags_set | e_tags_set;
 
   // ========================================================================
   // First half: spans 8 and 4
@@ -40,7 +50,8 @@ module channelizer_fft (
     .out_i        (a_i),
     .out_q        (a_q),
     .out_position (a_position),
-    .out_tag      (a_tag)
+    .out_tag      (a_tag),
+    .tags_set     (a_tags_set)
   );
 
   logic signed [17:0] b_i;
@@ -62,7 +73,8 @@ module channelizer_fft (
     .out_i        (b_i),
     .out_q        (b_q),
     .out_position (b_position),
-    .out_tag      (b_tag)
+    .out_tag      (b_tag),
+    .tags_set     (b_tags_set)
   );
 
   // ========================================================================
@@ -84,7 +96,8 @@ module channelizer_fft (
     .out_i        (c_i),
     .out_q        (c_q),
     .out_position (c_position),
-    .out_tag      (c_tag)
+    .out_tag      (c_tag),
+    .tags_set     (c_tags_set)
   );
 
   // ========================================================================
@@ -110,7 +123,8 @@ module channelizer_fft (
     .out_i        (d_i),
     .out_q        (d_q),
     .out_position (d_position),
-    .out_tag      (d_tag)
+    .out_tag      (d_tag),
+    .tags_set     (d_tags_set)
   );
 
   channelizer_butterfly #(
@@ -127,7 +141,8 @@ module channelizer_fft (
     .out_i        (out_i),
     .out_q        (out_q),
     .out_position (out_position),
-    .out_tag      (out_tag)
+    .out_tag      (out_tag),
+    .tags_set     (e_tags_set)
   );
 
 endmodule

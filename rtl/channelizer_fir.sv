@@ -17,7 +17,8 @@ module channelizer_fir (
   output logic signed [15:0] branch_q,
   output logic               branch_valid,
   output logic [4:0]         branch_stave,
-  output logic [3:0]         branch_position
+  output logic [3:0]         branch_position,
+  output logic               tags_set
 );
 
   // ========================================================================
@@ -204,5 +205,10 @@ module channelizer_fir (
       branch_position <= product_position;
     end
   end
+
+  // Every register with a reset, for the datapath gate in reset
+  assign tags_set = (|capture_mask) | capture_valid | (|capture_stave) | (|capture_position)
+                  | product_valid | (|product_stave) | (|product_position)
+                  | branch_valid | (|branch_stave) | (|branch_position);
 
 endmodule

@@ -14,7 +14,8 @@ module channelizer_twiddle (
   output logic signed [18:0] out_i,
   output logic signed [18:0] out_q,
   output logic [3:0]         out_position,
-  output logic [5:0]         out_tag
+  output logic [5:0]         out_tag,
+  output logic               tags_set
 );
 
   // ========================================================================
@@ -130,5 +131,8 @@ module channelizer_twiddle (
       out_tag          <= product_tag;
     end
   end
+
+  assign tags_set = (|operand_position) | (|operand_tag) | (|product_position) | (|product_tag)
+                  | (|out_position) | (|out_tag);
 
 endmodule

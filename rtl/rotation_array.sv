@@ -24,11 +24,12 @@ module rotation_array #(
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
 
     logic busy;
+    logic markers_set;
     logic clock_enable;
+    logic gate_enable;
     logic lane_clk;
 
     // A lane without a beam stays clocked until its last valid word has left its pipeline.
-    // The gate is held open in reset, so that the lane also sees the reset in a simulation that starts with it asserted.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         clock_enable <= 1'b1;
@@ -37,9 +38,15 @@ module rotation_array #(
       end
     end
 
+    // In reset the lane is clocked only while one of its registers with a
+    // reset is set. A simulation that starts in reset gives each register
+    // its reset at a clock edge, so one edge clears them all and the gate
+    // then shuts, while the data registers, which have no reset, hold.
+    assign gate_enable = rst_n ? clock_enable : markers_set;
+
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (clock_enable),
+      .enable      (gate_enable),
       .test_enable (test_enable),
       .gated_clk   (lane_clk)
     );
@@ -57,8 +64,17 @@ module rotation_array #(
       .start_curv   (start_curv),
       .result       (lane_result[lane*32 +: 32]),
       .result_valid (lane_result_valid[lane]),
-      .busy         (busy)
+      .busy         (busy),
+      .markers_set  (markers_set)
     );
+
+    // A register with a reset left set in reset would hold the gate open.
+    property markers_clear_in_reset;
+      @(negedge clk) disable iff (rst_n || $isunknown({rst_n, markers_set}))
+        $past(!rst_n) |-> !markers_set;
+    endproperty
+    assert property (markers_clear_in_reset)
+      else $error("rotation_array: lane register still set in reset");
 
   end
 

@@ -15,7 +15,8 @@ module rotation_lane (
   input  logic [23:0] start_curv,
   output logic [31:0] result,
   output logic        result_valid,
-  output logic        busy
+  output logic        busy,
+  output logic        markers_set
 );
 
   // ==========================================================================
@@ -584,5 +585,10 @@ module rotation_lane (
   // ==========================================================================
 
   assign busy = valid_q | valid_0 | valid_1 | valid_2 | valid_3 | valid_4 | result_valid;
+
+  // Every register with a reset, for the gate in reset
+  assign markers_set = busy | reload_q | last_q
+                     | first_0 | last_0 | first_1 | last_1
+                     | first_2 | last_2 | first_3 | last_3 | last_4;
 
 endmodule

@@ -33,15 +33,16 @@ module sram_512x32 (
   // its clock runs only at the edge of each access and at the edge after the
   // last access of a run, which takes the select high again. A macro that
   // stopped at its last access would stay selected in its read or write
-  // phase. The reset sets select_q, so that the gate stays open while the
-  // core reset is asserted. Scan mode deselects the macro and keeps its
-  // clock running.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_q <= 1'b1;
-    end else begin
-      select_q <= select;
-    end
+  // phase. Scan mode deselects the macro and keeps its clock running.
+  //
+  // select_q has no reset, so that the gate shuts in reset. Every request
+  // behind cs comes from registers with a reset, so the select is low in
+  // reset (from the first edge in a simulation that starts in reset), and
+  // select_q follows one edge later. A macro that was selected when the
+  // reset came still gets its deselecting edge. A reset on select_q would
+  // either hold the gate open for the whole reset or stop a selected macro.
+  always_ff @(posedge clk) begin
+    select_q <= select;
   end
 
   assign gate_enable = select | select_q;
@@ -62,6 +63,17 @@ module sram_512x32 (
   endproperty
   assert property (deselected_before_stop)
     else $error("sram_512x32: macro clock stops while the macro is selected");
+
+  // The gate can shut in reset only if the select stays low there. It is
+  // checked at falling edges, from the second of a reset on, so that the
+  // request registers of a simulation that starts in reset have had their
+  // first rising edge.
+  property deselected_in_reset;
+    @(negedge clk) disable iff (rst_n || $isunknown({rst_n, select}))
+      $past(!rst_n) |-> !select;
+  endproperty
+  assert property (deselected_in_reset)
+    else $error("sram_512x32: macro selected while the core reset is asserted");
 
   // Port 1 is tied off. Its clock, select and low address pins are on the
   // macro's outer edge and must still be connected in the layout.
