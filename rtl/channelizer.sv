@@ -286,16 +286,16 @@ module channelizer (
   // still set. A simulation that starts in reset gives each register its
   // reset at a clock edge, so one edge clears them all and the gate then
   // shuts, while the data registers, which have no reset, hold.
-  logic       advance;
-  logic       advance_done;
-  logic       datapath_enable;
-  logic       datapath_clk;
-  logic       fir_tags_set;
-  logic       fft_tags_set;
-  logic [3:0] sample_position;
+  logic        advance;
+  logic        advance_done;
+  logic        datapath_enable;
+  logic        datapath_clk;
+  logic [33:0] fir_tag_registers;
+  logic [93:0] fft_tag_registers;
+  logic [3:0]  sample_position;
 
   assign advance         = read_valid || flushing;
-  assign datapath_enable = advance || (!rst_n && (fir_tags_set || fft_tags_set));
+  assign datapath_enable = advance || (!rst_n && (|{fir_tag_registers, fft_tag_registers}));
   assign sample_position = read_valid ? read_position : flush_count[3:0];
 
   clock_gate u_datapath_gate (
@@ -337,7 +337,7 @@ module channelizer (
     .branch_valid    (branch_valid),
     .branch_stave    (branch_stave),
     .branch_position (branch_position),
-    .tags_set        (fir_tags_set)
+    .tag_registers   (fir_tag_registers)
   );
 
   logic signed [20:0] subband_i;
@@ -356,16 +356,16 @@ module channelizer (
     .out_q        (subband_q),
     .out_position (subband_position),
     .out_tag      (subband_tag),
-    .tags_set     (fft_tags_set)
+    .tag_registers (fft_tag_registers)
   );
 
-  // A register with a reset left set in reset would hold the gate open.
-  property datapath_clear_in_reset;
-    @(negedge clk) disable iff (rst_n || $isunknown({rst_n, fir_tags_set, fft_tags_set}))
-      $past(!rst_n) |-> !(fir_tags_set || fft_tags_set);
+  // The gate shuts at the first edge of a reset, which clears every tag.
+  property datapath_shut_in_reset;
+    @(negedge clk) disable iff ($isunknown({rst_n, datapath_enable}))
+      !rst_n |-> !datapath_enable;
   endproperty
-  assert property (datapath_clear_in_reset)
-    else $error("channelizer: datapath register still set in reset");
+  assert property (datapath_shut_in_reset)
+    else $error("channelizer: datapath clock runs on in reset");
 
   // ========================================================================
   // Snapshot words

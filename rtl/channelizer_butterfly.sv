@@ -19,7 +19,7 @@ module channelizer_butterfly #(
   output logic signed [WIDTH:0]   out_q,
   output logic [3:0]              out_position,
   output logic [5:0]              out_tag,
-  output logic                    tags_set
+  output logic [15:0]             tag_registers
 );
 
   localparam int LEVEL = $clog2(SPAN);
@@ -95,6 +95,6 @@ module channelizer_butterfly #(
     end
   end
 
-  assign tags_set = (|out_position) | (|out_tag) | (|last_tag);
+  assign tag_registers = {out_position, out_tag, last_tag};
 
 endmodule

@@ -15,17 +15,17 @@ module channelizer_fft (
   output logic signed [20:0] out_q,
   output logic [3:0]         out_position,
   output logic [5:0]         out_tag,
-  output logic               tags_set
+  output logic [93:0]        tag_registers
 );
 
-  // Stages with a register set, for the datapath gate in reset
-  logic a_tags_set;
-  logic b_tags_set;
-  logic c_tags_set;
-  logic d_tags_set;
-  logic e_tags_set;
+  // Registers with a reset in each stage, for the datapath gate in reset
+  logic [15:0] a_tag_registers;
+  logic [15:0] b_tag_registers;
+  logic [29:0] c_tag_registers;
+  logic [15:0] d_tag_registers;
+  logic [15:0] e_tag_registers;
 
-  assign tags_set = a_tags_set | b_tags_set | c_tags_set | d_tags_set | e_tags_set;
+  assign tag_registers = {a_tag_registers, b_tag_registers, c_tag_registers, d_tag_registers, e_tag_registers};
 
   // ========================================================================
   // First half: spans 8 and 4
@@ -51,7 +51,7 @@ module channelizer_fft (
     .out_q        (a_q),
     .out_position (a_position),
     .out_tag      (a_tag),
-    .tags_set     (a_tags_set)
+    .tag_registers (a_tag_registers)
   );
 
   logic signed [17:0] b_i;
@@ -74,7 +74,7 @@ module channelizer_fft (
     .out_q        (b_q),
     .out_position (b_position),
     .out_tag      (b_tag),
-    .tags_set     (b_tags_set)
+    .tag_registers (b_tag_registers)
   );
 
   // ========================================================================
@@ -97,7 +97,7 @@ module channelizer_fft (
     .out_q        (c_q),
     .out_position (c_position),
     .out_tag      (c_tag),
-    .tags_set     (c_tags_set)
+    .tag_registers (c_tag_registers)
   );
 
   // ========================================================================
@@ -124,7 +124,7 @@ module channelizer_fft (
     .out_q        (d_q),
     .out_position (d_position),
     .out_tag      (d_tag),
-    .tags_set     (d_tags_set)
+    .tag_registers (d_tag_registers)
   );
 
   channelizer_butterfly #(
@@ -142,7 +142,7 @@ module channelizer_fft (
     .out_q        (out_q),
     .out_position (out_position),
     .out_tag      (out_tag),
-    .tags_set     (e_tags_set)
+    .tag_registers (e_tag_registers)
   );
 
 endmodule

@@ -18,7 +18,7 @@ module channelizer_fir (
   output logic               branch_valid,
   output logic [4:0]         branch_stave,
   output logic [3:0]         branch_position,
-  output logic               tags_set
+  output logic [33:0]        tag_registers
 );
 
   // ========================================================================
@@ -207,8 +207,8 @@ module channelizer_fir (
   end
 
   // Every register with a reset, for the datapath gate in reset
-  assign tags_set = (|capture_mask) | capture_valid | (|capture_stave) | (|capture_position)
-                  | product_valid | (|product_stave) | (|product_position)
-                  | branch_valid | (|branch_stave) | (|branch_position);
+  assign tag_registers = {capture_mask, capture_valid, capture_stave, capture_position,
+                          product_valid, product_stave, product_position,
+                          branch_valid, branch_stave, branch_position};
 
 endmodule

@@ -15,7 +15,7 @@ module channelizer_twiddle (
   output logic signed [18:0] out_q,
   output logic [3:0]         out_position,
   output logic [5:0]         out_tag,
-  output logic               tags_set
+  output logic [29:0]        tag_registers
 );
 
   // ========================================================================
@@ -132,7 +132,7 @@ module channelizer_twiddle (
     end
   end
 
-  assign tags_set = (|operand_position) | (|operand_tag) | (|product_position) | (|product_tag)
-                  | (|out_position) | (|out_tag);
+  assign tag_registers = {operand_position, operand_tag, product_position, product_tag,
+                          out_position, out_tag};
 
 endmodule

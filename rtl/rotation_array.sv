@@ -68,13 +68,13 @@ module rotation_array #(
       .markers_set  (markers_set)
     );
 
-    // A register with a reset left set in reset would hold the gate open.
-    property markers_clear_in_reset;
-      @(negedge clk) disable iff (rst_n || $isunknown({rst_n, markers_set}))
-        $past(!rst_n) |-> !markers_set;
+    // The gate shuts at the first edge of a reset, which clears every marker.
+    property shut_in_reset;
+      @(negedge clk) disable iff ($isunknown({rst_n, gate_enable}))
+        !rst_n |-> !gate_enable;
     endproperty
-    assert property (markers_clear_in_reset)
-      else $error("rotation_array: lane register still set in reset");
+    assert property (shut_in_reset)
+      else $error("rotation_array: lane clock runs on in reset");
 
   end
 

@@ -587,8 +587,7 @@ module rotation_lane (
   assign busy = valid_q | valid_0 | valid_1 | valid_2 | valid_3 | valid_4 | result_valid;
 
   // Every register with a reset, for the gate in reset
-  assign markers_set = busy | reload_q | last_q
-                     | first_0 | last_0 | first_1 | last_1
-                     | first_2 | last_2 | first_3 | last_3 | last_4;
+  assign markers_set = |{reload_q, last_q, valid_q, first_0, last_0, valid_0, first_1, last_1, valid_1,
+                         first_2, last_2, valid_2, first_3, last_3, valid_3, last_4, valid_4, result_valid};
 
 endmodule

@@ -64,16 +64,15 @@ module sram_512x32 (
   assert property (deselected_before_stop)
     else $error("sram_512x32: macro clock stops while the macro is selected");
 
-  // The gate can shut in reset only if the select stays low there. It is
-  // checked at falling edges, from the second of a reset on, so that the
-  // request registers of a simulation that starts in reset have had their
-  // first rising edge.
-  property deselected_in_reset;
-    @(negedge clk) disable iff (rst_n || $isunknown({rst_n, select}))
-      $past(!rst_n) |-> !select;
+  // The gate shuts at the second edge of a reset. The property reads the
+  // falling edges, so that in a simulation that starts in reset the request
+  // registers have had their first rising edge.
+  property shut_in_reset;
+    @(negedge clk) disable iff ($isunknown({rst_n, gate_enable}))
+      !rst_n |=> (rst_n || !gate_enable);
   endproperty
-  assert property (deselected_in_reset)
-    else $error("sram_512x32: macro selected while the core reset is asserted");
+  assert property (shut_in_reset)
+    else $error("sram_512x32: macro clock runs on in reset");
 
   // Port 1 is tied off. Its clock, select and low address pins are on the
   // macro's outer edge and must still be connected in the layout.
