@@ -295,7 +295,7 @@ module channelizer (
   logic [3:0]  sample_position;
 
   assign advance         = read_valid || flushing;
-  assign datapath_enable = advance || (!rst_n && (|{fir_tag_registers, fft_tag_registers}));
+  assign datapath_enable = rst_n ? advance : (|{fir_tag_registers, fft_tag_registers});
   assign sample_position = read_valid ? read_position : flush_count[3:0];
 
   clock_gate u_datapath_gate (
