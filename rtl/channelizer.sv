@@ -359,10 +359,10 @@ module channelizer (
     .tag_registers (fft_tag_registers)
   );
 
-  // The gate shuts at the first edge of a reset, which clears every tag.
+  // The first edge of a reset clears every tag, and the gate then shuts.
   property datapath_shut_in_reset;
-    @(negedge clk) disable iff ($isunknown({rst_n, datapath_enable}))
-      !rst_n |-> !datapath_enable;
+    @(negedge clk) disable iff ($isunknown({rst_n, datapath_enable, fir_tag_registers, fft_tag_registers}))
+      !rst_n |-> !(datapath_enable || (|{fir_tag_registers, fft_tag_registers}));
   endproperty
   assert property (datapath_shut_in_reset)
     else $error("channelizer: datapath clock runs on in reset");

@@ -68,10 +68,10 @@ module rotation_array #(
       .markers_set  (markers_set)
     );
 
-    // The gate shuts at the first edge of a reset, which clears every marker.
+    // The first edge of a reset clears every marker, and the gate then shuts.
     property shut_in_reset;
-      @(negedge clk) disable iff ($isunknown({rst_n, gate_enable}))
-        !rst_n |-> !gate_enable;
+      @(negedge clk) disable iff ($isunknown({rst_n, gate_enable, markers_set}))
+        !rst_n |-> !(gate_enable || markers_set);
     endproperty
     assert property (shut_in_reset)
       else $error("rotation_array: lane clock runs on in reset");
