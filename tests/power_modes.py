@@ -202,9 +202,15 @@ def table(arguments):
         ratio = rows[mode]["cells_mw"] / rows[0]["cells_mw"]
         print(f"cells in {rows[mode]['mode']} / cells in func = {ratio:.3f}")
     workload = rows[0]["total_mw"]
+    reset = rows[2]["total_mw"]
     print(f"workload {workload:.3f} mW, target {arguments.target_mw:.1f} mW")
+    print(f"core reset held {reset:.3f} mW, bound by the workload")
     if workload > arguments.target_mw:
         fail(f"the workload draws {workload:.3f} mW, above the target of {arguments.target_mw:.1f} mW")
+    # The chip holds the block in reset while it brings up its clocks, so
+    # that state must not set the block's peak.
+    if reset > workload:
+        fail(f"the core reset draws {reset:.3f} mW, above the workload's {workload:.3f} mW")
     print("POWER MODES PASS")
 
 
