@@ -201,7 +201,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift reset-xcheck port-trace clock-report clock-arrival capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity checks
+.PHONY: scan-shift reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -215,6 +215,11 @@ port-trace:
 clock-report: $(CLOCK_DB) views
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
 	  SRAM_LIB=$(SRAM_LIB_FLOW) SRAM_LEF=$(SRAM_LEF_FLOW) $(CLOCK_REPORT_COMMAND) tests/clock_report.tcl
+
+# The cells of a layout by kind, on the final database unless another is named
+CELL_KINDS_DB ?= $(BUILD)/6_final.odb
+cell-kinds:
+	CELL_KINDS_DB=$(CELL_KINDS_DB) $(CLOCK_REPORT_COMMAND) tests/cell_kinds.tcl
 
 clock-arrival: $(CLOCK_DB) views
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
