@@ -192,6 +192,16 @@ $(FINAL_IMAGE): $(FINAL_DEF) flow/final_image.tcl
 	  > $(FLOW_LOGS)/6_final_image.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/6_final_image.log; exit 1; }
 	test -s $@
 
+CLOCK_IMAGE := $(BUILD)/6_clock.png
+
+.PHONY: clock-image
+clock-image: $(CLOCK_IMAGE)
+
+$(CLOCK_IMAGE): $(FINAL_DEF) flow/clock_image.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -exit flow/clock_image.tcl \
+	  > $(FLOW_LOGS)/6_clock_image.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/6_clock_image.log; exit 1; }
+	test -s $@
+
 # ============================================================================
 # GDS
 # ============================================================================
