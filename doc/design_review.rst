@@ -21,7 +21,8 @@ and makes the ECO revision a change of metal alone. Findings H1 to H6 come
 from the review of the release 1.3 plan, which adds a capture mode, times
 the scan enable at sign-off and compares the hand-off views as a chip uses
 them. Findings G1 to G5, on the 100 MHz grade of release 2.0, are in
-section 1.1. Every finding below
+section 1.1, and findings T1 to T5, on the recovery of release 2.1, in
+section 1.2. Every finding below
 was fixed in the Sabha-BF Receive Beamformer Specification or the Sabha-BF
 Interface Specification. The table gives each failing case, its severity,
 the fix, and the test or run that covers it. Each result names the run that
@@ -462,6 +463,108 @@ and ``ci-15`` and ``ci-16`` are the CI runs of the landing that added
        specification's register map
      - written (Sabha-BF Interface Specification, section 6.1, Sabha-BF
        Chip Integration Notes, section 11.1)
+
+1.2 Recovery of the Grade, Release 2.1
+======================================
+
+Findings T1 to T5 come from the review of the release 2.1 plan, which
+recovers power and area on the 100 MHz grade as a drop-in for the same
+chip: the core reset's power at its cause, the placed utilization back into
+the band, and a clock trunk for the grade's clock term, with the testbench
+unchanged. The plan was read against the limits, the reset, clock gate,
+SRAM wrapper and clock tree sections of the Sabha-BF Receive Beamformer
+Specification, the integration notes on power by mode and clock balance,
+the RTL of the gated units, the bench's reset sequences, the floorplan
+check and the figures of release 2.0 (runs full-11 and power-5). Run
+full-12 is the release run of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 18 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - high
+     - The bench asserts ``rst_core_n`` from time zero, and sign-off
+       simulates the netlists from random starts and all ones, so a
+       register takes its asynchronous reset only at a clock edge. A
+       configuration gate shut for the whole reset leaves the
+       configuration registers at their start values, an SRAM gate shut
+       in reset misses the deselecting edge after a reset in mid-access,
+       and a window counted by registers without reset can start shut.
+     - Every register takes its reset in every simulated start, and a
+       selected SRAM is deselected by an edge after the reset. The SRAM
+       select register has no reset, and each datapath and lane gate is
+       opened in reset only while one of its registers with a reset
+       differs from its reset value, which no start can avoid. The
+       configuration gate stays open in reset.
+     - the bench on the RTL and both netlists from every start
+       (sign-off's bench and gatesim checks), the ``core_reset`` and
+       ``job_reset`` runs, the four-state reset check, the wrappers'
+       assertions
+     - passed in ``full-12``: bench 15 of 15 on the RTL, gatesim 22 of 22
+       on both netlists from three random starts and all ones, the
+       four-state reset check, and the ``core_reset`` and ``job_reset``
+       runs; each new assertion was seen to fail on a copy with its gate
+       held open in reset
+   * - T2
+     - high
+     - Idle has all 15 gates shut (58.9 mW at 10 ns), so a reset state
+       no higher than idle needs every gate shut, while the configuration
+       gate serves registers that the first rule keeps clocked.
+     - The target is the workload's power at the same period (85.0 mW at
+       10 ns, 77.8 mW at 12.5 ns), so that the reset sets no peak. What
+       stays above idle is given gate by gate with its reason.
+     - ``make power-modes`` at 10 and 12.5 ns, the reset state's drop
+       scaled from the workload's
+     - met: core reset 62.2 mW against the workload's 83.3 mW at 10 ns,
+       59.5 against 76.5 mW at 12.5 ns (runs power-6 and power-7); 4.6 mW
+       above idle, all from the configuration gate; drop in reset about
+       2.7 mV, an estimate
+   * - T3
+     - high
+     - The chip balances its clock against the block's insertion delay. A
+       trunk that meets the term by a lower insertion moves every port
+       path against neighbours built for release 2.0, which sign-off's
+       port budgets, timed from the block's own tree, do not show.
+     - The insertion moves, and the integration notes give the mean
+       ``clk_core`` arrival at ss, tt and ff of both releases and say
+       that the chip balances its tree to the new models.
+     - the hand-off model comparison, the integration notes' clock
+       section
+     - the insertion moved by 1.6 ns at ss; the models of ``handoff-8``
+       carry it, and the integration notes, section 2, give both
+       releases' arrivals
+   * - T4
+     - medium
+     - The floorplan check measures the utilization on the placed
+       database, after placement repair and before the tree, so sizing
+       after routing and repair after the tree cannot reach the band.
+     - Every step is judged by the placed figure. The levers at placement
+       are synthesis with the floorplan's wire loads and placement
+       repair's margins derived from the limits; sizing after routing is
+       reported against the final figure.
+     - the floorplan check on the placed database in CI and the release
+       run
+     - placed 46.49%, inside the band, 373 um2 below its top, final
+       47.41% (``full-12``)
+   * - T5
+     - medium
+     - With a miss kept in ``signoff/pending``, the clock report and the
+       floorplan check end OPEN, so every own check cannot pass when the
+       plan's fallback is used. The 80 MHz reset figure of 98.9 mW was
+       release 1.3's.
+     - Own checks pass, or end OPEN only on a listed row. The 12.5 ns
+       baseline is measured on release 2.0 with the ``func`` constraints.
+     - the release run's own checks, the baseline of the run record
+     - passed: every own check of both revisions passed in ``full-12``
+       with ``signoff/pending`` empty; the 12.5 ns baseline is run
+       base-21-p125 (reset 98.9 mW, workload 77.8 mW)
 
 -----------------------------
 2 Changes After RTL Freeze

@@ -51,6 +51,26 @@ The ``clk_core`` arrivals at ss spread from 4.41 to 4.77 ns over the
 registers and SRAMs (the clock report of run full-5), within the bounds of
 the Sabha-BF Receive Beamformer Specification, section 8.1.
 
+From release 2.1 ``clk_core`` runs on a trunk of the block's own
+(specification, section 8.2), and its clock arrives earlier. The table
+gives the mean ``clk_core`` arrival at the registers of the base, from
+sign-off's clock check of each release's layout.
+
+==============  ======================  ======================  ==================
+Corner          Release 2.0, base-21    Release 2.1, full-12    Change
+==============  ======================  ======================  ==================
+ss              5.121 ns                3.527 ns                1.594 ns earlier
+tt              2.837 ns                1.974 ns                0.863 ns earlier
+ff              1.888 ns                1.311 ns                0.577 ns earlier
+==============  ======================  ======================  ==================
+
+Release 2.1 drops into a chip built for release 2.0 only once the chip's
+clock tree is balanced again against release 2.1's timing models, which
+carry the new latency. A chip that keeps release 2.0's balance launches and
+captures every port path of the block against neighbours whose clock
+arrives that much later, and the block's port budgets of section 3.2 no
+longer hold there. The ``clk_reg`` tree is unchanged.
+
 The 100 MHz grade of section 11 takes ``clk_core`` at 10 ns and keeps
 ``clk_reg`` at 25 MHz.
 
@@ -322,9 +342,9 @@ SRAM power estimate of section 9.
 
 The block's power at ss (1.60 V, 100 C) is given below for each state that
 the chip can hold it in, with ``clk_core`` at the 100 MHz grade's 10 ns.
-Each figure comes from a simulation of the routed netlist of release 2.0 in
+Each figure comes from a simulation of the routed netlist of release 2.1 in
 that state, whose toggles were summed with the extracted wires of that
-netlist in run power-5 (``make power-modes``). The SRAM column holds the
+netlist in run power-6 (``make power-modes``). The SRAM column holds the
 6 mW a macro that the specification sets for the IR drop plus the power of
 the SRAMs' typical-only view, so the SRAM figures and the totals are
 estimates. Leakage is part of the groups.
@@ -332,29 +352,29 @@ estimates. Leakage is part of the groups.
 =====================  =================================  =====  =====  =====  ==========  =============  =======
 State                  Activity                           Total  SRAMs  Clock  Sequential  Combinational  Leakage
 =====================  =================================  =====  =====  =====  ==========  =============  =======
-Functional workload    bench run ``workload``, at 10 ns   85.0   52.1   9.2    10.2        13.5           0.43
-Idle                   reset released, no traffic,        58.9   48.1   6.0    4.6         0.2            0.43
+Functional workload    bench run ``workload``, at 10 ns   83.3   52.0   7.5    10.2        13.5           0.43
+Idle                   reset released, no traffic,        57.6   48.1   4.7    4.6         0.2            0.42
                        4,000 core cycles
-Core reset held        ``rst_core_n`` low, both clocks,   111.5  70.2   15.3   17.0        9.1            0.42
+Core reset held        ``rst_core_n`` low, both clocks,   62.2   48.1   6.4    7.4         0.2            0.42
                        4,000 core cycles
-Scan shift             20 MHz on both clock pins, random  71.4   52.6   3.4    6.4         9.0            0.44
+Scan shift             20 MHz on both clock pins, random  71.2   52.6   3.0    6.4         9.2            0.44
                        bits in all nine chains,
                        2,000 cycles
 =====================  =================================  =====  =====  =====  ==========  =============  =======
 
 The figures are in mW. Both clocks run at their functional rates except in
-shift. At 10 ns the workload draws 85.0 mW, under the grade's target of
+shift. At 10 ns the workload draws 83.3 mW, under the grade's target of
 94 mW. Sign-off's power check times the same workload at 80 MHz, its power
-mode, at 77.8 mW, and at 10 ns at 84.96 mW (run ir100-1), within 0.03% of
-the simulation here.
+mode, at 76.45 mW.
 
-While ``rst_core_n`` is asserted, the gates of the SRAMs, of the
-configuration registers, of the channelizer's datapath and of the three
-lanes are held open, so that every register sees a reset that is asserted
-from the start. The datapath registers have no reset and keep toggling, so
-the block draws more in reset than in the workload (69.7 mA at 1.60 V). The
-SRAMs' clock energy rises from 4.1 to 22.2 mW and the standard cells from
-32.9 to 41.3 mW.
+The block's peak is the workload. Release 2.0 drew 111.5 mW with the core
+reset held, because the gates of the SRAMs, the configuration registers,
+the channelizer's datapath and the three lanes were held open and the lanes'
+data registers kept toggling. From release 2.1 only the configuration gate
+stays open in reset (Sabha-BF Receive Beamformer Specification, section 8),
+and the block draws 4.6 mW above idle there, the clock of 765 registers that
+the reset holds. A chip that budgets its supply for the block's peak takes
+the workload's 83.3 mW at 10 ns, or 76.5 mW at 80 MHz, for every state.
 
 Leakage alone is listed by corner below, in the idle state and without
 wires. The SRAMs' figure is that of their typical view at every corner.
@@ -367,14 +387,14 @@ tt_025C_1v80    142 uW      142 uW      0.2 uW
 ff_n40C_1v95    142 uW      142 uW      0.5 uW
 ==============  ==========  ==========  ==========
 
-The static drop of section 6 was measured on the workload, at 80 MHz in
-sign-off and at 10 ns in run ir100-1 (0.41%, 6.6 mV on VSS). The SRAMs'
-fixed power enters near the strap ends, while the drop peaks over the lanes
-in the middle of the strip, so it follows the standard cells. In shift these
-draw 0.57 times their workload power. In core reset they draw 1.25 times as
-much, which scales the 10 ns drop to about 8.3 mV (0.52%, an estimate),
-within the block's share of 16 mV. Neither state has been through
-sign-off's IR check.
+The static drop of section 6 was measured on the workload at 80 MHz in
+sign-off (0.38%, 6.0 mV, run full-12). The SRAMs' fixed power enters near the strap ends,
+while the drop peaks over the lanes in the middle of the strip, so it
+follows the standard cells. In core reset these draw 0.449
+times their workload power at 12.5 ns, which scales the drop to about
+2.7 mV (0.17%) (an estimate). Sign-off's IR check takes only a bench run's
+activity, and the bench holds no long reset, so that state has not been
+through it.
 
 --------------------
 8 Scan and Test
@@ -565,15 +585,15 @@ At 10 ns the ``beam_tready`` path leaves far less for the clock term than at
 12.5 ns, so the bounds of the Sabha-BF Receive Beamformer Specification,
 section 8.1, are derived again for the grade.
 
-The ``beam_tready`` path now takes 2.10 ns from the pin to the register,
-0.42 ns of it hold delay, and 0.66 ns of setup, which leaves 1.39 ns of
-the 4.15 ns budget and gives bounds of 0.35 ns of skew and 3.5 ns of
-insertion delay. The tree of both revisions has 0.385 ns and 5.227 ns, so
-the bounds are not met, and the miss is listed as open. The chip's port
+The ``beam_tready`` path takes 2.10 ns from the pin to the register in
+release 2.0, 0.42 ns of it hold delay, and 0.66 ns of setup, which leaves
+1.39 ns of the 4.15 ns budget and a clock term of 0.70 ns. Release 2.0's
+tree missed it (0.908 ns). From release 2.1 the block's own trunk meets it,
+with 0.255 ns of skew and 3.627 ns of insertion delay against
+bounds of 0.30 ns and 4.0 ns, a term of 0.618 ns. The chip's port
 timing does not rest on the bounds: the models carry the block's own
 clock arrival, and sign-off's port budget check with the tree as built
-passes with 0.66 ns. A chip that drives ``beam_tready`` later than 5.5 ns
-after the clock at the block's pins loses that margin first.
+passes. The chip balances its tree to release 2.1's models (section 2).
 
 11.4 Power by Mode
 ==================
@@ -582,6 +602,8 @@ The grade's power target is 94 mW in the workload at ss, which is the
 SRAMs' 48 mW plus the rest of the 85 mW goal scaled by 100/80 (94.25 mW),
 rounded down. The sign-off power mode stays ``func`` at 80 MHz.
 
-Section 7 gives every state at 10 ns. The workload draws 85.0 mW at ss,
-under the target, and its static drop is 0.41% (6.6 mV), within the
-block's share of the 3% limit. The grid needs no change.
+Section 7 gives every state at 10 ns. The workload draws 83.3 mW at ss,
+under the target, and no state draws more. Release 2.0's workload drop at
+10 ns was 0.41% (6.6 mV, run ir100-1), within the block's share of the 3%
+limit, and release 2.1 draws less in every state. The grid needs no
+change.

@@ -533,13 +533,24 @@ Condition                    Gate
 ===========================  ===============================================
 Access in the coming cycle   open
 Access at the last edge      open, and this edge deselects the macro
-Core reset asserted          open, because the reset sets ``select_q``
+Core reset asserted          open for the edge after the last access, then
+                             closed
 ``scan_mode``                open through SCE, with the macro deselected
 Otherwise                    closed
 ===========================  ===============================================
 
 The enable is ``select | select_q``, where ``select`` is the wrapper's
 ``cs & ~test_mode`` and ``select_q`` is ``select`` taken at the last edge.
+``select_q`` has no reset. Every request behind a wrapper's ``cs`` comes
+from registers with a reset on the free core clock, so ``select`` is low
+while the core reset is asserted and ``select_q`` follows one edge later,
+which shuts the gate. A macro that was selected when the reset came gets
+exactly one more edge, and that edge deselects it. In a simulation that
+starts in reset, the request registers clear at the first edge and the
+gate is shut from the third edge at the latest. A reset on ``select_q``
+would either hold the gate open for the whole reset, as it did up to release
+2.0, or stop a selected macro. A second assertion checks that the gate is
+shut one edge after a reset is seen.
 An assertion in the wrapper checks, at every edge of every run, that the
 macro took ``csb0`` high at the last edge before each stop. The bench's
 SRAM model checks the macro's side of the same rule. After every rising
@@ -621,6 +632,45 @@ gate of its own (section 7.1), whose SCE takes ``scan_mode``. The
 configuration gate opens for each register write and is held open while
 the core reset is asserted, so that the registers also see the reset in a
 simulation that starts with it asserted. The FIFO gate opens for each push.
+
+Sign-off's simulations start with the core reset asserted and every
+register at a random value, all ones or all zeros, and a simulated register
+takes its asynchronous reset only at an edge of its own clock. A gate with
+registers with a reset behind it must therefore pass an edge in reset
+whenever one of them differs from its reset value, and only then. The table
+gives each gate's behaviour while ``rst_core_n`` is asserted. In silicon the
+reset clears the registers at once, so the gates that follow them shut at
+once.
+
+==================================  ==============================================================
+Gate                                While the core reset is asserted
+==================================  ==============================================================
+SRAMs                               open for one edge after an access, which deselects the
+                                    macro, then closed (section 7.1)
+Lanes 0, 1 and 2                    open only while one of the lane's 18 registers with a reset
+                                    (reload, first, last and valid stages, result valid) is set,
+                                    which the first edge clears
+Channelizer datapath                open only while one of its 128 registers with a reset (the
+                                    filter's masks, valid, stave and position bits, the
+                                    butterflies' and twiddle's positions and tags) is set
+Configuration and zone registers    open, because its 765 registers all have a reset; the reset
+                                    holds them, so the gate costs clock power only
+Recombiner                          closed, because its enable reads only its own registers
+                                    with a reset and the beam SRAM's read request
+Stave FIFO                          closed, because ``push`` comes from registers with a reset
+==================================  ==============================================================
+
+The lanes' and the datapath's data registers have no reset and hold still
+in reset. Each is loaded again before it reaches a valid result (phase,
+step and curvature at the reload that starts each beam, the accumulator at
+the first word, the filter's and butterflies' words under tags that the
+reset cleared), so a reset in mid-traffic leaves no stale word at the
+ports. Each gate enable is ``rst_n ? enable : |flags``, with the flags
+gathered as one vector for the gate, and assertions in ``rotation_array``
+and ``channelizer`` check at every falling edge in reset that no flag is set
+and the gate is shut. Shutting the configuration gate the same way would
+take a comparison of 765 registers with their reset values, about 250
+cells, for about 5 mW of clock power in reset.
 
 The table gives the flip-flops and SRAMs behind each gate and the share of
 core clock edges that each gate passes in the ``workload`` run, from
@@ -711,20 +761,28 @@ and the register's setup is 0.66 ns. The budget is derived in the same way.
   S <= 0.35 ns,  L <= 3.5 ns
 
 The hold delay on the path shows that the reason for the half still holds.
-The table gives the bounds of both grades and the tree of release 2.0 (run
-full-11). The 100 MHz bounds are not met: the tree reaches 2.8 mm from the
-north-centre clock pin to the ends of the strip, and its latency stayed at
-5.2 ns or more in three attempts (run speed-1, section 4). The miss is
-listed in ``signoff/pending``. Sign-off's port budget check, which times the
-path with the tree as built, passes in ``func100`` with 0.66 ns.
+The term, not its split, is what the path needs. In release 2.0 it was
+split equally, 0.35 ns of skew and 3.5 ns of insertion, and the tree built
+by the tree builder from the north-centre clock pin missed both (0.385 and
+5.227 ns in run full-11). From release 2.1 the tree is built on a trunk of
+the block's own (section 8.2), whose buffers to the far ends of the strip
+take about 3.5 ns at ss before the leaves, so insertion gets 4.0 ns and
+skew the remaining 0.30 ns.
 
-==================================  ==========  ==========  ====================
-Quantity                            80 MHz      100 MHz     Release 2.0, full-11
-==================================  ==========  ==========  ====================
-``clk_core`` skew ``S``             0.65 ns     0.35 ns     0.385 ns
-``clk_core`` insertion delay ``L``  6.5 ns      3.5 ns      5.227 ns
-Clock term ``S + 0.1 L``            1.30 ns     0.70 ns     0.908 ns
-==================================  ==========  ==========  ====================
+.. code-block:: text
+
+  S <= 0.30 ns,  L <= 4.0 ns,  S + 0.1 L <= 0.70 ns
+
+``make clock-report`` checks the skew, the insertion and the term of both
+grades. The table gives the bounds and the trees of releases 2.0 and 2.1.
+
+==================================  ==========  ==========  ====================  ====================
+Quantity                            80 MHz      100 MHz     Release 2.0, full-11  Release 2.1, full-12
+==================================  ==========  ==========  ====================  ====================
+``clk_core`` skew ``S``             0.65 ns     0.30 ns     0.385 ns              0.255 ns
+``clk_core`` insertion delay ``L``  6.5 ns      4.0 ns      5.227 ns              3.627 ns
+Clock term ``S + 0.1 L``            1.30 ns     0.70 ns     0.908 ns              0.618 ns
+==================================  ==========  ==========  ====================  ====================
 
 ==================================  ==========  ====================  ====================
 Quantity                            Bound       Release 1.0, full-4   Release 1.1, full-5
@@ -733,6 +791,52 @@ Quantity                            Bound       Release 1.0, full-4   Release 1.
 ``clk_core`` insertion delay ``L``  6.5 ns      5.11 ns               4.77 ns
 Clock term ``S + 0.1 L``            1.30 ns     0.82 ns               0.84 ns
 ==================================  ==========  ====================  ====================
+
+8.2 Clock Tree Structure
+========================
+
+From release 2.1 ``clk_core`` runs on a trunk of the block's own, and the
+tree builder builds only ``clk_reg``'s tree. A root ``clkbuf_16`` stands
+below the north-centre clock pin and drives down to the core's centre line.
+From there a binary H-tree of ``clkbuf_16`` runs along the strip to eight
+taps, 692.9 um apart, with branches of 1,386, 693 and 346 um on met3 and
+met4. Every path from the root to a tap has the same wire length and the
+same cells.
+
+The buffer spacing follows from the wire and the buffer at ss. With the
+flow's met3 figures of 0.232 ohm/um and 0.162 fF/um, and ``clkbuf_16``'s
+0.19 ns intrinsic delay and 1.09 ns/pF load slope, the repeater spacing of
+least delay is about 3.2 mm, longer than the half strip of 2.78 mm, so delay
+does not set the spacing. The slew does: with a slope of 1.40 ns/pF, the
+next buffer's input stays within about 0.35 ns only while the wire's
+capacitance is at most 0.21 pF, or about 1.3 mm of met3. The first branch of
+1,386 um is at that limit, and the halving branches give the eight taps.
+
+Each clock gate stands at the tap nearest the middle of its sinks. The
+ungated sinks near each tap hang on a buffer at the tap in place of a gate,
+which gives 23 slots. The channelizer's datapath gate, whose sinks span
+2.1 mm, hangs two trunk levels higher on the west branch. Below each slot a
+driver, ribs of at most eight leaves and 500 um, and leaves of at most 20
+sinks and 150 um are placed by bisection. Every sink then has the same
+cells above it: root, three trunk levels, slot, driver, rib and leaf.
+
+The tree is balanced twice by sizing its buffers, from the kit's clock
+buffers and clock delay cells. The first balance follows the build, on
+global routes. The second follows timing repair, on a trial route of the
+repaired placement with extracted wires, because global routes taken before
+repair missed the routed tree by up to 0.15 ns at a slot. Hold is repaired
+once more after it. The tree's cells and nets are then marked so that later
+repair and the ECO leave them unchanged.
+
+The table gives the tree of the routed base of each release.
+
+==================================  ====================  ====================
+Quantity                            Release 2.0, base-21  Release 2.1, full-12
+==================================  ====================  ====================
+Buffers and gates on ``clk_core``   1,269 and 15          512 and 15
+Stages from the pin to a register   16 to 17              8, and 9 where a delay cell pads a slot
+Mean arrival at ss, tt and ff       5.121, 2.837, 1.888   3.527, 1.974, 1.311
+==================================  ====================  ====================
 
 ---------------
 9 Floorplan
@@ -779,14 +883,36 @@ Run trial-sp-1, placer's buffers kept       2,772,944 um2   46.56%
 Run trial-sp-2, buffers left to repair      2,757,194 um2   46.29%
 Release 1.2, run full-8                     2,758,181 um2   46.31%      47.07%
 Release 2.0, run full-11, built for 10 ns   2,774,404 um2   46.58%      47.39%
+Release 2.1, run full-12                    2,769,117 um2   46.49%      47.41%
 ==========================================  ==============  ==========  ==========
 
-Release 2.0 is placed above the band. Synthesis for 10 ns adds about
+Release 2.0 was placed above the band. Synthesis for 10 ns added about
 13,600 um2 of logic over the 12.5 ns netlist, and the shortened
 ``beam_tready`` path and the registers that keep the ECO provision's slack
-add about 3,700 um2. Synthesis at its highest effort, synthesis for area
+added about 3,700 um2. Synthesis at its highest effort, synthesis for area
 and area recovery at placement did not bring the figure into the band (run
-speed-1, section 4), and the miss is listed in ``signoff/pending``.
+speed-1, section 4).
+
+Release 2.1 is placed inside the band by two changes at placement. Synthesis
+reads the floorplan of a first netlist (die, rows, pins and SRAM places,
+which the frozen outline fixes), so that its wire loads are those of the
+strip, and the lanes and the filter come out about 5,000 um2 smaller for the
+same slack. Placement repair's margins are derived from the limits. The
+units that keep slack at 10 ns were already at their area-only size, so
+synthesizing them to their own period gains nothing. Sizing down on the
+routed paths with more than 1 ns of slack moves only the final figure.
+
+Placement repair works on estimated wires, and its slew margin covers what
+extraction adds. On the 22,138 nets that are the same in the placed and the
+routed base of release 2.0, the routed slew was at most 1.071 times the
+estimate on nets estimated above 0.45 ns. A 10% margin holds the estimate
+to 0.675 ns, and 1.071 x 0.675 = 0.723 ns stays below the 0.75 ns limit. The
+capacitance margin is 0: over every output pin of the ss library, the load
+at which the output slew reaches 0.75 ns is at most 0.571 of the pin's
+maximum capacitance, so a net that meets the slew limit cannot reach the
+capacitance limit. The only fan-out limit, 4 on the SRAM outputs, is far
+from the one register that each output drives. The repair after the tree
+and after routing keeps its 20% margins.
 
 The two trials used the first spare plan of 4,080 um2, and release 1.2 the
 final one of 5,477 um2. The recovery takes no buffer or size from the lanes'
@@ -1153,24 +1279,24 @@ Release 2.0 holds the provision in the 100 MHz mode, ``func100``, and
 ``make eco-provision`` times it there. At 10 ns the decision into
 ``crossing_seen`` kept only 0.67 ns (run l1), so the sequencer now registers
 the next count, the zone above and the preparation step one cycle ahead
-(section 5.3). The table gives the routed base of release 2.0.
+(section 5.3). The table gives the routed bases of releases 2.0 and 2.1.
 
-============================  ========================  ==============================
-Item                          Requirement               Release 2.0, run full-11
-============================  ========================  ==============================
-Density window                registers grown by 20 um  x 3,234.0 to 3,513.2 um,
-                                                        y 736.2 to 904.0 um
-Placement density             below 60%                 58.7%, with the ECO group
-Setup slack, held registers   at least 1 ns, 10 ns      2.52 ns, into ``crossing_seen``
-Setup slack, ``beam_u_base``  reported only             0.71 ns, from ``beam_u``
-Clock leaf                    fewer than 16 sinks,      ``clkbuf_leaf_246_clk_core``,
-                              in the window             6 sinks, 26.9 um from
-                                                        ``ping_seen`` and
-                                                        ``crossing_seen``
-============================  ========================  ==============================
+============================  ========================  ================================  ================================
+Item                          Requirement               Release 2.0, run full-11          Release 2.1, run full-12
+============================  ========================  ================================  ================================
+Density window                registers grown by 20 um  x 3,234.0 to 3,513.2 um,          x 3,031.2 to 3,338.4 um,
+                                                        y 736.2 to 904.0 um               y 703.5 to 914.9 um
+Placement density             below 60%                 58.7%, with the ECO group         53.1%, with the ECO group
+Setup slack, held registers   at least 1 ns, 10 ns      2.52 ns, into ``crossing_seen``   2.84 ns, into ``crossing_seen``
+Setup slack, ``beam_u_base``  reported only             0.71 ns, from ``beam_u``          1.02 ns, from ``beam_u``
+Clock leaf                    fewer than 16 sinks,      ``clkbuf_leaf_246_clk_core``,     ``clkslot_18_leaf_16``,
+                              in the window             6 sinks, 26.9 um from             10 sinks, 101.8 um from
+                                                        ``ping_seen`` and                 ``ping_seen`` and
+                                                        ``crossing_seen``                 ``crossing_seen``
+============================  ========================  ================================  ================================
 
-The ECO group takes about 2,500 um2 of the window, which leaves the density
-close to its limit. With spares in place a metal-only ECO needs no room in
+The ECO group takes about 2,500 um2 of the window. In release 2.0 this left
+the density close to its limit; release 2.1's placement leaves it at 53.1%. With spares in place a metal-only ECO needs no room in
 the window, and the limit is kept for a later ECO that adds cells.
 
 13.1 Spare Cells

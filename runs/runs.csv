@@ -91,3 +91,26 @@ ci-16,CI (.ci/run with an empty home folder) on a clean checkout of b3061fd,3,,,
 handoff-7,hand-off views of both revisions of release 2.0 with the grade's models and their checks (b3061fd build),3,,,,,,,,,speed_1.rst
 full-11,both revisions from a clean checkout of b3061fd with --release (make signoff),3,40160,5867,485476,0.442,0.000,0.128,,0,speed_1.rst
 checks-11,the base's own checks from the spare report on in the full-11 clone at 01f9e00,3,,,,,,,,,speed_1.rst
+base-21,release 2.0 rebuilt at edcdd0e (build inputs of 01f9e00) with sign-off's parasitics and power checks alone; clock arrival and cells by kind,3,40160,5867,485476,,,,,0,recovery_1.rst
+base-21-p100,power by state at 10 ns on the routed base of run base-21 (make power-modes),3,,,,,,,,,recovery_1.rst
+base-21-p125,power by state at 12.5 ns with the func constraints on the routed base of run base-21 (make power-modes),3,,,,,,,,,recovery_1.rst
+area-1,placement repair margins of 10% for slew and 0 for capacitance on release 2.0's RTL,3,40160,5867,,,,,,0,recovery_1.rst
+area-2,area-1 with synthesis reading the floorplan of a first netlist; sign-off slack and electrical with --only,3,,5867,,0.711,0.000,0.129,,0,recovery_1.rst
+area-3,area-2 with cells sized down on routed paths with more than 1 ns of slack; sign-off slack and electrical with --only,3,,5867,,0.771,0.000,0.123,,0,recovery_1.rst
+area-4,area-3 with the sequencer's flops at twice the drive after routing; both revisions' slack and electrical with --only,3,,5867,,0.695,0.000,0.127,,0,recovery_1.rst
+reset-1,core reset gates in their first form (flags ORed in each submodule); sign-off bench coverage and mutants with --only: mutants 24 of 30,3,,5867,,,,,,,recovery_1.rst
+reset-2,core reset gates with one flag vector a gate; bench coverage and mutants with --only: 27 of 30 and 18 of 20,3,,5867,,,,,,,recovery_1.rst
+reset-3,core reset gates with the enables as selects by the reset; bench coverage mutants and gatesim with --only; power by state at 10 and 12.5 ns,3,40071,5867,,0.638,0.000,0.108,,0,recovery_1.rst
+trunk-3,own clock trunk and leaves balanced on placement estimates (release 2.0 placement),3,,,,,,,,0,recovery_1.rst
+trunk-5,own clock trunk balanced on global routes,3,,,,,,,,0,recovery_1.rst
+trunk-7,own clock trunk balanced again after repair on a trial route; sign-off clocks failed on slew,3,,,,,,,,0,recovery_1.rst
+trunk-9,own clock trunk with small leaf clusters spanning twice as far; sign-off clocks slack and electrical with --only,3,,,,0.444,0.000,0.104,,0,recovery_1.rst
+integ-1,the three changes together; sign-off parasitics slack electrical clocks and power with --only; power by state at 10 ns,3,,5867,,0.643,0.000,0.135,,0,recovery_1.rst
+rec-base,sign-off of the base with --record and --only (bench size placement routing power slack constrained exceptions),3,39956,5867,487177,0.603,0.000,0.136,,0,recovery_1.rst
+rec-eco,sign-off of the ECO revision with --record and --only (the same and frozen and goals),3,39831,5867,487177,0.601,0.000,0.137,,0,recovery_1.rst
+kinds-21,cells by kind on the placed and final base built from the release's inputs (make cell-kinds),3,,,,,,,,,recovery_1.rst
+power-6,power by state at 10 ns on the routed base of the release's inputs with the parasitics of run rec-base (make power-modes),3,,,,,,,,,recovery_1.rst
+power-7,power by state at 12.5 ns with the func constraints on the same base (make power-modes),3,,,,,,,,,recovery_1.rst
+handoff-8,hand-off views of both revisions of release 2.1 and their checks (build of the release's inputs),3,,,,,,,,,recovery_1.rst
+ci-17,CI (.ci/run with an empty home folder) on a clean checkout of 0365610,3,,,,,,,,,recovery_1.rst
+full-12,both revisions from a clean checkout of f9849f4 with --release (make signoff),3,39956,5867,487177,0.603,0.000,0.136,,0,recovery_1.rst
