@@ -75,6 +75,46 @@ West    channelizer request address, x = 53 um    16 buffers   5.129 ns
 East    recombiner output register, x = 5,238 um  16 buffers   5.019 ns
 ======  ========================================  ===========  ==========
 
+The stages, with each buffer's x place in um and its output's arrival at
+ss:
+
+.. code-block:: text
+
+  west end
+    clkbuf_0_clk_core            clkbuf_16   x  2701.6   0.381 ns
+    clkbuf_1_0_0_clk_core        clkbuf_8    x  2601.8   0.691 ns
+    clkbuf_2_0_0_clk_core        clkbuf_16   x  2447.2   1.041 ns
+    clkbuf_3_0_0_clk_core        clkbuf_4    x  2094.4   1.419 ns
+    clkbuf_4_0_0_clk_core        clkbuf_16   x  2029.5   1.776 ns
+    clkbuf_5_0_0_clk_core        clkbuf_4    x  1552.5   2.060 ns
+    clkbuf_6_0_0_clk_core        clkbuf_8    x  1550.7   2.405 ns
+    clkbuf_7_0_0_clk_core        clkbuf_16   x  1201.5   2.789 ns
+    clkbuf_8_0_0_clk_core        clkbuf_16   x   736.9   3.042 ns
+    clkbuf_9_0_0_clk_core        clkbuf_4    x   736.5   3.275 ns
+    clkbuf_10_0_0_clk_core       clkbuf_8    x   750.3   3.618 ns
+    clkbuf_11_0_0_clk_core       clkbuf_16   x   548.8   3.957 ns
+    clkbuf_12_0_0_clk_core       clkbuf_4    x   165.6   4.234 ns
+    clkbuf_13_1__f_clk_core      clkbuf_8    x   162.4   4.535 ns
+    clkbuf_leaf_10_clk_core      clkbuf_16   x    69.9   4.859 ns
+    clkbuf_leaf_52_clk_core      clkbuf_4    x    53.4   5.128 ns
+  east end
+    clkbuf_0_clk_core            clkbuf_16   x  2701.6   0.381 ns
+    clkbuf_1_0_0_clk_core        clkbuf_8    x  2601.8   0.691 ns
+    clkbuf_2_0_0_clk_core        clkbuf_16   x  2447.2   1.041 ns
+    clkbuf_3_1_0_clk_core        clkbuf_16   x  2332.2   1.363 ns
+    clkbuf_4_1_0_clk_core        clkbuf_16   x  2747.1   1.722 ns
+    clkbuf_5_2_0_clk_core        clkbuf_16   x  3298.7   2.125 ns
+    clkbuf_6_4_0_clk_core        clkbuf_16   x  3651.9   2.408 ns
+    clkbuf_7_6_0_clk_core        clkbuf_16   x  3594.4   2.695 ns
+    clkbuf_8_8_0_clk_core        clkbuf_16   x  4057.7   3.035 ns
+    clkbuf_9_10_0_clk_core       clkbuf_16   x  4523.2   3.355 ns
+    clkbuf_10_13__f_clk_core     clkbuf_4    x  4897.2   3.618 ns
+    clkbuf_11_15_0_clk_core      clkbuf_4    x  4901.3   3.829 ns
+    clkbuf_12_18_0_clk_core      clkbuf_4    x  4906.4   4.041 ns
+    clkbuf_13_19_0_clk_core      clkbuf_8    x  4913.7   4.360 ns
+    clkbuf_14_19__f_clk_core     clkbuf_16   x  5169.0   4.703 ns
+    clkbuf_leaf_86_clk_core      clkbuf_4    x  5237.6   5.019 ns
+
 2. Core reset power
 ===================
 
@@ -231,6 +271,29 @@ utilization                     46.58%                47.39%                46.4
 
 Each cell gives cells / area in um2.
 
+By unit, the baseline's standard cells come out as below (a scratch count on
+the databases of run base-21 that assigns each gate to the unit it drives,
+not a committed script). The units with the least slack at 10 ns gain most
+from synthesis to the final layout.
+
+==========================  ==========  ==========  ==========
+Unit, um2                   Synthesis   Placed      Final
+==========================  ==========  ==========  ==========
+Rotation lanes, 3           137,599     154,442     170,844
+Channelizer FFT             58,933      67,423      73,252
+Channelizer filter          48,739      53,817      62,050
+Register file               33,147      40,905      44,351
+Focus sequencer             29,168      34,243      37,751
+Stave ingress               25,177      32,029      34,121
+Channelizer control         13,747      18,279      21,887
+Recombiner                  11,770      14,684      16,226
+Beam buffer                 4,903       7,954       9,472
+Snapshot buffer             3,277       4,902       5,866
+Register port               2,653       3,643       4,145
+Spares                                  5,122       5,189
+All standard cells          369,213     437,623     485,476
+==========================  ==========  ==========  ==========
+
 Areas are in um2. In release 2.0, placement repair's buffers split by
 cause as follows (a scratch count on a copy of the placement stopped before
 its repair, not a committed script):
@@ -318,6 +381,51 @@ before repair missed by up to 0.15 ns at a slot, so the final balance runs
 on a trial route of the repaired placement. The double width and spacing
 pushed the router onto lower layers and detours, 700 against 420 ohm on the
 first branch.
+
+=========================================  =====================  =====================
+Figure                                     Release 2.0            Release 2.1
+=========================================  =====================  =====================
+Skew, insertion and term                   0.385, 5.227, 0.908    0.255, 3.627, 0.618
+Buffers and gates on ``clk_core``          1,269 and 15           512 and 15
+Clock power in the workload at 10 ns       9.22 of 84.99 mW       7.53 of 83.31 mW
+``beam_tready`` setup, ``func100`` at ss   +0.662 ns (full-11)    +0.603 ns (full-12)
+=========================================  =====================  =====================
+
+``make clock-arrival`` on the build of the release's inputs, with the
+parasitics of run rec-base (run arrival-21), gives the trunk's stages to the
+sinks furthest west and east. The east trunk is faster, and the slot there
+takes three pad buffers to match the west.
+
+.. code-block:: text
+
+  west end
+    clktrunk_root                clkbuf_16        x  2579.2   0.419 ns
+    clktrunk_0_0                 clkbuf_16        x  2773.8   0.987 ns
+    clktrunk_1_0                 clkbuf_16        x  1391.5   1.575 ns
+    clktrunk_2_0                 clkbuf_16        x   700.6   1.964 ns
+    clkslot_21_twin              clkbuf_1         x   349.1   2.166 ns
+    clkslot_21_drive_pad_1       clkdlybuf4s18_2  x   344.1   2.526 ns
+    clkslot_21_drive             clkbuf_16        x   348.2   2.792 ns
+    clkslot_21_rib_0             clkbuf_16        x   169.7   3.184 ns
+    clkslot_21_leaf_0            clkbuf_16        x    56.1   3.558 ns
+  east end
+    clktrunk_root                clkbuf_16        x  2579.2   0.419 ns
+    clktrunk_0_1                 clkbuf_16        x  2783.0   0.920 ns
+    clktrunk_1_3                 clkbuf_16        x  4167.6   1.409 ns
+    clktrunk_2_7                 clkbuf_16        x  4856.2   1.748 ns
+    clkslot_17_twin              clkbuf_16        x  5203.1   1.980 ns
+    clkslot_17_drive_pad_1       clkbuf_16        x  5193.4   2.179 ns
+    clkslot_17_drive_pad_2       clkbuf_16        x  5199.4   2.381 ns
+    clkslot_17_drive_pad_3       clkbuf_16        x  5189.7   2.581 ns
+    clkslot_17_drive             clkbuf_16        x  5202.6   2.836 ns
+    clkslot_17_rib_1             clkbuf_8         x  5166.3   3.196 ns
+    clkslot_17_leaf_9            clkbuf_16        x  5217.3   3.537 ns
+
+Skew, insertion and term are in ns, from ``make clock-report``. The
+``beam_tready`` path is now the worst of the base in ``func100``: it lost
+59 ps against release 2.0 while the clock term fell by 0.29 ns. Its port
+budget counts from the mean arrival at the registers, which the trunk
+moved; the path was not traced further.
 
 The term is met by a lower insertion, so the block's clock now arrives
 about 1.6 ns earlier at ss (integration notes, section 2), and the chip

@@ -76,7 +76,7 @@ cts-1,clock tree with clkbuf_8 and clkbuf_16 only and 400 um between buffers on 
 cts-2,clock tree with clock gate copies on run l5's placement,3,40162,5867,,0.125,,0.150,,,speed_1.rst
 l7,highest-effort synthesis with scan_mode held in the flow and clock gate copies,3,38132,5867,438558,0.374,0.000,0.113,138,0,speed_1.rst
 area-goal-1,synthesis for area at 10 ns through placement,3,39854,5867,,,,,,,speed_1.rst
-area-recover-1,area recovery on paths with slack at placement (laypnr repair_timing -recover_power) on run l7,3,38132,5867,438558,-0.331,-2.649,,,,speed_1.rst
+area-recover-1,area recovery on paths with slack at placement (repair_timing -recover_power) on run l7,3,38132,5867,438558,-0.331,-2.649,,,,speed_1.rst
 l8,synthesis at medium effort with scan_mode held and clock gate copies; sign-off slew failed,3,40168,5867,437767,0.196,0.000,0.121,269,0,speed_1.rst
 l9,as l8 without clock gate copies; sign-off slew failed on the unbuffered scan_mode net,3,40168,5867,437767,0.452,0.000,0.107,264,0,speed_1.rst
 l10,scan_mode free in the flow with its paths bounded by one shift period; the ECO ran out of spares of two kinds,3,40168,5867,438011,0.547,0.000,0.133,174,0,speed_1.rst
@@ -114,3 +114,4 @@ power-7,power by state at 12.5 ns with the func constraints on the same base (ma
 handoff-8,hand-off views of both revisions of release 2.1 and their checks (build of the release's inputs),3,,,,,,,,,recovery_1.rst
 ci-17,CI (.ci/run with an empty home folder) on a clean checkout of 0365610,3,,,,,,,,,recovery_1.rst
 full-12,both revisions from a clean checkout of f9849f4 with --release (make signoff),3,39956,5867,487177,0.603,0.000,0.136,,0,recovery_1.rst
+arrival-21,clk_core stage by stage on the build of the release inputs with the parasitics of run rec-base (make clock-arrival),3,,,,,,,,,recovery_1.rst
