@@ -500,8 +500,8 @@ report. ``signoff/pending`` is empty.
   CLOCK REPORT PASS
   check_floorplan: PASS (0 failed)
 
-CI (``.ci/run`` with an empty home folder) passed on a clean checkout of
-0365610 in 15.5 min (run ci-17).
+CI (``.ci/run`` with an empty home folder) passed on clean checkouts of
+0365610 in 15.5 min (run ci-17) and of c7605e9 in 18 min (run ci-18).
 
 7. What was not done
 ====================

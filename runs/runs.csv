@@ -115,3 +115,4 @@ handoff-8,hand-off views of both revisions of release 2.1 and their checks (buil
 ci-17,CI (.ci/run with an empty home folder) on a clean checkout of 0365610,3,,,,,,,,,recovery_1.rst
 full-12,both revisions from a clean checkout of f9849f4 with --release (make signoff),3,39956,5867,487177,0.603,0.000,0.136,,0,recovery_1.rst
 arrival-21,clk_core stage by stage on the build of the release inputs with the parasitics of run rec-base (make clock-arrival),3,,,,,,,,,recovery_1.rst
+ci-18,CI (.ci/run with an empty home folder) on a clean checkout of c7605e9,3,,,,,,,,,recovery_1.rst

@@ -21,7 +21,7 @@ sequencer in the middle.
 
 ## Status
 
-**Release 2.1: power and area recovery of the 100 MHz grade, signed off with no listed miss.** Release 2.1 is commit f9849f4; the commits after it change only documents, run records, the pictures and two report targets (`make cell-kinds`, `make clock-image`) that build nothing the release uses. One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit (run `full-12`, 80 min) gave SIGNOFF PASS for `sabha_bf` (30 checks) and `sabha_bf-eco` (31 checks) in `func`, `func100`, `shift` and `capture`, and every own check of both revisions passed in the same run. `make handoff handoff-check` rebuilt and checked the views of both revisions on layouts equal to those of the release run (run `handoff-8`). CI passed on a clean checkout of 0365610 (run `ci-17`, 15.5 min). `signoff/pending` is empty.
+**Release 2.1: power and area recovery of the 100 MHz grade, signed off with no listed miss.** Release 2.1 is commit f9849f4; the commits after it change only documents, run records, the pictures and two report targets (`make cell-kinds`, `make clock-image`) that build nothing the release uses. One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit (run `full-12`, 80 min) gave SIGNOFF PASS for `sabha_bf` (30 checks) and `sabha_bf-eco` (31 checks) in `func`, `func100`, `shift` and `capture`, and every own check of both revisions passed in the same run. `make handoff handoff-check` rebuilt and checked the views of both revisions on layouts equal to those of the release run (run `handoff-8`). CI passed on clean checkouts of 0365610 (run `ci-17`, 15.5 min) and c7605e9 (run `ci-18`, 18 min). `signoff/pending` is empty.
 
 Release 2.1 is a drop-in for the chip of release 2.0 once the chip's clock tree reads the new timing models: the die, core, pins, pin order, strap ends, SRAM places, port budgets and modes are unchanged, but `clk_core` now arrives about 1.6 ns earlier at ss, because the block's clock runs on a trunk of its own (integration notes, section 2). It brings three changes, each recorded in `runs/recovery_1.rst`:
 
