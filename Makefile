@@ -201,10 +201,14 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity checks
+.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
+
+# Lane 1's gate with its test enable inverted must break the shift
+scan-gate-inverted: $(SCAN_NETLIST)
+	tests/scan_gate_inverted.sh $(SCAN_NETLIST)
 
 reset-xcheck:
 	tests/reset_xcheck.sh
@@ -305,7 +309,7 @@ power-report:
 bank-activity:
 	tests/bank_activity.sh
 
-checks: scan-shift reset-xcheck port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report \
+checks: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report \
         bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed
 
 # ============================================================================
