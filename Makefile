@@ -201,7 +201,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity checks
+.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity toggle-coverage checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -309,8 +309,12 @@ power-report:
 bank-activity:
 	tests/bank_activity.sh
 
+# Toggle coverage of the RTL by module over every bench run
+toggle-coverage:
+	tests/toggle_coverage.sh
+
 checks: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report \
-        bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed
+        bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed toggle-coverage
 
 # ============================================================================
 # Checks of the 100 MHz grade
