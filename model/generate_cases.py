@@ -466,6 +466,59 @@ def scan_mode_case():
     return case
 
 
+def settings_case():
+    # Every setting takes random bits over its whole width, so that no bit of a phase, curvature or
+    # count stays at zero. All sixteen boundaries are written but ZONE_COUNT is 12, so the last zone
+    # must hold while the count passes the boundaries above it. A ping meets the crossing into zone 6.
+    generator = np.random.default_rng(8)
+
+    def signed24():
+        return int(generator.integers(-(1 << 23), 1 << 23))
+
+    snapshots = 20
+    zone_count = 12
+    ping_snapshot = 5
+    curvatures = [signed24() for _ in range(16)]
+    writes = [
+        write(0, BEAM_START, signed24()),
+        write(0, BEAM_SPACING, signed24()),
+        write(0, CARRIER, int(generator.integers(8, 256))),
+        write(0, FAN_MAP0, int(generator.integers(0, 1 << 32))),
+        write(0, FAN_MAP1, int(generator.integers(0, 1 << 32))),
+        write(0, ZONE_COUNT, zone_count),
+    ]
+    writes += [write(0, ZONE_BOUNDARY + zone, zone) for zone in range(1, 16)]
+    writes += [write(0, ZONE_CURV + zone, curvature) for zone, curvature in enumerate(curvatures)]
+    writes += [write(ping_snapshot, PING, 1)]
+
+    targets = [
+        Target(0.30, 0.20, 400, duration=900e-6),
+        Target(0.55, -0.45, 300, duration=900e-6),
+    ]
+    sample_i, sample_q = echo_record(snapshots * INSTANTS_PER_SNAPSHOT, targets, 32, 200e-6, 200.0, 8)
+    case = Case("settings", "rated",
+                f"Random settings over their whole width, ZONE_COUNT {zone_count} with all sixteen "
+                f"boundaries written, and a ping before snapshot {ping_snapshot} that meets the crossing "
+                f"into zone {ping_snapshot + 1}. The last zone holds for three snapshots.",
+                {"a": Segment(stave_words(sample_i, sample_q), writes)}, eco=True)
+    run_case(case)
+
+    base = case.runs["a"].snapshots
+    eco = case.runs["eco"].snapshots
+    zones = [record["range"] >> 16 for record in base]
+    if zones[-4:] != [zone_count - 1] * 4 or max(zones) != zone_count - 1:
+        raise GenerationError(f"zones after each snapshot {zones}, expected the last four at {zone_count - 1}")
+    differing = [n for n in range(snapshots) if base[n]["output"] != eco[n]["output"]]
+    if differing != [ping_snapshot]:
+        raise GenerationError(f"base and ECO differ in snapshots {differing}, expected only {ping_snapshot}")
+    case.keys["settings"] = " ".join(f"{address:04x}={value:08x}" for _, address, value in writes[:5])
+    case.keys["curvature_base"] = " ".join(str(record["settings"]["curvature"]) for record in base)
+    case.keys["curvature_eco"] = " ".join(str(record["settings"]["curvature"]) for record in eco)
+    case.keys["zone_after"] = " ".join(str(zone) for zone in zones)
+    case.keys["eco_difference"] = f"expected_eco.txt differs from expected_a.txt in snapshot {ping_snapshot} only."
+    return case
+
+
 CASE_BUILDERS = {
     "basic": basic_case,
     "fullscale": fullscale_case,
@@ -474,6 +527,7 @@ CASE_BUILDERS = {
     "order": order_case,
     "core_reset": core_reset_case,
     "scan_mode": scan_mode_case,
+    "settings": settings_case,
 }
 
 
