@@ -519,6 +519,94 @@ def settings_case():
     return case
 
 
+def early_words(early, reference):
+    return sum(a != b for x, y in zip(early.snapshots, reference.snapshots) for a, b in zip(x["output"], y["output"]))
+
+
+def stress_case():
+    # Every branch-0 sample is at full scale, alternates in sign across the staves and turns over
+    # every four frames, so a history word overwritten by the next frame before its job has read it
+    # changes the snapshot by the largest step that branch 0's small tap allows. The stave order error comes in the second instant of
+    # snapshot 5, while the saturated input keeps the FIFO full behind the jobs of instant 80.
+    targets = [
+        Target(0.30, sine_of(6, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 900, duration=900e-6),
+        Target(0.32, sine_of(24, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 900, duration=900e-6),
+    ]
+    snapshots = 8
+    error_instant = 5 * INSTANTS_PER_SNAPSHOT + 1
+    lost_stave = 4
+    sample_i, sample_q = echo_record((snapshots + 1) * INSTANTS_PER_SNAPSHOT, targets, 32, 200e-6, 40.0, 8)
+    for instant in range(0, sample_i.shape[0], INSTANTS_PER_SNAPSHOT):
+        level = np.where(np.arange(model.STAVES) % 2 == 0, 2047, -2048)
+        if (instant // INSTANTS_PER_SNAPSHOT) % 8 >= 4:
+            level = -1 - level
+        sample_i[instant, :] = level
+        sample_q[instant, :] = -1 - level
+
+    words = stave_words(sample_i, sample_q)
+    by_instant = [words[n * model.STAVES:(n + 1) * model.STAVES] for n in range(sample_i.shape[0])]
+    by_instant[error_instant] = [w for w in by_instant[error_instant] if w[0] != lost_stave]
+    stream = [w for instant in by_instant for w in instant]
+
+    # End the input with the word that completes the last snapshot
+    probe = model.SabhaBF()
+    for length, word in enumerate(stream, 1):
+        if probe.push(*word) and len(probe.snapshots) == snapshots:
+            break
+    stream = stream[:length]
+
+    case = Case("stress", "saturate",
+                f"Two strong chirp echoes, with every branch-0 sample at full scale, alternating in sign "
+                f"across the staves and of opposite sign four frames apart. Stave {lost_stave} of input "
+                f"instant {error_instant} is lost.",
+                {"a": Segment(stream, [])}, eco=True)
+    run_case(case)
+    run_a = case.runs["a"]
+    if run_a.ingress.order_errors != 1 or len(run_a.snapshots) != snapshots:
+        raise GenerationError("the stress input must hold one order error and whole snapshots")
+    if any(count for count in run_a.clamps.values()):
+        raise GenerationError(f"the stress input saturates: {clamp_summary(run_a.clamps)}")
+    if model.output_words(case.runs["eco"]) != model.output_words(run_a):
+        raise GenerationError("the stress case holds no zone crossing, so both revisions must agree")
+    # A branch-0 word of staves 8 to 15 and 24 to 31 written one frame early, as when a write is
+    # granted on the pending bit of the stave eight apart, must change every snapshot that has
+    # four frames of history.
+    next_branch0 = {(instant // INSTANTS_PER_SNAPSHOT, stave): (int(sample_i[instant, stave]),
+                                                                 int(sample_q[instant, stave]))
+                    for instant in range(0, sample_i.shape[0], INSTANTS_PER_SNAPSHOT)
+                    for stave in range(model.STAVES)}
+    early = EarlyOverwrite([*range(8, 16), *range(24, 32)], next_branch0)
+    for word in stream:
+        early.push(*word)
+    changed = [n for n in range(snapshots) if early.snapshots[n]["output"] != run_a.snapshots[n]["output"]]
+    if changed != list(range(3, snapshots)):
+        raise GenerationError(f"an early branch-0 write changes snapshots {changed}, not 3 to {snapshots - 1}")
+    case.keys["visibility"] = ("Branch-0 words of staves 8 to 15 and 24 to 31 written one frame early change "
+                               f"every snapshot from 3 on, in {early_words(early, run_a)} of their beam words.")
+    case.keys["inserted_zero_words"] = str(run_a.ingress.inserted_words)
+    case.keys["eco_difference"] = "expected_eco.txt equals expected_a.txt, because no ping meets a zone crossing."
+    case.keys["targets"] = check_peaks(run_a, targets, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING,
+                                       range(3, snapshots))
+    return case
+
+
+class EarlyOverwrite(model.SabhaBF):
+    """Model whose branch-0 history word of frame m - 3 is replaced by frame m + 1's before job m."""
+
+    def __init__(self, staves, next_branch0):
+        super().__init__()
+        self.early_staves = staves
+        self.next_branch0 = next_branch0
+
+    def _complete_snapshot(self):
+        frame = len(self.snapshots)
+        for stave in self.early_staves:
+            oldest_kept = self.histories[stave][model.TAPS - 2]
+            if oldest_kept is not None and (frame + 1, stave) in self.next_branch0:
+                self.histories[stave][model.TAPS - 2] = [self.next_branch0[(frame + 1, stave)]] + oldest_kept[1:]
+        return super()._complete_snapshot()
+
+
 CASE_BUILDERS = {
     "basic": basic_case,
     "fullscale": fullscale_case,
@@ -528,6 +616,7 @@ CASE_BUILDERS = {
     "core_reset": core_reset_case,
     "scan_mode": scan_mode_case,
     "settings": settings_case,
+    "stress": stress_case,
 }
 
 
