@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=scan_mode",
-      "+test=job_reset"
+      "+test=job_reset",
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },
