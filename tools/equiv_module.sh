@@ -7,7 +7,8 @@
 #          MODULE WORK OLD_FILE.. -- NEW_FILE..
 # An old file written REVISION:PATH is taken from git. The clock defaults to
 # clk and the reset input to rst_n. Registers must pair one to one, so no
-# reset sequence is needed.
+# reset sequence is needed. EQUIV_BUDGET_S sets the wall budget in seconds
+# (900) and TOOL_THREADS the thread count (4).
 
 set -euo pipefail
 
@@ -50,6 +51,7 @@ cell_lib=${CELL_LIB_SLOW:-$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 tech_lef=${TECH_LEF:-$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef}
 cell_lef=${CELL_LEF:-$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef}
 threads=${TOOL_THREADS:-4}
+budget=${EQUIV_BUDGET_S:-900}
 
 # ============================================================================
 # Inputs
@@ -131,7 +133,7 @@ hints: ['in/stages']
 report_json: report.json
 log_file: eqcheck.detail.log
 threads: $threads
-budget_wall_s: 900
+budget_wall_s: $budget
 EOF
 
 # ============================================================================
