@@ -201,7 +201,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity toggle-coverage checks
+.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity toggle-coverage sequencer-proof sequencer-proof-bad checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -215,6 +215,14 @@ reset-xcheck:
 
 port-trace:
 	tests/port_trace.sh check
+
+# The focus sequencer against release 1.3's at its ports, from reset, and the
+# same proof on two broken copies, which must fail
+sequencer-proof:
+	tests/sequencer_proof.sh
+
+sequencer-proof-bad:
+	tests/sequencer_proof.sh bad
 
 clock-report: $(CLOCK_DB) views
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
@@ -313,8 +321,8 @@ bank-activity:
 toggle-coverage:
 	tests/toggle_coverage.sh
 
-checks: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report \
-        bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed toggle-coverage
+checks: scan-shift scan-gate-inverted reset-xcheck port-trace sequencer-proof clock-report capture-report eco-provision spare-report test-floorplan \
+        power-report bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed toggle-coverage
 
 # ============================================================================
 # Checks of the 100 MHz grade
