@@ -54,16 +54,21 @@ if [[ ${1:-} == bad ]]; then
     [[ $(diff "$original" "$copy" | grep -c '^>') -eq 1 ]] || fail "$copy does not differ from $original in one line"
   done
 
-  status=0
+  # Each must fail for its own reason, not for a missing tool or file.
   echo "== added register zone_above updated to zone + 2"
-  if SEQUENCER_PROOF_DIR=$bad/register "$0" "$bad/revised.sv"; then
-    status=1
-  fi
+  SEQUENCER_PROOF_DIR=$bad/register tests/sequencer_proof.sh "$bad/revised.sv" \
+    | tee "$bad/register.log" || true
+  grep -q 'failed assertion .*revised\.sv' "$bad/register.log" \
+    && grep -q '^SEQUENCER PROOF FAIL the relations' "$bad/register.log" \
+    || fail "the copy with a wrong zone_above did not fail on its relations"
+
   echo "== reference with gk_times_961 formed from product << 5"
-  if SEQUENCER_PROOF_DIR=$bad/constant "$0" rtl/focus_sequencer.sv "$bad/reference.sv"; then
-    status=1
-  fi
-  [[ $status -eq 0 ]] || fail "a broken copy passed"
+  SEQUENCER_PROOF_DIR=$bad/constant tests/sequencer_proof.sh rtl/focus_sequencer.sv "$bad/reference.sv" \
+    | tee "$bad/constant.log" || true
+  grep -q 'failed assertion sequencer_miter\.port_' "$bad/constant.log" \
+    && grep -q '^SEQUENCER PROOF FAIL the ports' "$bad/constant.log" \
+    || fail "the reference with a changed constant did not fail with a port difference"
+
   echo "SEQUENCER PROOF BAD INPUTS FAIL AS THEY MUST"
   exit 0
 fi
