@@ -441,7 +441,8 @@ section 7.
 cycles, so ``count_next``, ``zone + 1`` and its one-hot select are
 registered in the cycle before it, as is the step itself. The registered
 values equal the direct ones at every step, which assertions in the RTL
-check. The register file's fields are still read at the step, because a
+check. The assertions are proved by induction, and with them the
+sequencer's ports are proved equal to release 1.3's from reset (run seq-1). The register file's fields are still read at the step, because a
 write up to the edge before it must reach that snapshot.
 
 --------------------------------

@@ -116,3 +116,7 @@ ci-17,CI (.ci/run with an empty home folder) on a clean checkout of 0365610,3,,,
 full-12,both revisions from a clean checkout of f9849f4 with --release (make signoff),3,39956,5867,487177,0.603,0.000,0.136,,0,recovery_1.rst
 arrival-21,clk_core stage by stage on the build of the release inputs with the parasitics of run rec-base (make clock-arrival),3,,,,,,,,,recovery_1.rst
 ci-18,CI (.ci/run with an empty home folder) on a clean checkout of c7605e9,3,,,,,,,,,recovery_1.rst
+seq-1,focus sequencer proved equal to release 1.3's at its ports from reset by induction with relations (make sequencer-proof),3,,,,,,,,,sequencer_proof.rst
+seq-2,focus sequencer proved equal to release 1.3's by a cut at registers of the same name and a bounded base,3,,,,,,,,,sequencer_proof.rst
+seq-3,focus sequencer against release 1.3 with the equivalence tool at 3600 s on two threads: no answer,3,,,,,,,,,sequencer_proof.rst
+seq-4,focus sequencer against release 1.3 with ABC pdr and dprove on the miter without relations: no answer,3,,,,,,,,,sequencer_proof.rst

@@ -125,7 +125,8 @@ specification, section 13.1.
 | `make final gds` | the base layout through routing, the final netlist, DEF and GDS |
 | `make eco` | the ECO revision: the patches in `eco/` applied to a copy of the RTL, its synthesis, its synthesis onto the spare kinds, and the metal-only ECO stage on the base's routed database, to DEF, netlist and GDS |
 | `make signoff` | both revisions from a clean checkout to GDS, the whole sign-off of each, and the project's own checks of each |
-| `make checks` | the base's own checks: scan shift through all nine chains, four-state reset check, port cycle trace, clock bounds of both grades, capture report, ECO provision on the routed and the placed base, spare report, floorplan, power report, the bench at 10 ns, the register latency at 10 ns, path classes and lane wires |
+| `make checks` | the base's own checks: scan shift through all nine chains, four-state reset check, port cycle trace, the focus sequencer's proof against release 1.3, clock bounds of both grades, capture report, ECO provision on the routed and the placed base, spare report, floorplan, power report, the bench at 10 ns, the register latency at 10 ns, path classes and lane wires |
+| `make sequencer-proof` | the focus sequencer proved equal to release 1.3's at every port from reset, by induction on the relations of its registered copies and then on the ports (`make sequencer-proof-bad` shows it failing on two broken copies) |
 | `make path-classes` | setup and hold slack of every endpoint by unit and path class at ss, tt and ff on sign-off's parasitics of a run, in any mode (`func100` by default) |
 | `make lane-wires` | length, delay, slew and slack of the broadcast snapshot word, the reload decision and the lane controls to every lane at ss |
 | `make bench-100` | the 11 bench runs with `clk_core` and the SRAM model at 10 ns |
@@ -173,7 +174,7 @@ with NumPy; the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 - With the core reset held, the configuration gate stays open, because its 765 registers all have a reset and a simulation that starts in reset needs their clock; it costs 4.6 mW at 10 ns above idle. Shutting it would take a comparison of every register with its reset value, about 250 cells.
 - The reset state's IR drop (about 2.7 mV) is scaled from the workload's and is an estimate: sign-off's IR check takes only a bench run's activity, and the locked bench holds no long reset.
 - The mutants that land in the new gate enables change power in reset and nothing at the ports, so the locked bench cannot catch them. The first form of the enables failed sign-off's mutant bar (24 of 30); the enables were then written as one flag vector a gate and a select by the reset, and that draw met the bars (27 of 30, 19 of 20). That is a change of design after a mutant result, recorded in `runs/recovery_1.rst`, section 2.2. A test that counts clock edges in reset would see those mutants.
-- The proofs of the SRAM wrapper, `rotation_array` and `channelizer` against release 2.0's RTL cannot hold, because their gates differ while the reset is asserted; the port traces of all 11 runs and 66 pairs of random-traffic runs with resets stand for them. The focus sequencer's proof against release 1.3 stays undecided, as in release 2.0.
+- The proofs of the SRAM wrapper, `rotation_array` and `channelizer` against release 2.0's RTL cannot hold, because their gates differ while the reset is asserted; the port traces of all 11 runs and 66 pairs of random-traffic runs with resets stand for them. The focus sequencer is proved equal to release 1.3's at its ports from reset with the open tools (`make sequencer-proof`, run `seq-1`), while the equivalence tool still gives no answer on it within 3,600 s (run `seq-3`).
 - The placed utilization is 373 um2 under the top of the band. In trials the placer's result moved by 0.3% on a change of eight flops, so a later netlist change can put it outside again.
 - The block's clock arrives 1.6 ns earlier at ss than in release 2.0. The chip must balance its clock tree to release 2.1's models; no chip-level timing with them was run here.
 - The recombiner has three branches that the bench does not reach, so branch coverage is 99.46%; a run with `beam_tready` toggled every cycle under a full hold register would reach them, and the bench is locked.
