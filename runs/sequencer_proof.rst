@@ -18,8 +18,8 @@ bf1e75a) had ended undecided (run speed-1, section 3).
 
 The file is now proved equal to release 1.3's at every port, from reset, for
 three lanes, by ``make sequencer-proof`` (run seq-1), in about 7 s on one
-thread with Yosys, sby and z3. The same script with ``SEQUENCER_LANES=4``
-also passed. A second method, a cut at the registers of the same name, also
+thread with Yosys, sby and z3. The same script passed with
+``SEQUENCER_LANES`` at 4, 5 and 6, the other accepted lane counts. A second method, a cut at the registers of the same name, also
 decided (run seq-2). The equivalence tool with a 3,600 s budget (run seq-3)
 and ABC's engines on the miter without relations (run seq-4) did not.
 
@@ -150,7 +150,7 @@ and 22 points unproved on the same two copies.
 5. Not covered
 ==============
 
-The proof is of the RTL at three and four lanes, and the netlist is left to
+The proof is of the RTL at three to six lanes, and the netlist is left to
 ``make equiv``. The release of the reset is not judged, since the reset is
 read as synchronous. The ECO revision's patched sequencer was not proved
 against a patched release 1.3. The equivalence tool still gives no answer
