@@ -201,7 +201,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity toggle-coverage sequencer-proof sequencer-proof-bad checks
+.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity toggle-coverage sequencer-proof sequencer-proof-bad recombiner-proof recombiner-proof-bad checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -223,6 +223,14 @@ sequencer-proof:
 
 sequencer-proof-bad:
 	tests/sequencer_proof.sh bad
+
+# The recombiner's hold register never meets a new sum, from reset, and the
+# same proof on two broken copies, which must fail
+recombiner-proof:
+	tests/recombiner_hold_proof.sh
+
+recombiner-proof-bad:
+	tests/recombiner_hold_proof.sh bad
 
 clock-report: $(CLOCK_DB) views
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
@@ -321,8 +329,9 @@ bank-activity:
 toggle-coverage:
 	tests/toggle_coverage.sh
 
-checks: scan-shift scan-gate-inverted reset-xcheck port-trace sequencer-proof clock-report capture-report eco-provision spare-report test-floorplan \
-        power-report bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed toggle-coverage
+checks: scan-shift scan-gate-inverted reset-xcheck port-trace sequencer-proof clock-report capture-report eco-provision \
+        spare-report test-floorplan power-report bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed \
+        toggle-coverage recombiner-proof recombiner-proof-bad
 
 # ============================================================================
 # Checks of the 100 MHz grade
