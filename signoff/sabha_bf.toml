@@ -16,6 +16,16 @@ def   = "build/sabha_bf/6_final.def"
 gds   = "build/sabha_bf/6_final.gds"
 
 # ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "recombiner"
+text   = ["hold_data_accepted = hold_load_accepted ?", "hold_user_accepted = hold_load_accepted ?",
+          "hold_last_accepted = hold_load_accepted ?"]
+reason = "unreachable: make recombiner-proof proves by k-induction from reset, with every input free, that a new fan sum never meets a full hold register, so hold_load_accepted is never 1"
+
+# ============================================================================
 # Macros
 # ============================================================================
 

@@ -21,6 +21,16 @@ def   = "build/sabha_bf_eco/7_eco.def"
 gds   = "build/sabha_bf_eco/7_eco.gds"
 
 # ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "recombiner"
+text   = ["hold_data_accepted = hold_load_accepted ?", "hold_user_accepted = hold_load_accepted ?",
+          "hold_last_accepted = hold_load_accepted ?"]
+reason = "unreachable: make recombiner-proof proves by k-induction from reset, with every input free, that a new fan sum never meets a full hold register, so hold_load_accepted is never 1"
+
+# ============================================================================
 # Frozen layout
 # ============================================================================
 
