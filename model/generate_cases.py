@@ -339,6 +339,68 @@ def zones_case():
     return case
 
 
+def zone_sweep_case():
+    # ZONE_COUNT = 9 first holds the zone at 8 for two steps with the boundaries of zones 9 to 15
+    # already passed, so a crossing above the last zone would show. ZONE_COUNT = 16 then takes the
+    # zone through 9 to 15, where it stays, and a final ping returns it to 0.
+    boundaries = {zone: zone for zone in range(1, 16)}
+    curvatures = [curvature_register(0.20 + 0.08 * zone) for zone in range(16)]
+    writes = [write(0, ZONE_COUNT, 9)]
+    writes += [write(0, ZONE_BOUNDARY + zone, count) for zone, count in boundaries.items()]
+    writes += [write(0, ZONE_CURV + zone, curvature) for zone, curvature in enumerate(curvatures)]
+    writes += [write(10, ZONE_COUNT, 16), write(18, PING, 1)]
+
+    targets = [
+        Target(0.30, sine_of(7, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 300),
+        Target(0.55, sine_of(21, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 260),
+        Target(0.80, sine_of(13, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 260),
+        Target(1.05, sine_of(27, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 240),
+    ]
+    snapshots = 19
+    sample_i, sample_q = echo_record(snapshots * INSTANTS_PER_SNAPSHOT, targets, 32, 150e-6, 16.0, 9)
+    case = Case("zone_sweep", "rated",
+                "Sixteen zones with ZONE_BOUNDARY[k] = k. ZONE_COUNT = 9 holds the zone at 8 in snapshots 8 "
+                "and 9, ZONE_COUNT = 16 from snapshot 10 takes it to 15 in snapshot 16, and a ping before "
+                "snapshot 18 returns it to 0.",
+                {"a": Segment(stave_words(sample_i, sample_q), writes)}, eco=True)
+    run_case(case)
+
+    base = case.runs["a"]
+    expected_zones = [*range(1, 9), 8, 8, *range(9, 16), 15, 0]
+    got_zones = [record["range"] >> 16 for record in base.snapshots]
+    if got_zones != expected_zones:
+        raise GenerationError(f"zone sequence {got_zones}, expected {expected_zones}")
+    if model.output_words(case.runs["eco"]) != model.output_words(base):
+        raise GenerationError("no ping meets a zone crossing, so both revisions must agree")
+
+    # A crossing above the last zone must change the output
+    beyond = [(n, address, 16 if address == ZONE_COUNT else value) for n, address, value in writes]
+    alternative = model.run_segment(case.segments["a"].words, beyond)
+    changed = [n for n in range(snapshots) if alternative.snapshots[n]["output"] != base.snapshots[n]["output"]]
+    if 8 not in changed:
+        raise GenerationError(f"a crossing into zone 9 at snapshot 8 changes snapshots {changed} only")
+
+    # Every step into a new zone must change the output of its snapshot
+    for n in range(1, snapshots - 1):
+        if got_zones[n] == got_zones[n - 1]:
+            continue
+        held = [(k, address, value) for k, address, value in writes]
+        held.append((n, ZONE_CURV + got_zones[n], curvatures[got_zones[n - 1]]))
+        held.sort(key=lambda entry: entry[0])
+        other = model.run_segment(case.segments["a"].words, held)
+        if other.snapshots[n]["output"] == base.snapshots[n]["output"]:
+            raise GenerationError(f"the curvature of zone {got_zones[n]} is not visible in snapshot {n}")
+    case.keys["zone_after"] = " ".join(str(zone) for zone in got_zones)
+    case.keys["count_after"] = " ".join(str(record["range"] & 0xFFFF) for record in base.snapshots)
+    case.keys["visibility"] = ("Each zone's curvature changes the output of the snapshot that enters the zone, "
+                               f"and ZONE_COUNT = 16 from the start changes snapshots {changed[0]} to "
+                               f"{changed[-1]}.")
+    case.keys["eco_difference"] = "expected_eco.txt equals expected_a.txt, because no ping meets a zone crossing."
+    case.keys["targets"] = check_peaks(base, targets, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING,
+                                       range(3, snapshots))
+    return case
+
+
 def order_case():
     targets = [
         Target(0.30, sine_of(9, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 300),
@@ -612,6 +674,7 @@ CASE_BUILDERS = {
     "fullscale": fullscale_case,
     "registers": registers_case,
     "zones": zones_case,
+    "zone_sweep": zone_sweep_case,
     "order": order_case,
     "core_reset": core_reset_case,
     "scan_mode": scan_mode_case,
