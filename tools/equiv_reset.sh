@@ -4,10 +4,12 @@
 # ============================================================================
 #
 # Usage: tools/equiv_reset.sh [-G NAME=VALUE].. [-c CLOCK].. [-r RESET]
-#          [-n CYCLES] MODULE WORK OLD_FILE.. -- NEW_FILE..
+#          [-n CYCLES] [-m MODE] MODULE WORK OLD_FILE.. -- NEW_FILE..
 # Every register of both sides starts free, the reset input is held low for
 # CYCLES clock ticks (4 by default), and the outputs are compared from then
-# on, both ways. The clock defaults to clk and the reset input to rst_n.
+# on. MODE twoway (the default) compares both ways. MODE replace proves that
+# every start of the new RTL acts at the outputs as some start of the old.
+# The clock defaults to clk and the reset input to rst_n.
 
 set -euo pipefail
 
@@ -15,21 +17,24 @@ parameters=()
 clocks=()
 reset=rst_n
 cycles=4
-while getopts "G:c:r:n:" option; do
+mode=twoway
+while getopts "G:c:r:n:m:" option; do
   case $option in
     G) parameters+=(-G "$OPTARG") ;;
     c) clocks+=("$OPTARG") ;;
     r) reset=$OPTARG ;;
     n) cycles=$OPTARG ;;
+    m) mode=$OPTARG ;;
     *) echo "EQUIV FAIL unknown option"; exit 1 ;;
   esac
 done
 shift $((OPTIND - 1))
 [[ ${#clocks[@]} -gt 0 ]] || clocks=(clk)
 [[ $cycles =~ ^[1-9][0-9]*$ ]] || { echo "EQUIV FAIL reset cycles '$cycles' is not a count"; exit 1; }
+[[ $mode == twoway || $mode == replace ]] || { echo "EQUIV FAIL mode '$mode' is neither twoway nor replace"; exit 1; }
 
 if [[ $# -lt 5 ]]; then
-  echo "EQUIV FAIL usage: $0 [-G NAME=VALUE].. [-c CLOCK].. [-r RESET] [-n CYCLES] MODULE WORK OLD_FILE.. -- NEW_FILE.."
+  echo "EQUIV FAIL usage: $0 [-G NAME=VALUE].. [-c CLOCK].. [-r RESET] [-n CYCLES] [-m MODE] MODULE WORK OLD_FILE.. -- NEW_FILE.."
   exit 1
 fi
 module=$1
@@ -112,7 +117,7 @@ input_paths:
 verilog_design1_top: '$module'
 verilog_design2_top: '$module'
 liberty_files: ['$cell_lib', '$sram_lib']
-mode: twoway
+mode: $mode
 reset: {$reset: 0}
 reset_cycles: $cycles
 golden_x: $golden_x
@@ -122,7 +127,7 @@ hints: ['in/stages']
 report_json: report.json
 log_file: eqcheck.detail.log
 threads: $threads
-budget_wall_s: 900
+budget_wall_s: ${EQUIV_SECONDS:-900}
 EOF
 
 # The checker refuses links and inputs in its own folder, so it runs in the
@@ -134,6 +139,6 @@ if [[ $status -ne 0 ]]; then
   echo "EQUIV FAIL $module: the checker exits with $status, see $work/equiv.log"
   exit 1
 fi
-echo "registers free, reset held for $cycles cycles, compared both ways"
+echo "registers free, reset held for $cycles cycles, compared in mode $mode"
 touch "$work/passed"
 echo "EQUIV PASS $module"
