@@ -201,7 +201,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity toggle-coverage sequencer-proof sequencer-proof-bad recombiner-proof recombiner-proof-bad checks
+.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity toggle-coverage sequencer-proof sequencer-proof-bad recombiner-proof recombiner-proof-bad gate-enable-probe checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -212,6 +212,11 @@ scan-gate-inverted: $(SCAN_NETLIST)
 
 reset-xcheck:
 	tests/reset_xcheck.sh
+
+# Stuck and inverted terms of every clock gate enable under the bench, with
+# the RTL's assertions on, from zeros, three random starts and all ones
+gate-enable-probe:
+	tests/gate_enable_probe.sh
 
 port-trace:
 	tests/port_trace.sh check
@@ -332,6 +337,9 @@ toggle-coverage:
 checks: scan-shift scan-gate-inverted reset-xcheck port-trace sequencer-proof clock-report capture-report eco-provision \
         spare-report test-floorplan power-report bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed \
         toggle-coverage recombiner-proof recombiner-proof-bad
+
+checks: scan-shift reset-xcheck gate-enable-probe port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report \
+        bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed
 
 # ============================================================================
 # Checks of the 100 MHz grade
