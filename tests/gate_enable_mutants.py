@@ -139,24 +139,27 @@ def declaration(rows, file, fixed):
         if any(row["scope"] and row["id"] == fixed for row in rows):
             raise SystemExit(f"GATE PROBE FAIL mutant {fixed} acts in one instance, which a fixed copy can't hold")
         return [f"  localparam int gate_mutant = {fixed};", ""]
-    lines = ["  int gate_mutant;", "",
+    scoped = [row for row in rows if row["file"] == file and row["scope"]]
+    lines = ["  int gate_mutant;"] + (["  string gate_path;"] if scoped else []) + ["",
              "  initial begin",
              "    if (!$value$plusargs(\"gate_mutant=%d\", gate_mutant)) begin",
              "      gate_mutant = 0;",
              "    end"]
     # A mutant with a scope is cleared in every other instance, and the
-    # one that keeps it says so, which the runs check.
-    for row in rows:
-        if row["file"] == file and row["scope"]:
-            scope = row["scope"]
-            lines += [f"    if (gate_mutant == {row['id']}) begin",
-                      "      automatic string path = $sformatf(\"%m\");",
-                      f"      if (path.len() >= {len(scope)} && path.substr(path.len() - {len(scope)}, path.len() - 1) == \"{scope}\") begin",
-                      "        $display(\"GATE MUTANT %0d IN %s\", gate_mutant, path);",
-                      "      end else begin",
-                      "        gate_mutant = 0;",
-                      "      end",
-                      "    end"]
+    # one that keeps it says so, which the runs check. The path is taken
+    # outside any named block, which would add its own name.
+    if scoped:
+        lines += ["    gate_path = $sformatf(\"%m\");"]
+    for row in scoped:
+        scope = row["scope"]
+        lines += [f"    if (gate_mutant == {row['id']}) begin",
+                  f"      if (gate_path.len() >= {len(scope)} && "
+                  f"gate_path.substr(gate_path.len() - {len(scope)}, gate_path.len() - 1) == \"{scope}\") begin",
+                  "        $display(\"GATE MUTANT %0d IN %s\", gate_mutant, gate_path);",
+                  "      end else begin",
+                  "        gate_mutant = 0;",
+                  "      end",
+                  "    end"]
     return lines + ["  end", ""]
 
 
@@ -308,8 +311,8 @@ def prove(arguments, rows, row):
     command += [unit, os.path.join(folder, "work")]
     command += [os.path.join(arguments.rtl, name) for name in names] + ["--"]
     command += [os.path.join(copy, name) for name in names]
-    environment = dict(os.environ, TOOL_THREADS=str(PROOF_THREADS),
-                       EQUIV_SECONDS=str(statement.get("seconds", PROOF_SECONDS)))
+    seconds = arguments.proof_seconds or statement.get("seconds", PROOF_SECONDS)
+    environment = dict(os.environ, TOOL_THREADS=str(PROOF_THREADS), EQUIV_SECONDS=str(seconds))
     with open(os.path.join(folder, "prove.log"), "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment).returncode
     with open(os.path.join(folder, "prove.log"), errors="replace") as log:
@@ -352,7 +355,10 @@ def command_run(arguments):
             results[futures[future]] = future.result()
 
     # Proofs of the survivors
+    # The longest proofs start first.
     survivors = [row for row in rows if results[row["id"]]["verdict"] == "survived"]
+    survivors.sort(key=lambda row: -next(item for item in FORMS[arguments.form]
+                                         if item["text"] == row["text"]).get("seconds", PROOF_SECONDS))
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.threads // PROOF_THREADS)) as pool:
         proofs = dict(zip([row["id"] for row in survivors],
                           pool.map(lambda row: prove(arguments, rows, row), survivors)))
@@ -432,6 +438,7 @@ def main():
     run.add_argument("--rtl", required=True)
     run.add_argument("--prover", default="tools/equiv_reset.sh")
     run.add_argument("--reset-cycles", type=int, default=4)
+    run.add_argument("--proof-seconds", type=int)
     run.add_argument("--only")
     run.set_defaults(handler=command_run)
 

@@ -4,7 +4,8 @@
 # ============================================================================
 #
 # Usage: tests/gate_enable_probe.sh [RTL_DIR]
-# GATE_PROBE_DIR moves the work folder.
+# GATE_PROBE_DIR moves the work folder, and GATE_PROBE_PROOF_SECONDS bounds
+# every proof in place of each term's own bound.
 #
 # Each mutant is chosen at run time by +gate_mutant=N in one build of a copy
 # of the RTL, in which every enable term is rewritten as a select on that
@@ -95,13 +96,24 @@ echo "built both forms in $(($(date +%s) - begin)) s"
 # Runs and proofs
 # ============================================================================
 
+# Both forms run side by side on half the threads each, and each prints its
+# table when it is done.
+probe() {
+  local form=$1 original=$2
+  python3 "$helper" run --form "$form" --rtl "$original" --binary "$work/$form/obj/bench" \
+    --period-ns "$period" --threads $((threads / 2)) --work "$work/$form/runs" \
+    --report "$work/$form/report.json" ${GATE_PROBE_PROOF_SECONDS:+--proof-seconds "$GATE_PROBE_PROOF_SECONDS"} \
+    > "$work/$form/probe.log" 2>&1
+}
+
+probe release "$rtl_dir" & release_probe=$!
+probe first "$work/first/original" & first_probe=$!
 status=0
-python3 "$helper" run --form release --rtl "$rtl_dir" --binary "$work/release/obj/bench" \
-  --period-ns "$period" --threads "$threads" --work "$work/release/runs" \
-  --report "$work/release/report.json" || status=1
-python3 "$helper" run --form first --rtl "$work/first/original" --binary "$work/first/obj/bench" \
-  --period-ns "$period" --threads "$threads" --work "$work/first/runs" \
-  --report "$work/first/report.json" || status=1
+for form in release first; do
+  pid_name=${form}_probe
+  wait "${!pid_name}" || status=1
+  cat "$work/$form/probe.log"
+done
 
 seconds=$(($(date +%s) - begin))
 if [[ $status -ne 0 ]]; then
