@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# equiv_reset.sh : equivalence of one module after a reset from any start
+# equiv_reset.sh : one module's equivalence after a reset from any start
 # ============================================================================
 #
 # Usage: tools/equiv_reset.sh [-G NAME=VALUE].. [-c CLOCK].. [-r RESET]
