@@ -217,7 +217,7 @@ STARTS = [("zeros", ["+verilator+rand+reset+0"]),
           ("seed 2", ["+verilator+rand+reset+2", "+verilator+seed+2"]),
           ("seed 3", ["+verilator+rand+reset+2", "+verilator+seed+3"]),
           ("ones", ["+verilator+rand+reset+1"])]
-PROOF_THREADS = 3
+PROOF_THREADS = 1
 PROOF_SECONDS = 300
 FAILURE = re.compile(r"BENCH FAIL|%Error|%Fatal|Assertion failed")
 
@@ -368,7 +368,7 @@ def command_run(arguments):
     report = []
     for row in rows:
         result = results[row["id"]]
-        place = f"{row['gate']:<21} {describe(row):<38} {row['change']:<11}"
+        place = f"{row['gate']:<21} {describe(row):<42} {row['change']:<11}"
         if result["verdict"] == "caught":
             counts["caught"] += 1
             line = f"caught   {result['run']}, {result['start']}: {result['reason']}"
