@@ -212,11 +212,12 @@ def describe(row):
 # Bench runs
 # ============================================================================
 
-STARTS = [("zeros", ["+verilator+rand+reset+0"]),
+# The zeros and ones starts take the seed that sign-off gives its own runs.
+STARTS = [("zeros", ["+verilator+rand+reset+0", "+verilator+seed+1"]),
           ("seed 1", ["+verilator+rand+reset+2", "+verilator+seed+1"]),
           ("seed 2", ["+verilator+rand+reset+2", "+verilator+seed+2"]),
           ("seed 3", ["+verilator+rand+reset+2", "+verilator+seed+3"]),
-          ("ones", ["+verilator+rand+reset+1"])]
+          ("ones", ["+verilator+rand+reset+1", "+verilator+seed+1"])]
 PROOF_THREADS = 1
 PROOF_SECONDS = 300
 FAILURE = re.compile(r"BENCH FAIL|%Error|%Fatal|Assertion failed")
