@@ -116,8 +116,12 @@ for form in release first; do
 done
 
 seconds=$(($(date +%s) - begin))
+total=$(python3 -c 'import json, sys
+counts = [json.load(open(path))["counts"] for path in sys.argv[1:]]
+print(", ".join(f"{sum(count[key] for count in counts)} {key}" for key in ("caught", "proved", "failed")))' \
+  "$work/release/report.json" "$work/first/report.json" 2> /dev/null) || total="no count"
 if [[ $status -ne 0 ]]; then
-  echo "GATE PROBE FAIL a mutant is neither caught nor proved to change no port, or a run could not be judged ($seconds s)"
+  echo "GATE PROBE FAIL a mutant is neither caught nor proved to change no port, or a run could not be judged ($total; $seconds s)"
   exit 1
 fi
-echo "GATE PROBE PASS every enable mutant is caught or proved to change no port ($seconds s)"
+echo "GATE PROBE PASS every enable mutant is caught or proved to change no port ($total; $seconds s)"
