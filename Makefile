@@ -342,6 +342,65 @@ checks: scan-shift reset-xcheck gate-enable-probe port-trace clock-report captur
         bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed
 
 # ============================================================================
+# Proofs of mutant survivors
+# ============================================================================
+
+# Each survivor of sign-off's draws at seeds 2 and 3 is proved on a mutated
+# copy of the RTL, at the lowest level whose inputs are driven as in the
+# block. The copies and proofs go to build/mutants and build/proofs.
+SURVIVOR_EQUIV  := s3_13 s2_111
+SURVIVOR_FORMAL := s2_15 s3_14
+
+survivor_module_s3_13  := channelizer_twiddle
+survivor_files_s3_13   := rtl/channelizer_twiddle.sv
+survivor_module_s2_111 := recombiner
+survivor_files_s2_111  := rtl/recombiner.sv rtl/clock_gate.sv
+
+survivor_check_s2_15   := sram_gate_check
+survivor_renamed_s2_15 := clock_gate sram_512x32
+survivor_check_s3_14   := sram_gate_check
+survivor_renamed_s3_14 := clock_gate sram_512x32
+survivor_check_s2_20   := lane_gate_check
+survivor_renamed_s2_20 := rotation_array rotation_lane
+survivor_check_s2_90   := lane_gate_check
+survivor_renamed_s2_90 := rotation_array rotation_lane
+survivor_check_s2_107  := lane_gate_check
+survivor_renamed_s2_107 := rotation_array rotation_lane
+
+.PHONY: survivor-proofs
+.PRECIOUS: build/mutants/%/copied build/formal/%/mutant.sv build/formal/original/%.sv
+
+survivor-proofs: $(SURVIVOR_EQUIV:%=build/proofs/%/passed) $(SURVIVOR_FORMAL:%=build/formal/run_%/PASS)
+
+build/mutants/%/copied: tests/cases/survivors/%.txt tests/mutant_copy.py $(RTL_FILES)
+	python3 tests/mutant_copy.py $< build/mutants/$*/rtl
+	touch $@
+
+build/proofs/%/passed: build/mutants/%/copied tools/equiv_survivor.sh
+	TOOL_THREADS=$(TOOL_THREADS) tools/equiv_survivor.sh $(survivor_options_$*) $(survivor_module_$*) build/proofs/$* \
+	  build/mutants/$*/rtl $(survivor_files_$*)
+
+# A mutated module is read beside the original under a name of its own, and
+# the concurrent assertions of the RTL, which the formal reader does not
+# take, are left out of both.
+RTL_ASSERTIONS := /^\s*property /,/\$$error(/d
+
+build/formal/original/%.sv: rtl/%.sv
+	mkdir -p $(@D)
+	sed -e '$(RTL_ASSERTIONS)' $< > $@
+
+build/formal/%/mutant.sv: build/mutants/%/copied
+	mkdir -p $(@D)
+	sed -e '$(RTL_ASSERTIONS)' $(foreach module,$(survivor_renamed_$*),-e 's/\b$(module)\b/$(module)_mutant/g') \
+	  $(survivor_renamed_$*:%=build/mutants/$*/rtl/%.sv) > $@
+
+FORMAL_ORIGINALS := $(patsubst rtl/%,build/formal/original/%,$(RTL_FILES))
+
+build/formal/run_%/PASS: $(FORMAL_ORIGINALS) build/formal/%/mutant.sv $(wildcard tests/formal/*)
+	rm -rf build/formal/run_$*
+	cd tests/formal && sby -f -d $(abspath build/formal/run_$*) $(survivor_check_$*).sby $*
+
+# ============================================================================
 # Checks of the 100 MHz grade
 # ============================================================================
 
