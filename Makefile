@@ -349,7 +349,7 @@ checks: scan-shift reset-xcheck gate-enable-probe port-trace clock-report captur
 # copy of the RTL, at the lowest level whose inputs are driven as in the
 # block. The copies and proofs go to build/mutants and build/proofs.
 SURVIVOR_EQUIV  := s3_13 s2_111
-SURVIVOR_FORMAL := s2_15 s3_14
+SURVIVOR_FORMAL := s2_15 s3_14 s2_90 s2_107
 
 survivor_module_s3_13  := channelizer_twiddle
 survivor_files_s3_13   := rtl/channelizer_twiddle.sv
