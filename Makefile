@@ -370,7 +370,8 @@ survivor_renamed_s2_107 := rotation_array rotation_lane
 .PHONY: survivor-proofs
 .PRECIOUS: build/mutants/%/copied build/formal/%/mutant.sv build/formal/original/%.sv
 
-survivor-proofs: $(SURVIVOR_EQUIV:%=build/proofs/%/passed) $(SURVIVOR_FORMAL:%=build/formal/run_%/PASS)
+survivor-proofs: $(SURVIVOR_EQUIV:%=build/proofs/%/passed) $(SURVIVOR_FORMAL:%=build/formal/run_%/PASS) \
+                 build/formal/ack_timing/PASS
 
 build/mutants/%/copied: tests/cases/survivors/%.txt tests/mutant_copy.py $(RTL_FILES)
 	python3 tests/mutant_copy.py $< build/mutants/$*/rtl
@@ -399,6 +400,13 @@ FORMAL_ORIGINALS := $(patsubst rtl/%,build/formal/original/%,$(RTL_FILES))
 build/formal/run_%/PASS: $(FORMAL_ORIGINALS) build/formal/%/mutant.sv $(wildcard tests/formal/*)
 	rm -rf build/formal/run_$*
 	cd tests/formal && sby -f -d $(abspath build/formal/run_$*) $(survivor_check_$*).sby $*
+
+# The acknowledge synchronizer's first stage without a reset (seed 3, 16)
+# shows only where the core's acknowledge is still high at the edge that
+# ends a register port reset, which the clock periods rule out.
+build/formal/ack_timing/PASS: $(FORMAL_ORIGINALS) tests/formal/ack_timing_check.sby tests/formal/ack_timing_check.v
+	rm -rf build/formal/ack_timing
+	cd tests/formal && sby -f -d $(abspath build/formal/ack_timing) ack_timing_check.sby
 
 # ============================================================================
 # Checks of the 100 MHz grade
