@@ -143,7 +143,7 @@ module lane_gate_check #(
     logic [17:0] original_markers;
     logic [17:0] mutant_markers;
     logic        lane_inputs;
-    logic        stale;
+    logic        stale = 1'b1;
 
     // A lane takes the edge of clk exactly when its gate's latch is open.
     assign original_open = u_original.gen_lane[lane].u_clock_gate.u_gate.enable_latched;
@@ -191,11 +191,12 @@ module lane_gate_check #(
       end
     end
 
-    // The data registers of the copies may part only at such an edge. The
-    // phase, step and curvature are reloaded, and the pipeline refilled,
-    // before first_3 restarts the accumulator, because the markers between
-    // them bar such an edge. The result is then loaded with last_4 from an
-    // accumulation that no such edge has touched.
+    // The data registers of the copies may part only at such an edge, and
+    // are taken as parted from the start. The phase, step and curvature are
+    // reloaded, and the pipeline refilled, before first_3 restarts the
+    // accumulator, because the markers between them bar such an edge. The
+    // result is then loaded with last_4 from an accumulation that no such
+    // edge has touched.
     always_ff @(posedge clk) begin
       if (one_sided) begin
         stale <= 1'b1;
