@@ -339,6 +339,16 @@ checks: scan-shift scan-gate-inverted reset-xcheck port-trace sequencer-proof cl
         toggle-coverage recombiner-proof recombiner-proof-bad
 
 checks: scan-shift reset-xcheck gate-enable-probe port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report \
+
+# Mutants of sign-off's draws that are proved to change no output, each
+# from a core reset against the RTL
+MUTANT_PROOFS ?= tests/cases/mutant_proofs.txt
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	TOOL_THREADS=$(TOOL_THREADS) tests/mutant_proofs.sh $(MUTANT_PROOFS)
+
+checks: mutant-proofs scan-shift reset-xcheck port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report \
         bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed
 
 # ============================================================================
