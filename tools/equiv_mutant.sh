@@ -4,11 +4,12 @@
 # ============================================================================
 #
 # Usage: tools/equiv_mutant.sh [-G NAME=VALUE].. [-c CLOCK].. [-r RESET]
-#          [-n CYCLES] [-k NAME=VALUE].. [-m MODE] [-u UNSET] [-a] [-p]
+#          [-n CYCLES] [-k NAME=VALUE].. [-m MODE] [-u UNSET] [-a] [-p] [-x]
 #          [-w SECONDS]
 #          MODULE WORK ORIGINAL_FILE.. -- CHANGED_FILE..
 # An original file written REVISION:PATH is taken from git. The clock
-# defaults to clk and the reset input to rst_n, active low.
+# defaults to clk and the reset input to rst_n, active low. Several -c and
+# -r name several clocks and resets.
 #   -n  cycles for which the reset is held before the outputs count (4)
 #   -k  an input held at a value throughout
 #   -m  the checker's mode after the reset: reset (both designs) or replace
@@ -19,6 +20,7 @@
 #       cycle-based simulators, in place of at once
 #   -p  registers paired one to one from any common state, with no reset
 #       sequence, in place of the comparison from reset
+#   -x  an x of the original may take any value, for RTL that has x values
 #   -w  wall-clock budget of the checker in seconds (900)
 
 set -euo pipefail
@@ -26,30 +28,33 @@ set -euo pipefail
 parameters=()
 clocks=()
 constants=()
-reset=rst_n
+resets=()
 reset_cycles=4
 mode=reset
 unset=fixed
 paired=0
 clears=at_once
 budget=900
-while getopts "G:c:r:n:k:m:u:apw:" option; do
+golden_x=free
+while getopts "G:c:r:n:k:m:u:apxw:" option; do
   case $option in
     G) parameters+=(-G "$OPTARG") ;;
     c) clocks+=("$OPTARG") ;;
-    r) reset=$OPTARG ;;
+    r) resets+=("$OPTARG") ;;
     n) reset_cycles=$OPTARG ;;
     k) constants+=("$OPTARG") ;;
     m) mode=$OPTARG ;;
     u) unset=$OPTARG ;;
     a) clears=at_edge ;;
     p) paired=1 ;;
+    x) golden_x=dont_care ;;
     w) budget=$OPTARG ;;
     *) echo "EQUIV FAIL unknown option"; exit 1 ;;
   esac
 done
 shift $((OPTIND - 1))
 [[ ${#clocks[@]} -gt 0 ]] || clocks=(clk)
+[[ ${#resets[@]} -gt 0 ]] || resets=(rst_n)
 
 if [[ $# -lt 5 ]]; then
   echo "EQUIV FAIL usage: $0 [options] MODULE WORK ORIGINAL_FILE.. -- CHANGED_FILE.."
@@ -123,7 +128,7 @@ read_lef $cell_lef $sram_lef
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
-set_reset_inputs $reset"
+set_reset_inputs ${resets[*]}"
 synthesis_parameters=""
 for ((i = 1; i < ${#parameters[@]}; i += 2)); do
   synthesis_parameters+=" -parameter ${parameters[i]}"
@@ -161,21 +166,29 @@ for constant in "${constants[@]}"; do
   held+="${held:+, }${constant%%=*}: ${constant#*=}"
 done
 
+reset_map=""
+for reset in "${resets[@]}"; do
+  reset_map+="${reset_map:+, }$reset: 0"
+done
+
 # Clock gates stay cells, so a gated clock is compared as a clock.
 if [[ $paired -eq 1 ]]; then
   claim="registers: paired"
 else
   claim="mode: $mode
-reset: {$reset: 0}
+reset: {$reset_map}
 reset_cycles: $reset_cycles
 unset_registers: $unset"
 fi
 
-# Clears taken at the edge need the control rule off.
+# Clears taken at the edge and several clocks need the control rule off,
+# and crossings then go unchecked.
 edge_clears=""
 if [[ $clears == at_edge ]]; then
   edge_clears="clears: at_edge
 control_rule: off"
+elif [[ ${#clocks[@]} -gt 1 ]]; then
+  edge_clears="control_rule: off"
 fi
 
 clock_list=$(IFS=,; echo "${clocks[*]}")
@@ -188,7 +201,7 @@ verilog_design2_top: '$module'
 liberty_files: ['$cell_lib', '$sram_lib']
 $claim
 ${held:+constants: {$held\}}
-golden_x: free
+golden_x: $golden_x
 coarse_cells: $coarse_cells
 clock_gates: as_cells
 $edge_clears
