@@ -120,3 +120,4 @@ seq-1,focus sequencer proved equal to release 1.3's at its ports from reset by i
 seq-2,focus sequencer proved equal to release 1.3's by a cut at registers of the same name and a bounded base,3,,,,,,,,,sequencer_proof.rst
 seq-3,focus sequencer against release 1.3 with the equivalence tool at 3600 s on two threads: no answer,3,,,,,,,,,sequencer_proof.rst
 seq-4,focus sequencer against release 1.3 with ABC pdr and dprove on the miter without relations: no answer,3,,,,,,,,,sequencer_proof.rst
+mutant-proofs-1,proofs of release 2.1's mutant survivors and of the two forms of the gate enables against the RTL from reset (make mutant-proofs),3,,,,,,,,,mutant_proofs_1.rst
