@@ -334,12 +334,6 @@ bank-activity:
 toggle-coverage:
 	tests/toggle_coverage.sh
 
-checks: scan-shift scan-gate-inverted reset-xcheck port-trace sequencer-proof clock-report capture-report eco-provision \
-        spare-report test-floorplan power-report bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed \
-        toggle-coverage recombiner-proof recombiner-proof-bad
-
-checks: scan-shift reset-xcheck gate-enable-probe port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report \
-
 # Mutants of sign-off's draws that are proved to change no output, each
 # from a core reset against the RTL
 MUTANT_PROOFS ?= tests/cases/mutant_proofs.txt
@@ -347,9 +341,6 @@ MUTANT_PROOFS ?= tests/cases/mutant_proofs.txt
 .PHONY: mutant-proofs
 mutant-proofs:
 	TOOL_THREADS=$(TOOL_THREADS) tests/mutant_proofs.sh $(MUTANT_PROOFS)
-
-checks: mutant-proofs scan-shift reset-xcheck port-trace clock-report capture-report eco-provision spare-report test-floorplan power-report \
-        bench-100 reg-latency-100 path-classes lane-wires eco-provision-placed
 
 # ============================================================================
 # Proofs of mutant survivors
@@ -417,6 +408,12 @@ build/formal/run_%/PASS: $(FORMAL_ORIGINALS) build/formal/%/mutant.sv $(wildcard
 build/formal/ack_timing/PASS: $(FORMAL_ORIGINALS) tests/formal/ack_timing_check.sby tests/formal/ack_timing_check.v
 	rm -rf build/formal/ack_timing
 	cd tests/formal && sby -f -d $(abspath build/formal/ack_timing) ack_timing_check.sby
+
+# Every own check of the base, run by make signoff after sign-off itself
+checks: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report capture-report eco-provision \
+        spare-report test-floorplan power-report bench-100 reg-latency-100 path-classes lane-wires \
+        eco-provision-placed toggle-coverage sequencer-proof recombiner-proof recombiner-proof-bad \
+        mutant-proofs survivor-proofs gate-enable-probe
 
 # ============================================================================
 # Checks of the 100 MHz grade

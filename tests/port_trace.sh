@@ -8,6 +8,7 @@
 #                                       compare a simulation with the record
 #        tests/port_trace.sh add        append runs that the record lacks,
 #                                       once every recorded run matches
+# A run recorded with the digest "none" is left out of the comparison.
 # PORT_TRACE_DIR moves the work folder, and PORT_TRACE_PLUSARGS adds
 # plusargs to every run.
 
@@ -120,6 +121,8 @@ for run in "${runs[@]}"; do
   if [[ $(awk -v run="$run" '!/^#/ && $2 == run' "$record" | wc -l) -gt 1 ]]; then
     echo "PORT TRACE FAIL run $run has more than one recorded digest"
     status=1
+  elif [[ $expected == none ]]; then
+    echo "run $run: left out of the record, as its comment says"
   elif [[ -z $expected ]]; then
     missing+=("$run")
     if [[ $mode == check ]]; then
