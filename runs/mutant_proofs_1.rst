@@ -69,6 +69,11 @@ from reset, both designs                            900 s   no answer at 676 s
 each run of the mutant one of the RTL's, with the   600 s   no answer at 467 s
 RTL's registers without reset chosen after reset
 from reset, both designs, two threads               2400 s  no answer at 1,554 s
+from reset, both designs, registers without reset   900 s   no answer at 671 s
+chosen after reset, two threads
+``sabha_bf`` from both resets, ``scan_en`` and      1200 s  no answer at 887 s
+``scan_mode`` held at 0, an x of the reference any
+value, one thread
 ==================================================  ======  ===========================
 
 The tool pairs the flag by name and finds that only its clear pin differs,
@@ -87,7 +92,9 @@ partner of the other. The outputs stay equal only because every such word
 is loaded again before a valid tag reaches it, the argument of section 8 of
 the specification, and the tool does not find an invariant of that kind. A
 larger budget changed nothing. The level above, ``sabha_bf``, has the same
-datapath and the same argument, so it was not tried.
+datapath and needs the same argument. There 2,700 registers of the
+reference were still undecided when the budget ran out. The unchanged RTL was
+not compared with itself at that level with this job.
 
 4. Write grant with bit 3 of the stave inverted
 ===============================================
@@ -279,5 +286,5 @@ data registers.
 
 The capture valid flag and stage A's last tag stay without a proof, the
 lane enable and the done delay have no chip-level proof, and no port test
-was written for the write grant mutant. The level above the channelizer was
-not tried for any of them.
+was written for the write grant mutant. Only the capture valid flag was
+tried at ``sabha_bf`` level.
