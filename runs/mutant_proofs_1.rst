@@ -80,15 +80,15 @@ The tool pairs the flag by name and finds that only its clear pin differs,
 finds no input sequence that shows a difference at a port, and finds no
 relation between the registers of the two designs that closes the proof.
 
-The cause lies in the datapath gate. While the reset is asserted the gate
+By reading the RTL, the cause lies in the datapath gate. While the reset is asserted the gate
 passes an edge only while one of the 128 registers with a reset behind it is
 set. In the RTL the flag clears when the reset is asserted, so a reset in
 mid-job shuts the gate at once. The mutant's flag keeps its value until the
 next edge, so the gate passes one more edge, which also clocks the 1,330
 data registers without a reset (captured words, products, branch sums and
 the FFT's delay lines). After the reset the two designs therefore hold
-different data words under cleared tags, and no register of one equals its
-partner of the other. The outputs stay equal only because every such word
+different data words under cleared tags, and those registers no longer
+equal their partners. The outputs stay equal only because every such word
 is loaded again before a valid tag reaches it, the argument of section 8 of
 the specification, and the tool does not find an invariant of that kind. A
 larger budget changed nothing. The level above, ``sabha_bf``, has the same
