@@ -177,7 +177,7 @@ ECO_SIGNOFF_OUT    := $(SIGNOFF_OUT)/eco
 # The own checks run even when sign-off fails, so that one run shows every
 # miss. The sub-make is named through a variable of its own, because a line
 # that names MAKE runs even under make -n, and this one starts sign-off.
-ECO_CHECKS_MAKE = $(MAKE) --no-print-directory eco-checks ECO_BASE=$(ECO_BASE)
+ECO_CHECKS_MAKE = $(MAKE) -k --no-print-directory eco-checks ECO_BASE=$(ECO_BASE)
 
 eco-signoff: $(ECO_DEF) $(ECO_GDS) $(ECO_DESIGN) eco-synth
 	status=0; \

@@ -4,8 +4,9 @@
 # ============================================================================
 #
 # Usage: tests/toggle_coverage.sh
-# TOGGLE_DIR moves the work folder. The figure is a record, not a bar: the
-# script fails only when a run fails or the counts can't be read.
+# TOGGLE_DIR moves the work folder, and TOGGLE_PLUSARGS adds plusargs to
+# every run. The figure is a record, not a bar: the script fails only when a
+# run fails or the counts can't be read.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -58,7 +59,7 @@ index=0
 for run in "${runs[@]}"; do
   index=$((index + 1))
   log=$work/run_$index.log
-  read -ra run_plusargs <<< "$run"
+  read -ra run_plusargs <<< "$run ${TOGGLE_PLUSARGS:-}"
   status=0
   timeout 300 "$work/obj/bench" "${run_plusargs[@]}" "${period_plusargs[@]}" \
     "+verilator+coverage+file+$work/data/run_$index.dat" > "$log" 2>&1 || status=$?
