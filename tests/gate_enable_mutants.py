@@ -33,11 +33,11 @@ RELEASE_TERMS = [
      "text": "assign advance         = read_valid || flushing;",
      "template": "assign advance         = {read_valid} || {flushing};",
      "terms": {"read_valid": "read_valid", "flushing": "flushing"}},
-    {"gate": "lane", "file": "rotation_array.sv", "lanes": 3, "parameters": ["LANES=3"],
+    {"gate": "lane", "file": "rotation_array.sv", "lanes": 3, "proof": "lanes", "seconds": 1200,
      "text": "assign gate_enable = rst_n ? clock_enable : markers_set;",
      "template": "assign gate_enable = {rst_n} ? {clock_enable} : {markers_set};",
      "terms": {"rst_n": "rst_n", "clock_enable": "clock_enable", "markers_set": "markers_set"}},
-    {"gate": "lane", "file": "rotation_array.sv", "lanes": 3, "parameters": ["LANES=3"],
+    {"gate": "lane", "file": "rotation_array.sv", "lanes": 3, "proof": "lanes", "seconds": 1200,
      "text": "clock_enable <= lane_use[lane] | busy;",
      "template": "clock_enable <= {lane_use} | {busy};",
      "terms": {"lane_use": "lane_use[lane]", "busy": "busy"}},
@@ -94,6 +94,9 @@ POWER_STATES = {
     ("recombiner.sv", "beam_rd_en", "stuck at 1"): "gate open at every edge, idle and in reset",
     ("recombiner.sv", "data_valid", "stuck at 1"): "gate open at every edge, idle and in reset",
     ("recombiner.sv", "sum_valid", "stuck at 1"): "gate open at every edge, idle and in reset",
+    ("rotation_array.sv", "clock_enable", "stuck at 1"): "lane gate open at every edge outside reset, idle lane included",
+    ("rotation_array.sv", "lane_use", "stuck at 1"): "lane gate open at every edge outside reset, idle lane included",
+    ("rotation_array.sv", "busy", "stuck at 1"): "lane gate open at every edge outside reset, idle lane included",
 }
 
 FORMS = {"release": RELEASE_TERMS, "first": FIRST_FORM_TERMS}
@@ -293,6 +296,75 @@ def run_baseline(pool, binary, runs, period, work, seconds):
     return failures, len(futures)
 
 
+# The lane check reads the sequencer and both copies of the array, with the
+# RTL's concurrent assertions left out, which the formal reader does not take.
+LANE_CHECK = "tests/formal/lane_clock_check.sby"
+LANE_ORIGINALS = ["reset_sync.sv", "clock_gate.sv", "prefix_adder.sv", "focus_sequencer.sv",
+                  "rotation_lane.sv", "rotation_array.sv"]
+LANE_SUPPORT = ["tests/formal/sram_gate_models.sv", "tests/formal/lane_clock_check.sv"]
+
+
+def without_assertions(source, target, renames=()):
+    kept = []
+    skipping = False
+    with open(source) as handle:
+        for line in handle:
+            if not skipping and re.match(r"\s*property ", line):
+                skipping = True
+            if skipping:
+                if "$error(" in line:
+                    skipping = False
+                continue
+            for name in renames:
+                line = re.sub(rf"\b{name}\b", f"{name}_mutant", line)
+            kept.append(line)
+    if skipping:
+        raise SystemExit(f"GATE PROBE FAIL {source} has a property without its $error line")
+    with open(target, "w") as handle:
+        handle.writelines(kept)
+
+
+def prove_lanes(arguments, row, folder, copy, seconds):
+    """The sequencer driving the array and its mutated copy, from reset."""
+    for path in [LANE_CHECK] + LANE_SUPPORT:
+        if not os.path.isfile(path):
+            raise SystemExit(f"GATE PROBE FAIL missing {path}")
+    originals = os.path.join(folder, "original")
+    os.makedirs(originals, exist_ok=True)
+    for name in LANE_ORIGINALS:
+        without_assertions(os.path.join(arguments.rtl, name), os.path.join(originals, name))
+    without_assertions(os.path.join(copy, "rotation_array.sv"), os.path.join(folder, "mutant.sv"),
+                       ["rotation_array"])
+
+    # The check's own file list is replaced by this proof's copies.
+    with open(LANE_CHECK) as handle:
+        settings = handle.read().split("[files]")[0]
+    files = [os.path.abspath(path) for path in LANE_SUPPORT]
+    files += [os.path.join(originals, name) for name in LANE_ORIGINALS]
+    files += [os.path.join(folder, "mutant.sv")]
+    with open(os.path.join(folder, "lane_clock_check.sby"), "w") as handle:
+        handle.write(settings + "[files]\n" + "\n".join(files) + "\n")
+
+    log_path = os.path.join(folder, "prove.log")
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(["sby", "-f", "-d", "run", "lane_clock_check.sby"], cwd=folder,
+                                   stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            status = process.wait(timeout=seconds)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, 9)
+            process.wait()
+            return {"unit": "rotation_array", "mode": "lanes", "status": 1, "passed": False,
+                    "line": f"lane clock check undecided after {seconds} s", "log": log_path}
+    with open(log_path, errors="replace") as log:
+        lines = [line.strip() for line in log if line.strip()]
+    done = next((line[line.index("DONE ("):] for line in reversed(lines) if "DONE (" in line), "")
+    passed = status == 0 and done.startswith("DONE (PASS, rc=0)")
+    line = "lane clock check PASS" if passed else f"lane clock check {done or 'gave no verdict'}"
+    return {"unit": "rotation_array", "mode": "lanes", "status": status, "passed": passed,
+            "line": line, "log": log_path}
+
+
 def prove(arguments, rows, row):
     """Equivalence of the unit with the mutant fixed in it, after a reset."""
     statement = next(item for item in FORMS[arguments.form] if item["text"] == row["text"])
@@ -303,6 +375,9 @@ def prove(arguments, rows, row):
         for name in os.listdir(copy):
             os.remove(os.path.join(copy, name))
     write_copy(arguments.form, arguments.rtl, copy, row["id"])
+    seconds = arguments.proof_seconds or statement.get("seconds", PROOF_SECONDS)
+    if statement.get("proof") == "lanes":
+        return prove_lanes(arguments, row, folder, copy, seconds)
     with open(arguments.design) as handle:
         names = [os.path.basename(path) for path in json.load(handle)["files"]]
     command = [arguments.prover, "-m", statement.get("proof", "replace"), "-r", "rst_n", "-c", "clk",
@@ -312,14 +387,14 @@ def prove(arguments, rows, row):
     command += [unit, os.path.join(folder, "work")]
     command += [os.path.join(arguments.rtl, name) for name in names] + ["--"]
     command += [os.path.join(copy, name) for name in names]
-    seconds = arguments.proof_seconds or statement.get("seconds", PROOF_SECONDS)
     environment = dict(os.environ, TOOL_THREADS=str(PROOF_THREADS), EQUIV_SECONDS=str(seconds))
     with open(os.path.join(folder, "prove.log"), "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment).returncode
     with open(os.path.join(folder, "prove.log"), errors="replace") as log:
         last = [line.strip() for line in log if line.strip()]
+    line = last[-1] if last else ""
     return {"unit": unit, "mode": statement.get("proof", "replace"), "status": status,
-            "line": last[-1] if last else "",
+            "passed": status == 0 and line == f"EQUIV PASS {unit}", "line": line,
             "log": os.path.join(folder, "prove.log")}
 
 
@@ -376,7 +451,13 @@ def command_run(arguments):
         elif result["verdict"] == "survived":
             proof = proofs[row["id"]]
             power = POWER_STATES.get((row["file"], row["name"], row["change"]))
-            if proof["status"] == 0 and proof["line"] == f"EQUIV PASS {proof['unit']}" and power:
+            if proof["passed"] and power and proof["mode"] == "lanes":
+                counts["proved"] += 1
+                line = (f"proved   {result['judged']} runs pass; driven by the focus sequencer from a start "
+                        f"held in reset, every edge that the mutated lane takes alone finds no valid word and "
+                        f"no start value, the valid markers match and every result taken is common "
+                        f"(lane clock check); power: {power}")
+            elif proof["passed"] and power:
                 counts["proved"] += 1
                 claim = "acts at the ports as a start of" if proof["mode"] == "replace" else "matches"
                 line = (f"proved   {result['judged']} runs pass; every start of {proof['unit']} with it {claim} "
@@ -384,8 +465,8 @@ def command_run(arguments):
                         f"power: {power}")
             else:
                 counts["failed"] += 1
-                why = proof["line"] if proof["status"] != 0 or not power else "no power state given"
-                if proof["status"] == 0 and not power:
+                why = proof["line"] if not proof["passed"] or not power else "no power state given"
+                if proof["passed"] and not power:
                     why = "proved, but no state in which it costs power is given"
                 line = f"SURVIVED {result['judged']} runs pass; proof of {proof['unit']}: {why} ({proof['log']})"
         else:
@@ -415,6 +496,21 @@ def command_write(arguments):
                 handle.write(f"{row['id']}\t{row['gate']}\t{row['file']}\t{describe(row)}\t{row['change']}\n")
 
 
+def command_prove(arguments):
+    """Proofs of the given mutants alone, without bench runs."""
+    wanted = [int(number) for number in arguments.only.split(",")]
+    rows = [row for row in mutant_table(arguments.form) if row["id"] in wanted]
+    if len(rows) != len(wanted):
+        raise SystemExit(f"GATE PROBE FAIL no mutant numbered {arguments.only} in the {arguments.form} form")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.threads // PROOF_THREADS)) as pool:
+        proofs = list(pool.map(lambda row: prove(arguments, rows, row), rows))
+    failed = 0
+    for row, proof in zip(rows, proofs):
+        failed += not proof["passed"]
+        print(f"{row['id']:>3} {describe(row)} {row['change']}: {proof['line']} ({proof['log']})", flush=True)
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -442,6 +538,18 @@ def main():
     run.add_argument("--proof-seconds", type=int)
     run.add_argument("--only")
     run.set_defaults(handler=command_run)
+
+    proofs = commands.add_parser("prove")
+    proofs.add_argument("--form", choices=FORMS, required=True)
+    proofs.add_argument("--rtl", required=True)
+    proofs.add_argument("--work", required=True)
+    proofs.add_argument("--only", required=True)
+    proofs.add_argument("--threads", type=int, default=1)
+    proofs.add_argument("--design", default="design.json")
+    proofs.add_argument("--prover", default="tools/equiv_reset.sh")
+    proofs.add_argument("--reset-cycles", type=int, default=4)
+    proofs.add_argument("--proof-seconds", type=int)
+    proofs.set_defaults(handler=command_prove)
 
     arguments = parser.parse_args()
     sys.exit(arguments.handler(arguments) or 0)

@@ -4,8 +4,9 @@
 # ============================================================================
 #
 # Usage: tests/gate_enable_probe.sh [RTL_DIR]
-# GATE_PROBE_DIR moves the work folder, and GATE_PROBE_PROOF_SECONDS bounds
-# every proof in place of each term's own bound.
+# GATE_PROBE_DIR moves the work folder, GATE_PROBE_THREADS sets the threads
+# (6 by default), and GATE_PROBE_PROOF_SECONDS bounds every proof in place of
+# each term's own bound.
 #
 # Each mutant is chosen at run time by +gate_mutant=N in one build of a copy
 # of the RTL, in which every enable term is rewritten as a select on that
@@ -16,7 +17,7 @@ cd "$(dirname "$0")/.."
 
 rtl_dir=${1:-rtl}
 work=${GATE_PROBE_DIR:-build/checks/gate_enable_probe}
-threads=6
+threads=${GATE_PROBE_THREADS:-6}
 first_form=e300c090dbc833ca19fad1a93160d1a21f9e9000
 helper=tests/gate_enable_mutants.py
 begin=$(date +%s)
@@ -25,7 +26,8 @@ begin=$(date +%s)
 # Sources
 # ============================================================================
 
-for file in design.json "$helper" tests/kit_cells.sv tests/gate_enable_arm.sv tools/equiv_reset.sh; do
+for file in design.json "$helper" tests/kit_cells.sv tests/gate_enable_arm.sv tools/equiv_reset.sh \
+    tests/formal/lane_clock_check.sby tests/formal/lane_clock_check.sv tests/formal/sram_gate_models.sv; do
   [[ -f $file ]] || { echo "GATE PROBE FAIL missing $file"; exit 1; }
 done
 mapfile -t rtl_names < <(python3 -c 'import json, os
