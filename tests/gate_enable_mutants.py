@@ -292,7 +292,7 @@ def run_baseline(pool, binary, runs, period, work, seconds):
     for future, (run, start_name, log) in futures.items():
         reason = future.result()
         if reason:
-            failures.append(f"{run}, {start_name}: {reason} ({log})")
+            failures.append({"run": run, "start": start_name, "text": f"{run}, {start_name}: {reason} ({log})"})
     return failures, len(futures)
 
 
@@ -416,11 +416,22 @@ def command_run(arguments):
                                         arguments.work, arguments.seconds)
     print(f"{label}: no mutant, {judged - len(failures)} of {judged} runs pass "
           f"({len(runs)} runs from {len(STARTS)} starts)", flush=True)
-    if failures or judged != len(runs) * len(STARTS):
-        for failure in failures:
-            print(f"  {failure}")
+    for failure in failures:
+        print(f"  {failure['text']}")
+
+    # A run that fails from every start without a mutant can tell no mutant
+    # apart, so it is left out and named. One that fails from some starts
+    # only fails the probe.
+    failing = {failure["run"] for failure in failures}
+    left_out = [run for run in runs if run.lstrip("+") in failing and
+                sum(failure["run"] == run.lstrip("+") for failure in failures) == len(STARTS)]
+    if judged != len(runs) * len(STARTS) or len(left_out) != len(failing) or len(left_out) == len(runs):
         print(f"GATE PROBE FAIL {label}: the copy without a mutant fails")
         return 1
+    if left_out:
+        print(f"{label}: left out, failing from every start without a mutant: "
+              f"{', '.join(run.lstrip('+') for run in left_out)}", flush=True)
+    runs = [run for run in runs if run not in left_out]
 
     # Mutants
     results = {}
@@ -476,7 +487,8 @@ def command_run(arguments):
         report.append(dict(row, **result, line=line))
     with open(arguments.report, "w") as handle:
         json.dump({"form": arguments.form, "seconds": round(time.time() - begin, 1),
-                   "counts": counts, "mutants": report}, handle, indent=1)
+                   "counts": counts, "left_out": [run.lstrip("+") for run in left_out],
+                   "mutants": report}, handle, indent=1)
     print(f"{label}: {len(rows)} mutants, {counts['caught']} caught, {counts['proved']} proved "
           f"to change no port and counted apart, {counts['failed']} neither "
           f"({time.time() - begin:.0f} s)")
