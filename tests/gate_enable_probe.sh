@@ -121,9 +121,9 @@ seconds=$(($(date +%s) - begin))
 total=$(python3 -c 'import json, sys
 reports = [json.load(open(path)) for path in sys.argv[1:]]
 counts = [report["counts"] for report in reports]
-left_out = sorted({run for report in reports for run in report["left_out"]})
+left_out = " ".join(sorted({run for report in reports for run in report["left_out"]}))
 print(", ".join(f"{sum(count[key] for count in counts)} {key}" for key in ("caught", "proved", "failed"))
-      + (f"; left out {' '.join(left_out)}" if left_out else ""))' \
+      + (f"; left out {left_out}" if left_out else ""))' \
   "$work/release/report.json" "$work/first/report.json" 2> /dev/null) || total="no count"
 if [[ $status -ne 0 ]]; then
   echo "GATE PROBE FAIL a mutant is neither caught nor proved to change no port, or a run could not be judged ($total; $seconds s)"
