@@ -566,6 +566,97 @@ full-12 is the release run of release 2.1.
        with ``signoff/pending`` empty; the 12.5 ns baseline is run
        base-21-p125 (reset 98.9 mW, workload 77.8 mW)
 
+1.3 Verification With the Bench Open, Release 2.2
+=================================================
+
+Findings V1 to V5 come from the review of the plan that answers the
+verification gaps of release 2.1 with the bench no longer locked: every
+mutant survivor and gate enable answered by a test or a proof, the
+unreached branches, the grade's handshake in the bench, the bench's exit
+status and the focus sequencer's proof against release 1.3. The plan was
+read against the requirements, the bench and its run list, the sign-off
+configurations and sign-off's rules for benches, coverage and mutants, the
+port trace script, the gate enables of the SRAM wrapper, ``rotation_array``
+and ``channelizer`` in their first and final forms, and the record of
+release 2.1 (runs full-12 and recovery-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 18 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - V1
+     - high
+     - The lock held release 1.3's ``tb/`` with its notes, which list eleven
+       runs and a latency checked at the rated clocks. A twelfth run, a
+       10 ns latency check or a nonzero exit status makes those notes wrong,
+       and correcting them fails the lock check on every landing.
+     - The lock holds the limits alone, and ``tb/README.rst`` is brought up
+       to date with the new runs.
+     - ``signoff lock`` and CI on the first landing
+     - ``signoff lock`` passes with the twelfth run and the new bench notes
+   * - V2
+     - high
+     - A new test that fails on release 2.1's RTL cannot both stay in the
+       bench and let the release ship on release 2.1's layout. While it
+       fails, sign-off's mutant check cannot judge, the trace script does
+       not record its run, and ``--release`` allows no open item.
+     - A failing new test is a found fault. It is listed in
+       ``signoff/pending``, release 2.2 stops there, and the fix is a later
+       functional change. The mutant draws are made on a scratch copy of
+       the design description without that run.
+     - the bench, coverage and mutant checks of the job's runs, the whole
+       sign-off run or the listed miss
+     - the case occurred: the stress run's last phase fails on release
+       2.1 (register port, read raised as soon as ``reg_ack`` is low after
+       a read repeated over a core reset). Listed, release 2.2 not made;
+       draws on a scratch copy without the stress run (runs vmut-s0 to
+       vmut-s3)
+   * - V3
+     - medium
+     - With a lane gate's reset flag stuck at 0, a bench that starts from
+       zeros and a proof from reset see nothing, yet the lane's registers
+       never get the edge that a reset from a random start needs, which is
+       the case that sign-off's gate simulations run.
+     - The probe runs from zeros, three random starts and all ones. A
+       mutant is counted apart only when a proof shows no port change from
+       any start held in reset.
+     - ``make gate-enable-probe`` in ``make checks``, seen failing once
+     - the flag and marker mutants stuck at 0 are caught only from random
+       start 2 (mutants 13, 40, 43, 46 of run probe-final); the probe failed
+       on a copy without the gate assertions
+   * - V4
+     - medium
+     - The capture-valid flag takes ``read_valid``, which the reset clears,
+       at the edge that the reset synchronizer gives in reset, so no
+       functional test sees its lost reset, and a proof that cuts
+       ``channelizer_fir`` leaves its input free and fails.
+     - A proof at ``channelizer`` level with ``u_fir`` not cut, from reset,
+       or the survivor listed with that reason.
+     - the equivalence proof of the mutated ``channelizer``
+     - undecided at ``channelizer`` and at ``sabha_bf`` level (run
+       mutant-proofs-1, up to 1,554 s); listed with its reason
+   * - V5
+     - medium
+     - The first and final forms of the enables have different ports, and
+       the datapath enable changed in reset: ``advance || (!rst_n &&
+       flags)`` against ``rst_n ? advance : |flags``, which differ whenever
+       ``advance`` is high in reset.
+     - Compare the forms where their ports match, from reset and with
+       ``rst_n`` held high, state the difference in reset, and keep the
+       rewrite listed as a change of design after a mutant result.
+     - the equivalence runs of both forms in the record
+     - equal from reset for ``rotation_lane``, ``rotation_array`` and
+       ``channelizer`` (run mutant-proofs-1). ``advance`` is made of
+       registers that the same reset clears at once, so the two enables
+       differ only where a simulator takes the clear at the next edge,
+       where the ``channelizer`` proof stayed undecided
+
 -----------------------------
 2 Changes After RTL Freeze
 -----------------------------

@@ -121,3 +121,27 @@ seq-2,focus sequencer proved equal to release 1.3's by a cut at registers of the
 seq-3,focus sequencer against release 1.3 with the equivalence tool at 3600 s on two threads: no answer,3,,,,,,,,,sequencer_proof.rst
 seq-4,focus sequencer against release 1.3 with ABC pdr and dprove on the miter without relations: no answer,3,,,,,,,,,sequencer_proof.rst
 mutant-proofs-1,proofs of release 2.1's mutant survivors and of the two forms of the gate enables against the RTL from reset (make mutant-proofs),3,,,,,,,,,mutant_proofs_1.rst
+mut-s1,sign-off's mutant draw at seed 1 on release 2.1's RTL and bench (--only mutants --seed 1): 26 of 30 and 17 of 20,3,,,,,,,,,verification_1.rst
+mut-s2,sign-off's mutant draw at seed 2 on release 2.1's RTL and bench: 25 of 30 and 17 of 20,3,,,,,,,,,verification_1.rst
+mut-s3,sign-off's mutant draw at seed 3 on release 2.1's RTL and bench: 27 of 30 and 20 of 20,3,,,,,,,,,verification_1.rst
+scan-gate-1,scan shift of the routed base with lane 1's clock gate test enable inverted (make scan-gate-inverted): chains 4 and 5 fail,3,,,,,,,,,verification_1.rst
+toggle-1,toggle coverage of release 2.1's eleven runs by module (make toggle-coverage): 94.71% of 8821 bits,3,,,,,,,,,verification_1.rst
+mut-e300,sign-off's mutant draw on the first form of the gate enables (e300c09) in a scratch worktree: 24 of 30,3,,,,,,,,,verification_1.rst
+probe-final,gate enable probe on release 2.1 and the first form (make gate-enable-probe): 71 caught and 4 counted apart of 84 with 9 neither,3,,,,,,,,,verification_1.rst
+survivor-proofs-1,proofs of the seed 2 and 3 survivors (make survivor-proofs),3,,,,,,,,,verification_1.rst
+recombiner-proof-1,the recombiner's hold register never meets a new fan sum (make recombiner-proof),3,,,,,,,,,verification_1.rst
+bc-1,sign-off's bench and coverage on the new bench: the stress run's last phase fails (found fault) and coverage cannot judge,3,,,,,,,,,verification_1.rst
+vcov-1,bench and coverage on a scratch design description whose stress run leaves out its last phase: 100% lines and branches,3,,,,,,,,,verification_1.rst
+trace-22,port trace of the eleven recorded runs on the new bench (make port-trace): unchanged,3,,,,,,,,,verification_1.rst
+ecotrace-22,ECO trace on the new bench (make eco-trace): only the ID reads and snapshot 9 of zones differ,3,,,,,,,,,verification_1.rst
+vmut-s0,sign-off's default mutant draw on a scratch design description without the stress run: 27 of 30 and 19 of 20,3,,,,,,,,,verification_1.rst
+vmut-s1,mutant draw at seed 1 on the same scratch description: 26 of 30 and 18 of 20,3,,,,,,,,,verification_1.rst
+vmut-s2,mutant draw at seed 2 on the same scratch description: 26 of 30 and 17 of 20,3,,,,,,,,,verification_1.rst
+vmut-s3,mutant draw at seed 3 on the same scratch description: 27 of 30 and 20 of 20,3,,,,,,,,,verification_1.rst
+veco-cov,ECO revision's bench and coverage on a scratch description whose stress run leaves out its last phase: 100% lines and branches,3,,,,,,,,,verification_1.rst
+veco-mut,ECO revision's default mutant draw without the stress run: 27 of 30 and 19 of 20,3,,,,,,,,,verification_1.rst
+vgates,gate simulations of the base's netlists on the scratch description without the failing phase: 24 of 24,3,,,,,,,,,verification_1.rst
+toggle-2,toggle coverage of the twelve runs by module without the stress run's last phase (make toggle-coverage): 96.45% of 8821 bits,3,,,,,,,,,verification_1.rst
+lane-1,lane clock check of the nine lane gate mutants with the sequencer driving the lanes: undecided,3,,,,,,,,,verification_1.rst
+probe-2,gate enable probe with the lane clock check on the new bench (4 threads): the nine lane mutants neither caught nor proved,3,,,,,,,,,verification_1.rst
+full-13,both revisions from a clean checkout of beb787b (make signoff): SIGNOFF OPEN on the listed rows only; netlists and DEFs identical to full-12,3,39956,5867,487177,0.603,0.000,0.136,,0,verification_1.rst

@@ -21,15 +21,48 @@ sequencer in the middle.
 
 ## Status
 
-**Release 2.1: power and area recovery of the 100 MHz grade, signed off with no listed miss.** Release 2.1 is commit f9849f4; the commits after it change only documents, run records, the pictures and two report targets (`make cell-kinds`, `make clock-image`) that build nothing the release uses. One `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit (run `full-12`, 80 min) gave SIGNOFF PASS for `sabha_bf` (30 checks) and `sabha_bf-eco` (31 checks) in `func`, `func100`, `shift` and `capture`, and every own check of both revisions passed in the same run. `make handoff handoff-check` rebuilt and checked the views of both revisions on layouts equal to those of the release run (run `handoff-8`). CI passed on clean checkouts of 0365610 (run `ci-17`, 15.5 min) and c7605e9 (run `ci-18`, 18 min). `signoff/pending` is empty.
+**Release 2.2 was not made: the opened bench found a fault in release 2.1's register port.** Release 2.1 (commit f9849f4, run `full-12`) stays the released design, signed off with SIGNOFF PASS for both revisions. The verification work after it changes no RTL, constraint, flow or layout line. The bench gained a twelfth run (`stress`), passive interface checks in every run and a nonzero exit status on any fault, and the project gained proofs for mutant survivors, the unreached recombiner branches and the focus sequencer against release 1.3, and a probe of every clock gate enable (record `runs/verification_1.rst`).
 
-Release 2.1 is a drop-in for the chip of release 2.0 once the chip's clock tree reads the new timing models: the die, core, pins, pin order, strap ends, SRAM places, port budgets and modes are unchanged, but `clk_core` now arrives about 1.6 ns earlier at ss, because the block's clock runs on a trunk of its own (integration notes, section 2). It brings three changes, each recorded in `runs/recovery_1.rst`:
+The stress run's last phase fails on release 2.1 in both revisions. After a read repeated over a one-cycle core reset, a read raised as soon as `reg_ack` is seen low, as section 5 of the interface specification allows, is captured one `clk_reg` edge late, and the fields that the master changed after the first edge are performed. The cause is the port's idle condition in `rtl/register_port.sv`, which waits on the repeated access's acknowledge. The fix is a functional change and was not made; until then the chip's master must raise a new request no earlier than the edge after the one that first samples `reg_ack` low (integration notes, section 2). `signoff/pending` lists the miss in the bench and gate simulations, and coverage and mutants, which cannot judge while a run fails, with their figures from scratch design descriptions that leave the failing phase or run out.
+
+One `make signoff` on a clean checkout of beb787b (run `full-13`) gave SIGNOFF OPEN for `sabha_bf` (26 checks passed) and `sabha_bf-eco` (27 passed), open only on those rows; every other check passed in `func`, `func100`, `shift` and `capture`. Its synthesis and final netlists and DEFs of both revisions are identical to those of run `full-12`, so the timing, power and layout figures below are release 2.1's. The own checks passed but for `make bench-100` (the same fault at 10 ns) and the gate enable probe (nine lane mutants neither caught nor proved), both listed.
+
+The verification figures of release 2.1's RTL with the new bench follow. Runs are named in `runs/runs.csv`.
+
+| item | base | ECO |
+|---|---|---|
+| bench, 12 runs at 12.5 ns | 11 pass; `stress` fails in its last phase (found fault, run `full-13`) | the same |
+| bench without the failing phase (`+reads_at_once=0`) | 12 of 12 pass (run `vcov-1`) | 12 of 12 (run `veco-cov`) |
+| gate simulations, synthesis and final netlists, three random starts and all ones | 22 of 24; 24 of 24 without the failing phase (run `vgates`) | 22 of 24 (run `full-13`) |
+| lines, branches | 100%, 100%, three recombiner branches excluded by `make recombiner-proof` (run `vcov-1`) | 100%, 100% (run `veco-cov`) |
+| toggles of the RTL, a record | 96.45% of 8,821 bits (run `toggle-2`; 94.71% with release 2.1's eleven runs) | not run |
+| mutants, default draw without the stress run | 27 of 30, 19 of 20 (run `vmut-s0`) | 27 of 30, 19 of 20 (run `veco-mut`) |
+| mutants, seeds 1, 2, 3 without the stress run | 26/30 and 18/20, 26/30 and 17/20, 27/30 and 20/20 (runs `vmut-s1` to `vmut-s3`; release 2.1's bench missed the bar at seed 2, 25 of 30) | not run |
+| survivors of release 2.1's four draws | 22: 9 caught by a test, 7 proved to change no output, 6 listed (below) | same RTL but the sequencer's patch |
+| gate enable probe | 84 mutants: 71 caught, 4 proved and counted apart, 9 neither; the first form's 4: 3 caught, 1 proved (run `probe-final`) | not run |
+| focus sequencer against release 1.3 | proved equal at every port from reset (`make sequencer-proof`, run `seq-1`) | the patched sequencer not proved against a patched release 1.3 |
+| two forms of the gate enables | equal from reset at `rotation_lane`, `rotation_array`, `channelizer` (run `mutant-proofs-1`) | |
+| handshake at 10 ns in the bench | 3 edges at ten `clk_reg` phases (stress run) | the same |
+| exit status | nonzero on any fault in Verilator and the four-state simulator | |
+
+The survivors of release 2.1's draws and what answered each:
+
+| draw | caught by a test | proved to change no output | listed |
+|---|---|---|---|
+| default | 11 (scan shift with lane 1's gate inverted) | 1 (subband clear) | 3 (capture-valid flag, undecided at `channelizer` and `sabha_bf`), 108 (write grant: moves only the stave port's timing, seen by the port trace check and by no model value or interface rule) |
+| seed 1 | 16 (gate probe), 27 (settings case), 97 (`reg_rdata` hold) | 24 (phase difference bit 0) | 10 (stage A's last tag, undecided), 93 (lane 2 clock enable without reset, differs only with free lane inputs), 95 (`done_delay`, moves the history SRAM addresses, no port) |
+| seed 2 | 4 (zone sweep and settings), 6 (reads over a core reset), 14 (release check) | 15 (SRAM gate test pin), 90 and 107 (reload marker), 111 (recombiner user field) | 20 (lane 1's busy term, undecided) |
+| seed 3 | | 13 (twiddle bit 11), 14 (SRAM gate test pin), 16 (acknowledge synchronizer, by a timed model at the rated clocks) | |
+
+Release 2.1 is a drop-in for the chip of release 2.0 once the chip's clock tree reads the new timing models: the die, core, pins, pin order, strap ends, SRAM places, port budgets and modes are unchanged, but `clk_core` now arrives about 1.6 ns earlier at ss, because the block's clock runs on a trunk of its own (integration notes, section 2).
+
+Release 2.1 brought three changes against release 2.0, each recorded in `runs/recovery_1.rst`:
 
 - With `rst_core_n` held and the clocks running, the block drew more than in its workload (111.5 mW at 10 ns). The SRAM select register lost its reset, and the lane and channelizer datapath gates now open in reset only while one of their registers with a reset is set, so 14 of the 15 gates shut in reset. The port trace of all 11 runs is unchanged. The reset now draws 62.2 mW at 10 ns, below the workload.
 - The placed utilization is back in the band (46.49% placed, 47.41% final): synthesis reads the floorplan for its wire loads, and placement repair's margins are derived from the limits. Cells are sized down on routed paths with more than 1 ns of slack.
 - `clk_core` runs on an H-shaped trunk along the strip with the project's own leaves, which meets the 100 MHz clock term (0.618 ns against 0.70 ns).
 
-Release 2.0 is commit 01f9e00 (run `full-11`), release 1.3 commit bf1e75a (run `full-9`), release 1.2 commit cd30a65 (run `full-8`), release 1.1 commit dc7b8ff (run `full-5`) and release 1.0 commit 8ec9d79 (run `full-4`), and each still builds as it did. RTL freeze is at commit a620a94, and the ECO is a set of patches in `eco/` applied by make to a copy. `doc/integration.rst` gives what chip integration needs, and its section 11 the grade.
+Release 2.1 is commit f9849f4 (run `full-12`), release 2.0 commit 01f9e00 (run `full-11`), release 1.3 commit bf1e75a (run `full-9`), release 1.2 commit cd30a65 (run `full-8`), release 1.1 commit dc7b8ff (run `full-5`) and release 1.0 commit 8ec9d79 (run `full-4`), and each still builds as it did. RTL freeze is at commit a620a94, and the ECO is a set of patches in `eco/` applied by make to a copy. `doc/integration.rst` gives what chip integration needs, and its section 11 the grade.
 
 The table gives each target of the specification against the measured
 figures of both revisions in releases 2.0 and 2.1. Release 2.1 figures come
@@ -125,8 +158,10 @@ specification, section 13.1.
 | `make final gds` | the base layout through routing, the final netlist, DEF and GDS |
 | `make eco` | the ECO revision: the patches in `eco/` applied to a copy of the RTL, its synthesis, its synthesis onto the spare kinds, and the metal-only ECO stage on the base's routed database, to DEF, netlist and GDS |
 | `make signoff` | both revisions from a clean checkout to GDS, the whole sign-off of each, and the project's own checks of each |
-| `make checks` | the base's own checks: scan shift through all nine chains, four-state reset check, port cycle trace, the focus sequencer's proof against release 1.3, clock bounds of both grades, capture report, ECO provision on the routed and the placed base, spare report, floorplan, power report, the bench at 10 ns, the register latency at 10 ns, path classes and lane wires |
+| `make checks` | the base's own checks: scan shift through all nine chains and with lane 1's gate test enable inverted (`make scan-gate-inverted`, which must break the shift), four-state reset check, port cycle trace, clock bounds of both grades, capture report, ECO provision on the routed and the placed base, spare report, floorplan, power report, the bench at 10 ns, the register latency at 10 ns, path classes, lane wires, toggle coverage by module (`make toggle-coverage`), the focus sequencer's proof against release 1.3, the recombiner hold proof and its broken copies (`make recombiner-proof`, `make recombiner-proof-bad`), the proofs of mutant survivors (`make mutant-proofs`, `make survivor-proofs`) and the gate enable probe (`make gate-enable-probe`); `make signoff` runs them with `-k`, so one failing check stops none |
 | `make sequencer-proof` | the focus sequencer proved equal to release 1.3's at every port from reset, by induction on the relations of its registered copies and then on the ports (`make sequencer-proof-bad` shows it failing on two broken copies) |
+| `make gate-enable-probe` | every term of every clock gate enable stuck at 0, stuck at 1 and inverted in a copy of the RTL, run under the bench with the RTL's assertions from zeros, three random starts and all ones; a mutant that no run catches must be proved to change no port after a reset, else the probe fails (about 27 min at 6 threads) |
+| `make mutant-proofs`, `make survivor-proofs` | the mutant survivors of sign-off's draws that are proved to change no output, each on a mutated copy of the RTL |
 | `make path-classes` | setup and hold slack of every endpoint by unit and path class at ss, tt and ff on sign-off's parasitics of a run, in any mode (`func100` by default) |
 | `make lane-wires` | length, delay, slew and slack of the broadcast snapshot word, the reload decision and the lane controls to every lane at ss |
 | `make bench-100` | the 11 bench runs with `clk_core` and the SRAM model at 10 ns |
@@ -171,25 +206,22 @@ with NumPy; the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 
 ## Open items
 
+- The found fault of the register port (Status): the stress run's last phase fails on both revisions, in the bench, the gate simulations and `make bench-100`; the fix is a later functional change. Sign-off's coverage and mutant checks cannot judge while it fails, and their figures come from scratch design descriptions (runs `vcov-1`, `vmut-s0` to `vmut-s3`, `veco-cov`, `veco-mut`). The stress run has no port trace record.
+- Six survivors of release 2.1's draws stay listed: the capture-valid flag without reset and stage A's last tag (the equivalence tool gives no answer), the write grant with bit 3 of the stave inverted (it moves only the stave port's timing, which no interface rule bounds), lane 2's clock enable without reset and lane 1's busy term (proofs with the sequencer driving the lanes stayed undecided), and `done_delay` stuck at 0 (it moves the history SRAM addresses by a cycle and no port in any run).
+- The gate enable probe fails on nine lane mutants (`clock_enable`, `lane_use` and `busy` stuck at 1 in each lane), which hold a lane's gate open outside reset and pass every run; no proof decided them.
+- The first form of the gate enables failed sign-off's mutant bar (24 of 30), and the enables were then rewritten; that is a change of design made after a mutant result (`runs/recovery_1.rst`, section 2.2). The two forms are proved equal from reset at `rotation_lane`, `rotation_array` and `channelizer`; they differ only where a simulator takes the asynchronous clear at the next edge, where the `channelizer` proof gave no answer. The probe now catches the first form's four mutants (three by the datapath assertion, one proved).
+- From an all-ones start the sequencer's assertion `preparing_in_step` fires before the reset has acted; the probe arms the assertions after the first core reset, and the RTL is unchanged.
+- The proofs of the sequencer, the recombiner hold register, the SRAM gates and the lane markers use open tools (Yosys, sby, z3, yices), where the equivalence tool gave no answer or cannot state the claim.
 - With the core reset held, the configuration gate stays open, because its 765 registers all have a reset and a simulation that starts in reset needs their clock; it costs 4.6 mW at 10 ns above idle. Shutting it would take a comparison of every register with its reset value, about 250 cells.
-- The reset state's IR drop (about 2.7 mV) is scaled from the workload's and is an estimate: sign-off's IR check takes only a bench run's activity, and the locked bench holds no long reset.
-- The mutants that land in the new gate enables change power in reset and nothing at the ports, so the locked bench cannot catch them. The first form of the enables failed sign-off's mutant bar (24 of 30); the enables were then written as one flag vector a gate and a select by the reset, and that draw met the bars (27 of 30, 19 of 20). That is a change of design after a mutant result, recorded in `runs/recovery_1.rst`, section 2.2. A test that counts clock edges in reset would see those mutants.
+- The reset state's IR drop (about 2.7 mV) is scaled from the workload's and is an estimate: sign-off's IR check takes only a bench run's activity, and the bench holds no long reset.
 - The proofs of the SRAM wrapper, `rotation_array` and `channelizer` against release 2.0's RTL cannot hold, because their gates differ while the reset is asserted; the port traces of all 11 runs and 66 pairs of random-traffic runs with resets stand for them. The focus sequencer is proved equal to release 1.3's at its ports from reset with the open tools (`make sequencer-proof`, run `seq-1`), while the equivalence tool still gives no answer on it within 3,600 s (run `seq-3`).
 - The placed utilization is 373 um2 under the top of the band. In trials the placer's result moved by 0.3% on a change of eight flops, so a later netlist change can put it outside again.
 - The block's clock arrives 1.6 ns earlier at ss than in release 2.0. The chip must balance its clock tree to release 2.1's models; no chip-level timing with them was run here.
-- The recombiner has three branches that the bench does not reach, so branch coverage is 99.46%; a run with `beam_tready` toggled every cycle under a full hold register would reach them, and the bench is locked.
-- The bench judges the register handshake latency only at 12.5 ns. At 10 ns the project's own test measures it (3 edges at ten phases).
-- Four mutants survive in the base's draw (27 of 30 and 19 of 20 meet the bars):
-  - the subband counter's clear in the preparation state (`focus_sequencer.sv`), a survivor of earlier releases, equivalent at the ports because the counter changes only in the beam pass and wraps to 0 at its end, so it is 0 in every other state;
-  - lane 1's clock gate taking an inverted scan enable (`clock_gate.sv`), a survivor of earlier releases, because the lane gates save power only, and its scan enable is seen only through the scan chains, which the scan shift simulation of the netlist covers;
-  - the capture-valid flag losing its reset (`channelizer_fir.sv`), a survivor of earlier releases whose argument rested on the datapath clock running in reset, which release 2.1 changed; it is not argued again here and stands as a gap of the locked bench;
-  - bit 3 of the stave number inverted where the write grant reads the stave's pending bit (`channelizer.sv`), new in release 2.1's draw: in the bench's traffic no write waits on a pending bit that differs from that of the stave eight apart. It is not shown equivalent; a run in which the filter jobs fall behind the input by a few staves would catch it.
 - The ECO changes met4 and via3 as well as the layers below them, so the ECO revision needs nine metal and via masks (li1, mcon, met1, via, met2, via2, met3, via3, met4).
 - The flow times `scan_en` at a fifth of 10 ns, tighter than the capture mode's 40 ns. No pattern generator was run, so no capture pattern has been simulated.
-- Sign-off reports no toggle coverage for this RTL, which it judges on lines and branches. The SRAMs have typical-only views, so every SRAM path, the power and the IR drop are estimates. Sign-off counts no glitch power.
+- Sign-off judges this RTL on lines and branches, not toggles; the project's toggle figure (`make toggle-coverage`) is a record, and its untoggled bits are listed in `runs/verification_1.rst`, section 5. The SRAMs have typical-only views, so every SRAM path, the power and the IR drop are estimates. Sign-off counts no glitch power.
 - The focus sequencer's idle 24-bit words are not gated, because the functional ECO patches that unit.
 - The kit's Verilog flop models fail the workload on the routed netlist in Verilator, so `make power-modes` uses its own flop and clock gate models (`tests/power_cells.sv`). The project's own RTL simulations use `tests/kit_cells.sv`.
-- A four-state run that fails only through the SRAM model's clock rule ends with BENCH FAIL as its last line but with exit status 0; the project's scripts judge the last line.
 - The models' minimum pulse widths carry no clock reconvergence removal, so they are pessimistic by up to about half a nanosecond at ss. A chip antenna check that reads only the abstract's areas leaves out the block's own metal on each pin's layer; the integration notes ask the chip for a margin.
 - Sign-off's longest max delay figure (72.5 ns) is the sum of the distinct `set_max_delay` values over the modes (10, 12.5 and 50 ns), not a path's bound.
 - The design is flat, so flat timing across a hierarchy has nothing to join.
