@@ -145,3 +145,4 @@ toggle-2,toggle coverage of the twelve runs by module without the stress run's l
 lane-1,lane clock check of the nine lane gate mutants with the sequencer driving the lanes: undecided,3,,,,,,,,,verification_1.rst
 probe-2,gate enable probe with the lane clock check on the new bench (4 threads): the nine lane mutants neither caught nor proved,3,,,,,,,,,verification_1.rst
 full-13,both revisions from a clean checkout of beb787b (make signoff): SIGNOFF OPEN on the listed rows only; netlists and DEFs identical to full-12,3,39956,5867,487177,0.603,0.000,0.136,,0,verification_1.rst
+ci-19,CI (.ci/run with an empty home folder) on a clean checkout of c2cd1e7: passes in 24 min,3,,,,,,,,,verification_1.rst

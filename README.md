@@ -25,7 +25,7 @@ sequencer in the middle.
 
 The stress run's last phase fails on release 2.1 in both revisions. After a read repeated over a one-cycle core reset, a read raised as soon as `reg_ack` is seen low, as section 5 of the interface specification allows, is captured one `clk_reg` edge late, and the fields that the master changed after the first edge are performed. The cause is the port's idle condition in `rtl/register_port.sv`, which waits on the repeated access's acknowledge. The fix is a functional change and was not made; until then the chip's master must raise a new request no earlier than the edge after the one that first samples `reg_ack` low (integration notes, section 2). `signoff/pending` lists the miss in the bench and gate simulations, and coverage and mutants, which cannot judge while a run fails, with their figures from scratch design descriptions that leave the failing phase or run out.
 
-One `make signoff` on a clean checkout of beb787b (run `full-13`) gave SIGNOFF OPEN for `sabha_bf` (26 checks passed) and `sabha_bf-eco` (27 passed), open only on those rows; every other check passed in `func`, `func100`, `shift` and `capture`. Its synthesis and final netlists and DEFs of both revisions are identical to those of run `full-12`, so the timing, power and layout figures below are release 2.1's. The own checks passed but for `make bench-100` (the same fault at 10 ns) and the gate enable probe (nine lane mutants neither caught nor proved), both listed.
+One `make signoff` on a clean checkout of beb787b (run `full-13`) gave SIGNOFF OPEN for `sabha_bf` (26 checks passed) and `sabha_bf-eco` (27 passed), open only on those rows; every other check passed in `func`, `func100`, `shift` and `capture`. Its synthesis and final netlists and DEFs of both revisions are identical to those of run `full-12`, so the timing, power and layout figures below are release 2.1's. The own checks passed but for `make bench-100` (the same fault at 10 ns) and the gate enable probe (nine lane mutants neither caught nor proved), both listed. CI passed on a clean checkout of c2cd1e7 with an empty home folder (run `ci-19`, 24 min); the commit after it changes only this README and the run records.
 
 The verification figures of release 2.1's RTL with the new bench follow. Runs are named in `runs/runs.csv`.
 
