@@ -4,7 +4,7 @@
 
 ECO_BUILD   := build/$(TOP)_eco
 ECO_BASE    ?= build/$(TOP)
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?= eco/focus_sequencer.patch eco/register_port.patch eco/revision_eco.patch
 
 # The base's sources are named here, not through RTL_FILES, which the
 # sub-makes below set to the patched copy.

@@ -1,5 +1,5 @@
 # ============================================================================
-# revision.patch : revision field of the ECO revision
+# revision_eco.patch : revision field of the fixed ECO revision
 # ============================================================================
 
 --- a/rtl/sabha_bf.sv
@@ -10,7 +10,7 @@
    register_file #(
 -    .LANES (LANES)
 +    .LANES    (LANES),
-+    .REVISION (8'h02)
++    .REVISION (8'h04)
    ) u_register_file (
      .clk               (clk_core),
      .rst_n             (core_rst_n),
