@@ -175,6 +175,35 @@ $(EQUIV_WORK)/passed: $(EQUIV_WORK)/inputs.sha256 $(EQUIV_NETLIST) $(NETLIST)
 early: $(PLACED_DEF) views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
+# ============================================================================
+# Revisions
+# ============================================================================
+
+# rtl/ builds release 2.1's base layers through routing. Both revisions that
+# ship are made from that routed database in metal alone by the ECO rules,
+# each from its own patch list: the fixed base here, the ECO revision in
+# flow/eco.mk. make fix-X runs the ECO rule eco-X for the fixed base.
+FIX_BUILD   := build/$(TOP)_fix
+FIX_PATCHES := eco/register_port.patch eco/revision_base.patch
+
+FIX_MAKE = $(MAKE) --no-print-directory ECO_BUILD=$(FIX_BUILD) ECO_PATCHES='$(FIX_PATCHES)' ECO_REVISION=base \
+           ECO_SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)/full \
+           ECO_TRACE_COMMAND='tests/port_trace.sh check $(FIX_BUILD)/rtl'
+
+.PHONY: fix
+
+fix:
+	$(FIX_MAKE) eco
+
+fix-%:
+	$(FIX_MAKE) eco-$*
+
+# The routed base and its netlists are release 2.1's, byte for byte.
+.PHONY: base-hashes
+
+base-hashes: $(FINAL_DEF)
+	tests/base_hashes.sh $(BUILD)
+
 # Both revisions are signed off, one whole run at a time, and the own checks
 # run even when sign-off fails, so that one run shows every miss. Extra
 # flags such as --record or --release go in SIGNOFF_FLAGS.
@@ -182,7 +211,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: views $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=$$?; \
+	$(MAKE) base-hashes || status=1; \
+	$(MAKE) fix-signoff || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
@@ -330,10 +360,9 @@ power-report:
 bank-activity:
 	tests/bank_activity.sh
 
-# Toggle coverage of the RTL by module over every bench run. The stress run
-# leaves out its last phase, which fails on release 2.1, as for coverage.
-toggle-coverage:
-	TOGGLE_PLUSARGS=+reads_at_once=0 tests/toggle_coverage.sh
+# Toggle coverage of the fixed base's RTL by module over every bench run
+toggle-coverage: fix-rtl
+	DESIGN_JSON=$(FIX_BUILD)/design.json tests/toggle_coverage.sh
 
 # Mutants of sign-off's draws that are proved to change no output, each
 # from a core reset against the RTL
@@ -410,9 +439,9 @@ build/formal/ack_timing/PASS: $(FORMAL_ORIGINALS) tests/formal/ack_timing_check.
 	rm -rf build/formal/ack_timing
 	cd tests/formal && sby -f -d $(abspath build/formal/ack_timing) ack_timing_check.sby
 
-# Every own check of the base, run by make signoff after sign-off itself
-checks: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report capture-report eco-provision \
-        spare-report test-floorplan power-report bench-100 reg-latency-100 path-classes lane-wires \
+# Every own check of the base layers and of the RTL, run by make signoff
+# after the fixed base's sign-off and checks
+checks: eco-provision spare-report test-floorplan power-report path-classes lane-wires \
         eco-provision-placed toggle-coverage sequencer-proof recombiner-proof recombiner-proof-bad \
         mutant-proofs survivor-proofs gate-enable-probe
 
@@ -436,7 +465,7 @@ reg-latency-100:
 
 test: test-signoff test-model test-lanes place equiv early test-floorplan
 
-test-signoff:
+test-signoff: fix-rtl
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 test-model:

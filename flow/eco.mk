@@ -2,9 +2,12 @@
 # eco.mk : functional ECO on the base's routed database
 # ============================================================================
 
-ECO_BUILD   := build/$(TOP)_eco
-ECO_BASE    ?= build/$(TOP)
-ECO_PATCHES ?= eco/focus_sequencer.patch eco/register_port.patch eco/revision_eco.patch
+# The ECO revision's build and patch list. The fixed base runs the same rules
+# with its own build and list (Makefile, Revisions).
+ECO_BUILD    := build/$(TOP)_eco
+ECO_BASE     ?= build/$(TOP)
+ECO_PATCHES  ?= eco/focus_sequencer.patch eco/register_port.patch eco/revision_eco.patch
+ECO_REVISION ?= eco
 
 # The base's sources are named here, not through RTL_FILES, which the
 # sub-makes below set to the patched copy.
@@ -14,7 +17,8 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(ECO_BASE_RTL))
 ECO_DESIGN    := $(ECO_BUILD)/design.json
 ECO_NETLIST   := $(ECO_BUILD)/synth/$(TOP).v
 
-.PHONY: eco eco-rtl eco-synth eco-synth-spares eco-equiv eco-signoff eco-checks eco-cells eco-trace eco-scan eco-clock eco-capture
+.PHONY: eco eco-rtl eco-synth eco-synth-spares eco-equiv eco-signoff eco-checks eco-cells eco-trace eco-scan eco-clock eco-capture \
+        eco-scan-gate-inverted eco-bench-100 eco-reg-latency-100 eco-reset-xcheck
 
 eco: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.gds
 
@@ -42,7 +46,7 @@ $(ECO_RTL_FILES) &: $(ECO_BUILD)/rtl.sha256
 	rmdir $(ECO_BUILD)/patching
 
 $(ECO_DESIGN): design.json eco/design.py $(ECO_BUILD)/rtl.sha256
-	python3 eco/design.py --design design.json --rtl $(ECO_RTL_DIR) --revision eco --output $@
+	python3 eco/design.py --design design.json --rtl $(ECO_RTL_DIR) --revision $(ECO_REVISION) --output $@
 
 # ============================================================================
 # Synthesis of the patched sources
@@ -171,8 +175,8 @@ eco-equiv: $(ECO_FINAL) eco-synth
 # Sign-off
 # ============================================================================
 
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-ECO_SIGNOFF_OUT    := $(SIGNOFF_OUT)/eco
+ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_OUT    ?= $(SIGNOFF_OUT)/eco
 
 # The own checks run even when sign-off fails, so that one run shows every
 # miss. The sub-make is named through a variable of its own, because a line
@@ -189,14 +193,17 @@ eco-signoff: $(ECO_DEF) $(ECO_GDS) $(ECO_DESIGN) eco-synth
 # Own checks of the ECO revision
 # ============================================================================
 
-eco-checks: eco-equiv eco-cells eco-trace eco-scan eco-clock eco-capture
+eco-checks: eco-equiv eco-cells eco-trace eco-scan eco-scan-gate-inverted eco-clock eco-capture \
+            eco-bench-100 eco-reg-latency-100 eco-reset-xcheck
 
 eco-cells: $(ECO_DEF) $(ECO_PATCH) $(ECO_DEAD_CELLS)
 	python3 tests/eco_cells.py --patch $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) --log $(ECO_LOGS)/7_eco.log \
 	  --report $(ECO_SIGNOFF_OUT)/report.json
 
+ECO_TRACE_COMMAND ?= tests/eco_trace.sh $(ECO_RTL_DIR)
+
 eco-trace: $(ECO_RTL_FILES)
-	tests/eco_trace.sh $(ECO_RTL_DIR)
+	$(ECO_TRACE_COMMAND)
 
 # The ECO reroutes nets beside the clock trunks, so the tree is measured
 # against the specification's bounds on its database too.
@@ -209,3 +216,15 @@ eco-capture: $(ECO_DB)
 
 eco-scan: $(ECO_FINAL)
 	tests/scan_shift.sh $(ECO_FINAL)
+
+eco-scan-gate-inverted: $(ECO_FINAL)
+	SCAN_GATE_DIR=$(ECO_BUILD)/checks/scan_gate_inverted tests/scan_gate_inverted.sh $(ECO_FINAL)
+
+eco-bench-100: $(ECO_DESIGN)
+	DESIGN_JSON=$(ECO_DESIGN) BENCH_100_DIR=$(ECO_BUILD)/checks/bench_100 tests/bench_100.sh
+
+eco-reg-latency-100: $(ECO_DESIGN)
+	DESIGN_JSON=$(ECO_DESIGN) REG_LATENCY_DIR=$(ECO_BUILD)/checks/reg_latency tests/reg_latency.sh
+
+eco-reset-xcheck: $(ECO_RTL_FILES)
+	RESET_XCHECK_DIR=$(ECO_BUILD)/checks/reset_xcheck tests/reset_xcheck.sh $(ECO_RTL_DIR)

@@ -4,7 +4,8 @@
 # ============================================================================
 #
 # Usage: tests/bench_100.sh
-# BENCH_100_DIR moves the work folder.
+# BENCH_100_DIR moves the work folder, and DESIGN_JSON names another design
+# description, such as a revision's.
 #
 # The bench judges the register handshake latency only at its rated 12.5 ns,
 # so these runs leave it unjudged. The register latency test covers it at
@@ -12,6 +13,9 @@
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
+
+# Design description, design.json unless another is named
+export DESIGN_JSON=${DESIGN_JSON:-design.json}
 
 work=${BENCH_100_DIR:-build/checks/bench_100}
 threads=4
@@ -22,17 +26,17 @@ period_plusargs=(+period_ns=10 +sram_period_ns=10)
 # Sources and runs
 # ============================================================================
 
-[[ -f design.json ]] || { echo "BENCH 100 FAIL missing design.json"; exit 1; }
-mapfile -t sources < <(python3 -c 'import json
-design = json.load(open("design.json"))
+[[ -f $DESIGN_JSON ]] || { echo "BENCH 100 FAIL missing $DESIGN_JSON"; exit 1; }
+mapfile -t sources < <(python3 -c 'import json, os
+design = json.load(open(os.environ["DESIGN_JSON"]))
 for path in design["files"] + design["bench"]["files"]:
     print(path)')
-mapfile -t runs < <(python3 -c 'import json
-for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
+mapfile -t runs < <(python3 -c 'import json, os
+for plusargs in json.load(open(os.environ["DESIGN_JSON"]))["bench"]["plusargs"]:
     print(plusargs)')
-bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+bench_top=$(python3 -c 'import json, os; print(json.load(open(os.environ["DESIGN_JSON"]))["bench"]["top"])')
 if [[ ${#runs[@]} -eq 0 || ${#sources[@]} -eq 0 ]]; then
-  echo "BENCH 100 FAIL design.json lists ${#runs[@]} bench runs and ${#sources[@]} sources"
+  echo "BENCH 100 FAIL $DESIGN_JSON lists ${#runs[@]} bench runs and ${#sources[@]} sources"
   exit 1
 fi
 for file in "$cells" "${sources[@]}"; do
@@ -90,7 +94,7 @@ for run in "${runs[@]}"; do
 done
 
 if [[ $judged -ne ${#runs[@]} ]]; then
-  echo "BENCH 100 FAIL $judged runs judged, design.json lists ${#runs[@]}"
+  echo "BENCH 100 FAIL $judged runs judged, $DESIGN_JSON lists ${#runs[@]}"
   exit 1
 fi
 if [[ $failed -ne 0 ]]; then

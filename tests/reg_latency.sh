@@ -11,6 +11,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# Design description, design.json unless another is named
+export DESIGN_JSON=${DESIGN_JSON:-design.json}
+
 work=${REG_LATENCY_DIR:-build/checks/reg_latency}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
@@ -18,7 +21,7 @@ if [[ -z ${SIM_COMMAND:-} ]]; then
   echo "REG LATENCY FAIL SIM_COMMAND is not set (make reg-latency-100 sets it)"
   exit 1
 fi
-for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" design.json; do
+for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$DESIGN_JSON"; do
   [[ -f $file ]] || { echo "REG LATENCY FAIL missing $file"; exit 1; }
 done
 
@@ -32,8 +35,8 @@ mkdir -p "$work"
   echo "+define+UNIT_DELAY="
   echo "-v $cells/primitives.v"
   echo "-v $cells/sky130_fd_sc_hd.v"
-  python3 -c 'import json
-for path in json.load(open("design.json"))["files"]:
+  python3 -c 'import json, os
+for path in json.load(open(os.environ["DESIGN_JSON"]))["files"]:
     print(path)'
   echo tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv
   echo tests/reg_latency_tb.sv

@@ -10,7 +10,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 rtl_dir=${1:-rtl}
-work=build/checks/reset_xcheck
+work=${RESET_XCHECK_DIR:-build/checks/reset_xcheck}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 if [[ -z ${SIM_COMMAND:-} ]]; then

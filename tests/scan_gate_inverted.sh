@@ -13,7 +13,7 @@ cd "$(dirname "$0")/.."
 netlist=${1:?usage: tests/scan_gate_inverted.sh NETLIST.v [GATE_INSTANCE]}
 gate=${2:-u_rotation_array.gen_lane[1].u_clock_gate.u_gate}
 name=$(basename "$netlist" .v)
-work=build/checks/scan_gate_inverted
+work=${SCAN_GATE_DIR:-build/checks/scan_gate_inverted}
 copy=$work/${name}_sce_inverted.v
 
 [[ -f $netlist ]] || { echo "SCAN GATE FAIL missing $netlist"; exit 1; }

@@ -11,6 +11,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# Design description, design.json unless another is named
+export DESIGN_JSON=${DESIGN_JSON:-design.json}
+
 work=${TOGGLE_DIR:-build/checks/toggle_coverage}
 threads=4
 cells=tests/kit_cells.sv
@@ -20,17 +23,17 @@ period_plusargs=(+period_ns=12.5)
 # Sources and runs
 # ============================================================================
 
-[[ -f design.json ]] || { echo "TOGGLE FAIL missing design.json"; exit 1; }
-mapfile -t sources < <(python3 -c 'import json
-design = json.load(open("design.json"))
+[[ -f $DESIGN_JSON ]] || { echo "TOGGLE FAIL missing $DESIGN_JSON"; exit 1; }
+mapfile -t sources < <(python3 -c 'import json, os
+design = json.load(open(os.environ["DESIGN_JSON"]))
 for path in design["files"] + design["bench"]["files"]:
     print(path)')
-mapfile -t runs < <(python3 -c 'import json
-for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
+mapfile -t runs < <(python3 -c 'import json, os
+for plusargs in json.load(open(os.environ["DESIGN_JSON"]))["bench"]["plusargs"]:
     print(plusargs)')
-bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+bench_top=$(python3 -c 'import json, os; print(json.load(open(os.environ["DESIGN_JSON"]))["bench"]["top"])')
 if [[ ${#runs[@]} -eq 0 || ${#sources[@]} -eq 0 ]]; then
-  echo "TOGGLE FAIL design.json lists ${#runs[@]} bench runs and ${#sources[@]} sources"
+  echo "TOGGLE FAIL $DESIGN_JSON lists ${#runs[@]} bench runs and ${#sources[@]} sources"
   exit 1
 fi
 for file in "$cells" "${sources[@]}"; do
