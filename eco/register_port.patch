@@ -47,9 +47,9 @@
  
 +  // A core reset can drop the acknowledge before the request falls and then
 +  // repeat the access, whose acknowledge ends at most two crossing wires and
-+  // three core periods (62.5 ns) after the request falls. reg_ack therefore
-+  // falls no earlier than the second edge after the request level, so that
-+  // the synchronizer samples only the repeat's end from then on.
++  // four core periods (75 ns) after the request level falls. reg_ack
++  // therefore falls no earlier than the second edge after the request level,
++  // so that the synchronizer samples only the repeat's end from then on.
 +
    always_ff @(posedge clk_reg or negedge rst_reg_n) begin
      if (!rst_reg_n) begin
