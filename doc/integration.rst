@@ -78,14 +78,14 @@ Each reset may be asserted alone and is released through a synchronizer of
 its own domain inside the block. In test both clock pins take the tester's
 20 MHz clock, and both resets are held still (section 8).
 
-The register master must raise a new request no earlier than the
+Parts of release 2.1 (``ID`` bits 7:0 of 0x01 or 0x02, interface
+specification, section 6) do not meet section 5, step 5 of the interface
+specification after a read repeated over a short core reset: a request
+raised at once is captured one edge late, and fields that the master
+changes after the first edge are performed (run verification-1). On those
+parts the register master must raise a new request no earlier than the
 ``clk_reg`` edge after the one at which it first samples ``reg_ack`` low.
-Release 2.1 does not meet section 5, step 5 of the interface specification
-after a read repeated over a short core reset: a request raised at once is
-captured one edge late, and fields that the master changes after the first
-edge are performed (run verification-1, section 9). With the request raised
-one edge later every case of that test passes. The rule holds for both
-revisions until the register port is changed.
+Release 2.2 (0x03 and 0x04) needs no wait.
 
 Because every port budget counts from the block's mean register clock
 arrival (section 3.2), the chip's clock tree must bring ``clk_core`` to the

@@ -220,6 +220,22 @@ A master that lowers ``reg_req`` before ``reg_ack`` has still made its
 request, because the fields are captured at step 2. The access is performed,
 and ``reg_ack`` then rises and falls without waiting.
 
+``reg_ack`` falls no earlier than the second ``clk_reg`` edge after the edge
+that first sees ``reg_req`` low. In normal operation the table's lower bound
+of three edges already holds, so this rule acts only after a core reset
+that drops the core's acknowledge and then performs the access once more
+(section 7). That repeated acknowledge ends at most two crossing wires and
+four core periods after the request level falls: one core period of wire to
+the core, two synchronizer stages and one more edge where the first stage
+resolves late, the register file's acknowledge edge, and one core period of
+wire back. At 12.5 ns this is 75 ns, and at 10 ns it is 60 ns, both less
+than two ``clk_reg`` periods (80 ns). The acknowledge synchronizer has
+therefore sampled only the end of the repeated access by the time
+``reg_ack`` is low, and the port is idle at once. Release 2.1 (``ID`` bits
+7:0 of 0x01 or 0x02, section 6) lacks this rule, and its master must raise
+a new request no earlier than the edge after the one at which it first
+samples ``reg_ack`` low.
+
 -------------------
 6 Register Map
 -------------------
@@ -252,9 +268,9 @@ Address         Name                   Bits    Access  Reset        Takes effect
 The fields are defined as follows.
 
 * ``ID`` bits 31:16 read 0x5AB0, bits 15:8 ``LANES`` and bits 7:0 the
-  revision (0x01 in the base, 0x02 in the ECO revision). At the default
-  three lanes the base reads 0x5AB00301 and the ECO revision 0x5AB00302,
-  so software tells the revisions apart by bits 7:0.
+  revision, as listed below. At the default three lanes the base of
+  release 2.2 reads 0x5AB00303 and its ECO revision 0x5AB00304, so software
+  tells the revisions apart by bits 7:0.
 * ``STATUS`` bit 0 is ``ORDER_ERROR`` and bit 1 is ``INPUT_STALL``. Each is
   set by its event and cleared by writing 1.
 * ``DISCARD_COUNT`` counts dropped stave words and saturates at 65,535.
@@ -275,6 +291,18 @@ The fields are defined as follows.
   returns the pending bit in bit 0.
 * ``ZONE_BOUNDARY[k]``, for ``k`` = 0 to 15, is the snapshot count at which
   zone ``k`` starts. Entry 0 is not used by the logic but is readable.
+
+The revision values are the following. Parts of release 2.1 need the
+master's wait of section 5.
+
+=========  ============  ==================  ======================================
+Bits 7:0   Release       Revision            Master's wait after ``reg_ack`` falls
+=========  ============  ==================  ======================================
+0x01       2.1           base                one ``clk_reg`` edge
+0x02       2.1           ECO                 one ``clk_reg`` edge
+0x03       2.2           base                none
+0x04       2.2           ECO                 none
+=========  ============  ==================  ======================================
 
 The preparation step, and how it uses the zone registers and ``PING``, is
 given in the Sabha-BF Receive Beamformer Specification, section 5.3. It
@@ -383,14 +411,21 @@ between the capture of its request and the rise of ``reg_ack``.
        access, as read before the assertion. If the
        reset ends before that request falls, the access is performed once
        more. A register written this way therefore holds either the written
-       value or its reset value, and the order is free.
+       value or its reset value, and the order is free. ``reg_ack`` falls
+       once the repeated access has ended, no earlier than the second
+       clk_reg edge after the edge that first sees ``reg_req`` low
+       (section 5), and a request raised when ``reg_ack`` is low is
+       captured at the first edge at which it is high.
    * - Request in flight when ``rst_reg_n`` is asserted
      - It may or may not be performed. ``reg_ack`` stays low while the
        reset is asserted and no read data is delivered.
    * - Request raised in the first clk_reg cycle after a reset ends
      - After ``rst_core_n``, it is performed once the core leaves reset.
        After ``rst_reg_n``, it is captured once the port's synchronizer
-       releases it and any earlier acknowledge has fallen. In both cases
+       releases it. An acknowledge of an access from before the reset ends
+       within 75 ns of the assertion (section 5), and the first capture
+       after the release comes at least two clk_reg periods (80 ns) after
+       the assertion. In both cases
        ``reg_ack`` then follows section 5.
    * - Stave word against a missing stave
      - Zero words are inserted and words discarded as in section 3.1, so
@@ -436,4 +471,4 @@ domain does.
        snapshot after the reset. The first three snapshots use zero for the
        history that precedes the reset.
      - The port is idle at the second or third clk_reg edge after
-       ``rst_reg_n`` rises, once the core's acknowledge has fallen.
+       ``rst_reg_n`` rises.
