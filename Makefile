@@ -64,6 +64,10 @@ EQUIV_NETLIST  ?= $(PLACED_NETLIST)
 EQUIV_WORK     ?= $(BUILD)/equiv/place
 SIGNOFF_OUT    := build/signoff
 
+# The fixed base, made in metal from the routed base (Revisions below)
+FIX_BUILD      := build/$(TOP)_fix
+FIX_PATCHES    := eco/register_port.patch eco/revision_base.patch
+
 # The included rules come first, so the default goal is named.
 .DEFAULT_GOAL := all
 
@@ -183,9 +187,6 @@ early: $(PLACED_DEF) views
 # ship are made from that routed database in metal alone by the ECO rules,
 # each from its own patch list: the fixed base here, the ECO revision in
 # flow/eco.mk. make fix-X runs the ECO rule eco-X for the fixed base.
-FIX_BUILD   := build/$(TOP)_fix
-FIX_PATCHES := eco/register_port.patch eco/revision_base.patch
-
 FIX_MAKE = $(MAKE) --no-print-directory ECO_BUILD=$(FIX_BUILD) ECO_PATCHES='$(FIX_PATCHES)' ECO_REVISION=base \
            ECO_SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)/full \
            ECO_TRACE_COMMAND='tests/port_trace.sh check $(FIX_BUILD)/rtl'
@@ -197,6 +198,13 @@ fix:
 
 fix-%:
 	$(FIX_MAKE) eco-$*
+
+# The fixed base's products for rules outside its own make, such as the
+# hand-off views
+ifneq ($(ECO_BUILD),$(FIX_BUILD))
+$(FIX_BUILD)/7_eco.odb $(FIX_BUILD)/7_eco.def $(FIX_BUILD)/7_eco.v $(FIX_BUILD)/7_eco.gds &: force
+	$(FIX_MAKE) eco
+endif
 
 # The routed base and its netlists are release 2.1's, byte for byte.
 .PHONY: base-hashes

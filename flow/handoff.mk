@@ -13,11 +13,12 @@ HANDOFF_REVISIONS ?= base eco
 # Revisions
 # ============================================================================
 
-# Routed database, DEF, GDS and final netlist of each revision
-HANDOFF_DB_base      ?= $(FINAL_DB)
-HANDOFF_DEF_base     ?= $(FINAL_DEF)
-HANDOFF_GDS_base     ?= $(FINAL_GDS)
-HANDOFF_NETLIST_base ?= $(FINAL_NETLIST)
+# Routed database, DEF, GDS and final netlist of each revision. Both are
+# made in metal from release 2.1's routed base.
+HANDOFF_DB_base      ?= $(FIX_BUILD)/7_eco.odb
+HANDOFF_DEF_base     ?= $(FIX_BUILD)/7_eco.def
+HANDOFF_GDS_base     ?= $(FIX_BUILD)/7_eco.gds
+HANDOFF_NETLIST_base ?= $(FIX_BUILD)/7_eco.v
 
 ECO_BUILD            ?= build/$(TOP)_eco
 HANDOFF_DB_eco       ?= $(ECO_BUILD)/7_eco.odb
