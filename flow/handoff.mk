@@ -26,6 +26,12 @@ HANDOFF_DEF_eco      ?= $(ECO_BUILD)/7_eco.def
 HANDOFF_GDS_eco      ?= $(ECO_BUILD)/7_eco.gds
 HANDOFF_NETLIST_eco  ?= $(ECO_BUILD)/7_eco.v
 
+# Patched RTL of each revision and the rule that makes it
+HANDOFF_RTL_base      ?= $(FIX_BUILD)/rtl
+HANDOFF_RTL_RULE_base ?= fix-rtl
+HANDOFF_RTL_eco       ?= $(ECO_BUILD)/rtl
+HANDOFF_RTL_RULE_eco  ?= eco-rtl
+
 # ============================================================================
 # Corners and modes
 # ============================================================================
@@ -90,7 +96,7 @@ HANDOFF_SDC_$(1)   := $$(foreach mode,$(HANDOFF_MODES),$$(HANDOFF_OUT_$(1))/$(TO
 HANDOFF_VIEWS_$(1) := $$(HANDOFF_OUT_$(1))/$(TOP).gds $$(HANDOFF_OUT_$(1))/$(TOP).lef \
                       $$(HANDOFF_OUT_$(1))/$(TOP)_pins.csv $$(HANDOFF_OUT_$(1))/$(TOP).v \
                       $$(HANDOFF_SPEF_$(1)) $$(HANDOFF_LIB_$(1)) $$(HANDOFF_GRADE_LIB_$(1)) \
-                      $$(HANDOFF_TEST_LIB_$(1)) $$(HANDOFF_SDC_$(1))
+                      $$(HANDOFF_TEST_LIB_$(1)) $$(HANDOFF_SDC_$(1)) $$(HANDOFF_OUT_$(1))/rtl/files.sha256
 HANDOFF_ENV_$(1)    = HANDOFF_DB=$$(HANDOFF_DB_$(1)) HANDOFF_OUT=$$(HANDOFF_OUT_$(1)) \
                       SRAM_LIB=$$(SRAM_LIB_FLOW)
 
@@ -186,6 +192,16 @@ $$(HANDOFF_OUT_$(1))/$(TOP).v: $$(HANDOFF_NETLIST_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	grep -q '^module $(TOP) *(' $$@
+
+# The revision's RTL, as its netlist is proved equal to, with the digests of
+# its files
+$$(HANDOFF_OUT_$(1))/rtl/files.sha256: force
+	$$(MAKE) --no-print-directory $$(HANDOFF_RTL_RULE_$(1))
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp $$(HANDOFF_RTL_$(1))/*.sv $$(@D)/
+	cd $$(@D) && sha256sum *.sv > files.sha256
+	test "$$$$(ls $$(@D)/*.sv | wc -l)" -eq "$$$$(ls rtl/*.sv | wc -l)"
 
 $$(HANDOFF_OUT_$(1))/work/gds.sha256: force $$(HANDOFF_GDS_$(1)) $$(HANDOFF_DEF_$(1))
 	$$(call content_stamp,$$(HANDOFF_GDS_$(1)) $$(HANDOFF_DEF_$(1)) flow/handoff_gds.py,$(SRAM_NAME))
