@@ -161,6 +161,14 @@ $(ECO_GDS): $(ECO_BUILD)/7_eco_gds.sha256
 	  || { tail -n 20 $(ECO_LOGS)/7_eco_gds.log; exit 1; }
 	grep -h '^gds:' $(ECO_LOGS)/7_eco_gds.log
 
+# The ECO's GDS against the base's, from which it is made in metal alone
+.PHONY: eco-gds-layers
+eco-gds-layers: GDS_LAYERS_REFERENCE = $(ECO_BASE)/6_final.gds
+eco-gds-layers: GDS_LAYERS_CANDIDATE = $(ECO_GDS)
+eco-gds-layers: GDS_LAYERS_LOG = $(ECO_LOGS)/gds_layers.log
+eco-gds-layers: $(ECO_GDS)
+	$(GDS_LAYERS_COMMAND)
+
 # ============================================================================
 # Equivalence
 # ============================================================================

@@ -227,3 +227,22 @@ $(FINAL_GDS): $(BUILD)/6_final_gds.sha256
 	  --def $(FINAL_DEF) --output $@ > $(FLOW_LOGS)/6_final_gds.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
 	grep -h '^gds:' $(FLOW_LOGS)/6_final_gds.log
+
+# ============================================================================
+# Layers against another GDS
+# ============================================================================
+
+# A revision made in metal alone must leave every layer below li1 as the
+# reference has it. The reference must be named, and the candidate is this
+# build's GDS unless another is named.
+GDS_LAYERS_REFERENCE ?=
+GDS_LAYERS_CANDIDATE ?= $(FINAL_GDS)
+GDS_LAYERS_LOG       ?= build/checks/gds_layers.log
+
+GDS_LAYERS_COMMAND = mkdir -p $(dir $(GDS_LAYERS_LOG)) && \
+  $(PYTHON_EXE) tests/gds_layers.py --reference '$(GDS_LAYERS_REFERENCE)' \
+  --candidate '$(GDS_LAYERS_CANDIDATE)' --threads $(TOOL_THREADS) | tee $(GDS_LAYERS_LOG)
+
+.PHONY: gds-layers
+gds-layers:
+	$(GDS_LAYERS_COMMAND)
