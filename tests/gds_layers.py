@@ -70,6 +70,9 @@ PURPOSES = {20: "", 16: ".pin", 5: ".label", 10: ".blockage", 13: ".res", 14: ".
 
 FRONT_END_NAMES = {key: name for name, key in FRONT_END_LAYERS.items()}
 
+# XOR pieces above which the shape count stays the deep one, unmerged
+FLAT_COUNT_LIMIT = 1000000
+
 faults = []
 
 
@@ -179,7 +182,15 @@ def compare_layers(reference, reference_top, candidate, candidate_top, threads):
         candidate_region = db.Region(candidate_top.begin_shapes_rec(candidate_index), store)
         difference = reference_region ^ candidate_region
         area = difference.area() * um2
+
+        # The deep XOR can leave one changed shape in several pieces where the
+        # shapes of cells and routing overlap, so the pieces are counted again
+        # flat and merged unless there are too many.
         pieces = difference.count()
+        if 0 < pieces <= FLAT_COUNT_LIMIT:
+            flat = difference.dup()
+            flat.flatten()
+            pieces = flat.merged().count()
 
         reference_labels = flat_labels(reference_top, reference_index)
         candidate_labels = flat_labels(candidate_top, candidate_index)
@@ -352,7 +363,7 @@ def main():
     for message in faults[:40]:
         print(f"gds_layers: {message}")
     if faults:
-        print(f"GDS_LAYERS FAIL: {len(faults)} differences outside the metal and via layers")
+        print(f"GDS_LAYERS FAIL: {len(faults)} differences that a metal-only revision cannot have")
         sys.exit(1)
     print("GDS_LAYERS PASS")
 
