@@ -325,8 +325,8 @@ def compare_placements(reference, reference_top, candidate, candidate_top):
     removed = sum((reference_placements - candidate_placements).values())
     added = sum((candidate_placements - reference_placements).values())
     print(f"gds_layers: cells with front-end layers placed in the top: {sum(reference_placements.values())} "
-          f"in the reference, {sum(candidate_placements.values())} in the candidate, {removed} placements "
-          f"of the reference not in the candidate, {added} of the candidate not in the reference")
+          f"in the reference, {sum(candidate_placements.values())} in the candidate, {removed} of the "
+          f"reference's placements missing from the candidate, {added} of the candidate's from the reference")
 
 
 # ============================================================================
@@ -356,14 +356,14 @@ def main():
     compare_cells(reference, reference_top, candidate, candidate_top)
     compare_placements(reference, reference_top, candidate, candidate_top)
 
-    metal = [name for name, key, kind, status, *_ in rows if kind == "metal" and status == "differs"]
+    metal = [name for name, key, kind, status, *_ in rows if kind == "metal" and status != "identical"]
     print(f"gds_layers: metal and via layers that differ: {' '.join(metal) if metal else 'none'}")
     print(f"gds_layers: {time.time() - start:.1f} s in all")
 
     for message in faults[:40]:
         print(f"gds_layers: {message}")
     if faults:
-        print(f"GDS_LAYERS FAIL: {len(faults)} differences that a metal-only revision cannot have")
+        print(f"GDS_LAYERS FAIL: differences that a metal-only revision cannot have: {len(faults)}")
         sys.exit(1)
     print("GDS_LAYERS PASS")
 
