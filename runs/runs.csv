@@ -146,3 +146,6 @@ lane-1,lane clock check of the nine lane gate mutants with the sequencer driving
 probe-2,gate enable probe with the lane clock check on the new bench (4 threads): the nine lane mutants neither caught nor proved,3,,,,,,,,,verification_1.rst
 full-13,both revisions from a clean checkout of beb787b (make signoff): SIGNOFF OPEN on the listed rows only; netlists and DEFs identical to full-12,3,39956,5867,487177,0.603,0.000,0.136,,0,verification_1.rst
 ci-19,CI (.ci/run with an empty home folder) on a clean checkout of c2cd1e7: passes in 24 min,3,,,,,,,,,verification_1.rst
+gds-1,release 2.1's base GDS against itself (make gds-layers): PASS with 51 of 51 layers identical in 329 s,3,,,,,,,,,gds_layers_1.rst
+gds-2,release 2.1's ECO GDS against its base (make gds-layers): PASS with only mcon and met1 to met4 and their vias differing in 476 s,3,,,,,,,,,gds_layers_1.rst
+gds-3,release 2.1's base GDS against copies with one change each (make gds-layers): a moved poly shape and changed diff or li1 in a kit cell and an added pwell layer fail; a moved met1 shape and label pass,3,,,,,,,,,gds_layers_1.rst

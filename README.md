@@ -175,7 +175,7 @@ specification, section 13.1.
 | `make power-report` | the base's power from the whole sign-off run by unit and cell kind, and the flops and SRAMs behind each clock gate with the share of edges it passes (part of `make checks`) |
 | `make bank-activity` | the share of the workload's core cycles in which each large register bank loads new data |
 | `make eco-checks` | the ECO's own checks: equivalence proof, spares taken, dead gates and tie moves against the patch's prediction with no cell added, removed or moved, port cycle trace against the base, scan shift, clock bounds and capture report on the ECO database |
-| `make eco-gds-layers` | the ECO's GDS against the base's, flattened, layer by layer: the XOR area and shape count and the labels of each layer, the child cells' own content and the placements of cells with front-end layers; it fails when any layer below li1 differs, a layer is in one file only or a cell with front-end layers changed (`make gds-layers GDS_LAYERS_REFERENCE=A GDS_LAYERS_CANDIDATE=B` for any two files, about 9 min on two revisions of this block) |
+| `make eco-gds-layers` | the ECO's GDS against the base's, flattened, layer by layer: the XOR area and shape count and the labels of each layer, the child cells' own content and the placements of cells with front-end layers; it fails when any layer below li1 differs, a layer is in one file only or a cell with front-end layers changed (`make gds-layers GDS_LAYERS_REFERENCE=A GDS_LAYERS_CANDIDATE=B` for any two files, 6 to 8 min on two revisions of this block) |
 | `make handoff handoff-check` | the hand-off views of both revisions (GDS, LEF, timing models of both grades and test models at ss, tt and ff, netlist, SPEF, SDC by mode, pin order), their comparison with the routed databases over every table of every arc, the abstract's antenna figures against the layout, and a chip-context read of the GDS |
 
 `.ci/run` calls `make test` with an empty home folder. The build goes to
