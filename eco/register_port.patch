@@ -4,15 +4,16 @@
 
 --- a/rtl/register_port.sv
 +++ b/rtl/register_port.sv
-@@ -25,6 +25,7 @@
+@@ -25,6 +25,8 @@
  );
  
    logic req_level;
 +  logic req_level_last;
++  logic req_recent;
    logic ack_sync;
    logic port_idle;
  
-@@ -52,12 +53,9 @@
+@@ -52,12 +54,9 @@
    // Request capture
    // ==========================================================================
  
@@ -28,7 +29,7 @@
  
    // Held fields, no reset
    always_ff @(posedge clk_reg) begin
-@@ -78,16 +76,31 @@
+@@ -78,16 +77,34 @@
      end
    end
  
@@ -48,16 +49,20 @@
 +  // A core reset can drop the acknowledge before the request falls and then
 +  // repeat the access, whose acknowledge ends at most two crossing wires and
 +  // four core periods (75 ns) after the request level falls. reg_ack
-+  // therefore falls no earlier than the second edge after the request level,
-+  // so that the synchronizer samples only the repeat's end from then on.
++  // therefore follows ack_sync over the request level stretched by one edge,
++  // so that it falls no earlier than the second edge after the request level
++  // and the synchronizer samples only the repeat's end from then on. The
++  // level can only fall with reg_ack high, so the stretch never raises it.
++  assign req_recent = req_level || req_level_last;
 +
    always_ff @(posedge clk_reg or negedge rst_reg_n) begin
      if (!rst_reg_n) begin
        reg_ack <= 1'b0;
-     end else if (req_level && ack_sync) begin
+-    end else if (req_level && ack_sync) begin
++    end else if (req_recent && ack_sync) begin
        reg_ack <= 1'b1;
 -    end else if (!req_level && !ack_sync) begin
-+    end else if (!req_level && !req_level_last && !ack_sync) begin
++    end else if (!req_recent && !ack_sync) begin
        reg_ack <= 1'b0;
      end
    end
