@@ -85,6 +85,14 @@ ECO_BASE_SPEFS   := $(ECO_BASE_SPEF)_slow.spef $(ECO_BASE_SPEF)_fast.spef
 ECO_SRAM_LIB     := $(ECO_BASE)/views/$(SRAM_NAME).lib
 ECO_SRAM_LEF     := $(ECO_BASE)/views/$(SRAM_NAME).lef
 
+# Registers that the patch adds, each with the spare flop that takes it
+ECO_SPARE_FLOPS  ?= u_register_port.req_level_last=spare_registers_10
+ECO_FLOP_OPTIONS  = $(foreach pair,$(ECO_SPARE_FLOPS),--spare-flop $(pair))
+
+# The flop of a new register's chain that the spare follows, where the stage is not
+# to choose
+ECO_SCAN_AFTER   ?=
+
 ECO_PATCH        := $(ECO_BUILD)/eco_patch.tcl
 ECO_DEAD_CELLS   := $(ECO_BUILD)/eco_dead_cells.txt
 ECO_LOGS         := $(ECO_BUILD)/logs
@@ -92,7 +100,7 @@ ECO_PATCH_INPUTS := $(ECO_SPARE_NETLIST) $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST) $
                     $(CELL_LIB_SLOW) $(ECO_SRAM_LIB)
 
 $(ECO_BUILD)/eco_patch.sha256: force eco-synth-spares $(ECO_BASE_SYNTH) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) $(ECO_SRAM_LIB)
-	$(call content_stamp,$(ECO_PATCH_INPUTS),)
+	$(call content_stamp,$(ECO_PATCH_INPUTS),$(ECO_SPARE_FLOPS))
 
 # The patch comes with the cells that it leaves dead, which the ECO cell
 # check holds against the cells that the stage removed.
@@ -100,7 +108,7 @@ $(ECO_PATCH) $(ECO_DEAD_CELLS) &: $(ECO_BUILD)/eco_patch.sha256
 	@mkdir -p $(ECO_LOGS)
 	python3 flow/eco_patch.py --liberty $(CELL_LIB_SLOW) --liberty $(ECO_SRAM_LIB) \
 	  --base $(ECO_BASE_SYNTH) --patched $(ECO_SPARE_NETLIST) --layout $(ECO_BASE_NETLIST) \
-	  --placement $(ECO_BASE_DEF) --output $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) --spares \
+	  --placement $(ECO_BASE_DEF) --output $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) --spares $(ECO_FLOP_OPTIONS) \
 	  > $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_patch.log; exit 1; }
 	grep -v '^eco_patch: changed ' $(ECO_LOGS)/eco_patch.log
 
@@ -112,14 +120,15 @@ ECO_DB           := $(ECO_BUILD)/7_eco.odb
 ECO_DEF          := $(ECO_BUILD)/7_eco.def
 ECO_FINAL        := $(ECO_BUILD)/7_eco.v
 ECO_GDS          := $(ECO_BUILD)/7_eco.gds
-ECO_SCRIPTS      := flow/7_eco.tcl flow/eco.tcl flow/setup.tcl flow/padding.tcl flow/extract.tcl \
+ECO_SCRIPTS      := flow/7_eco.tcl flow/eco.tcl flow/eco_flops.tcl flow/setup.tcl flow/padding.tcl flow/extract.tcl \
                     flow/report_timing.tcl flow/report_usage.tcl
 ECO_STAGE_INPUTS := $(ECO_PATCH) $(ECO_BASE_DB) $(ECO_BASE_SPEFS) \
                     $(SDC_FLOW) $(SDC_COMMON) $(ECO_SRAM_LIB) $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(ECO_SCRIPTS)
-ECO_SUMMARY      := '^eco: cells\|^eco: [0-9]\|^eco: antenna\|^eco: tie\|^eco: base layer\|^eco: timing\|^worst slack\|^tns\|^usage:'
+ECO_SUMMARY      := '^eco: cells\|^eco: [0-9]\|^eco: flop\|^eco: scan\|^eco: antenna\|^eco: tie\|^eco: base layer\|^eco: timing\|^worst slack\|^tns\|^usage:'
 
 ECO_ENV = RESULTS_DIR=$(ECO_BUILD) BASE_DB=$(ECO_BASE_DB) BASE_SPEF=$(ECO_BASE_SPEF) \
-          ECO_PATCH=$(ECO_PATCH) SDC_FILE=$(SDC_FLOW) SRAM_LIB=$(ECO_SRAM_LIB) SRAM_LEF=$(ECO_SRAM_LEF)
+          ECO_PATCH=$(ECO_PATCH) SDC_FILE=$(SDC_FLOW) SRAM_LIB=$(ECO_SRAM_LIB) SRAM_LEF=$(ECO_SRAM_LEF) \
+          ECO_SCAN_AFTER=$(ECO_SCAN_AFTER)
 
 # The base's repair stage writes its extracted wires beside its database.
 $(ECO_BASE_SPEFS): $(ECO_BASE_DB) ;
@@ -127,7 +136,7 @@ $(ECO_BASE_SPEFS): $(ECO_BASE_DB) ;
 # The patch comes from the spare-kind netlist, and the check after the stage
 # compares with the ordinary synthesis of the patched sources.
 $(ECO_BUILD)/7_eco.sha256: force eco-synth $(ECO_PATCH) $(ECO_BASE_DB) $(ECO_BASE_SPEFS)
-	$(call content_stamp,$(ECO_STAGE_INPUTS),PNR=$(PNR))
+	$(call content_stamp,$(ECO_STAGE_INPUTS),PNR=$(PNR) ECO_SCAN_AFTER=$(ECO_SCAN_AFTER))
 
 # A stop file left from an earlier run would end the detailed route at once.
 # The routed netlist is then compared with the patched one over random
@@ -140,7 +149,7 @@ $(ECO_DB) $(ECO_DEF) $(ECO_FINAL) &: $(ECO_BUILD)/7_eco.sha256
 	  || { tail -n 20 $(ECO_LOGS)/7_eco.log; exit 1; }
 	grep -h $(ECO_SUMMARY) $(ECO_LOGS)/7_eco.log
 	python3 flow/eco_patch.py --liberty $(CELL_LIB_SLOW) --liberty $(ECO_SRAM_LIB) \
-	  --patched $(ECO_NETLIST) --check $(ECO_FINAL)
+	  --patched $(ECO_NETLIST) --check $(ECO_FINAL) $(ECO_FLOP_OPTIONS)
 
 # ============================================================================
 # GDS

@@ -6,8 +6,9 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# eco_cells, eco_registers, eco_spares and eco_ties, as flow/eco_patch.py
-# wrote them
+# eco_cells, eco_registers, eco_spares, eco_ties and eco_flops, as
+# flow/eco_patch.py wrote them
+set eco_flops {}
 source $::env(ECO_PATCH)
 
 # flow/eco_patch.py predicts the dead gates with the same masters.
@@ -168,6 +169,130 @@ foreach entry $eco_cells {
 }
 
 # ----------------------------------------------------------------------------
+# New registers on spare flops
+# ----------------------------------------------------------------------------
+# The spare leaves its clk_core leaf for the nearest leaf of its new clock's
+# tree, so no clock buffer changes. Its chain is bridged around it, and it
+# joins a chain of its new clock between the two adjacent flops that it
+# lengthens least, never between a synchronizer's stages. ECO_SCAN_AFTER
+# names the flop that it follows instead. Its data and reset pins move with
+# the changed registers below, and its scan enable stays.
+source [file dirname [info script]]/eco_flops.tcl
+
+proc move_load {load net} {
+  if {[string match *dbBTerm* $load]} {
+    $load disconnect
+    $load connect $net
+  } else {
+    move_pin $load $net
+  }
+}
+
+proc held_net {net body} {
+  set held [$net isDoNotTouch]
+  if {$held} { $net setDoNotTouch 0 }
+  uplevel 1 $body
+  if {$held} { $net setDoNotTouch 1 }
+}
+
+proc stage_name {target} {
+  return [expr {[string match *dbBTerm* $target] ? [$target getName] : [eco_bare_name $target]}]
+}
+
+set scan_after [expr {[info exists ::env(ECO_SCAN_AFTER)] ? $::env(ECO_SCAN_AFTER) : ""}]
+set chains_before [eco_scan_chains]
+set flop_leaves {}
+foreach entry $eco_flops {
+  lassign $entry name spare master clock_port
+  set inst [find_inst $spare]
+  foreach pin {CLK D Q RESET_B SCD SCE} {
+    if {[$inst findITerm $pin] eq "NULL"} { error "eco: spare flop $spare has no pin $pin" }
+  }
+  if {[$inst findITerm SET_B] ne "NULL"} { error "eco: spare flop $spare has a set pin" }
+  if {[lsearch -exact $taken $inst] >= 0} { error "eco: spare $spare is taken twice" }
+
+  # Clock leaf
+  set old_clock [[$inst findITerm CLK] getNet]
+  if {[eco_source_port $old_clock] eq $clock_port} { error "eco: $spare is on $clock_port already" }
+  lassign [eco_nearest_leaf $inst $clock_port] leaf gap
+  held_net $old_clock { [$inst findITerm CLK] disconnect }
+  held_net $leaf { [$inst findITerm CLK] connect $leaf }
+  lappend flop_leaves [list $spare [$leaf getName]]
+  puts [format "eco: flop %s %s for %s, clock from %s to %s at %.1f um" $spare [[$inst getMaster] getName] \
+    $name [$old_clock getName] [$leaf getName] [expr {double($gap) / $dbu}]]
+
+  # Bridge around the spare
+  set chains [eco_scan_chains]
+  set found ""
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set stages [lindex $chains $index]
+    for {set position 0} {$position < [llength $stages]} {incr position} {
+      if {[lindex $stages $position 1] eq $inst} { set found [list $index $position] }
+    }
+  }
+  if {$found eq ""} { error "eco: spare flop $spare is on no scan chain" }
+  lassign $found old_chain position
+  set stages [lindex $chains $old_chain]
+  lassign [lindex $stages [expr {$position + 1}]] next_load next_target
+  set scan_input [[$inst findITerm SCD] getNet]
+  set before [expr {$position == 0 ? "scan_in\[$old_chain\]" : [stage_name [lindex $stages $position-1 1]]}]
+  move_load $next_load $scan_input
+  [$inst findITerm SCD] disconnect
+
+  # Place in a chain of the new clock
+  set chains [eco_scan_chains]
+  set best ""
+  set best_cost inf
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set stages [lindex $chains $index]
+    if {$index == $old_chain} { continue }
+    set first [lindex $stages 0 1]
+    if {[string match *dbBTerm* $first] || [eco_source_port [[$first findITerm CLK] getNet]] ne $clock_port} {
+      continue
+    }
+    set previous [[ord::get_db_block] findBTerm scan_in\[$index\]]
+    foreach stage $stages {
+      lassign $stage load target
+      set allowed [expr {[string match *dbBTerm* $previous]
+                         || ![string match $eco_sync_first_stage [eco_bare_name $previous]]}]
+      set cost [expr {[eco_gap $previous $inst] + [eco_gap $inst $target] - [eco_gap $previous $target]}]
+      if {$scan_after ne ""} {
+        set allowed [expr {![string match *dbBTerm* $previous] && [eco_bare_name $previous] eq $scan_after}]
+      }
+      if {$allowed && $cost < $best_cost} {
+        set best [list $index $previous $load $target]
+        set best_cost $cost
+      }
+      set previous $target
+    }
+  }
+  if {$best eq ""} { error "eco: no chain of $clock_port takes $spare" }
+  lassign $best new_chain previous load target
+  move_pin [$inst findITerm SCD] [$load getNet]
+  move_load $load [[$inst findITerm Q] getNet]
+  lappend taken $inst
+  puts [format "eco: scan %s out of chain %d between %s and %s, into chain %d between %s and %s, %.1f um longer" \
+    $spare $old_chain $before [stage_name $next_target] $new_chain [stage_name $previous] [stage_name $target] \
+    [expr {double($best_cost) / $dbu}]]
+}
+
+# Chains by the rules of scan stitching, and the lengths that changed
+set chains_after [eco_scan_chains]
+set scan_faults [eco_scan_faults $chains_after]
+foreach fault $scan_faults {
+  puts "eco: scan fault: $fault"
+}
+if {[llength $scan_faults] > 0} { error "eco: [llength $scan_faults] scan faults after the spare flops moved" }
+for {set index 0} {$index < [llength $chains_after]} {incr index} {
+  set old_flops [eco_chain_flops [lindex $chains_before $index]]
+  set new_flops [eco_chain_flops [lindex $chains_after $index]]
+  if {$old_flops ne $new_flops} {
+    puts "eco: scan chain $index from [llength $old_flops] to [llength $new_flops] flops"
+  }
+}
+puts "eco: scan chains [llength $chains_after], rules of stitching kept"
+
+# ----------------------------------------------------------------------------
 # Changed registers
 # ----------------------------------------------------------------------------
 # The scan flop keeps the functional input on D and the scan path on SCD,
@@ -325,7 +450,9 @@ foreach entry $eco_registers {
 }
 set buffered {}
 
-# Shares of many new loads, by x, each with the buffer nearest its centre
+# Shares of many new loads, by x, each with the buffer nearest its centre.
+# A share with no spare buffer in reach keeps its driver, and the rounds on
+# the global routes judge its slew.
 proc buffer_fanout {net loads} {
   global fanout_share dbu buffer_reach_um
   set sorted [lsort -real -index 0 [lmap iterm $loads { list [lindex [[$iterm getInst] getLocation] 0] $iterm }]]
@@ -344,7 +471,10 @@ proc buffer_fanout {net loads} {
         set best_distance $gap
       }
     }
-    if {$best eq ""} { error "eco: no free spare buffer within reach of [$net getName]" }
+    if {$best eq ""} {
+      puts "eco: no free spare buffer within reach of [$net getName] for [llength $share] loads, left to the slew rounds"
+      continue
+    }
     take_buffer $net $share $best "fanout"
   }
 }

@@ -5,6 +5,7 @@
 import argparse
 import fnmatch
 import functools
+import itertools
 import random
 import re
 import sys
@@ -26,6 +27,7 @@ class Cell:
         self.name = name
         self.directions = {}
         self.functions = {}
+        self.flop = {}
         self.sequential = False
 
     def outputs(self):
@@ -67,6 +69,9 @@ def read_liberty(path, cells):
                     cell.directions[pin] = value
                 elif name == "function":
                     cell.functions[pin] = value
+            elif cell is not None and stack and stack[-1][0] == "ff" \
+                    and all(kind != "test_cell" for kind, _ in stack):
+                cell.flop[name] = value
             elif cell is not None and name == "clock_gating_integrated_cell":
                 cell.sequential = True
             position = match.end()
@@ -398,6 +403,25 @@ def cone_value(design, net, leaf_value, mask, memo):
     return value
 
 
+@functools.lru_cache(maxsize=None)
+def pin_swaps(function):
+    """Maps of a gate's input pins onto each other that leave its function as it is."""
+    inputs, evaluate = compile_function(function)
+    width = 1 << len(inputs)
+    mask = (1 << width) - 1
+    values = {}
+    for index, pin in enumerate(inputs):
+        block = 1 << index
+        values[pin] = mask // ((1 << (2 * block)) - 1) * (((1 << block) - 1) << block)
+    table = evaluate(values) & mask
+    orders = []
+    for permutation in itertools.permutations(inputs):
+        order = dict(zip(inputs, permutation))
+        if evaluate({pin: values[order[pin]] for pin in inputs}) & mask == table:
+            orders.append(order)
+    return orders
+
+
 def proved_equal(first, first_net, second, second_net, limit):
     """Both nets agree on every assignment of their joint leaves (at most `limit`)."""
     first_leaves = support(first, first_net, limit)
@@ -488,6 +512,79 @@ def dead_cells(layout, fixed, new_loads, reconnections):
 
 
 # ============================================================================
+# New registers on spare flops
+# ============================================================================
+
+SCAN_PINS = ("SCD", "SCE")
+
+
+def spare_flop_pairs(texts):
+    pairs = []
+    for text in texts:
+        new, _, spare = text.partition("=")
+        if not new or not spare:
+            raise SystemExit(f"eco_patch: --spare-flop {text!r} is not REGISTER=SPARE")
+        pairs.append((new, spare))
+    return pairs
+
+
+def register_instance(netlist, name):
+    """The instance of a register named as in the RTL, with or without the suffix that synthesis adds."""
+    if name in netlist.instances:
+        return name
+    found = [instance for instance in netlist.instances if instance.startswith(name + "$")]
+    if len(found) != 1:
+        raise SystemExit(f"eco_patch: {len(found)} instances of {netlist.path} match register {name}, not one")
+    return found[0]
+
+
+def functional_data(cell):
+    """D, where the cell is a rising-edge flop that loads D with its scan path off, else None."""
+    next_state = cell.flop.get("next_state")
+    if not next_state or cell.flop.get("clocked_on") != "CLK":
+        return None
+    pins, evaluate = compile_function(next_state)
+    generator = random.Random(7)
+    values = {pin: generator.getrandbits(64) for pin in pins}
+    if "SCE" in values:
+        values["SCE"] = 0
+    if "D" not in values or evaluate(values) & ((1 << 64) - 1) != values["D"]:
+        return None
+    return "D"
+
+
+def flop_kind_fault(new_cell, spare_cell):
+    """Why a spare cannot hold a new register, or None."""
+    if functional_data(new_cell) is None:
+        return f"{new_cell.name} is no rising-edge flop that loads D"
+    if functional_data(spare_cell) is None:
+        return f"{spare_cell.name} is no rising-edge flop that loads D"
+    for name in ("clear", "preset"):
+        if new_cell.flop.get(name) != spare_cell.flop.get(name):
+            return (f"{new_cell.name} has {name} {new_cell.flop.get(name) or 'none'}, "
+                    f"{spare_cell.name} has {spare_cell.flop.get(name) or 'none'}")
+    return None
+
+
+def clock_port(design, net):
+    """The port that drives a clock net through buffers alone, or None."""
+    for _ in range(64):
+        driver = design.driver.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            return driver[1]
+        if driver[0] != "gate":
+            return None
+        _, connections = design.netlist.instances[driver[1]]
+        inputs, _ = compile_function(design.function(driver[1], driver[2]))
+        if len(inputs) != 1 or design.function(driver[1], driver[2]).strip("() ") != inputs[0]:
+            return None
+        net = connections[inputs[0]]
+    return None
+
+
+# ============================================================================
 # Patch
 # ============================================================================
 
@@ -526,9 +623,9 @@ def next_state_changes(reference, candidate, reference_values, candidate_values,
     return changes
 
 
-def same_registers(first, second):
+def same_registers(first, second, mapped=()):
     only_first = sorted(set(first.registers) - set(second.registers))
-    only_second = sorted(set(second.registers) - set(first.registers))
+    only_second = sorted(set(second.registers) - set(first.registers) - set(mapped))
     for name in only_first:
         print(f"eco_patch: register {name} is only in {first.netlist.path}")
     for name in only_second:
@@ -552,6 +649,8 @@ def main():
     parser.add_argument("--spares", action="store_true",
                         help="take the new gates from the layout's spare cells, and add none")
     parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--spare-flop", action="append", default=[], metavar="REGISTER=SPARE",
+                        help="a register that only the patched netlist holds, and the spare flop that takes it")
     arguments = parser.parse_args()
     if not arguments.check and not (arguments.base and arguments.layout and arguments.placement and arguments.output
                                     and arguments.dead_cells):
@@ -563,6 +662,8 @@ def main():
     patched = Design(Netlist(arguments.patched, cells), cells)
     leaf_values = random_leaves(arguments.patterns)
     patched_values = simulate(patched, leaf_values, arguments.patterns)
+    spare_flops = [(register_instance(patched.netlist, new), spare)
+                   for new, spare in spare_flop_pairs(arguments.spare_flop)]
 
     # ------------------------------------------------------------------------
     # Check of the ECO's netlist
@@ -570,9 +671,20 @@ def main():
     # The scan flops of the layout keep the synthesized flops' names and add
     # scan pins, which are held out of the comparison.
     if arguments.check:
-        result = Design(Netlist(arguments.check, cells, physical_cells=True), cells)
+        # A spare flop that took a new register is compared under its name.
+        result_netlist = Netlist(arguments.check, cells, physical_cells=True)
+        for name, spare in spare_flops:
+            if spare not in result_netlist.instances:
+                raise SystemExit(f"eco_patch: CHECK FAIL {arguments.check} has no spare flop {spare}")
+            result_netlist.instances[name] = result_netlist.instances.pop(spare)
+        result = Design(result_netlist, cells)
         for name in [name for name in result.registers if name.startswith(arguments.spare_prefix)]:
             del result.registers[name]
+        for name, spare in spare_flops:
+            wanted = clock_port(patched, patched.clock_pins(name).get("CLK"))
+            found = clock_port(result, result.clock_pins(name).get("CLK"))
+            if wanted is None or found != wanted:
+                raise SystemExit(f"eco_patch: CHECK FAIL {spare} for {name} is clocked from {found}, not {wanted}")
         if not same_registers(patched, result):
             raise SystemExit("eco_patch: CHECK FAIL the two netlists hold other registers")
         result_values = simulate(result, leaf_values, arguments.patterns)
@@ -608,8 +720,40 @@ def main():
     # Registers of both revisions
     # ------------------------------------------------------------------------
     print(f"eco_patch: {len(base.registers)} registers in the base, {len(patched.registers)} in the patched netlist")
-    if not same_registers(base, patched):
-        raise SystemExit("eco_patch: the patch adds or removes registers, which this stage does not place or stitch")
+    if not same_registers(base, patched, [name for name, _ in spare_flops]):
+        raise SystemExit("eco_patch: the patch adds or removes registers that no --spare-flop maps onto a spare")
+
+    # ------------------------------------------------------------------------
+    # New registers on spare flops
+    # ------------------------------------------------------------------------
+    # The spare must load D like the new register and have the same reset.
+    # A scan flop of the patched netlist must hold its scan path off, since
+    # the spare's scan pins stay in a chain. Its clock is named by the port
+    # that drives it, and the stage moves the spare onto a leaf of that tree.
+    flop_clock = {}
+    spare_location = {}
+    for name, spare in spare_flops:
+        if name in base.registers or name not in patched.registers:
+            raise SystemExit(f"eco_patch: {name} is no register that the patch adds")
+        if spare not in layout_netlist.instances:
+            raise SystemExit(f"eco_patch: the layout has no spare {spare}")
+        if [other for other, taken in spare_flops if taken == spare] != [name]:
+            raise SystemExit(f"eco_patch: spare {spare} is given to more than one register")
+        new_cell = cells[patched.netlist.instances[name][0]]
+        spare_cell = cells[layout_netlist.instances[spare][0]]
+        fault = flop_kind_fault(new_cell, spare_cell)
+        if fault:
+            raise SystemExit(f"eco_patch: spare {spare} cannot hold {name}: {fault}")
+        connections = patched.netlist.instances[name][1]
+        if "SCE" in connections and patched_values.get(connections["SCE"], 0) != 0:
+            raise SystemExit(f"eco_patch: {name} uses its scan path in the patched netlist")
+        flop_clock[name] = clock_port(patched, patched.clock_pins(name).get("CLK"))
+        if flop_clock[name] is None:
+            raise SystemExit(f"eco_patch: the clock of {name} is not a port through buffers alone")
+        pins = [pin for pin in patched.data_pins(name) if pin not in SCAN_PINS]
+        print(f"eco_patch: register {name} ({new_cell.name}, clock {flop_clock[name]}, "
+              f"reset {new_cell.flop.get('clear') or 'none'}, pins {' '.join(pins)}) on spare {spare} "
+              f"({spare_cell.name})")
     # Clocks are compared by their drivers, since the two netlists number
     # their nets apart.
     def clock_sources(design, name):
@@ -652,6 +796,10 @@ def main():
     changed_points = [locations[name] for name, _ in changed if name in locations]
     if len(changed_points) != len(changed):
         raise SystemExit("eco_patch: the DEF lacks changed registers")
+    for name, spare in spare_flops:
+        if spare not in locations:
+            raise SystemExit(f"eco_patch: the DEF lacks spare {spare}")
+        changed_points.append(locations[spare])
     centre_x = sum(x for x, _ in changed_points) / len(changed_points)
     centre_y = sum(y for _, y in changed_points) / len(changed_points)
 
@@ -677,9 +825,10 @@ def main():
             if driver is not None and driver[0] == "port":
                 found[net] = ("port", driver[1])
             elif driver is not None and driver[0] == "leaf":
-                if driver[1] not in layout.netlist.instances:
+                instance = dict(spare_flops).get(driver[1], driver[1])
+                if instance not in layout.netlist.instances:
                     raise SystemExit(f"eco_patch: the database has no {driver[1]}")
-                found[net] = ("pin", driver[1], driver[2])
+                found[net] = ("pin", instance, driver[2])
             else:
                 for candidate in sorted(by_pattern.get(patched_values.get(net), []), key=distance):
                     if proved_equal(patched, net, layout, candidate, arguments.proof_leaves):
@@ -718,11 +867,81 @@ def main():
             order.append(name)
         return ("net", new_nets[net])
 
+    # A register input whose new value is the old gate's function of other
+    # inputs keeps that gate, where the gate drives nothing else, and only
+    # the gate's inputs that differ move. A load enable shared by a bank of
+    # registers then costs its own cone, not a gate a bit.
+    layout_loads = defaultdict(int)
+    for cell_name, connections in layout.netlist.instances.values():
+        if cell_name == DIODE_CELL:
+            continue
+        for pin, net in connections.items():
+            if cells[cell_name].directions.get(base_pin(pin)) == "input":
+                layout_loads[net] += 1
+    for net in layout.netlist.outputs:
+        layout_loads[net] += 1
+
+    def gate_rewires(name, pin):
+        patched_net = patched.netlist.instances[name][1][pin]
+        layout_net_name = layout.netlist.instances[name][1].get(pin)
+        patched_driver = patched.driver.get(patched_net)
+        layout_driver = layout.driver.get(layout_net_name)
+        if database_source(patched_net) is not None or patched_driver is None or layout_driver is None:
+            return None
+
+        # Buffers that repair put between the gate and the register
+        for _ in range(8):
+            if layout_driver[0] != "gate" or layout_loads[layout_net_name] != 1:
+                return None
+            function = layout.function(layout_driver[1], layout_driver[2])
+            inputs, _ = compile_function(function)
+            if len(inputs) != 1 or function.strip("() ") != inputs[0]:
+                break
+            layout_net_name = layout.netlist.instances[layout_driver[1]][1][inputs[0]]
+            layout_driver = layout.driver.get(layout_net_name)
+            if layout_driver is None:
+                return None
+        if patched_driver[0] != "gate" or layout_driver[0] != "gate" or layout_driver[1] in fixed:
+            return None
+        if layout_loads[layout_net_name] != 1:
+            return None
+        function = patched.function(patched_driver[1], patched_driver[2])
+        if layout.function(layout_driver[1], layout_driver[2]) != function:
+            return None
+        # Pins that the function lets swap are matched so that the fewest move.
+        patched_inputs = patched.netlist.instances[patched_driver[1]][1]
+        layout_inputs = layout.netlist.instances[layout_driver[1]][1]
+        best = None
+        for order in pin_swaps(function):
+            moved = [pin for pin, other in order.items()
+                     if not equal_nets(patched_inputs[other], layout_inputs[pin])]
+            if best is None or len(moved) < len(best[1]):
+                best = (order, moved)
+        order, moved = best
+        return [(layout_driver[1], pin, source(patched_inputs[order[pin]])) for pin in moved]
+
+    @functools.lru_cache(maxsize=None)
+    def equal_nets(patched_net, layout_net):
+        return proved_equal(patched, patched_net, layout, layout_net, arguments.proof_leaves)
+
     reconnections = []
+    kept_gates = 0
     for name, pins in changed:
         _, connections = patched.netlist.instances[name]
         for pin in pins:
-            reconnections.append((name, pin, source(connections[pin])))
+            rewires = gate_rewires(name, pin)
+            if rewires:
+                kept_gates += 1
+                reconnections.extend(rewires)
+            else:
+                reconnections.append((name, pin, source(connections[pin])))
+    print(f"eco_patch: {kept_gates} register inputs keep their gate of the database, whose inputs move")
+
+    for name, spare in spare_flops:
+        _, connections = patched.netlist.instances[name]
+        for pin in patched.data_pins(name):
+            if pin not in SCAN_PINS:
+                reconnections.append((spare, pin, source(connections[pin])))
 
     reused = sum(1 for net, item in found.items() if item is not None and patched.driver[net][0] == "gate")
     print(f"eco_patch: {len(order)} gates to add; {reused} nets of the patched netlist proved equal "
@@ -756,8 +975,10 @@ def main():
         group_prefix = f"{arguments.spare_prefix}eco_"
         free = defaultdict(list)
         reserve = defaultdict(list)
+        mapped = {spare for _, spare in spare_flops}
         for spare, (master, point) in sorted(spares.items()):
-            (free if spare.startswith(group_prefix) else reserve)[master].append((spare, point))
+            if spare not in mapped:
+                (free if spare.startswith(group_prefix) else reserve)[master].append((spare, point))
 
         placed_at = {}
         pending = set(order)
@@ -825,6 +1046,11 @@ def main():
         file.write("set eco_ties {\n")
         for name, old_pin, new_pin in ties:
             file.write(f"  {{{tcl_word(name)} {old_pin} {new_pin}}}\n")
+        file.write("}\n\n")
+        file.write("set eco_flops {\n")
+        for name, spare in spare_flops:
+            master = patched.netlist.instances[name][0]
+            file.write(f"  {{{tcl_word(name)} {tcl_word(spare)} {master} {flop_clock[name]}}}\n")
         file.write("}\n")
     print(f"eco_patch: {len(order)} cells and {len(reconnections)} register inputs written to {arguments.output}")
 
@@ -853,7 +1079,7 @@ def main():
     layout_reconnections = []
     for name, pin, item in reconnections:
         if name not in layout.netlist.instances:
-            raise SystemExit(f"eco_patch: the layout has no register {name}")
+            raise SystemExit(f"eco_patch: the layout has no instance {name}")
         layout_reconnections.append((name, pin, layout_net(item)))
     dead = dead_cells(layout, fixed, new_loads, layout_reconnections)
 
