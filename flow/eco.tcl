@@ -201,7 +201,7 @@ proc stage_name {target} {
 
 set scan_after [expr {[info exists ::env(ECO_SCAN_AFTER)] ? $::env(ECO_SCAN_AFTER) : ""}]
 set chains_before [eco_scan_chains]
-set flop_leaves {}
+set scan_moved {}
 foreach entry $eco_flops {
   lassign $entry name spare master clock_port
   set inst [find_inst $spare]
@@ -217,7 +217,6 @@ foreach entry $eco_flops {
   lassign [eco_nearest_leaf $inst $clock_port] leaf gap
   held_net $old_clock { [$inst findITerm CLK] disconnect }
   held_net $leaf { [$inst findITerm CLK] connect $leaf }
-  lappend flop_leaves [list $spare [$leaf getName]]
   puts [format "eco: flop %s %s for %s, clock from %s to %s at %.1f um" $spare [[$inst getMaster] getName] \
     $name [$old_clock getName] [$leaf getName] [expr {double($gap) / $dbu}]]
 
@@ -237,6 +236,7 @@ foreach entry $eco_flops {
   set scan_input [[$inst findITerm SCD] getNet]
   set before [expr {$position == 0 ? "scan_in\[$old_chain\]" : [stage_name [lindex $stages $position-1 1]]}]
   move_load $next_load $scan_input
+  lappend scan_moved $next_target $inst
   [$inst findITerm SCD] disconnect
 
   # Place in a chain of the new clock
@@ -270,6 +270,7 @@ foreach entry $eco_flops {
   lassign $best new_chain previous load target
   move_pin [$inst findITerm SCD] [$load getNet]
   move_load $load [[$inst findITerm Q] getNet]
+  lappend scan_moved $target
   lappend taken $inst
   puts [format "eco: scan %s out of chain %d between %s and %s, into chain %d between %s and %s, %.1f um longer" \
     $spare $old_chain $before [stage_name $next_target] $new_chain [stage_name $previous] [stage_name $target] \
