@@ -17,7 +17,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(ECO_BASE_RTL))
 ECO_DESIGN    := $(ECO_BUILD)/design.json
 ECO_NETLIST   := $(ECO_BUILD)/synth/$(TOP).v
 
-.PHONY: eco eco-rtl eco-synth eco-synth-spares eco-equiv eco-signoff eco-checks eco-cells eco-trace eco-scan eco-clock eco-capture \
+.PHONY: eco eco-rtl eco-synth eco-synth-spares spare-route eco-equiv eco-signoff eco-checks eco-cells eco-trace eco-scan eco-clock eco-capture \
         eco-scan-gate-inverted eco-bench-100 eco-reg-latency-100 eco-reset-xcheck
 
 eco: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.gds
@@ -111,6 +111,19 @@ $(ECO_PATCH) $(ECO_DEAD_CELLS) &: $(ECO_BUILD)/eco_patch.sha256
 	  --placement $(ECO_BASE_DEF) --output $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) --spares $(ECO_FLOP_OPTIONS) \
 	  > $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -n 20 $(ECO_LOGS)/eco_patch.log; exit 1; }
 	grep -v '^eco_patch: changed ' $(ECO_LOGS)/eco_patch.log
+
+# ============================================================================
+# Route over the spares
+# ============================================================================
+
+# The patch's gates and new registers against the base's free spares, before
+# the stage patches a revision. SPARE_ROUTE_FAULT=no_reset gives each new
+# register a spare flop without a reset, on which the report must fail.
+SPARE_ROUTE_FAULT ?=
+
+spare-route: $(ECO_PATCH)
+	SPARE_DB=$(ECO_BASE_DB) ECO_PATCH=$(ECO_PATCH) SPARE_ROUTE_FAULT=$(SPARE_ROUTE_FAULT) \
+	  $(SPARE_REPORT_COMMAND) tests/spare_route.tcl
 
 # ============================================================================
 # ECO stage
