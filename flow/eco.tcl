@@ -374,9 +374,10 @@ while {[llength $queue] > 0} {
 # the weak spare gates drive wires across the group. The stage adds no cell,
 # so spare buffers are all that repair has. Before routing, every net with
 # many new loads gets a buffer for each share of them. After routing, each
-# net that still misses the slew limit on its global route gets the free
-# spare buffer nearest its driver, with half the detour to its new loads
-# added, so that the buffer drives the long wire in place of a weak gate.
+# net that still misses the slew limit on its global route, worst first,
+# gets the free spare buffer nearest its driver, with half the detour to its
+# new loads added, so that the buffer drives the long wire in place of a
+# weak gate.
 # The margin covers what the detailed wires add: on the 10 ns base a net
 # below 0.65 ns on its global route reached 0.78 ns after detailed routing.
 set fanout_share     12
@@ -480,8 +481,13 @@ proc buffer_fanout {net loads} {
   }
 }
 
+# A net that a taken spare drives has its drive from the patch, and the
+# rounds below judge it, so that the few buffers of an island near the base's
+# weak drivers are left for those.
 foreach net [$block getNets] {
   if {![signal_net $net]} { continue }
+  set driver [net_driver $net]
+  if {$driver ne "" && [lsearch -exact $taken $driver] >= 0} { continue }
   set loads [new_loads $net]
   if {[llength $loads] > $fanout_share / 2} { buffer_fanout $net $loads }
 }
@@ -502,7 +508,43 @@ proc missing_nets {} {
     }
     if {$worst > 0.75 - $slew_margin} { lappend nets [list $net $worst] }
   }
-  return $nets
+  return [lsort -real -decreasing -index 1 $nets]
+}
+
+# Two free spare inverters near a driver, nearest first
+proc free_inverter_pair {driver} {
+  global block spare_prefix taken dbu buffer_reach_um
+  set inverters {}
+  foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]] || [lsearch -exact $taken $inst] >= 0} { continue }
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__inv_2" || [[$inst findITerm Y] getNet] ne "NULL"} {
+      continue
+    }
+    set near [distance {*}[$driver getLocation] {*}[$inst getLocation]]
+    if {$near < $buffer_reach_um * $dbu} { lappend inverters [list $near $inst] }
+  }
+  if {[llength $inverters] < 2} { return {} }
+  return [lmap entry [lrange [lsort -real -index 0 $inverters] 0 1] { lindex $entry 1 }]
+}
+
+proc take_inverter_pair {net loads first second reason} {
+  global block taken buffered
+  set middle [odb::dbNet_create $block "eco_buffer_net_[llength $buffered]"]
+  move_pin [$first findITerm A] $net
+  [$first findITerm Y] connect $middle
+  lappend taken $first
+  lappend buffered $first
+  puts "eco: buffer [$first getName] [[$first getMaster] getName] on [$net getName] for 1 loads, $reason, first inverter"
+  set output [odb::dbNet_create $block "eco_buffer_net_[llength $buffered]"]
+  move_pin [$second findITerm A] $middle
+  [$second findITerm Y] connect $output
+  foreach iterm $loads {
+    move_pin $iterm $output
+  }
+  lappend taken $second
+  lappend buffered $second
+  puts "eco: buffer [$second getName] [[$second getMaster] getName] on [$middle getName] for [llength $loads] loads,\
+    $reason, second inverter"
 }
 
 proc buffer_missing {net} {
@@ -529,9 +571,20 @@ proc buffer_missing {net} {
       set best_cost $cost
     }
   }
-  if {$best eq ""} { return 0 }
-  take_buffer $net $loads $best "slew on global routes"
-  return 1
+  if {$best ne ""} {
+    take_buffer $net $loads $best "slew on global routes"
+    return 1
+  }
+
+  # Where no spare buffer is in reach, two spare inverters near the driver
+  # serve as one, so that the base's weak driver sees a short wire.
+  set pair [free_inverter_pair $driver]
+  if {[llength $pair] == 2} {
+    take_inverter_pair $net $loads {*}$pair "slew on global routes"
+    return 1
+  }
+  puts "eco: no free spare buffer or inverter pair within reach of [$net getName]"
+  return 0
 }
 
 # ----------------------------------------------------------------------------
