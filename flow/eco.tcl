@@ -385,13 +385,23 @@ set slew_margin      0.2
 set buffer_reach_um  150.0
 set buffer_rounds    3
 
+# A buffer of drive 4 or more that the patch left dead is taken back like a
+# spare. It stands where the base needed drive, which is where the new loads
+# of the base's weak drivers start, and no spare may stand there.
 proc free_spare_buffers {} {
-  global block spare_prefix
+  global block spare_prefix dead taken
   set buffers {}
   foreach inst [$block getInsts] {
     if {![string match $spare_prefix* [$inst getName]]} { continue }
     if {[[$inst getMaster] getName] ni {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8}} { continue }
     if {[[$inst findITerm X] getNet] ne "NULL"} { continue }
+    lappend buffers $inst
+  }
+  foreach inst $dead {
+    if {[lsearch -exact $taken $inst] >= 0} { continue }
+    if {![regexp {__(clk)?buf_([4-9]|1[0-9])$} [[$inst getMaster] getName]]} { continue }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [load_count $output] > 0} { continue }
     lappend buffers $inst
   }
   return $buffers
@@ -429,10 +439,30 @@ proc centre {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
+# A dead gate's output net loses its last pin, and goes once no loop over
+# the nets is under way.
+set emptied {}
+proc release_output {inst pin} {
+  global emptied
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} { return }
+  [$inst findITerm $pin] disconnect
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { lappend emptied $net }
+}
+
+proc destroy_emptied {} {
+  global emptied
+  foreach net $emptied {
+    odb::dbNet_destroy $net
+  }
+  set emptied {}
+}
+
 proc take_buffer {net loads buffer reason} {
   global block taken buffered
   set output [odb::dbNet_create $block "eco_buffer_net_[llength $buffered]"]
   move_pin [$buffer findITerm A] $net
+  release_output $buffer X
   [$buffer findITerm X] connect $output
   foreach iterm $loads {
     move_pin $iterm $output
@@ -491,6 +521,7 @@ foreach net [$block getNets] {
   set loads [new_loads $net]
   if {[llength $loads] > $fanout_share / 2} { buffer_fanout $net $loads }
 }
+destroy_emptied
 
 # Nets with new loads, or driven by a taken spare, that miss a limit
 proc missing_nets {} {
@@ -511,32 +542,69 @@ proc missing_nets {} {
   return [lsort -real -decreasing -index 1 $nets]
 }
 
-# Two free spare inverters near a driver, nearest first
-proc free_inverter_pair {driver} {
-  global block spare_prefix taken dbu buffer_reach_um
+# Free spare inverters, and inverters of drive 4 or more that the patch left
+# dead
+proc free_inverters {} {
+  global block spare_prefix taken dead
   set inverters {}
   foreach inst [$block getInsts] {
     if {![string match $spare_prefix* [$inst getName]] || [lsearch -exact $taken $inst] >= 0} { continue }
     if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__inv_2" || [[$inst findITerm Y] getNet] ne "NULL"} {
       continue
     }
-    set near [distance {*}[$driver getLocation] {*}[$inst getLocation]]
-    if {$near < $buffer_reach_um * $dbu} { lappend inverters [list $near $inst] }
+    lappend inverters $inst
   }
-  if {[llength $inverters] < 2} { return {} }
-  return [lmap entry [lrange [lsort -real -index 0 $inverters] 0 1] { lindex $entry 1 }]
+  foreach inst $dead {
+    if {[lsearch -exact $taken $inst] >= 0} { continue }
+    if {![regexp {__(clk)?inv_([4-9]|1[0-9])$} [[$inst getMaster] getName]]} { continue }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [load_count $output] > 0} { continue }
+    lappend inverters $inst
+  }
+  return $inverters
+}
+
+# The free inverter nearest a driver, in reach, and the one nearest its loads
+proc free_inverter_pair {driver loads} {
+  global dbu buffer_reach_um
+  set inverters [free_inverters]
+  set first ""
+  set first_gap [expr {$buffer_reach_um * $dbu}]
+  foreach inst $inverters {
+    set gap [distance {*}[$driver getLocation] {*}[$inst getLocation]]
+    if {$gap < $first_gap} {
+      set first $inst
+      set first_gap $gap
+    }
+  }
+  if {$first eq ""} { return {} }
+  lassign [centre $loads] x y
+  set second ""
+  set second_gap [expr {$buffer_reach_um * $dbu}]
+  foreach inst $inverters {
+    if {$inst eq $first} { continue }
+    set gap [distance $x $y {*}[$inst getLocation]]
+    if {$gap < $second_gap} {
+      set second $inst
+      set second_gap $gap
+    }
+  }
+  if {$second eq ""} { return {} }
+  return [list $first $second]
 }
 
 proc take_inverter_pair {net loads first second reason} {
   global block taken buffered
   set middle [odb::dbNet_create $block "eco_buffer_net_[llength $buffered]"]
   move_pin [$first findITerm A] $net
+  release_output $first Y
   [$first findITerm Y] connect $middle
   lappend taken $first
   lappend buffered $first
   puts "eco: buffer [$first getName] [[$first getMaster] getName] on [$net getName] for 1 loads, $reason, first inverter"
   set output [odb::dbNet_create $block "eco_buffer_net_[llength $buffered]"]
   move_pin [$second findITerm A] $middle
+  release_output $second Y
   [$second findITerm Y] connect $output
   foreach iterm $loads {
     move_pin $iterm $output
@@ -576,9 +644,10 @@ proc buffer_missing {net} {
     return 1
   }
 
-  # Where no spare buffer is in reach, two spare inverters near the driver
-  # serve as one, so that the base's weak driver sees a short wire.
-  set pair [free_inverter_pair $driver]
+  # Where no spare buffer is in reach, an inverter near the driver drives
+  # the wire to a second one near the loads, so that the base's weak driver
+  # sees a short wire.
+  set pair [free_inverter_pair $driver $loads]
   if {[llength $pair] == 2} {
     take_inverter_pair $net $loads {*}$pair "slew on global routes"
     return 1
@@ -630,6 +699,7 @@ for {set round 1} {$round <= $buffer_rounds} {incr round} {
   foreach entry $missing {
     buffer_missing [lindex $entry 0]
   }
+  destroy_emptied
   unroute_changed $before
   global_route -end_incremental
 }
@@ -709,6 +779,7 @@ if {[llength $changes] > 0} {
 }
 
 puts "eco: cells added 0, removed 0, resized 0, moved 0 (fill included)"
-puts "eco: [llength $taken] spares taken, [llength $buffered] of them buffers for slew and load, [llength $dead] gates left dead on tie nets, [llength $eco_ties] tie outputs moved"
+set taken_back [llength [lmap inst $dead { if {[lsearch -exact $taken $inst] < 0} continue; set inst }]]
+puts "eco: [llength $taken] spares taken, [llength $buffered] of them buffers for slew and load, [llength $dead] gates left dead on tie nets, $taken_back of them taken back as buffers, [llength $eco_ties] tie outputs moved"
 puts "eco: [dict size $rerouted] nets rerouted"
 puts "eco: antenna violations $antenna_violations after $antenna_rounds rounds of bridges, router violations $router_violations"

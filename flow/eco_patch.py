@@ -937,11 +937,30 @@ def main():
                 reconnections.append((name, pin, source(connections[pin])))
     print(f"eco_patch: {kept_gates} register inputs keep their gate of the database, whose inputs move")
 
+    # A spare flop's inputs take the equal net driven nearest the spare, since
+    # the spare stands apart from the changed registers.
+    def nearest_equal(net, point):
+        driver = patched.driver.get(net)
+        if driver is None or driver[0] != "gate":
+            return None
+
+        def gap(candidate):
+            driver = layout.driver[candidate]
+            if driver[0] == "port" or driver[1] not in locations:
+                return float("inf")
+            return abs(locations[driver[1]][0] - point[0]) + abs(locations[driver[1]][1] - point[1])
+
+        for candidate in sorted(by_pattern.get(patched_values.get(net), []), key=gap):
+            if equal_nets(net, candidate):
+                return layout_reference(candidate)
+        return None
+
     for name, spare in spare_flops:
         _, connections = patched.netlist.instances[name]
         for pin in patched.data_pins(name):
             if pin not in SCAN_PINS:
-                reconnections.append((spare, pin, source(connections[pin])))
+                reference = nearest_equal(connections[pin], locations[spare]) or source(connections[pin])
+                reconnections.append((spare, pin, reference))
 
     reused = sum(1 for net, item in found.items() if item is not None and patched.driver[net][0] == "gate")
     print(f"eco_patch: {len(order)} gates to add; {reused} nets of the patched netlist proved equal "

@@ -235,9 +235,12 @@ def main():
                             lambda item: f"{item[1]} ({item[2]}) for {item[0]}")
 
         # Spare buffers that the stage takes for slew and load are its own
-        # choice, which the patch cannot predict. They must be spares.
-        print(f"{arguments.log}: {len(buffers)} spare buffers taken for slew and load")
-        problems += [f"buffer: {name} is no spare" for name in buffers if not name.startswith("spare_")]
+        # choice, which the patch cannot predict. They must be spares, or
+        # buffers that the patch left dead.
+        print(f"{arguments.log}: {len(buffers)} spare buffers taken for slew and load, "
+              f"{len([name for name in buffers if name in dead])} of them gates left dead")
+        problems += [f"buffer: {name} is no spare and no dead gate" for name in buffers
+                     if not name.startswith("spare_") and name not in dead]
 
         print(f"{arguments.log}: {len(dead)} gates left dead, {len(predicted_dead_cells)} predicted in "
               f"{arguments.dead_cells}")
