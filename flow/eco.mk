@@ -132,6 +132,7 @@ spare-route: $(ECO_PATCH)
 ECO_DB           := $(ECO_BUILD)/7_eco.odb
 ECO_DEF          := $(ECO_BUILD)/7_eco.def
 ECO_FINAL        := $(ECO_BUILD)/7_eco.v
+ECO_NAMED        := $(ECO_BUILD)/7_eco_named.v
 ECO_GDS          := $(ECO_BUILD)/7_eco.gds
 ECO_SCRIPTS      := flow/7_eco.tcl flow/eco.tcl flow/eco_flops.tcl flow/setup.tcl flow/padding.tcl flow/extract.tcl \
                     flow/report_timing.tcl flow/report_usage.tcl
@@ -154,7 +155,7 @@ $(ECO_BUILD)/7_eco.sha256: force eco-synth $(ECO_PATCH) $(ECO_BASE_DB) $(ECO_BAS
 # A stop file left from an earlier run would end the detailed route at once.
 # The routed netlist is then compared with the patched one over random
 # patterns, which finds a wrong patch in seconds, ahead of the proof.
-$(ECO_DB) $(ECO_DEF) $(ECO_FINAL) &: $(ECO_BUILD)/7_eco.sha256
+$(ECO_DB) $(ECO_DEF) $(ECO_FINAL) $(ECO_NAMED) &: $(ECO_BUILD)/7_eco.sha256
 	@test -n '$(strip $(PNR))' || { echo 'eco.mk: PNR, the layout command, is not set'; exit 1; }
 	@mkdir -p $(ECO_LOGS)
 	rm -f $(ECO_BUILD)/7_eco.stop
@@ -162,7 +163,7 @@ $(ECO_DB) $(ECO_DEF) $(ECO_FINAL) &: $(ECO_BUILD)/7_eco.sha256
 	  || { tail -n 20 $(ECO_LOGS)/7_eco.log; exit 1; }
 	grep -h $(ECO_SUMMARY) $(ECO_LOGS)/7_eco.log
 	python3 flow/eco_patch.py --liberty $(CELL_LIB_SLOW) --liberty $(ECO_SRAM_LIB) \
-	  --patched $(ECO_NETLIST) --check $(ECO_FINAL) $(ECO_FLOP_OPTIONS)
+	  --patched $(ECO_NETLIST) --check $(ECO_FINAL) $(ECO_FLOP_OPTIONS) --named-copy $(ECO_NAMED)
 
 # ============================================================================
 # GDS
@@ -196,10 +197,11 @@ eco-gds-layers: $(ECO_GDS)
 # ============================================================================
 
 # The base's proof rule, on the ECO netlist against the patched sources. The
-# ECO netlist is taken as built, so that the sub-make does not redo it.
-eco-equiv: $(ECO_FINAL) eco-synth
+# ECO netlist is taken as built, so that the sub-make does not redo it, in
+# the copy that names each spare flop after the register it took.
+eco-equiv: $(ECO_NAMED) eco-synth
 	$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) RTL_FILES='$(ECO_RTL_FILES)' \
-	  EQUIV_NETLIST=$(ECO_FINAL) EQUIV_WORK=$(ECO_BUILD)/equiv/eco -o $(ECO_FINAL)
+	  EQUIV_NETLIST=$(ECO_NAMED) EQUIV_WORK=$(ECO_BUILD)/equiv/eco -o $(ECO_NAMED)
 
 # ============================================================================
 # Sign-off

@@ -643,6 +643,7 @@ def main():
     parser.add_argument("--output", help="patch for the layout")
     parser.add_argument("--dead-cells", help="cells of the layout that the patch leaves dead")
     parser.add_argument("--check", help="netlist of the ECO's database, compared with the patched netlist")
+    parser.add_argument("--named-copy", help="copy of the checked netlist with each spare flop under its register's name")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--proof-leaves", type=int, default=20)
@@ -696,6 +697,19 @@ def main():
                              f"have another next state than in the patched netlist")
         print(f"eco_patch: CHECK PASS {len(patched.registers)} registers take the patched netlist's next state "
               f"in {arguments.patterns} random patterns")
+
+        # The equivalence proof pairs registers by name sooner than by search.
+        if arguments.named_copy:
+            with open(arguments.check) as file:
+                text = file.read()
+            for name, spare in spare_flops:
+                text, count = re.subn(r"(\s)" + re.escape(spare) + r"(\s*\()",
+                                      lambda match: f"{match.group(1)}\\{name} {match.group(2)}", text)
+                if count != 1:
+                    raise SystemExit(f"eco_patch: {arguments.check} names spare {spare} {count} times, not once")
+            with open(arguments.named_copy, "w") as file:
+                file.write(text)
+            print(f"eco_patch: {arguments.named_copy} holds {len(spare_flops)} spare flops under their registers' names")
         return
 
     base_netlist = Netlist(arguments.base, cells)
