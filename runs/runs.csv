@@ -149,3 +149,5 @@ ci-19,CI (.ci/run with an empty home folder) on a clean checkout of c2cd1e7: pas
 gds-1,release 2.1's base GDS against itself (make gds-layers): PASS with 51 of 51 layers identical in 329 s,3,,,,,,,,,gds_layers_1.rst
 gds-2,release 2.1's ECO GDS against its base (make gds-layers): PASS with only mcon and met1 to met4 and their vias differing in 476 s,3,,,,,,,,,gds_layers_1.rst
 gds-3,release 2.1's base GDS against copies with one change each (make gds-layers): a moved poly shape and changed diff or li1 in a kit cell and an added pwell layer fail; a moved met1 shape and label pass,3,,,,,,,,,gds_layers_1.rst
+eco-fix-1,metal-only ECO stage of the fixed base on release 2.1's routed base: new register on spare_registers_10; 26 spares and 4 dead buffers taken; proved equal; 13 pins over the slew limit,3,,5883,,0.422,0.000,0.135,,0,eco_flop_1.rst
+eco-eco-1,metal-only ECO stage of the fixed ECO revision on release 2.1's routed base: new register on spare_registers_10; 181 spares and 5 dead buffers taken; proved equal; 8 pins over the slew limit,3,,5883,,0.422,0.000,0.135,,0,eco_flop_1.rst
