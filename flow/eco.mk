@@ -226,7 +226,7 @@ eco-signoff: $(ECO_DEF) $(ECO_GDS) $(ECO_DESIGN) eco-synth
 # ============================================================================
 
 eco-checks: eco-equiv eco-cells eco-trace eco-scan eco-scan-gate-inverted eco-clock eco-capture \
-            eco-bench-100 eco-reg-latency-100 eco-reset-xcheck
+            eco-bench-100 eco-reg-latency-100 eco-reset-xcheck eco-gds-layers spare-route
 
 eco-cells: $(ECO_DEF) $(ECO_PATCH) $(ECO_DEAD_CELLS)
 	python3 tests/eco_cells.py --patch $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) --log $(ECO_LOGS)/7_eco.log \
