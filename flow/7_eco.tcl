@@ -12,6 +12,9 @@ set ::env(INPUT_DB) $::env(BASE_DB)
 source $flow_dir/setup.tcl
 source $flow_dir/padding.tcl
 
+# The stage runs beside other jobs, so it keeps to four threads.
+set_thread_count 4
+
 # ----------------------------------------------------------------------------
 # Timing of the base
 # ----------------------------------------------------------------------------
