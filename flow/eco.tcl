@@ -294,6 +294,37 @@ for {set index 0} {$index < [llength $chains_after]} {incr index} {
 puts "eco: scan chains [llength $chains_after], rules of stitching kept"
 
 # ----------------------------------------------------------------------------
+# Tie nets
+# ----------------------------------------------------------------------------
+# A gate input that the patch holds at 0 or 1, and a dead gate's inputs,
+# take the output of the nearest spare tie cell.
+proc nearest_tie {inst {level low}} {
+  global spare_ties block
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach entry $spare_ties {
+    lassign $entry tie net
+    lassign [$tie getLocation] tie_x tie_y
+    set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $tie $net]
+      set best_distance $distance
+    }
+  }
+  lassign $best tie net
+  if {$level eq "high"} {
+    set high [$tie findITerm HI]
+    set net [$high getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$tie getName]_high"]
+      $high connect $net
+    }
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
 # Changed registers
 # ----------------------------------------------------------------------------
 # The scan flop keeps the functional input on D and the scan path on SCD,
@@ -304,7 +335,11 @@ foreach entry $eco_registers {
   set iterm [[find_inst $name] findITerm $pin]
   if {$iterm eq "NULL"} { error "eco: $name has no pin $pin" }
   set old_net [$iterm getNet]
-  set new_net [resolve $reference]
+  if {[lindex $reference 0] eq "tie"} {
+    set new_net [nearest_tie [find_inst $name] [lindex $reference 1]]
+  } else {
+    set new_net [resolve $reference]
+  }
   move_pin $iterm $new_net
   if {$old_net ne "NULL"} { lappend released [$old_net getName] }
   puts "eco: register $name/$pin from [expr {$old_net eq {NULL} ? {none} : [$old_net getName]}] to [$new_net getName]"
@@ -317,23 +352,6 @@ foreach entry $eco_registers {
 # none of its outputs has a load, antenna diodes aside. It stays in place,
 # and its inputs move to the nearest spare tie net, so that it neither
 # floats nor loads the nets that the new gates read.
-proc nearest_tie {inst} {
-  global spare_ties
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance inf
-  foreach entry $spare_ties {
-    lassign $entry tie net
-    lassign [$tie getLocation] tie_x tie_y
-    set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 set dead {}
 set queue $released
 while {[llength $queue] > 0} {

@@ -442,6 +442,92 @@ def proved_equal(first, first_net, second, second_net, limit):
 
 
 # ============================================================================
+# Gate inputs moved onto tie nets
+# ============================================================================
+
+# The tie nets stand for the spare tie cells, which the stage picks nearest
+# each moved pin, so a pseudo tie cell drives them here.
+TIE_CELL = "sky130_fd_sc_hd__conb_1"
+TIE_INSTANCE = "eco_tie"
+TIE_NETS = {"low": "eco_tie_low", "high": "eco_tie_high"}
+
+
+def add_tie_source(design):
+    design.netlist.instances[TIE_INSTANCE] = (TIE_CELL, {"LO": TIE_NETS["low"], "HI": TIE_NETS["high"]})
+    design.driver[TIE_NETS["low"]] = ("gate", TIE_INSTANCE, "LO")
+    design.driver[TIE_NETS["high"]] = ("gate", TIE_INSTANCE, "HI")
+
+
+def input_loads(design):
+    """Input pins on each net."""
+    loads = defaultdict(list)
+    for name, (cell_name, connections) in design.netlist.instances.items():
+        cell = design.cells[cell_name]
+        for pin, net in connections.items():
+            if cell.directions.get(base_pin(pin)) == "input":
+                loads[net].append((name, pin))
+    return loads
+
+
+def fanin_gates(design, nets, depth):
+    """Gates in the fan-in cones of nets, up to `depth` gates deep, nearest first."""
+    found = []
+    seen = set()
+    frontier = list(nets)
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            driver = design.driver.get(net)
+            if driver is None or driver[0] != "gate" or driver[1] in seen:
+                continue
+            seen.add(driver[1])
+            found.append(driver[1])
+            inputs, _ = compile_function(design.function(driver[1], driver[2]))
+            connections = design.netlist.instances[driver[1]][1]
+            following.extend(connections[pin] for pin in inputs)
+        frontier = following
+    return found
+
+
+def values_with_pin(design, values, loads, gates, name, pin, word, mask):
+    """Net values over the fan-out cone of a gate whose input pin takes `word`."""
+    def outputs(gate):
+        cell_name, connections = design.netlist.instances[gate]
+        return [(output, connections[output]) for output in design.cells[cell_name].outputs()
+                if output in connections]
+
+    # Gates of the cone in topological order, by a depth-first walk
+    order = []
+    seen = {name}
+    stack = [(name, iter([load for _, net in outputs(name) for load, _ in loads.get(net, ())]))]
+    while stack:
+        gate, pending = stack[-1]
+        for load in pending:
+            if load in gates and load not in seen:
+                seen.add(load)
+                stack.append((load, iter([other for _, net in outputs(load) for other, _ in loads.get(net, ())])))
+                break
+        else:
+            stack.pop()
+            order.append(gate)
+
+    new_values = {}
+    for gate in reversed(order):
+        connections = design.netlist.instances[gate][1]
+        for output, net in outputs(gate):
+            inputs, evaluate = compile_function(design.function(gate, output))
+            arguments = {}
+            for input_pin in inputs:
+                if gate == name and input_pin == pin:
+                    arguments[input_pin] = word
+                else:
+                    input_net = connections[input_pin]
+                    arguments[input_pin] = new_values.get(input_net, values.get(input_net, 0))
+            new_values[net] = evaluate(arguments) & mask
+    return new_values
+
+
+# ============================================================================
 # Dead cells of the layout
 # ============================================================================
 
@@ -650,6 +736,10 @@ def main():
     parser.add_argument("--spares", action="store_true",
                         help="take the new gates from the layout's spare cells, and add none")
     parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--tie-depth", type=int, default=6, help="gates deep into the changed cones that ties search")
+    parser.add_argument("--tie-rounds", type=int, default=8)
+    parser.add_argument("--synthesis-leaves", type=int, default=10,
+                        help="leaves of a kept gate's cones over which a new gate for one of its inputs is sought")
     parser.add_argument("--spare-flop", action="append", default=[], metavar="REGISTER=SPARE",
                         help="a register that only the patched netlist holds, and the spare flop that takes it")
     arguments = parser.parse_args()
@@ -792,6 +882,99 @@ def main():
         raise SystemExit("eco_patch: no register changed, so the patch is empty")
 
     # ------------------------------------------------------------------------
+    # Gate inputs onto tie nets
+    # ------------------------------------------------------------------------
+    # A gate input in the changed registers' cones that gives the patched
+    # next state when held at 0 or 1 costs no gate. Each round takes the move
+    # that mends the most register inputs and changes no other register,
+    # port or macro input in the random patterns, and only where a run over
+    # every assignment of the cones' leaves proves each mended input.
+    locations, fixed = read_locations(arguments.placement)
+    add_tie_source(layout)
+    mask = (1 << arguments.patterns) - 1
+    loads_of = input_loads(layout)
+    gates = {driver[1] for driver in layout.driver.values() if driver[0] == "gate"}
+    layout_outputs = set(layout.netlist.outputs)
+
+    def wrong_inputs(values):
+        wrong = {}
+        for name, pins in changed:
+            connections = layout.netlist.instances[name][1]
+            for pin in pins:
+                if values.get(connections[pin], 0) != patched_values.get(patched.netlist.instances[name][1][pin], 0):
+                    wrong[(name, pin)] = connections[pin]
+        return wrong
+
+    def judge(values, new_values, wrong):
+        mended = []
+        for net, value in new_values.items():
+            targets = [(load, pin) for load, pin in loads_of.get(net, ()) if load not in gates]
+            if net in layout_outputs:
+                targets.append(("port", net))
+            for load, pin in targets:
+                if load == "port":
+                    wanted = patched_values.get(net, 0)
+                elif load in patched.registers and pin in patched.netlist.instances[load][1]:
+                    wanted = patched_values.get(patched.netlist.instances[load][1][pin], 0)
+                else:
+                    wanted = values.get(net, 0)
+                if value != wanted and values.get(net, 0) == wanted:
+                    return None
+                if value == wanted and (load, pin) in wrong:
+                    mended.append((load, pin))
+        return mended
+
+    tie_reconnections = []
+    tie_moves = []
+    for _ in range(arguments.tie_rounds):
+        layout_values = simulate(layout, leaf_values, arguments.patterns)
+        wrong = wrong_inputs(layout_values)
+        if not wrong:
+            break
+        best = None
+        for gate in fanin_gates(layout, list(wrong.values()), arguments.tie_depth):
+            if gate in fixed or gate.startswith(arguments.spare_prefix):
+                continue
+            cell_name, connections = layout.netlist.instances[gate]
+            pins = sorted({pin for output in cells[cell_name].outputs() if output in connections
+                           for pin in compile_function(layout.function(gate, output))[0]})
+            for pin, level in itertools.product(pins, ("low", "high")):
+                if connections[pin] in TIE_NETS.values():
+                    continue
+                new_values = values_with_pin(layout, layout_values, loads_of, gates, gate, pin,
+                                             0 if level == "low" else mask, mask)
+                mended = judge(layout_values, new_values, wrong)
+                if not mended or (best is not None and len(mended) <= len(best[3])):
+                    continue
+                old_net = connections[pin]
+                connections[pin] = TIE_NETS[level]
+                proved = all(proved_equal(patched, patched.netlist.instances[name][1][register_pin],
+                                          layout, layout.netlist.instances[name][1][register_pin],
+                                          arguments.proof_leaves)
+                             for name, register_pin in mended)
+                connections[pin] = old_net
+                if proved:
+                    best = (gate, pin, level, mended)
+        if best is None:
+            break
+        gate, pin, level, mended = best
+        connections = layout.netlist.instances[gate][1]
+        old_net = connections[pin]
+        print(f"eco_patch: tie {gate}/{pin} from {connections[pin]} to {level}, "
+              f"{len(mended)} register inputs take their patched next state")
+        connections[pin] = TIE_NETS[level]
+        loads_of = input_loads(layout)
+        tie_reconnections.append((gate, pin, ("tie", level)))
+        tie_moves.append((gate, pin, old_net))
+
+    if tie_reconnections:
+        wrong = wrong_inputs(simulate(layout, leaf_values, arguments.patterns))
+        changed = [(name, [pin for pin in pins if (name, pin) in wrong]) for name, pins in changed]
+        changed = [(name, pins) for name, pins in changed if pins]
+        print(f"eco_patch: {len(tie_reconnections)} gate inputs moved onto tie nets, "
+              f"{len(changed)} registers still with a new next state")
+
+    # ------------------------------------------------------------------------
     # New cones and the logic that the database already holds
     # ------------------------------------------------------------------------
     # A net of the patched netlist is taken from the database wherever a net
@@ -801,12 +984,11 @@ def main():
     layout_values = simulate(layout, leaf_values, arguments.patterns)
     by_pattern = defaultdict(list)
     for net, driver in layout.driver.items():
-        if driver[0] in ("gate", "leaf", "port"):
+        if driver[0] in ("gate", "leaf", "port") and driver[1] != TIE_INSTANCE:
             by_pattern[layout_values[net]].append(net)
 
     # Of several equal nets the one driven nearest the changed registers is
     # taken, which is mostly the last buffer of a repaired tree.
-    locations, fixed = read_locations(arguments.placement)
     changed_points = [locations[name] for name, _ in changed if name in locations]
     if len(changed_points) != len(changed):
         raise SystemExit("eco_patch: the DEF lacks changed registers")
@@ -895,12 +1077,11 @@ def main():
     for net in layout.netlist.outputs:
         layout_loads[net] += 1
 
-    def gate_rewires(name, pin):
-        patched_net = patched.netlist.instances[name][1][pin]
+    def kept_gate(name, pin):
+        """The layout's gate that drives a register input, through single-load buffers, or None."""
         layout_net_name = layout.netlist.instances[name][1].get(pin)
-        patched_driver = patched.driver.get(patched_net)
         layout_driver = layout.driver.get(layout_net_name)
-        if database_source(patched_net) is not None or patched_driver is None or layout_driver is None:
+        if layout_driver is None:
             return None
 
         # Buffers that repair put between the gate and the register
@@ -915,16 +1096,24 @@ def main():
             layout_driver = layout.driver.get(layout_net_name)
             if layout_driver is None:
                 return None
-        if patched_driver[0] != "gate" or layout_driver[0] != "gate" or layout_driver[1] in fixed:
+        if layout_driver[0] != "gate" or layout_driver[1] in fixed or layout_loads[layout_net_name] != 1:
             return None
-        if layout_loads[layout_net_name] != 1:
+        return layout_driver[1], layout_driver[2]
+
+    def gate_rewires(name, pin):
+        patched_net = patched.netlist.instances[name][1][pin]
+        patched_driver = patched.driver.get(patched_net)
+        kept = kept_gate(name, pin)
+        if database_source(patched_net) is not None or patched_driver is None or kept is None:
+            return None
+        if patched_driver[0] != "gate":
             return None
         function = patched.function(patched_driver[1], patched_driver[2])
-        if layout.function(layout_driver[1], layout_driver[2]) != function:
+        if layout.function(*kept) != function:
             return None
         # Pins that the function lets swap are matched so that the fewest move.
         patched_inputs = patched.netlist.instances[patched_driver[1]][1]
-        layout_inputs = layout.netlist.instances[layout_driver[1]][1]
+        layout_inputs = layout.netlist.instances[kept[0]][1]
         best = None
         for order in pin_swaps(function):
             moved = [pin for pin, other in order.items()
@@ -932,18 +1121,109 @@ def main():
             if best is None or len(moved) < len(best[1]):
                 best = (order, moved)
         order, moved = best
-        return [(layout_driver[1], pin, source(patched_inputs[order[pin]])) for pin in moved]
+        return [(kept[0], pin, source(patched_inputs[order[pin]])) for pin in moved]
+
+    # Where the patched gate has another function, one input of the kept gate
+    # may move to a new spare gate over the leaves of the cones, as where a
+    # majority gate's request term widens. The input takes the value that
+    # gives the patched next state wherever the gate's output depends on it.
+    free_kinds = {}
+    if arguments.spares:
+        taken_flops = {spare for _, spare in spare_flops}
+        for spare, (master, point) in read_spares(arguments.placement, arguments.spare_prefix).items():
+            cell = cells.get(master)
+            if spare in taken_flops or cell is None or cell.sequential or len(cell.outputs()) != 1:
+                continue
+            inputs, _ = compile_function(cell.functions.get(cell.outputs()[0], "0"))
+            function = cell.functions.get(cell.outputs()[0], "").strip("() ")
+            if 1 <= len(inputs) <= 3 and function != inputs[0]:
+                free_kinds.setdefault(master, []).append(point)
+    new_register_leaves = {("leaf", spare, "Q") for _, spare in spare_flops}
+    spare_of_register = dict(spare_flops)
+
+    def layout_leaf(leaf):
+        if leaf[0] == "leaf":
+            return ("leaf", spare_of_register.get(leaf[1], leaf[1]), leaf[2])
+        return leaf
+
+    def leaf_reference(leaf):
+        return ("port", leaf[1]) if leaf[0] == "port" else ("pin", leaf[1], leaf[2])
+
+    def synthesized_rewires(name, pin):
+        kept = kept_gate(name, pin)
+        patched_net = patched.netlist.instances[name][1][pin]
+        if kept is None or not free_kinds or database_source(patched_net) is not None:
+            return None
+        gate, output = kept
+        patched_leaves = support(patched, patched_net, arguments.synthesis_leaves)
+        if patched_leaves is None:
+            return None
+        inputs, evaluate = compile_function(layout.function(gate, output))
+        connections = layout.netlist.instances[gate][1]
+        gate_x, gate_y = locations[gate]
+        solutions = []
+        for moved in inputs:
+            leaves = {layout_leaf(leaf) for leaf in patched_leaves}
+            for other in inputs:
+                other_leaves = support(layout, connections[other], arguments.synthesis_leaves) if other != moved else set()
+                leaves = None if other_leaves is None or leaves is None else leaves | other_leaves
+            if leaves is None or len(leaves) > arguments.synthesis_leaves:
+                continue
+            leaves = sorted(leaves)
+            width = 1 << len(leaves)
+            word_mask = (1 << width) - 1
+            word = {}
+            for index, leaf in enumerate(leaves):
+                block = 1 << index
+                word[leaf] = word_mask // ((1 << (2 * block)) - 1) * (((1 << block) - 1) << block)
+            target = cone_value(patched, patched_net, {leaf: word[layout_leaf(leaf)] for leaf in patched_leaves},
+                                word_mask, {})
+            memo = {}
+            others = {other: cone_value(layout, connections[other], word, word_mask, memo)
+                      for other in inputs if other != moved}
+            low = evaluate({**others, moved: 0}) & word_mask
+            high = evaluate({**others, moved: word_mask}) & word_mask
+            care = low ^ high
+            if (target ^ low) & ~care & word_mask:
+                continue
+            wanted = ~(target ^ high) & care & word_mask
+            for master, points in sorted(free_kinds.items()):
+                kind_output = cells[master].outputs()[0]
+                kind_inputs, kind_evaluate = compile_function(cells[master].functions[kind_output])
+                gap = min(abs(x - gate_x) + abs(y - gate_y) for x, y in points)
+                for choice in itertools.product(leaves, repeat=len(kind_inputs)):
+                    value = kind_evaluate({kind_pin: word[leaf] for kind_pin, leaf in zip(kind_inputs, choice)})
+                    if value & care != wanted:
+                        continue
+                    # Fewest nets, then fewest pins on the base's nets, which
+                    # reach the spare over a long wire
+                    old_pins = sum(1 for leaf in choice if leaf not in new_register_leaves)
+                    solutions.append((len(set(choice)), old_pins, gap, master, moved,
+                                      dict(zip(kind_inputs, choice)), kind_output))
+        if not solutions:
+            return None
+        _, _, gap, master, moved, assignment, kind_output = min(solutions, key=lambda item: item[:5])
+        key = f"{gate}/{moved}"
+        net = f"{arguments.prefix}net_{len(new_nets)}"
+        new_nets[key] = net
+        new_cells[key] = (f"{arguments.prefix}cell_{len(order)}", master,
+                          {kind_pin: leaf_reference(leaf) for kind_pin, leaf in sorted(assignment.items())},
+                          {kind_output: net})
+        order.append(key)
+        print(f"eco_patch: {gate}/{moved} of {name}/{pin} moves to a new {master} on "
+              + " ".join(f"{kind_pin}={leaf[1]}" for kind_pin, leaf in sorted(assignment.items())))
+        return [(gate, moved, ("net", net))]
 
     @functools.lru_cache(maxsize=None)
     def equal_nets(patched_net, layout_net):
         return proved_equal(patched, patched_net, layout, layout_net, arguments.proof_leaves)
 
-    reconnections = []
+    reconnections = list(tie_reconnections)
     kept_gates = 0
     for name, pins in changed:
         _, connections = patched.netlist.instances[name]
         for pin in pins:
-            rewires = gate_rewires(name, pin)
+            rewires = gate_rewires(name, pin) or synthesized_rewires(name, pin)
             if rewires:
                 kept_gates += 1
                 reconnections.extend(rewires)
@@ -1052,6 +1332,8 @@ def main():
             return "{net " + tcl_word(item[1]) + "}"
         if item[0] == "port":
             return "{port " + tcl_word(item[1]) + "}"
+        if item[0] == "tie":
+            return "{tie " + item[1] + "}"
         return "{pin " + tcl_word(item[1]) + " " + item[2] + "}"
 
     with open(arguments.output, "w") as file:
@@ -1093,7 +1375,7 @@ def main():
     # The new gates' inputs load nets of the layout before the registers let
     # go of theirs, as in the layout's sweep.
     def layout_net(item):
-        if item[0] == "net":
+        if item[0] in ("net", "tie"):
             return None
         if item[0] == "port":
             return item[1]
@@ -1102,6 +1384,10 @@ def main():
             raise SystemExit(f"eco_patch: {item[1]}/{item[2]} has no net in the layout")
         return net
 
+    # The sweep starts from the nets that the tie moves released.
+    for gate, pin, old_net in tie_moves:
+        layout.netlist.instances[gate][1][pin] = old_net
+    del layout.netlist.instances[TIE_INSTANCE]
     new_loads = []
     for name in order:
         cell_name, _, inputs, _ = new_cells[name]
