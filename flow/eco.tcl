@@ -671,7 +671,27 @@ proc buffer_missing {net} {
     return 1
   }
   puts "eco: no free spare buffer or inverter pair within reach of [$net getName]"
+  space_net $net
   return 0
+}
+
+# A net that no spare can drive takes a rule of double spacing, which cuts
+# its coupling to the wires beside it. The global router reroutes only nets
+# whose pins changed, so one load is taken off and put back.
+set spaced {}
+proc space_net {net} {
+  global spaced
+  if {[lsearch -exact $spaced $net] >= 0} { return }
+  if {[llength $spaced] == 0} { create_ndr -name eco_double_spacing -spacing *2 }
+  assign_ndr -ndr eco_double_spacing -net [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      move_pin $iterm $net
+      break
+    }
+  }
+  lappend spaced $net
+  puts "eco: rule eco_double_spacing on [$net getName]"
 }
 
 # ----------------------------------------------------------------------------

@@ -422,8 +422,8 @@ def pin_swaps(function):
     return orders
 
 
-def proved_equal(first, first_net, second, second_net, limit):
-    """Both nets agree on every assignment of their joint leaves (at most `limit`)."""
+def proved_equal(first, first_net, second, second_net, limit, inverted=False):
+    """Both nets agree, or differ where `inverted`, on every assignment of their joint leaves (at most `limit`)."""
     first_leaves = support(first, first_net, limit)
     second_leaves = support(second, second_net, limit)
     if first_leaves is None or second_leaves is None:
@@ -437,8 +437,76 @@ def proved_equal(first, first_net, second, second_net, limit):
     for index, leaf in enumerate(leaves):
         block = 1 << index
         leaf_value[leaf] = mask // ((1 << (2 * block)) - 1) * (((1 << block) - 1) << block)
-    return (cone_value(first, first_net, leaf_value, mask, {})
-            == cone_value(second, second_net, leaf_value, mask, {}))
+    first_value = cone_value(first, first_net, leaf_value, mask, {})
+    return first_value == (cone_value(second, second_net, leaf_value, mask, {}) ^ (mask if inverted else 0))
+
+
+# ============================================================================
+# Drive of a net, from the Liberty tables
+# ============================================================================
+
+class Drive:
+    """Output transition of a cell at a load, and input pin capacitance, from Liberty text."""
+
+    def __init__(self, paths):
+        self.texts = []
+        for path in paths:
+            with open(path) as file:
+                self.texts.append(file.read())
+        self.cell_text = {}
+
+    def text(self, cell_name):
+        if cell_name not in self.cell_text:
+            self.cell_text[cell_name] = ""
+            for text in self.texts:
+                match = re.search(r'\bcell\s*\(\s*"?' + re.escape(cell_name) + r'"?\s*\)\s*\{', text)
+                if match:
+                    end = re.compile(r'\n\s*cell\s*\(').search(text, match.end())
+                    self.cell_text[cell_name] = text[match.end():end.start() if end else len(text)]
+                    break
+        return self.cell_text[cell_name]
+
+    def pin_text(self, cell_name, pin):
+        text = self.text(cell_name)
+        match = re.search(r'\bpin\s*\(\s*"?' + re.escape(pin) + r'"?\s*\)\s*\{', text)
+        if not match:
+            raise SystemExit(f"eco_patch: Liberty has no pin {pin} of {cell_name}")
+        end = re.compile(r'\n\s*pin\s*\(').search(text, match.end())
+        return text[match.end():end.start() if end else len(text)]
+
+    @functools.lru_cache(maxsize=None)
+    def capacitance(self, cell_name, pin):
+        match = re.search(r'\bcapacitance\s*:\s*([0-9.eE+-]+)', self.pin_text(cell_name, pin))
+        return float(match.group(1)) if match else 0.0
+
+    @functools.lru_cache(maxsize=None)
+    def tables(self, cell_name, pin):
+        tables = []
+        for match in re.finditer(r'(?:rise|fall)_transition\s*\([^)]*\)\s*\{(.*?)\}', self.pin_text(cell_name, pin), re.S):
+            body = match.group(1)
+            first = [float(value) for value in re.search(r'index_1\s*\(\s*"([^"]*)"', body).group(1).split(",")]
+            second = [float(value) for value in re.search(r'index_2\s*\(\s*"([^"]*)"', body).group(1).split(",")]
+            rows = re.search(r'values\s*\((.*?)\)\s*;', body, re.S).group(1)
+            values = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', rows)]
+            tables.append((first, second, values))
+        if not tables:
+            raise SystemExit(f"eco_patch: Liberty has no transition table for {cell_name}/{pin}")
+        return tables
+
+    def transition(self, cell_name, pin, input_slew, load):
+        """Worst output transition, interpolated, at an input slew and a load (Liberty units)."""
+        def bracket(axis, value):
+            index = max(1, min(len(axis) - 1, next((i for i, point in enumerate(axis) if point >= value), len(axis) - 1)))
+            return index - 1, index, (value - axis[index - 1]) / (axis[index] - axis[index - 1])
+
+        worst = 0.0
+        for first, second, values in self.tables(cell_name, pin):
+            i0, i1, fraction_x = bracket(first, input_slew)
+            j0, j1, fraction_y = bracket(second, load)
+            value = (values[i0][j0] * (1 - fraction_x) * (1 - fraction_y) + values[i0][j1] * (1 - fraction_x) * fraction_y
+                     + values[i1][j0] * fraction_x * (1 - fraction_y) + values[i1][j1] * fraction_x * fraction_y)
+            worst = max(worst, value)
+        return worst
 
 
 # ============================================================================
@@ -738,6 +806,11 @@ def main():
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--tie-depth", type=int, default=6, help="gates deep into the changed cones that ties search")
     parser.add_argument("--tie-rounds", type=int, default=8)
+    parser.add_argument("--slew-limit", type=float, default=0.75, help="ns, the SDC's limit")
+    parser.add_argument("--slew-margin", type=float, default=0.1, help="ns kept for detours of the detailed wires")
+    parser.add_argument("--input-slew", type=float, default=0.3, help="ns at a driver's input in the estimate")
+    # 36.8 fF on the 205 um branch of the port's reset net in run eco-fix-1
+    parser.add_argument("--wire-capacitance", type=float, default=0.00018, help="pF a micron of routed wire")
     parser.add_argument("--synthesis-leaves", type=int, default=10,
                         help="leaves of a kept gate's cones over which a new gate for one of its inputs is sought")
     parser.add_argument("--spare-flop", action="append", default=[], metavar="REGISTER=SPARE",
@@ -1149,6 +1222,73 @@ def main():
     def leaf_reference(leaf):
         return ("port", leaf[1]) if leaf[0] == "port" else ("pin", leaf[1], leaf[2])
 
+    # A spare in an island reads nets of the base over a long branch, which a
+    # weak driver with many loads cannot take within the slew limit. Such an
+    # input takes the complement of a net with a stronger drive through a
+    # spare inverter beside the spare, where the Liberty tables and a wire of
+    # the design's own capacitance a micron say that it meets the limit.
+    drive = Drive(arguments.liberty)
+    inverter_kinds = sorted(master for master in free_kinds
+                            if re.fullmatch(r'!\w+', cells[master].functions[cells[master].outputs()[0]].strip("() ")))
+    local_gates = set()
+    inverted_copies = {}
+
+    def reference_net(reference):
+        if reference[0] == "port":
+            return reference[1]
+        if reference[0] == "pin":
+            return layout.netlist.instances[reference[1]][1].get(reference[2])
+        return None
+
+    def estimated_slew(net, point, extra_capacitance):
+        driver = layout.driver.get(net)
+        if driver is None or driver[0] == "port" or driver[1] not in locations:
+            return None
+        points = [locations[driver[1]]] + [locations[load] for load, _ in loads_of.get(net, ()) if load in locations]
+        capacitance = sum(drive.capacitance(layout.netlist.instances[load][0], base_pin(pin))
+                          for load, pin in loads_of.get(net, ()) if load != TIE_INSTANCE)
+        spread = (max(x for x, _ in points) - min(x for x, _ in points)
+                  + max(y for _, y in points) - min(y for _, y in points))
+        branch = min(abs(x - point[0]) + abs(y - point[1]) for x, y in points)
+        load = capacitance + extra_capacitance + arguments.wire_capacitance * (spread + branch)
+        return drive.transition(layout.netlist.instances[driver[1]][0], driver[2], arguments.input_slew, load)
+
+    def driven_reference(reference, point, capacitance, label):
+        net = reference_net(reference)
+        if net is None or not inverter_kinds:
+            return reference
+        limit = arguments.slew_limit - arguments.slew_margin
+        direct = estimated_slew(net, point, capacitance)
+        if direct is None or direct <= limit:
+            return reference
+        if net in inverted_copies:
+            return inverted_copies[net]
+        inverter = inverter_kinds[0]
+        inverter_pin = compile_function(cells[inverter].functions[cells[inverter].outputs()[0]])[0][0]
+        best = None
+        for candidate in by_pattern.get(~layout_values[net] & mask, []):
+            slew = estimated_slew(candidate, point, drive.capacitance(inverter, inverter_pin))
+            if slew is None or slew > limit or (best is not None and slew >= best[0]):
+                continue
+            if proved_equal(layout, net, layout, candidate, arguments.proof_leaves, inverted=True):
+                best = (slew, candidate)
+        if best is None:
+            print(f"eco_patch: {label} on {net}, estimated slew {direct:.2f} ns over {limit:.2f} ns, "
+                  f"and no complement with a stronger drive")
+            return reference
+        slew, candidate = best
+        key = f"{net}/inverted"
+        output = f"{arguments.prefix}net_{len(new_nets)}"
+        new_nets[key] = output
+        new_cells[key] = (f"{arguments.prefix}cell_{len(order)}", inverter,
+                          {inverter_pin: layout_reference(candidate)}, {cells[inverter].outputs()[0]: output})
+        order.append(key)
+        local_gates.add(key)
+        inverted_copies[net] = ("net", output)
+        print(f"eco_patch: {label} takes {net} as the complement of {candidate} through a new {inverter}, "
+              f"estimated slew {slew:.2f} ns against {direct:.2f} ns on {net}")
+        return inverted_copies[net]
+
     def synthesized_rewires(name, pin):
         kept = kept_gate(name, pin)
         patched_net = patched.netlist.instances[name][1][pin]
@@ -1204,14 +1344,17 @@ def main():
             return None
         _, _, gap, master, moved, assignment, kind_output = min(solutions, key=lambda item: item[:5])
         key = f"{gate}/{moved}"
+        spare_point = min(free_kinds[master], key=lambda point: abs(point[0] - gate_x) + abs(point[1] - gate_y))
+        references = {kind_pin: driven_reference(leaf_reference(leaf), spare_point,
+                                                 drive.capacitance(master, kind_pin), f"{master} for {key}")
+                      for kind_pin, leaf in sorted(assignment.items())}
         net = f"{arguments.prefix}net_{len(new_nets)}"
         new_nets[key] = net
-        new_cells[key] = (f"{arguments.prefix}cell_{len(order)}", master,
-                          {kind_pin: leaf_reference(leaf) for kind_pin, leaf in sorted(assignment.items())},
-                          {kind_output: net})
+        new_cells[key] = (f"{arguments.prefix}cell_{len(order)}", master, references, {kind_output: net})
         order.append(key)
+        local_gates.add(key)
         print(f"eco_patch: {gate}/{moved} of {name}/{pin} moves to a new {master} on "
-              + " ".join(f"{kind_pin}={leaf[1]}" for kind_pin, leaf in sorted(assignment.items())))
+              + " ".join(f"{kind_pin}={'/'.join(reference[1:])}" for kind_pin, reference in references.items()))
         return [(gate, moved, ("net", net))]
 
     @functools.lru_cache(maxsize=None)
@@ -1254,6 +1397,9 @@ def main():
         for pin in patched.data_pins(name):
             if pin not in SCAN_PINS:
                 reference = nearest_equal(connections[pin], locations[spare]) or source(connections[pin])
+                master = layout.netlist.instances[spare][0]
+                reference = driven_reference(reference, locations[spare], drive.capacitance(master, pin),
+                                             f"spare flop {spare}/{pin}")
                 reconnections.append((spare, pin, reference))
 
     reused = sum(1 for net, item in found.items() if item is not None and patched.driver[net][0] == "gate")
@@ -1310,10 +1456,13 @@ def main():
                 master = new_cells[name][1]
                 if not free[master]:
                     free[master], reserve[master] = reserve[master], []
-                if not free[master]:
+                # A gate that serves one kept gate or one spare flop takes the
+                # nearest spare of its kind, in the group or an island.
+                pool = free[master] + reserve[master] if name in local_gates else free[master]
+                if not pool:
                     raise SystemExit(f"eco_patch: no free spare {master} for gate {new_cells[name][0]}")
-                choice = min(free[master], key=lambda entry: (abs(entry[1][0] - x) + abs(entry[1][1] - y), entry[0]))
-                free[master].remove(choice)
+                choice = min(pool, key=lambda entry: (abs(entry[1][0] - x) + abs(entry[1][1] - y), entry[0]))
+                (free if choice in free[master] else reserve)[master].remove(choice)
                 spare_of[name] = choice[0]
                 placed_at[name] = choice[1]
                 pending.discard(name)
