@@ -2,9 +2,9 @@
 .. eco_flop_1.rst : the register port's new flop on a spare
 .. ==========================================================================
 
-===================================================================
-Runs eco-fix-1 and eco-eco-1: the register port fix, metal only
-===================================================================
+=====================================================================================
+Runs eco-fix-1, eco-eco-1, eco-fix-2 and eco-eco-2: the register port fix, metal only
+=====================================================================================
 
 The register port fix adds one register, ``u_register_port.req_level_last``
 (``clk_reg``, reset by the port's reset). Both revisions of release 2.2 were
@@ -14,7 +14,10 @@ patch lists below. No cell was added, removed, moved or resized in either,
 and both ECO netlists were proved equal to their patched RTL. The stage's
 own extraction leaves slew misses on two nets of each revision at the
 register port (section 6), so neither revision is ready for sign-off, which
-was not run.
+was not run. The second attempt (runs eco-fix-2 and eco-eco-2, section 8)
+rewires the base's gates instead of copying the port's cones onto spares.
+It clears the fixed base, and it leaves one net of the ECO revision over the
+limit.
 
 ==========  =======================================================================
 Run         Patches (``ECO_PATCHES``)
@@ -220,3 +223,136 @@ fast (0.19 and 0.08 ns), not at typical, where sign-off holds clock pins to
 150 ps. The limits file sets no ``max_slew_ns``, so the SDC's 0.75 ns is
 the limit used. The bench, the port trace and the ECO trace were not run on
 the ECO netlists.
+
+8. Attempt 2: rewiring before new gates
+=======================================
+
+Runs eco-fix-2 and eco-eco-2 were made by hand with ``make fix`` and
+``make eco`` on a copy of release 2.1's base, with the register port patch
+of commit a28927b. The first attempt copied the port's changed cones onto
+the ECO group's spares, 150 to 250 um south of the port, and so hung long
+branches on the port's weak drivers. The patch script now tries two
+rewirings before it copies a cone.
+
+* A gate input in the changed registers' fan-in cones (six gates deep) is
+  moved onto a tie net where that gives the patched next state. Each move
+  must mend register inputs and leave every other register, port and macro
+  input unchanged over the 4,096 random patterns, and every mended input is
+  proved equal to the patched netlist over all assignments of its cones'
+  leaves. The stage takes the spare tie cell nearest the pin.
+* A register input whose gate stays, but whose patched gate has another
+  function, moves one input of the kept gate to a new spare gate. The value
+  wanted on that input is found over every assignment of the cones' leaves,
+  wherever the gate's output depends on it, and the spare kinds are
+  searched for one gate over the leaves that gives it.
+
+For the fix the search found the two changes that the register map's
+logic suggests. ``_39516_/A`` (ack_sync into the idle term) moved to a tie
+low, which gives all 49 held fields and ``req_level`` their patched next
+state at once, and the acknowledge's ``maj3_1`` ``_70334_`` stays with its
+B input on a ``mux2_1`` (S and A1 on ``req_level_last``, A0 on
+``req_level``), which is the OR of the two. The log reads::
+
+    eco_patch: tie _39516_/A from u_register_port.u_ack_sync.stage2 to low, 50 register inputs take their patched next state
+    eco_patch: _70334_/B of u_register_port.reg_ack$_DFFE_PP0P_/D moves to a new sky130_fd_sc_hd__mux2_1 on A0=eco_net_0 A1=spare_registers_10/Q S=spare_registers_10/Q
+
+8.1 Drive of the island's inputs
+--------------------------------
+
+The spare flop and the new ``mux2_1`` stand in the register island, about
+200 um from the port, and read ``req_level`` there. ``req_level`` is an
+``sdfrtp_1`` output with seven loads, and a first run with the branch
+reached 0.76 ns at slow. The patch now estimates each island input's slew
+from the Liberty tables, with the wire at 0.18 fF/um (36.8 fF over the
+205 um branch of the reset net in run eco-fix-1) and 0.1 ns kept for the
+detailed wires. Where the estimate misses, the input takes the complement
+of a net with a stronger drive through a spare inverter beside it. For
+``req_level`` that is ``_03402_``, the ``inv_1`` output with two loads,
+through ``spare_registers_22`` (``inv_2``). Gates that serve one kept gate
+or one spare flop take the nearest spare of their kind, in the group or an
+island, so both stand next to the flop.
+
+The reset net ``_36319_`` has no such net. Its driver, the scan reset mux
+``_70333_`` (``mux2_1``), is the only source of the port's reset, and the
+patch estimates 0.76 ns for it. The stage now gives a net that no spare
+buffer or inverter pair can drive a rule of double spacing, which cuts its
+coupling. The ideas tried on this net are listed below with their results.
+
+=========================================  ==================================================
+Change on ``_36319_``                      Result (slow, stage's extraction)
+=========================================  ==================================================
+none (first run of the rewired patch)      41.2 fF of wire, 0.80 ns
+rule of double spacing                     37.0 fF, 0.739 ns in eco-fix-2; 39.6 fF, 0.775 ns
+                                           in eco-eco-2
+rule of triple spacing                     0.79 ns; the detours also took ``req_level`` to
+                                           0.85 ns, so it was dropped
+repeat of ``_70333_`` in the island        not built: A1 and S could take strong copies
+                                           (``clkbuf_4``, ``buf_12``), but A0 is rst_reg_n,
+                                           whose only driver ``input32742`` (``clkbuf_1``) the
+                                           Liberty table puts near 0.9 ns with the branch
+dead base gates near the port              none: the rewired patch leaves no gate dead
+=========================================  ==================================================
+
+8.2 Results
+-----------
+
+The table compares the pins over the SDC's 0.75 ns at slow. The second row
+of each revision is main's stage (commit 46368eb) rerun here with the
+present register port patch, and the slews of attempt 2 were read from the
+stage's database and extraction.
+
+===================================  =================  =====================================
+Run                                  Pins over 0.75 ns  Worst nets
+===================================  =================  =====================================
+eco-fix-1 (section 6)                13                 ``req_level`` 0.94, ``_36319_`` 0.81
+main's stage rerun, fixed base       6                  ``_36319_`` 0.80
+eco-fix-2                            0                  ``_36319_`` 0.739, ``req_level`` 0.267
+eco-eco-1 (section 6)                8                  ``_39558_/Y`` 0.88, ``_36319_`` 0.79
+main's stage rerun, ECO revision     10                 ``_36319_`` 0.81, ``reg_req`` 0.77
+eco-eco-2                            6                  ``_36319_`` 0.775, ``req_level`` 0.267
+===================================  =================  =====================================
+
+In the base, ``req_level`` is at 0.307 ns and ``_36319_`` at 0.264 ns. The
+next table gives the patch and stage figures of attempt 2.
+
+=======================================  =========  =========
+Figure                                   eco-fix-2  eco-eco-2
+=======================================  =========  =========
+registers with a new next state          51         75
+gate inputs moved onto tie nets          1          1
+register inputs mended by them           50         50
+kept gates with a new input gate         1          1
+gates onto spares                        2          126
+spare buffers for slew and load          1          25
+spares taken, against 300                4          152
+gates left dead, predicted and seen      0, 0       112, 112
+nets rerouted                            18         470
+router and antenna violations            0 and 0    0 and 0
+setup, slow (worst)                      +0.422 ns  +0.422 ns
+hold, fast (worst)                       0.135 ns   0.133 ns
+clk_reg skew (clock report)              0.049 ns   0.053 ns
+=======================================  =========  =========
+
+The one spare buffer of eco-fix-2 (``spare_registers_27``) drives the scan
+input that the spare flop took from ``reg_rdata[11]``. The moved flop's
+clock arrival is +0.039 ns (slow) and +0.014 ns (fast) from the mean of the
+83 ``clk_reg`` port registers in eco-fix-2, and +0.043 and +0.016 ns in
+eco-eco-2, against 0.300 ns. Both revisions passed the same checks as
+before: ``CHECK PASS 5883 registers``, EQUIVALENT (``make fix-equiv`` and
+``make eco-equiv``, 24 s and 26 s), ``SCAN SHIFT PASS 9 chains, 790 bits
+each``, ``CLOCK REPORT PASS``, ``SPARE ROUTE PASS`` and ``ECO CELLS PASS``
+(run without the sign-off report, which does not exist). The random-pattern
+check failed on a copy of the eco-fix-2 netlist with ``_39516_/A`` on a
+tie high: ``CHECK FAIL 50 of 5883 registers``.
+
+8.3 Open
+--------
+
+The ECO revision still misses the limit by 25 ps on ``_36319_`` (six
+pins: the five ``RESET_B`` of the port's flops and the spare, and
+``_70333_/X``), and the fixed base meets it by 11 ps on the same net. The
+margin rests on the router's path for one net, so sign-off's own
+extraction can differ either way. A cure needs drive within reach of the
+port, which no spare has, so it is listed as a miss with this figure.
+Sign-off was not run on either revision, and the bench, port trace and ECO
+trace were not run on the ECO netlists.

@@ -151,3 +151,5 @@ gds-2,release 2.1's ECO GDS against its base (make gds-layers): PASS with only m
 gds-3,release 2.1's base GDS against copies with one change each (make gds-layers): a moved poly shape and changed diff or li1 in a kit cell and an added pwell layer fail; a moved met1 shape and label pass,3,,,,,,,,,gds_layers_1.rst
 eco-fix-1,metal-only ECO stage of the fixed base on release 2.1's routed base: new register on spare_registers_10; 26 spares and 4 dead buffers taken; proved equal; 13 pins over the slew limit,3,,5883,,0.422,0.000,0.135,,0,eco_flop_1.rst
 eco-eco-1,metal-only ECO stage of the fixed ECO revision on release 2.1's routed base: new register on spare_registers_10; 181 spares and 5 dead buffers taken; proved equal; 8 pins over the slew limit,3,,5883,,0.422,0.000,0.135,,0,eco_flop_1.rst
+eco-fix-2,metal-only ECO stage of the fixed base on release 2.1's routed base: one tie move and one mux2_1 and one inv_2 in the register island beside the new register on spare_registers_10; 4 spares taken; proved equal; no pin over the slew limit (port reset net 0.739 ns),3,,5883,,0.422,0.000,0.135,,0,eco_flop_1.rst
+eco-eco-2,metal-only ECO stage of the fixed ECO revision on release 2.1's routed base: the same port change and the sequencer patch; 152 spares taken; proved equal; 6 pins over the slew limit on the port reset net (0.775 ns),3,,5883,,0.422,0.000,0.133,,0,eco_flop_1.rst
