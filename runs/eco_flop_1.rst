@@ -284,6 +284,8 @@ Change on ``_36319_``                      Result (slow, stage's extraction)
 none (first run of the rewired patch)      41.2 fF of wire, 0.80 ns
 rule of double spacing                     37.0 fF, 0.739 ns in eco-fix-2; 39.6 fF, 0.775 ns
                                            in eco-eco-2
+same rule before the first global route    39.0 fF, 0.77 ns in a trial of the ECO revision,
+                                           not kept
 rule of triple spacing                     0.79 ns; the detours also took ``req_level`` to
                                            0.85 ns, so it was dropped
 repeat of ``_70333_`` in the island        not built: A1 and S could take strong copies
