@@ -409,8 +409,7 @@ survivor_renamed_s2_107 := rotation_array rotation_lane
 .PHONY: survivor-proofs
 .PRECIOUS: build/mutants/%/copied build/formal/%/mutant.sv build/formal/original/%.sv
 
-survivor-proofs: $(SURVIVOR_EQUIV:%=build/proofs/%/passed) $(SURVIVOR_FORMAL:%=build/formal/run_%/PASS) \
-                 build/formal/ack_timing/PASS
+survivor-proofs: $(SURVIVOR_EQUIV:%=build/proofs/%/passed) $(SURVIVOR_FORMAL:%=build/formal/run_%/PASS)
 
 build/mutants/%/copied: tests/cases/survivors/%.txt tests/mutant_copy.py $(RTL_FILES)
 	python3 tests/mutant_copy.py $< build/mutants/$*/rtl
@@ -440,18 +439,55 @@ build/formal/run_%/PASS: $(FORMAL_ORIGINALS) build/formal/%/mutant.sv $(wildcard
 	rm -rf build/formal/run_$*
 	cd tests/formal && sby -f -d $(abspath build/formal/run_$*) $(survivor_check_$*).sby $*
 
-# The acknowledge synchronizer's first stage without a reset (seed 3, 16)
-# shows only where the core's acknowledge is still high at the edge that
-# ends a register port reset, which the clock periods rule out.
-build/formal/ack_timing/PASS: $(FORMAL_ORIGINALS) tests/formal/ack_timing_check.sby tests/formal/ack_timing_check.v
-	rm -rf build/formal/ack_timing
-	cd tests/formal && sby -f -d $(abspath build/formal/ack_timing) ack_timing_check.sby
+# ============================================================================
+# Timed check of the register port
+# ============================================================================
+
+# The register port is proved over every phase of the two clocks, free resets
+# and crossing wires of up to one core period, at both grades. The fixed port
+# is rtl/ with the register port patch. Release 2.1's port must fail. So must
+# the fixed port with the survivor of seed 3, 16 (the acknowledge
+# synchronizer's first stage without reset), which takes a stale acknowledge
+# after a port reset shorter than the core's acknowledge takes to fall.
+.PHONY: port-timed-check port-timed-check-bad port-timed-check-mutant
+
+PORT_FIXED  := build/formal/port_fixed
+PORT_MUTANT := build/formal/port_mutant
+PORT_TIMED_FILES := tests/port_timed_check.sh tests/formal/port_timed_check.sby tests/formal/port_timed_check.v \
+                    tests/formal/crossing_delay.v build/formal/original/reset_sync.sv
+
+$(PORT_FIXED)/register_port.sv $(PORT_FIXED)/sync_2ff.sv &: rtl/register_port.sv rtl/sync_2ff.sv eco/register_port.patch
+	rm -rf $(PORT_FIXED)
+	mkdir -p $(PORT_FIXED)/rtl
+	cp rtl/register_port.sv rtl/sync_2ff.sv $(PORT_FIXED)/rtl/
+	patch -d $(PORT_FIXED) -p1 --forward --no-backup-if-mismatch -r - < eco/register_port.patch
+	sed -e '$(RTL_ASSERTIONS)' $(PORT_FIXED)/rtl/register_port.sv > $(PORT_FIXED)/register_port.sv
+	sed -e '$(RTL_ASSERTIONS)' $(PORT_FIXED)/rtl/sync_2ff.sv > $(PORT_FIXED)/sync_2ff.sv
+
+# The survivor's edits name lines of release 2.1's port, so they are applied
+# before the patch, whose hunks do not reach them.
+$(PORT_MUTANT)/register_port.sv $(PORT_MUTANT)/sync_2ff.sv &: tests/cases/survivors/s3_16.txt tests/mutant_copy.py \
+                                                             rtl/register_port.sv rtl/sync_2ff.sv eco/register_port.patch
+	rm -rf $(PORT_MUTANT)
+	python3 tests/mutant_copy.py $< $(PORT_MUTANT)/rtl
+	patch -d $(PORT_MUTANT) -p1 --forward --no-backup-if-mismatch -r - < eco/register_port.patch
+	sed -e '$(RTL_ASSERTIONS)' $(PORT_MUTANT)/rtl/register_port.sv > $(PORT_MUTANT)/register_port.sv
+	sed -e '$(RTL_ASSERTIONS)' $(PORT_MUTANT)/rtl/sync_2ff.sv > $(PORT_MUTANT)/sync_2ff.sv
+
+port-timed-check: $(PORT_TIMED_FILES) $(PORT_FIXED)/register_port.sv $(PORT_FIXED)/sync_2ff.sv
+	tests/port_timed_check.sh fixed
+
+port-timed-check-bad: $(PORT_TIMED_FILES) build/formal/original/register_port.sv build/formal/original/sync_2ff.sv
+	tests/port_timed_check.sh release
+
+port-timed-check-mutant: $(PORT_TIMED_FILES) $(PORT_MUTANT)/register_port.sv $(PORT_MUTANT)/sync_2ff.sv
+	tests/port_timed_check.sh mutant
 
 # Every own check of the base layers and of the RTL, run by make signoff
 # after the fixed base's sign-off and checks
 checks: eco-provision spare-report test-floorplan power-report path-classes lane-wires \
         eco-provision-placed toggle-coverage sequencer-proof recombiner-proof recombiner-proof-bad \
-        mutant-proofs survivor-proofs gate-enable-probe
+        mutant-proofs survivor-proofs gate-enable-probe port-timed-check port-timed-check-bad port-timed-check-mutant
 
 # ============================================================================
 # Checks of the 100 MHz grade
