@@ -4,12 +4,12 @@
 # ============================================================================
 #
 # Usage: tests/port_timed_check.sh fixed|release|mutant
-# fixed is rtl/ with the register port patch, and every claim must be proved
-# at both grades, and every reach case found. release is release 2.1's port, and mutant is the fixed port
-# with seed 3, mutant 16; each must give a counterexample at both grades.
-# The lemmas that the claims take as given are proved first in every case.
-# Up to four proofs run at once, each on one thread. PORT_TIMED_LIMIT sets
-# each proof's time limit in seconds.
+# fixed is rtl/ with the register port patch. Its lemmas are proved first,
+# then every claim at both grades, and every reach case must be found.
+# release is release 2.1's port, and mutant is the fixed port with seed 3,
+# mutant 16. Each must give a counterexample at both grades, in a search
+# that takes no lemma as given. Up to four proofs run at once, each on one
+# thread. PORT_TIMED_LIMIT sets each proof's time limit in seconds.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -83,12 +83,12 @@ check_task() {
 }
 
 failures=0
-for grade in 125 100; do
-  start_task "${port}_quiet_$grade"
-  wait
-  check_task "${port}_quiet_$grade" PASS || fail "the lemmas of ${port}_$grade do not hold"
+if [[ $port == fixed ]]; then
+  for grade in 125 100; do
+    start_task "fixed_quiet_$grade"
+    wait
+    check_task "fixed_quiet_$grade" PASS || fail "the lemmas do not hold at grade $grade"
 
-  if [[ $port == fixed ]]; then
     for claim in capture data rise fall; do
       start_task "fixed_${claim}_$grade"
     done
@@ -105,12 +105,16 @@ for grade in 125 100; do
     for case in short repeat latest; do
       check_task "fixed_reach_${case}_$grade" FAIL || failures=$((failures + 1))
     done
-  else
+  done
+else
+  for grade in 125 100; do
     start_task "${port}_$grade"
-    wait
+  done
+  wait
+  for grade in 125 100; do
     check_task "${port}_$grade" FAIL || failures=$((failures + 1))
-  fi
-done
+  done
+fi
 
 if [[ $failures -ne 0 ]]; then
   fail "$port: $failures runs did not end as required"

@@ -106,7 +106,11 @@ module port_timed_check #(
   reg         core_data;
 
   // The request level reaches the request synchronizer through a wire that
-  // the proof script cuts out of the port.
+  // the proof script cuts out of the port, which also brings out the
+  // acknowledge synchronizer's stages.
+  wire ack_first_stage;
+  wire ack_sync;
+
   register_port u_port (
     .clk_reg      (clk_reg),
     .rst_reg_n    (port_rst_n),
@@ -125,7 +129,9 @@ module port_timed_check #(
     .core_ack     (ack_at_port),
     .core_rdata   ({31'd0, data_at_port}),
     .req_level    (req_level),
-    .req_crossing (req_crossing)
+    .req_crossing (req_crossing),
+    .ack_sync     (ack_sync),
+    .\u_ack_sync.stage1 (ack_first_stage)
   );
 
   crossing_delay #(
@@ -231,9 +237,9 @@ module port_timed_check #(
   // ==========================================================================
 
   // The core's acknowledge at the port is low once the request level has
-  // been low for two crossing wires and three core periods. It is proved
-  // alone, and the claims below take it as given, which keeps each proof
-  // small.
+  // been low for two crossing wires and three core periods. The lemmas are
+  // proved alone, and the proofs of the claims take them as given, which
+  // keeps each proof small. A search for a trace takes nothing as given.
   localparam QUIET_STEPS = 5 * CORE_STEPS;
 
   reg [6:0] level_low_steps = 7'd0;
@@ -249,9 +255,11 @@ module port_timed_check #(
   end
 
   // A request is captured only once the request level has been low that
-  // long, because reg_ack falls no earlier than two edges after it.
+  // long, because reg_ack falls no earlier than two edges after it, and the
+  // acknowledge synchronizer then holds no acknowledge.
   wire capture_edge = reg_edge && req_level && !req_level_last;
   wire quiet        = level_low_steps == QUIET_STEPS;
+  wire sync_clear   = !ack_first_stage && !ack_sync;
 
   always @* begin
 `ifdef QUIET_PROOF
@@ -259,14 +267,14 @@ module port_timed_check #(
       assert (!ack_at_port);
     end
     if (capture_edge) begin
-      assert (quiet);
+      assert (quiet && sync_clear);
     end
-`else
+`elsif QUIET_GIVEN
     if (quiet) begin
       assume (!ack_at_port);
     end
     if (capture_edge) begin
-      assume (quiet);
+      assume (quiet && sync_clear);
     end
 `endif
   end
