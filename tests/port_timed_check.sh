@@ -87,7 +87,7 @@ if [[ $port == fixed ]]; then
   for grade in 125 100; do
     start_task "fixed_quiet_$grade"
     wait
-    check_task "fixed_quiet_$grade" PASS || fail "the lemmas do not hold at grade $grade"
+    check_task "fixed_quiet_$grade" PASS || fail "the lemmas were not proved at grade $grade"
 
     for claim in capture data rise fall; do
       start_task "fixed_${claim}_$grade"

@@ -38,11 +38,12 @@ The verification figures of release 2.1's RTL with the new bench follow. Runs ar
 | toggles of the RTL, a record | 96.45% of 8,821 bits (run `toggle-2`; 94.71% with release 2.1's eleven runs) | not run |
 | mutants, default draw without the stress run | 27 of 30, 19 of 20 (run `vmut-s0`) | 27 of 30, 19 of 20 (run `veco-mut`) |
 | mutants, seeds 1, 2, 3 without the stress run | 26/30 and 18/20, 26/30 and 17/20, 27/30 and 20/20 (runs `vmut-s1` to `vmut-s3`; release 2.1's bench missed the bar at seed 2, 25 of 30) | not run |
-| survivors of release 2.1's four draws | 22: 9 caught by a test, 7 proved to change no output, 6 listed (below) | same RTL but the sequencer's patch |
+| survivors of release 2.1's four draws | 22: 10 caught by a test, 6 proved to change no output, 6 listed (below) | same RTL but the sequencer's patch |
 | gate enable probe | 84 mutants: 71 caught, 4 proved and counted apart, 9 neither; the first form's 4: 3 caught, 1 proved (run `probe-final`) | not run |
 | focus sequencer against release 1.3 | proved equal at every port from reset (`make sequencer-proof`, run `seq-1`) | the patched sequencer not proved against a patched release 1.3 |
 | two forms of the gate enables | equal from reset at `rotation_lane`, `rotation_array`, `channelizer` (run `mutant-proofs-1`) | |
 | handshake at 10 ns in the bench | 3 edges at ten `clk_reg` phases (stress run) | the same |
+| register port over clock phases, resets and crossing wires | release 2.1's port fails at both grades; with the register port patch every claim is proved at both grades (run `port-timed-1`) | the same patch |
 | exit status | nonzero on any fault in Verilator and the four-state simulator | |
 
 The survivors of release 2.1's draws and what answered each:
@@ -52,7 +53,7 @@ The survivors of release 2.1's draws and what answered each:
 | default | 11 (scan shift with lane 1's gate inverted) | 1 (subband clear) | 3 (capture-valid flag, undecided at `channelizer` and `sabha_bf`), 108 (write grant: moves only the stave port's timing, seen by the port trace check and by no model value or interface rule) |
 | seed 1 | 16 (gate probe), 27 (settings case), 97 (`reg_rdata` hold) | 24 (phase difference bit 0) | 10 (stage A's last tag, undecided), 93 (lane 2 clock enable without reset, differs only with free lane inputs), 95 (`done_delay`, moves the history SRAM addresses, no port) |
 | seed 2 | 4 (zone sweep and settings), 6 (reads over a core reset), 14 (release check) | 15 (SRAM gate test pin), 90 and 107 (reload marker), 111 (recombiner user field) | 20 (lane 1's busy term, undecided) |
-| seed 3 | | 13 (twiddle bit 11), 14 (SRAM gate test pin), 16 (acknowledge synchronizer, by a timed model at the rated clocks) | |
+| seed 3 | 16 (acknowledge synchronizer, by the timed check of the fixed register port: a stale acknowledge after a short port reset, `make port-timed-check-mutant`) | 13 (twiddle bit 11), 14 (SRAM gate test pin) | |
 
 Release 2.1 is a drop-in for the chip of release 2.0 once the chip's clock tree reads the new timing models: the die, core, pins, pin order, strap ends, SRAM places, port budgets and modes are unchanged, but `clk_core` now arrives about 1.6 ns earlier at ss, because the block's clock runs on a trunk of its own (integration notes, section 2).
 
@@ -158,10 +159,11 @@ specification, section 13.1.
 | `make final gds` | the base layout through routing, the final netlist, DEF and GDS |
 | `make eco` | the ECO revision: the patches in `eco/` applied to a copy of the RTL, its synthesis, its synthesis onto the spare kinds, and the metal-only ECO stage on the base's routed database, to DEF, netlist and GDS |
 | `make signoff` | both revisions from a clean checkout to GDS, the whole sign-off of each, and the project's own checks of each |
-| `make checks` | the base's own checks: scan shift through all nine chains and with lane 1's gate test enable inverted (`make scan-gate-inverted`, which must break the shift), four-state reset check, port cycle trace, clock bounds of both grades, capture report, ECO provision on the routed and the placed base, spare report, floorplan, power report, the bench at 10 ns, the register latency at 10 ns, path classes, lane wires, toggle coverage by module (`make toggle-coverage`), the focus sequencer's proof against release 1.3, the recombiner hold proof and its broken copies (`make recombiner-proof`, `make recombiner-proof-bad`), the proofs of mutant survivors (`make mutant-proofs`, `make survivor-proofs`) and the gate enable probe (`make gate-enable-probe`); `make signoff` runs them with `-k`, so one failing check stops none |
+| `make checks` | the base's own checks: scan shift through all nine chains and with lane 1's gate test enable inverted (`make scan-gate-inverted`, which must break the shift), four-state reset check, port cycle trace, clock bounds of both grades, capture report, ECO provision on the routed and the placed base, spare report, floorplan, power report, the bench at 10 ns, the register latency at 10 ns, path classes, lane wires, toggle coverage by module (`make toggle-coverage`), the focus sequencer's proof against release 1.3, the recombiner hold proof and its broken copies (`make recombiner-proof`, `make recombiner-proof-bad`), the proofs of mutant survivors (`make mutant-proofs`, `make survivor-proofs`), the gate enable probe (`make gate-enable-probe`) and the timed check of the register port with its failing inputs (`make port-timed-check`, `make port-timed-check-bad`, `make port-timed-check-mutant`); `make signoff` runs them with `-k`, so one failing check stops none |
 | `make sequencer-proof` | the focus sequencer proved equal to release 1.3's at every port from reset, by induction on the relations of its registered copies and then on the ports (`make sequencer-proof-bad` shows it failing on two broken copies) |
 | `make gate-enable-probe` | every term of every clock gate enable stuck at 0, stuck at 1 and inverted in a copy of the RTL, run under the bench with the RTL's assertions from zeros, three random starts and all ones; a mutant that no run catches must be proved to change no port after a reset, else the probe fails (about 27 min at 6 threads) |
 | `make mutant-proofs`, `make survivor-proofs` | the mutant survivors of sign-off's draws that are proved to change no output, each on a mutated copy of the RTL |
+| `make port-timed-check` | the register port with the register port patch proved at both grades over every phase of the clocks at 1.25 ns, free resets of either domain and crossing wires of up to one core period (`make port-timed-check-bad` must fail on release 2.1's port, `make port-timed-check-mutant` on the survivor of seed 3, 16) |
 | `make path-classes` | setup and hold slack of every endpoint by unit and path class at ss, tt and ff on sign-off's parasitics of a run, in any mode (`func100` by default) |
 | `make lane-wires` | length, delay, slew and slack of the broadcast snapshot word, the reload decision and the lane controls to every lane at ss |
 | `make bench-100` | the 11 bench runs with `clk_core` and the SRAM model at 10 ns |
