@@ -342,13 +342,16 @@ def zones_case():
 def zone_sweep_case():
     # ZONE_COUNT = 9 first holds the zone at 8 for two steps with the boundaries of zones 9 to 15
     # already passed, so a crossing above the last zone would show. ZONE_COUNT = 16 then takes the
-    # zone through 9 to 15, where it stays, and a final ping returns it to 0.
+    # zone through 9 to 15, where it stays, and a final ping returns it to 0. ZONE_COUNT = 31 acts as
+    # 16 in the last step at zone 15, where a zone above would wrap to zone 0, whose boundary has
+    # passed.
     boundaries = {zone: zone for zone in range(1, 16)}
     curvatures = [curvature_register(0.20 + 0.08 * zone) for zone in range(16)]
+    count_above = 31
     writes = [write(0, ZONE_COUNT, 9)]
     writes += [write(0, ZONE_BOUNDARY + zone, count) for zone, count in boundaries.items()]
     writes += [write(0, ZONE_CURV + zone, curvature) for zone, curvature in enumerate(curvatures)]
-    writes += [write(10, ZONE_COUNT, 16), write(18, PING, 1)]
+    writes += [write(10, ZONE_COUNT, 16), write(17, ZONE_COUNT, count_above), write(18, PING, 1)]
 
     targets = [
         Target(0.30, sine_of(7, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 300),
@@ -360,8 +363,8 @@ def zone_sweep_case():
     sample_i, sample_q = echo_record(snapshots * INSTANTS_PER_SNAPSHOT, targets, 32, 150e-6, 16.0, 9)
     case = Case("zone_sweep", "rated",
                 "Sixteen zones with ZONE_BOUNDARY[k] = k. ZONE_COUNT = 9 holds the zone at 8 in snapshots 8 "
-                "and 9, ZONE_COUNT = 16 from snapshot 10 takes it to 15 in snapshot 16, and a ping before "
-                "snapshot 18 returns it to 0.",
+                "and 9, ZONE_COUNT = 16 from snapshot 10 takes it to 15 in snapshot 16, ZONE_COUNT = "
+                f"{count_above} holds it at 15 in snapshot 17, and a ping before snapshot 18 returns it to 0.",
                 {"a": Segment(stave_words(sample_i, sample_q), writes)}, eco=True)
     run_case(case)
 
@@ -380,6 +383,15 @@ def zone_sweep_case():
     if 8 not in changed:
         raise GenerationError(f"a crossing into zone 9 at snapshot 8 changes snapshots {changed} only")
 
+    # A step from zone 15 into zone 0 must change the output of its snapshot
+    if got_zones[16:18] != [15, 15]:
+        raise GenerationError(f"zones {got_zones[16:18]} in snapshots 16 and 17, expected 15 with ZONE_COUNT "
+                              f"{count_above}")
+    wrapped = sorted(writes + [(17, ZONE_CURV + 15, curvatures[0])], key=lambda entry: entry[0])
+    other = model.run_segment(case.segments["a"].words, wrapped)
+    if other.snapshots[17]["output"] == base.snapshots[17]["output"]:
+        raise GenerationError("zone 0's curvature is not visible in snapshot 17")
+
     # Every step into a new zone must change the output of its snapshot
     for n in range(1, snapshots - 1):
         if got_zones[n] == got_zones[n - 1]:
@@ -393,8 +405,9 @@ def zone_sweep_case():
     case.keys["zone_after"] = " ".join(str(zone) for zone in got_zones)
     case.keys["count_after"] = " ".join(str(record["range"] & 0xFFFF) for record in base.snapshots)
     case.keys["visibility"] = ("Each zone's curvature changes the output of the snapshot that enters the zone, "
-                               f"and ZONE_COUNT = 16 from the start changes snapshots {changed[0]} to "
-                               f"{changed[-1]}.")
+                               f"ZONE_COUNT = 16 from the start changes snapshots {changed[0]} to "
+                               f"{changed[-1]}, and zone 0's curvature in place of zone 15's changes "
+                               "snapshot 17.")
     case.keys["eco_difference"] = "expected_eco.txt equals expected_a.txt, because no ping meets a zone crossing."
     case.keys["targets"] = check_peaks(base, targets, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING,
                                        range(3, snapshots))

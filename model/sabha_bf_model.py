@@ -297,6 +297,7 @@ REGISTER_ADDRESSES = {
 REGISTER_NAMES = {address: name for name, address in REGISTER_ADDRESSES.items()}
 ZONE_BOUNDARY_BASE = 0x0010
 ZONE_CURV_BASE = 0x0020
+ZONES = 16
 
 FIELD_WIDTHS = {
     "BEAM_START": 24,
@@ -375,13 +376,9 @@ def prepare_snapshot(registers, revision):
     """Range and zone update of one preparation step. Returns the working settings."""
     if revision not in REVISIONS:
         raise ValueError(f"unknown revision {revision!r}")
-    zone_count = registers.fields["ZONE_COUNT"] or 1
+    zone_count = min(registers.fields["ZONE_COUNT"] or 1, ZONES)
     zone = registers.range_zone
     count_next = min(registers.range_count + 1, 65535)
-
-    # ZONE_COUNT above 16 would compare against a boundary that does not exist.
-    if zone_count > 16 and zone == 15:
-        raise ValueError("ZONE_COUNT above 16 with the zone at 15 has no defined crossing")
 
     crossing = zone + 1 < zone_count and count_next >= registers.zone_boundary[zone + 1]
     ping = registers.ping_pending

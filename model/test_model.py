@@ -338,10 +338,43 @@ def check_ingress():
 
 
 # ============================================================================
+# Zone count
+# ============================================================================
+
+def check_zone_count():
+    def steps(zone_count):
+        registers = model.RegisterFile()
+        registers.fields["ZONE_COUNT"] = zone_count
+        for zone in range(16):
+            registers.zone_boundary[zone] = zone
+            registers.zone_curv[zone] = 1000 * (zone + 1)
+        result = []
+        for _ in range(20):
+            settings = model.prepare_snapshot(registers, "base")
+            result.append((registers.range_zone, settings["curvature"], settings["crossing"]))
+        return result
+
+    # ZONE_BOUNDARY[k] = k crosses at every step, so the last four steps are
+    # taken at zone 15, where a count above 16 finds no zone above.
+    bad = []
+    try:
+        reference = steps(16)
+        if [zone for zone, _, _ in reference[-5:]] != [15] * 5:
+            bad.append("zone 15 not held with ZONE_COUNT 16")
+        if steps(0) != steps(1):
+            bad.append("0")
+        bad += [str(value) for value in range(17, 32) if steps(value) != reference]
+    except (IndexError, ValueError) as error:
+        bad.append(f"stopped with {error!r}")
+    check("zone count limits", not bad,
+          "0 acts as 1, and 17 to 31 act as 16 at zone 15" if not bad else f"failed: {', '.join(bad)}")
+
+
+# ============================================================================
 # Corruptions for showing that each check can fail
 # ============================================================================
 
-CORRUPTIONS = ("fft", "sine", "prototype", "channelizer", "recurrence", "focus", "plan", "ingress")
+CORRUPTIONS = ("fft", "sine", "prototype", "channelizer", "recurrence", "focus", "plan", "ingress", "zones")
 
 
 def corrupt(name):
@@ -352,6 +385,8 @@ def corrupt(name):
     elif name == "prototype":
         model.PROTOTYPE[20] += 60
         model.PROTOTYPE[43] += 60
+    elif name == "zones":
+        model.ZONES = 32
     elif name == "ingress":
         original = model.StaveIngress.push
 
@@ -380,6 +415,7 @@ def main():
     check_recurrence(generator, 15.0 if arguments.corrupt == "recurrence" else 15.5)
     check_focusing(1.25 if arguments.corrupt == "focus" else 1.0, arguments.corrupt == "plan")
     check_ingress()
+    check_zone_count()
 
     print(f"{len(failures)} check(s) failed" if failures else "all checks passed")
     return 1 if failures else 0
