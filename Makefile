@@ -64,9 +64,17 @@ EQUIV_NETLIST  ?= $(PLACED_NETLIST)
 EQUIV_WORK     ?= $(BUILD)/equiv/place
 SIGNOFF_OUT    := build/signoff
 
-# The fixed base, made in metal from the routed base (Revisions below)
+# The fixed base, made in metal from the routed base (Revisions below), and
+# its patched sources, which its own make builds as the ECO's copy is built
 FIX_BUILD      := build/$(TOP)_fix
 FIX_PATCHES    := eco/register_port.patch eco/revision_base.patch
+FIX_RTL_DIR    := $(FIX_BUILD)/rtl
+FIX_RTL_FILES  := $(patsubst rtl/%,$(FIX_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)))
+
+ifneq ($(ECO_BUILD),$(FIX_BUILD))
+$(FIX_RTL_FILES) &: force
+	$(FIX_MAKE) eco-rtl
+endif
 
 # The included rules come first, so the default goal is named.
 .DEFAULT_GOAL := all
@@ -189,7 +197,7 @@ early: $(PLACED_DEF) views
 # flow/eco.mk. make fix-X runs the ECO rule eco-X for the fixed base.
 FIX_MAKE = $(MAKE) --no-print-directory ECO_BUILD=$(FIX_BUILD) ECO_PATCHES='$(FIX_PATCHES)' ECO_REVISION=base \
            ECO_SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)/full \
-           ECO_TRACE_COMMAND='tests/port_trace.sh check $(FIX_BUILD)/rtl'
+           ECO_TRACE_COMMAND='PORT_TRACE_PLUSARGS=+revision=base tests/port_trace.sh check $(FIX_RTL_DIR)'
 
 .PHONY: fix
 
@@ -239,7 +247,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity toggle-coverage sequencer-proof sequencer-proof-bad recombiner-proof recombiner-proof-bad gate-enable-probe checks
+.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace trace-compare trace-compare-bad clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity toggle-coverage sequencer-proof sequencer-proof-bad recombiner-proof recombiner-proof-bad gate-enable-probe checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -256,8 +264,17 @@ reset-xcheck:
 gate-enable-probe:
 	tests/gate_enable_probe.sh
 
-port-trace:
-	tests/port_trace.sh check
+port-trace: $(FIX_RTL_FILES)
+	PORT_TRACE_PLUSARGS=+revision=base tests/port_trace.sh check $(FIX_RTL_DIR)
+
+# Release 2.1's RTL against its own record, and both fixed revisions against
+# it field by field, then the same comparison on a copy with one beam word
+# changed, which must fail
+trace-compare: $(FIX_RTL_FILES) $(ECO_RTL_FILES)
+	tests/trace_compare.sh $(FIX_RTL_DIR) $(ECO_RTL_DIR)
+
+trace-compare-bad:
+	tests/trace_compare.sh bad
 
 # The focus sequencer against release 1.3's at its ports, from reset, and the
 # same proof on two broken copies, which must fail
