@@ -232,9 +232,9 @@ eco-cells: $(ECO_DEF) $(ECO_PATCH) $(ECO_DEAD_CELLS)
 	python3 tests/eco_cells.py --patch $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) --log $(ECO_LOGS)/7_eco.log \
 	  --report $(ECO_SIGNOFF_OUT)/report.json
 
-ECO_TRACE_COMMAND ?= tests/eco_trace.sh $(ECO_RTL_DIR)
+ECO_TRACE_COMMAND ?= tests/eco_trace.sh $(FIX_RTL_DIR) $(ECO_RTL_DIR)
 
-eco-trace: $(ECO_RTL_FILES)
+eco-trace: $(ECO_RTL_FILES) $(FIX_RTL_FILES)
 	$(ECO_TRACE_COMMAND)
 
 # The ECO reroutes nets beside the clock trunks, so the tree is measured
