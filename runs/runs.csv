@@ -153,3 +153,9 @@ eco-fix-1,metal-only ECO stage of the fixed base on release 2.1's routed base: n
 eco-eco-1,metal-only ECO stage of the fixed ECO revision on release 2.1's routed base: new register on spare_registers_10; 181 spares and 5 dead buffers taken; proved equal; 8 pins over the slew limit,3,,5883,,0.422,0.000,0.135,,0,eco_flop_1.rst
 eco-fix-2,metal-only ECO stage of the fixed base on release 2.1's routed base: one tie move and one mux2_1 and one inv_2 in the register island beside the new register on spare_registers_10; 4 spares taken; proved equal; no pin over the slew limit (port reset net 0.739 ns),3,,5883,,0.422,0.000,0.135,,0,eco_flop_1.rst
 eco-eco-2,metal-only ECO stage of the fixed ECO revision on release 2.1's routed base: the same port change and the sequencer patch; 152 spares taken; proved equal; 6 pins over the slew limit on the port reset net (0.775 ns),3,,5883,,0.422,0.000,0.133,,0,eco_flop_1.rst
+trace-23,port traces of release 2.1 and of both fixed revisions (make trace-compare): rtl/ reproduces release 2.1's record; the fixed revisions differ from it only in the ID reads and the ECO's snapshot 9 of zones; job_reset holds reg_ack one more clk_reg edge during its core reset,3,,,,,,,,,trace_1.rst
+trace-23-bad,the same comparison on a copy of the fixed base's traces with one beam word changed (make trace-compare-bad): fails as it must,3,,,,,,,,,trace_1.rst
+ecotrace-23,ECO trace of the fixed revisions (make eco-trace): both match their new records of twelve runs; they differ only in the ID reads and in snapshot 9 of zones and snapshot 32 of stress,3,,,,,,,,,trace_1.rst
+zone-mutant-1,stress run on the fixed base without the focus sequencer's zone 15 term: fails in snapshot 17 of zone_sweep with ZONE_COUNT 31 and passes with the former case,3,,,,,,,,,trace_1.rst
+bench-fix-1,the twelve bench runs of both fixed revisions at 12.5 ns and 10 ns (tests/bench_100.sh with BENCH_100_DESIGN): all pass,3,,,,,,,,,trace_1.rst
+bench-fix-assert-1,scratch builds of both fixed revisions with the RTL's assertions: the twelve bench runs at 12.5 ns and 10 ns all pass,3,,,,,,,,,trace_1.rst
