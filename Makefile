@@ -64,17 +64,11 @@ EQUIV_NETLIST  ?= $(PLACED_NETLIST)
 EQUIV_WORK     ?= $(BUILD)/equiv/place
 SIGNOFF_OUT    := build/signoff
 
-# The fixed base, made in metal from the routed base (Revisions below), and
-# its patched sources, which its own make builds as the ECO's copy is built
-FIX_BUILD      := build/$(TOP)_fix
-FIX_PATCHES    := eco/register_port.patch eco/revision_base.patch
-FIX_RTL_DIR    := $(FIX_BUILD)/rtl
-FIX_RTL_FILES  := $(patsubst rtl/%,$(FIX_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)))
-
-ifneq ($(ECO_BUILD),$(FIX_BUILD))
-$(FIX_RTL_FILES) &: force
-	$(FIX_MAKE) eco-rtl
-endif
+# Release 2.1's RTL, taken from its commit, for the checks that compare with
+# its register port
+RELEASE_2_1     := f9849f4
+RELEASE_2_1_DIR := build/release_2_1
+RELEASE_2_1_RTL := $(RELEASE_2_1_DIR)/rtl/register_port.sv
 
 # The included rules come first, so the default goal is named.
 .DEFAULT_GOAL := all
@@ -187,39 +181,6 @@ $(EQUIV_WORK)/passed: $(EQUIV_WORK)/inputs.sha256 $(EQUIV_NETLIST) $(NETLIST)
 early: $(PLACED_DEF) views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# ============================================================================
-# Revisions
-# ============================================================================
-
-# rtl/ builds release 2.1's base layers through routing. Both revisions that
-# ship are made from that routed database in metal alone by the ECO rules,
-# each from its own patch list: the fixed base here, the ECO revision in
-# flow/eco.mk. make fix-X runs the ECO rule eco-X for the fixed base.
-FIX_MAKE = $(MAKE) --no-print-directory ECO_BUILD=$(FIX_BUILD) ECO_PATCHES='$(FIX_PATCHES)' ECO_REVISION=base \
-           ECO_SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)/full \
-           ECO_TRACE_COMMAND='PORT_TRACE_PLUSARGS=+revision=base tests/port_trace.sh check $(FIX_RTL_DIR)'
-
-.PHONY: fix
-
-fix:
-	$(FIX_MAKE) eco
-
-fix-%:
-	$(FIX_MAKE) eco-$*
-
-# The fixed base's products for rules outside its own make, such as the
-# hand-off views
-ifneq ($(ECO_BUILD),$(FIX_BUILD))
-$(FIX_BUILD)/7_eco.odb $(FIX_BUILD)/7_eco.def $(FIX_BUILD)/7_eco.v $(FIX_BUILD)/7_eco.gds &: force
-	$(FIX_MAKE) eco
-endif
-
-# The routed base and its netlists are release 2.1's, byte for byte.
-.PHONY: base-hashes
-
-base-hashes: $(FINAL_DEF)
-	tests/base_hashes.sh $(BUILD)
-
 # Both revisions are signed off, one whole run at a time, and the own checks
 # run even when sign-off fails, so that one run shows every miss. Extra
 # flags such as --record or --release go in SIGNOFF_FLAGS.
@@ -227,8 +188,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: views $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
-	$(MAKE) base-hashes || status=1; \
-	$(MAKE) fix-signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=$$?; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
@@ -236,6 +196,12 @@ signoff: views $(FINAL_DEF) $(FINAL_GDS)
 # ============================================================================
 # Own checks
 # ============================================================================
+
+$(RELEASE_2_1_RTL):
+	rm -rf $(RELEASE_2_1_DIR)
+	mkdir -p $(RELEASE_2_1_DIR)
+	git archive $(RELEASE_2_1) rtl | tar -x -C $(RELEASE_2_1_DIR)
+	test -s $@
 
 SCAN_NETLIST   ?= $(FINAL_NETLIST)
 
@@ -264,14 +230,14 @@ reset-xcheck:
 gate-enable-probe:
 	tests/gate_enable_probe.sh
 
-port-trace: $(FIX_RTL_FILES)
-	PORT_TRACE_PLUSARGS=+revision=base tests/port_trace.sh check $(FIX_RTL_DIR)
+port-trace:
+	tests/port_trace.sh check
 
 # Release 2.1's RTL against its own record, and both fixed revisions against
 # it field by field, then the same comparison on a copy with one beam word
 # changed, which must fail
-trace-compare: $(FIX_RTL_FILES) $(ECO_RTL_FILES)
-	tests/trace_compare.sh $(FIX_RTL_DIR) $(ECO_RTL_DIR)
+trace-compare: $(RELEASE_2_1_RTL) $(ECO_RTL_FILES)
+	tests/trace_compare.sh $(RELEASE_2_1_DIR)/rtl rtl $(ECO_RTL_DIR)
 
 trace-compare-bad:
 	tests/trace_compare.sh bad
@@ -385,9 +351,9 @@ power-report:
 bank-activity:
 	tests/bank_activity.sh
 
-# Toggle coverage of the fixed base's RTL by module over every bench run
-toggle-coverage: fix-rtl
-	DESIGN_JSON=$(FIX_BUILD)/design.json tests/toggle_coverage.sh
+# Toggle coverage of the RTL by module over every bench run
+toggle-coverage:
+	tests/toggle_coverage.sh
 
 # Mutants of sign-off's draws that are proved to change no output, each
 # from a core reset against the RTL
@@ -461,48 +427,48 @@ build/formal/run_%/PASS: $(FORMAL_ORIGINALS) build/formal/%/mutant.sv $(wildcard
 # ============================================================================
 
 # The register port is proved over every phase of the two clocks, free resets
-# and crossing wires of up to one core period, at both grades. The fixed port
-# is rtl/ with the register port patch. Release 2.1's port must fail. So must
-# the fixed port with the survivor of seed 3, 16 (the acknowledge
-# synchronizer's first stage without reset), which takes a stale acknowledge
-# after a port reset shorter than the core's acknowledge takes to fall.
+# and crossing wires of up to one core period, at both grades. Release 2.1's
+# port must fail. So must the port with the survivor of seed 3, 16 (the
+# acknowledge synchronizer's first stage without reset), which takes a stale
+# acknowledge after a port reset shorter than the core's acknowledge takes to
+# fall.
 .PHONY: port-timed-check port-timed-check-bad port-timed-check-mutant
 
-PORT_FIXED  := build/formal/port_fixed
-PORT_MUTANT := build/formal/port_mutant
+PORT_FIXED   := build/formal/port_fixed
+PORT_RELEASE := build/formal/port_release
+PORT_MUTANT  := build/formal/port_mutant
 PORT_TIMED_FILES := tests/port_timed_check.sh tests/formal/port_timed_check.sby tests/formal/port_timed_check.v \
                     tests/formal/crossing_delay.v build/formal/original/reset_sync.sv
 
-$(PORT_FIXED)/register_port.sv $(PORT_FIXED)/sync_2ff.sv &: rtl/register_port.sv rtl/sync_2ff.sv eco/register_port.patch
-	rm -rf $(PORT_FIXED)
-	mkdir -p $(PORT_FIXED)/rtl
-	cp rtl/register_port.sv rtl/sync_2ff.sv $(PORT_FIXED)/rtl/
-	patch -d $(PORT_FIXED) -p1 --forward --no-backup-if-mismatch -r - < eco/register_port.patch
-	sed -e '$(RTL_ASSERTIONS)' $(PORT_FIXED)/rtl/register_port.sv > $(PORT_FIXED)/register_port.sv
-	sed -e '$(RTL_ASSERTIONS)' $(PORT_FIXED)/rtl/sync_2ff.sv > $(PORT_FIXED)/sync_2ff.sv
+$(PORT_FIXED)/register_port.sv $(PORT_FIXED)/sync_2ff.sv &: rtl/register_port.sv rtl/sync_2ff.sv
+	mkdir -p $(PORT_FIXED)
+	sed -e '$(RTL_ASSERTIONS)' rtl/register_port.sv > $(PORT_FIXED)/register_port.sv
+	sed -e '$(RTL_ASSERTIONS)' rtl/sync_2ff.sv > $(PORT_FIXED)/sync_2ff.sv
 
-# The survivor's edits name lines of release 2.1's port, so they are applied
-# before the patch, whose hunks do not reach them.
-$(PORT_MUTANT)/register_port.sv $(PORT_MUTANT)/sync_2ff.sv &: tests/cases/survivors/s3_16.txt tests/mutant_copy.py \
-                                                             rtl/register_port.sv rtl/sync_2ff.sv eco/register_port.patch
+$(PORT_RELEASE)/register_port.sv $(PORT_RELEASE)/sync_2ff.sv &: $(RELEASE_2_1_RTL)
+	mkdir -p $(PORT_RELEASE)
+	sed -e '$(RTL_ASSERTIONS)' $(RELEASE_2_1_DIR)/rtl/register_port.sv > $(PORT_RELEASE)/register_port.sv
+	sed -e '$(RTL_ASSERTIONS)' $(RELEASE_2_1_DIR)/rtl/sync_2ff.sv > $(PORT_RELEASE)/sync_2ff.sv
+
+$(PORT_MUTANT)/register_port.sv $(PORT_MUTANT)/sync_2ff.sv &: tests/cases/port_mutant_s3_16.txt tests/mutant_copy.py \
+                                                             rtl/register_port.sv rtl/sync_2ff.sv
 	rm -rf $(PORT_MUTANT)
 	python3 tests/mutant_copy.py $< $(PORT_MUTANT)/rtl
-	patch -d $(PORT_MUTANT) -p1 --forward --no-backup-if-mismatch -r - < eco/register_port.patch
 	sed -e '$(RTL_ASSERTIONS)' $(PORT_MUTANT)/rtl/register_port.sv > $(PORT_MUTANT)/register_port.sv
 	sed -e '$(RTL_ASSERTIONS)' $(PORT_MUTANT)/rtl/sync_2ff.sv > $(PORT_MUTANT)/sync_2ff.sv
 
 port-timed-check: $(PORT_TIMED_FILES) $(PORT_FIXED)/register_port.sv $(PORT_FIXED)/sync_2ff.sv
 	tests/port_timed_check.sh fixed
 
-port-timed-check-bad: $(PORT_TIMED_FILES) build/formal/original/register_port.sv build/formal/original/sync_2ff.sv
+port-timed-check-bad: $(PORT_TIMED_FILES) $(PORT_RELEASE)/register_port.sv $(PORT_RELEASE)/sync_2ff.sv
 	tests/port_timed_check.sh release
 
 port-timed-check-mutant: $(PORT_TIMED_FILES) $(PORT_MUTANT)/register_port.sv $(PORT_MUTANT)/sync_2ff.sv
 	tests/port_timed_check.sh mutant
 
-# Every own check of the base layers and of the RTL, run by make signoff
-# after the fixed base's sign-off and checks
-checks: eco-provision spare-report test-floorplan power-report path-classes lane-wires \
+# Every own check of the base, run by make signoff after sign-off itself
+checks: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report capture-report eco-provision \
+        spare-report test-floorplan power-report bench-100 reg-latency-100 path-classes lane-wires \
         eco-provision-placed toggle-coverage sequencer-proof recombiner-proof recombiner-proof-bad \
         mutant-proofs survivor-proofs gate-enable-probe port-timed-check port-timed-check-bad port-timed-check-mutant
 
@@ -526,7 +492,7 @@ reg-latency-100:
 
 test: test-signoff test-model test-lanes place equiv early test-floorplan
 
-test-signoff: fix-rtl
+test-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 test-model:

@@ -2,11 +2,9 @@
 # eco.mk : functional ECO on the base's routed database
 # ============================================================================
 
-# The ECO revision's build and patch list. The fixed base runs the same rules
-# with its own build and list (Makefile, Revisions).
 ECO_BUILD    := build/$(TOP)_eco
 ECO_BASE     ?= build/$(TOP)
-ECO_PATCHES  ?= eco/focus_sequencer.patch eco/register_port.patch eco/revision_eco.patch
+ECO_PATCHES  ?= eco/focus_sequencer.patch eco/revision_eco.patch
 ECO_REVISION ?= eco
 
 # The base's sources are named here, not through RTL_FILES, which the
@@ -85,8 +83,9 @@ ECO_BASE_SPEFS   := $(ECO_BASE_SPEF)_slow.spef $(ECO_BASE_SPEF)_fast.spef
 ECO_SRAM_LIB     := $(ECO_BASE)/views/$(SRAM_NAME).lib
 ECO_SRAM_LEF     := $(ECO_BASE)/views/$(SRAM_NAME).lef
 
-# Registers that the patch adds, each with the spare flop that takes it
-ECO_SPARE_FLOPS  ?= u_register_port.req_level_last=spare_registers_10
+# Registers that the patch adds, each as REGISTER=SPARE with the spare flop
+# that takes it. The ECO revision adds none.
+ECO_SPARE_FLOPS  ?=
 ECO_FLOP_OPTIONS  = $(foreach pair,$(ECO_SPARE_FLOPS),--spare-flop $(pair))
 
 # The flop of a new register's chain that the spare follows, where the stage is not
@@ -232,9 +231,9 @@ eco-cells: $(ECO_DEF) $(ECO_PATCH) $(ECO_DEAD_CELLS)
 	python3 tests/eco_cells.py --patch $(ECO_PATCH) --dead-cells $(ECO_DEAD_CELLS) --log $(ECO_LOGS)/7_eco.log \
 	  --report $(ECO_SIGNOFF_OUT)/report.json
 
-ECO_TRACE_COMMAND ?= tests/eco_trace.sh $(FIX_RTL_DIR) $(ECO_RTL_DIR)
+ECO_TRACE_COMMAND ?= tests/eco_trace.sh rtl $(ECO_RTL_DIR)
 
-eco-trace: $(ECO_RTL_FILES) $(FIX_RTL_FILES)
+eco-trace: $(ECO_RTL_FILES)
 	$(ECO_TRACE_COMMAND)
 
 # The ECO reroutes nets beside the clock trunks, so the tree is measured

@@ -13,12 +13,11 @@ HANDOFF_REVISIONS ?= base eco
 # Revisions
 # ============================================================================
 
-# Routed database, DEF, GDS and final netlist of each revision. Both are
-# made in metal from release 2.1's routed base.
-HANDOFF_DB_base      ?= $(FIX_BUILD)/7_eco.odb
-HANDOFF_DEF_base     ?= $(FIX_BUILD)/7_eco.def
-HANDOFF_GDS_base     ?= $(FIX_BUILD)/7_eco.gds
-HANDOFF_NETLIST_base ?= $(FIX_BUILD)/7_eco.v
+# Routed database, DEF, GDS and final netlist of each revision
+HANDOFF_DB_base      ?= $(FINAL_DB)
+HANDOFF_DEF_base     ?= $(FINAL_DEF)
+HANDOFF_GDS_base     ?= $(FINAL_GDS)
+HANDOFF_NETLIST_base ?= $(FINAL_NETLIST)
 
 ECO_BUILD            ?= build/$(TOP)_eco
 HANDOFF_DB_eco       ?= $(ECO_BUILD)/7_eco.odb
@@ -26,9 +25,9 @@ HANDOFF_DEF_eco      ?= $(ECO_BUILD)/7_eco.def
 HANDOFF_GDS_eco      ?= $(ECO_BUILD)/7_eco.gds
 HANDOFF_NETLIST_eco  ?= $(ECO_BUILD)/7_eco.v
 
-# Patched RTL of each revision and the rule that makes it
-HANDOFF_RTL_base      ?= $(FIX_BUILD)/rtl
-HANDOFF_RTL_RULE_base ?= fix-rtl
+# RTL of each revision and the rule that makes the ECO's patched copy
+HANDOFF_RTL_base      ?= rtl
+HANDOFF_RTL_RULE_base ?=
 HANDOFF_RTL_eco       ?= $(ECO_BUILD)/rtl
 HANDOFF_RTL_RULE_eco  ?= eco-rtl
 
@@ -196,7 +195,7 @@ $$(HANDOFF_OUT_$(1))/$(TOP).v: $$(HANDOFF_NETLIST_$(1))
 # The revision's RTL, as its netlist is proved equal to, with the digests of
 # its files
 $$(HANDOFF_OUT_$(1))/rtl/files.sha256: force
-	$$(MAKE) --no-print-directory $$(HANDOFF_RTL_RULE_$(1))
+	$$(if $$(HANDOFF_RTL_RULE_$(1)),$$(MAKE) --no-print-directory $$(HANDOFF_RTL_RULE_$(1)))
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cp $$(HANDOFF_RTL_$(1))/*.sv $$(@D)/

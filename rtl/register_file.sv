@@ -4,7 +4,7 @@
 
 module register_file #(
   parameter int LANES = 4,
-  parameter logic [7:0] REVISION = 8'h01
+  parameter logic [7:0] REVISION = 8'h03
 ) (
   input  logic         clk,
   input  logic         rst_n,

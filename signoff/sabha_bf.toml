@@ -1,23 +1,19 @@
 # ============================================================================
-# sabha_bf.toml : sign-off configuration of the fixed base
+# sabha_bf.toml : sign-off configuration of the sabha_bf block
 # ============================================================================
 
 include  = "signoff/sabha_bf.limits.toml"
-design   = "build/sabha_bf_fix/design.json"
+design   = "design.json"
 patience = 3
-
-# Release 2.1's routed base, from which the fixed base is made in metal
-[vars]
-base = "build/sabha_bf"
 
 # ============================================================================
 # Files
 # ============================================================================
 
 [files]
-synth = "build/sabha_bf_fix/synth/sabha_bf.v"
-def   = "build/sabha_bf_fix/7_eco.def"
-gds   = "build/sabha_bf_fix/7_eco.gds"
+synth = "build/sabha_bf/synth/sabha_bf.v"
+def   = "build/sabha_bf/6_final.def"
+gds   = "build/sabha_bf/6_final.gds"
 
 # ============================================================================
 # Coverage
@@ -30,40 +26,6 @@ text   = ["hold_data_accepted = hold_load_accepted ?", "hold_user_accepted = hol
 reason = "unreachable: make recombiner-proof proves by k-induction from reset, with every input free, that a new fan sum never meets a full hold register, so hold_load_accepted is never 1"
 
 # ============================================================================
-# Frozen layout
-# ============================================================================
-
-# The register port's new flop is a spare flop of the registers island,
-# whose clock pin moves in metal from a clk_core leaf net to the nearest
-# clk_reg leaf net.
-[frozen]
-start  = "$base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["met5", "via4"]
-except = ["spare_registers_10"]
-reason = "the fixed base changes the register port and the revision field in metal alone, on spare cells and tie cells of release 2.1's routed base; every cell, the clock tree, SRAMs, pins and power grid stay as they are, except that spare_registers_10 becomes the port's new clk_reg flop and so moves from a clk_core leaf net to a clk_reg leaf net, with no clock buffer added, moved or sized"
-
-# ============================================================================
-# ECO size
-# ============================================================================
-
-# A metal-only revision adds and moves no cell. The specification's bound of
-# 300 cells added or moved stays on their sum.
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "eco_cells_added_or_moved"
-value  = "cells_added + cells_moved"
-max    = 300
-
-# ============================================================================
 # Macros
 # ============================================================================
 
@@ -71,7 +33,7 @@ max    = 300
 # inputs, made by 'make views'.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "$base/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef   = "build/sabha_bf/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # ============================================================================

@@ -7,7 +7,7 @@ name     = "sabha_bf-eco"
 design   = "build/sabha_bf_eco/design.json"
 patience = 3
 
-# Release 2.1's routed base, from which the ECO revision is made in metal
+# The base's build, whose routed database the ECO starts from
 [vars]
 base = "build/sabha_bf"
 
@@ -38,8 +38,7 @@ reason = "unreachable: make recombiner-proof proves by k-induction from reset, w
 start  = "$base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["met5", "via4"]
-except = ["spare_registers_10"]
-reason = "the ECO revision changes the curvature choice of the focus sequencer, the register port and the revision field in metal alone, on spare cells and tie cells of release 2.1's routed base; every cell, the clock tree, SRAMs, pins and power grid stay as they are, except that spare_registers_10 becomes the port's new clk_reg flop and so moves from a clk_core leaf net to a clk_reg leaf net, with no clock buffer added, moved or sized"
+reason = "the ECO changes the curvature choice of the focus sequencer and the revision field in metal alone, on spare cells and tie cells of the routed base; every cell, the clock tree, SRAMs, pins and power grid stay as they are"
 
 # ============================================================================
 # ECO size

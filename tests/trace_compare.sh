@@ -3,8 +3,9 @@
 # trace_compare.sh : port traces of release 2.1 and the fixed revisions
 # ============================================================================
 #
-# Usage: tests/trace_compare.sh BASE_RTL_DIR ECO_RTL_DIR
+# Usage: tests/trace_compare.sh RELEASE_RTL_DIR BASE_RTL_DIR ECO_RTL_DIR
 #        tests/trace_compare.sh bad
+# RELEASE_RTL_DIR holds release 2.1's RTL.
 # The second form compares a copy of the last traces with one beam word
 # changed and passes only when the comparison fails. TRACE_COMPARE_DIR
 # moves the work folder.
@@ -98,14 +99,16 @@ fi
 # Traces
 # ============================================================================
 
-base_dir=${1:?usage: tests/trace_compare.sh BASE_RTL_DIR ECO_RTL_DIR}
-eco_dir=${2:?usage: tests/trace_compare.sh BASE_RTL_DIR ECO_RTL_DIR}
+usage="usage: tests/trace_compare.sh RELEASE_RTL_DIR BASE_RTL_DIR ECO_RTL_DIR"
+release_dir=${1:?$usage}
+base_dir=${2:?$usage}
+eco_dir=${3:?$usage}
 mkdir -p "$work"
 
 # Release 2.1's RTL must still give its own record.
 status=0
-PORT_TRACE_DIR=$work/release_2_1 PORT_TRACE_RECORD=$release_record \
-  tests/port_trace.sh check rtl > "$work/release_2_1.log" 2>&1 || status=$?
+PORT_TRACE_DIR=$work/release_2_1 PORT_TRACE_RECORD=$release_record PORT_TRACE_PLUSARGS=+revision=2.1 \
+  tests/port_trace.sh check "$release_dir" > "$work/release_2_1.log" 2>&1 || status=$?
 cat "$work/release_2_1.log"
 if [[ $status -ne 0 ]] || ! grep -q '^PORT TRACE PASS' "$work/release_2_1.log"; then
   echo "TRACE COMPARE FAIL release 2.1's RTL no longer gives its record"
