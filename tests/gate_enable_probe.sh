@@ -26,7 +26,7 @@ begin=$(date +%s)
 # Sources
 # ============================================================================
 
-for file in design.json "$helper" tests/kit_cells.sv tests/gate_enable_arm.sv tools/equiv_reset.sh \
+for file in design.json "$helper" tests/kit_cells.sv tests/gate_enable_arm.sv tests/lane_gate_idle.sv tools/equiv_reset.sh \
     tests/formal/lane_clock_check.sby tests/formal/lane_clock_check.sv tests/formal/sram_gate_models.sv; do
   [[ -f $file ]] || { echo "GATE PROBE FAIL missing $file"; exit 1; }
 done
@@ -81,7 +81,7 @@ build() {
     --x-initial unique --x-assign unique \
     -j $((threads / 2)) --build-jobs $((threads / 2)) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --top-module "$bench_top" --Mdir "$work/$form/obj" -o bench \
-    tests/kit_cells.sv "${sources[@]}" "${bench_files[@]}" tests/gate_enable_arm.sv \
+    tests/kit_cells.sv "${sources[@]}" "${bench_files[@]}" tests/gate_enable_arm.sv tests/lane_gate_idle.sv \
     > "$work/$form/build.log" 2>&1
 }
 
