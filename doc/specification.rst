@@ -634,6 +634,26 @@ configuration gate opens for each register write and is held open while
 the core reset is asserted, so that the registers also see the reset in a
 simulation that starts with it asserted. The FIFO gate opens for each push.
 
+A lane's gate is open while the lane has a beam in the snapshot in progress
+and until its last valid word has left the pipeline. The focus sequencer
+holds the lane's ``lane_use`` while the snapshot in progress still has a
+beam for the lane, and a word taken with ``lane_valid`` passes seven
+registers, from the lane's input register to its result valid flag. The
+enable is a register that the core reset sets, so the gate passes the first
+edge after the reset. It shuts one edge after ``lane_use`` and the lane's
+valid words have ended. Outside reset the gate is therefore bounded as
+follows, where ``x(n)`` is the value that edge ``n`` of ``clk_core``
+samples.
+
+.. code-block:: text
+
+  lane gate may pass edge n  only if  lane_use(n-1)
+                                  or  lane_valid(m) for some m in n-8 .. n-1
+                                  or  the core reset is asserted at edge n-1
+
+A lane with no beam in the last pass, and every lane between snapshots, is
+thus shut from the ninth edge after its last valid word.
+
 Sign-off's simulations start with the core reset asserted and every
 register at a random value, all ones or all zeros, and a simulated register
 takes its asynchronous reset only at an edge of its own clock. A gate with
