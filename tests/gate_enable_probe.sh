@@ -69,7 +69,8 @@ python3 "$helper" write --form first --rtl "$work/first/original" --out "$work/f
 # ============================================================================
 
 # As sign-off builds the bench, with the RTL's assertions on and every
-# variable given its start value at run time
+# variable given its start value at run time. The lane gates' idle check is
+# bound in as well, because a lane gate held open changes no port.
 build() {
   local form=$1
   local sources=()

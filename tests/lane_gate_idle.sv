@@ -20,7 +20,8 @@ module lane_gate_idle #(
     logic [DRAIN-1:0] taken;
     logic             may_open;
 
-    // The enable is read at the lane's own gate, which the lane's terms drive.
+    // The enable is read by an upward name in the bound rotation_array. Its
+    // bound is taken from the array's inputs alone, not from the enable's terms.
     assign gate_open = gen_lane[lane].gate_enable;
 
     // Lane history over the edges before this one
