@@ -159,3 +159,8 @@ ecotrace-23,ECO trace of the fixed revisions (make eco-trace): both match their 
 zone-mutant-1,stress run on the fixed base without the focus sequencer's zone 15 term: fails in snapshot 17 of zone_sweep with ZONE_COUNT 31 and passes with the former case,3,,,,,,,,,trace_1.rst
 bench-fix-1,the twelve bench runs of both fixed revisions at 12.5 ns and 10 ns (tests/bench_100.sh with BENCH_100_DESIGN): all pass,3,,,,,,,,,trace_1.rst
 bench-fix-assert-1,scratch builds of both fixed revisions with the RTL's assertions: the twelve bench runs at 12.5 ns and 10 ns all pass,3,,,,,,,,,trace_1.rst
+lane-idle-bound,lane gate idle check with each term of its bound weakened on the register port fix's RTL (twelve runs from zeros): every weakened form fails and the written form passes with the enable open at exactly the allowed edges,3,,,,,,,,,lane_gate_idle_1.rst
+lane-idle-port,lane gate idle check on the register port fix's RTL: 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
+lane-idle-eco,lane gate idle check on the RTL with the sequencer and register port patches (+revision=eco): 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
+probe-3,gate enable probe with the lane gate idle check at c06de78 (4 threads): 83 caught and 5 proved of 88 with none failed; GATE PROBE PASS in 1813 s,3,,,,,,,,,lane_gate_idle_1.rst
+probe-4,gate enable probe with the lane gate idle check at 2f4537c (make gate-enable-probe with 4 threads): 83 caught and 5 proved of 88 with none failed; GATE PROBE PASS in 1758 s,3,,,,,,,,,lane_gate_idle_1.rst
