@@ -25,7 +25,7 @@ sequencer in the middle.
 
 The stress run's last phase fails on release 2.1 in both revisions. After a read repeated over a one-cycle core reset, a read raised as soon as `reg_ack` is seen low, as section 5 of the interface specification allows, is captured one `clk_reg` edge late, and the fields that the master changed after the first edge are performed. The cause is the port's idle condition in `rtl/register_port.sv`, which waits on the repeated access's acknowledge. The fix is a functional change and was not made; until then the chip's master must raise a new request no earlier than the edge after the one that first samples `reg_ack` low (integration notes, section 2). `signoff/pending` lists the miss in the bench and gate simulations, and coverage and mutants, which cannot judge while a run fails, with their figures from scratch design descriptions that leave the failing phase or run out.
 
-One `make signoff` on a clean checkout of beb787b (run `full-13`) gave SIGNOFF OPEN for `sabha_bf` (26 checks passed) and `sabha_bf-eco` (27 passed), open only on those rows; every other check passed in `func`, `func100`, `shift` and `capture`. Its synthesis and final netlists and DEFs of both revisions are identical to those of run `full-12`, so the timing, power and layout figures below are release 2.1's. The own checks passed but for `make bench-100` (the same fault at 10 ns) and the gate enable probe (nine lane mutants neither caught nor proved), both listed. CI passed on a clean checkout of c2cd1e7 with an empty home folder (run `ci-19`, 24 min); the commit after it changes only this README and the run records.
+One `make signoff` on a clean checkout of beb787b (run `full-13`) gave SIGNOFF OPEN for `sabha_bf` (26 checks passed) and `sabha_bf-eco` (27 passed), open only on those rows; every other check passed in `func`, `func100`, `shift` and `capture`. Its synthesis and final netlists and DEFs of both revisions are identical to those of run `full-12`, so the timing, power and layout figures below are release 2.1's. The own checks passed but for `make bench-100` (the same fault at 10 ns) and the gate enable probe (nine lane mutants neither caught nor proved), both listed. The probe has since passed, with a check of each lane gate's bound outside reset that catches those nine (run `probe-4`, record `runs/lane_gate_idle_1.rst`). CI passed on a clean checkout of c2cd1e7 with an empty home folder (run `ci-19`, 24 min); the commit after it changes only this README and the run records.
 
 The verification figures of release 2.1's RTL with the new bench follow. Runs are named in `runs/runs.csv`.
 
@@ -40,6 +40,8 @@ The verification figures of release 2.1's RTL with the new bench follow. Runs ar
 | mutants, seeds 1, 2, 3 without the stress run | 26/30 and 18/20, 26/30 and 17/20, 27/30 and 20/20 (runs `vmut-s1` to `vmut-s3`; release 2.1's bench missed the bar at seed 2, 25 of 30) | not run |
 | survivors of release 2.1's four draws | 22: 10 caught by a test, 6 proved to change no output, 6 listed (below) | same RTL but the sequencer's patch |
 | gate enable probe | 84 mutants: 71 caught, 4 proved and counted apart, 9 neither; the first form's 4: 3 caught, 1 proved (run `probe-final`) | not run |
+| survivors of release 2.1's four draws | 22: 9 caught by a test, 7 proved to change no output, 6 listed (below) | same RTL but the sequencer's patch |
+| gate enable probe | 84 mutants: 80 caught, 4 proved and counted apart, 0 neither, with the lane idle check of specification section 8; the first form's 4: 3 caught, 1 proved (run `probe-4`) | whole probe not run; the lane idle check passes 60 of 60 runs on the fixed revisions' RTL and catches the nine lane mutants (runs `lane-idle-port`, `lane-idle-eco`) |
 | focus sequencer against release 1.3 | proved equal at every port from reset (`make sequencer-proof`, run `seq-1`) | the patched sequencer not proved against a patched release 1.3 |
 | two forms of the gate enables | equal from reset at `rotation_lane`, `rotation_array`, `channelizer` (run `mutant-proofs-1`) | |
 | handshake at 10 ns in the bench | 3 edges at ten `clk_reg` phases (stress run) | the same |
@@ -161,7 +163,7 @@ specification, section 13.1.
 | `make signoff` | both revisions from a clean checkout to GDS, the whole sign-off of each, and the project's own checks of each |
 | `make checks` | the base's own checks: scan shift through all nine chains and with lane 1's gate test enable inverted (`make scan-gate-inverted`, which must break the shift), four-state reset check, port cycle trace, clock bounds of both grades, capture report, ECO provision on the routed and the placed base, spare report, floorplan, power report, the bench at 10 ns, the register latency at 10 ns, path classes, lane wires, toggle coverage by module (`make toggle-coverage`), the focus sequencer's proof against release 1.3, the recombiner hold proof and its broken copies (`make recombiner-proof`, `make recombiner-proof-bad`), the proofs of mutant survivors (`make mutant-proofs`, `make survivor-proofs`), the gate enable probe (`make gate-enable-probe`) and the timed check of the register port with its failing inputs (`make port-timed-check`, `make port-timed-check-bad`, `make port-timed-check-mutant`); `make signoff` runs them with `-k`, so one failing check stops none |
 | `make sequencer-proof` | the focus sequencer proved equal to release 1.3's at every port from reset, by induction on the relations of its registered copies and then on the ports (`make sequencer-proof-bad` shows it failing on two broken copies) |
-| `make gate-enable-probe` | every term of every clock gate enable stuck at 0, stuck at 1 and inverted in a copy of the RTL, run under the bench with the RTL's assertions from zeros, three random starts and all ones; a mutant that no run catches must be proved to change no port after a reset, else the probe fails (about 27 min at 6 threads) |
+| `make gate-enable-probe` | every term of every clock gate enable stuck at 0, stuck at 1 and inverted in a copy of the RTL, run under the bench with the RTL's assertions from zeros, three random starts and all ones; a bound check holds each lane's gate shut while the lane has no beam and an empty pipeline; a mutant that no run catches must be proved to change no port after a reset, else the probe fails (about 30 min with GATE_PROBE_THREADS=4) |
 | `make mutant-proofs`, `make survivor-proofs` | the mutant survivors of sign-off's draws that are proved to change no output, each on a mutated copy of the RTL |
 | `make port-timed-check` | the register port with the register port patch proved at both grades over every phase of the clocks at 1.25 ns, free resets of either domain and crossing wires of up to one core period (`make port-timed-check-bad` must fail on release 2.1's port, `make port-timed-check-mutant` on the survivor of seed 3, 16) |
 | `make path-classes` | setup and hold slack of every endpoint by unit and path class at ss, tt and ff on sign-off's parasitics of a run, in any mode (`func100` by default) |
@@ -211,7 +213,6 @@ with NumPy; the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 
 - The found fault of the register port (Status): the stress run's last phase fails on both revisions, in the bench, the gate simulations and `make bench-100`; the fix is a later functional change. Sign-off's coverage and mutant checks cannot judge while it fails, and their figures come from scratch design descriptions (runs `vcov-1`, `vmut-s0` to `vmut-s3`, `veco-cov`, `veco-mut`). The stress run has no port trace record.
 - Six survivors of release 2.1's draws stay listed: the capture-valid flag without reset and stage A's last tag (the equivalence tool gives no answer), the write grant with bit 3 of the stave inverted (it moves only the stave port's timing, which no interface rule bounds), lane 2's clock enable without reset and lane 1's busy term (proofs with the sequencer driving the lanes stayed undecided), and `done_delay` stuck at 0 (it moves the history SRAM addresses by a cycle and no port in any run).
-- The gate enable probe fails on nine lane mutants (`clock_enable`, `lane_use` and `busy` stuck at 1 in each lane), which hold a lane's gate open outside reset and pass every run; no proof decided them.
 - The first form of the gate enables failed sign-off's mutant bar (24 of 30), and the enables were then rewritten; that is a change of design made after a mutant result (`runs/recovery_1.rst`, section 2.2). The two forms are proved equal from reset at `rotation_lane`, `rotation_array` and `channelizer`; they differ only where a simulator takes the asynchronous clear at the next edge, where the `channelizer` proof gave no answer. The probe now catches the first form's four mutants (three by the datapath assertion, one proved).
 - From an all-ones start the sequencer's assertion `preparing_in_step` fires before the reset has acted; the probe arms the assertions after the first core reset, and the RTL is unchanged.
 - The proofs of the sequencer, the recombiner hold register, the SRAM gates and the lane markers use open tools (Yosys, sby, z3, yices), where the equivalence tool gave no answer or cannot state the claim.
