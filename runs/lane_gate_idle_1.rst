@@ -89,6 +89,11 @@ lane-idle-eco     ``rtl/`` + sequencer and register port    60 of 60            
                   patches, ``+revision=eco``
 ================  ========================================  ==================  ============
 
+The patched runs used the register port patch of commit 0b34c82. They were
+repeated with its later form of commit a28927b, in which ``reg_ack``
+follows ``ack_sync`` over the stretched request level (runs lane-idle-port-2
+and lane-idle-eco-2), with the same outcome: 60 of 60 and 9 caught on each.
+
 The stress run fails on release 2.1 from every start by the found fault of
 the register port, after 4,118 us, and the probe leaves it out. On both
 patched trees it passes with the check bound in. For the ECO tree the

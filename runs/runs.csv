@@ -164,3 +164,5 @@ lane-idle-port,lane gate idle check on the register port fix's RTL: 60 of 60 run
 lane-idle-eco,lane gate idle check on the RTL with the sequencer and register port patches (+revision=eco): 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
 probe-3,gate enable probe with the lane gate idle check at c06de78 (4 threads): 83 caught and 5 proved of 88 with none failed; GATE PROBE PASS in 1813 s,3,,,,,,,,,lane_gate_idle_1.rst
 probe-4,gate enable probe with the lane gate idle check at 2f4537c (make gate-enable-probe with 4 threads): 83 caught and 5 proved of 88 with none failed; GATE PROBE PASS in 1758 s,3,,,,,,,,,lane_gate_idle_1.rst
+lane-idle-port-2,lane gate idle check on the RTL with the register port patch of a28927b: 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
+lane-idle-eco-2,lane gate idle check on the RTL with the sequencer patch and the register port patch of a28927b (+revision=eco): 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
