@@ -75,7 +75,7 @@ activity of the routed base. A gate held open passes the other 14,271 and
 3. Real design and mutants
 ==========================
 
-The check passed on the release RTL and on both patched trees, and caught
+The check passed on the release RTL and on every patched tree, and caught
 each of the nine from zeros in the ``workload`` run at 256 ns, the second
 edge after the core reset. The table gives the runs.
 
@@ -89,18 +89,22 @@ lane-idle-eco     ``rtl/`` + sequencer and register port    60 of 60            
                   patches, ``+revision=eco``
 ================  ========================================  ==================  ============
 
-The patched runs used the register port patch of commit 0b34c82. They were
-repeated with its later form of commit a28927b, in which ``reg_ack``
-follows ``ack_sync`` over the stretched request level (runs lane-idle-port-2
-and lane-idle-eco-2), with the same outcome: 60 of 60 and 9 caught on each.
+The runs lane-idle-port and lane-idle-eco used the register port patch of
+commit 0b34c82 and the bench of that commit, which expects release 2.1's ID
+values, so the ECO tree had its revision field set to 0x02 for
+``+revision=eco``. They were repeated with the later register port patch of
+commit a28927b, in which ``reg_ack`` follows ``ack_sync`` over the stretched
+request level (runs lane-idle-port-2 and lane-idle-eco-2). They were then
+repeated as the fixed revisions are made, with that patch, their revision
+patches (0x03 and 0x04) and the bench of commit 4d1f3f4, which expects those
+values with ``+revision=base`` and ``+revision=eco`` (runs lane-idle-base-3
+and lane-idle-eco-3). Each of the four gave 60 of 60 and 9 caught.
 
 The stress run fails on release 2.1 from every start by the found fault of
-the register port, after 4,118 us, and the probe leaves it out. On both
-patched trees it passes with the check bound in. For the ECO tree the
-revision field was set to 0x02, the value that the bench expects with
-``+revision=eco``, because the fixed ECO's own patch sets 0x04. The first
-form (commit e300c09) has the same lane enables, and its copy without a
-mutant passed 55 of 60 with the check bound in, the stress run left out.
+the register port, after 4,118 us, and the probe leaves it out. On every
+patched tree it passes with the check bound in. The first form (commit
+e300c09) has the same lane enables, and its copy without a mutant passed 55
+of 60 with the check bound in, the stress run left out.
 
 4. Probe
 ========

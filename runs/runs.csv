@@ -166,3 +166,5 @@ probe-3,gate enable probe with the lane gate idle check at c06de78 (4 threads): 
 probe-4,gate enable probe with the lane gate idle check at 2f4537c (make gate-enable-probe with 4 threads): 83 caught and 5 proved of 88 with none failed; GATE PROBE PASS in 1758 s,3,,,,,,,,,lane_gate_idle_1.rst
 lane-idle-port-2,lane gate idle check on the RTL with the register port patch of a28927b: 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
 lane-idle-eco-2,lane gate idle check on the RTL with the sequencer patch and the register port patch of a28927b (+revision=eco): 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
+lane-idle-base-3,lane gate idle check on the fixed base's RTL (register port patch of a28927b and revision 0x03) with the bench of 4d1f3f4 and +revision=base: 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
+lane-idle-eco-3,lane gate idle check on the fixed ECO's RTL (sequencer patch; register port patch of a28927b; revision 0x04) with the bench of 4d1f3f4 and +revision=eco: 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
