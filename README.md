@@ -41,7 +41,7 @@ The verification figures of release 2.1's RTL with the new bench follow. Runs ar
 | survivors of release 2.1's four draws | 22: 10 caught by a test, 6 proved to change no output, 6 listed (below) | same RTL but the sequencer's patch |
 | gate enable probe | 84 mutants: 71 caught, 4 proved and counted apart, 9 neither; the first form's 4: 3 caught, 1 proved (run `probe-final`) | not run |
 | survivors of release 2.1's four draws | 22: 9 caught by a test, 7 proved to change no output, 6 listed (below) | same RTL but the sequencer's patch |
-| gate enable probe | 84 mutants: 80 caught, 4 proved and counted apart, 0 neither, with the lane idle check of specification section 8; the first form's 4: 3 caught, 1 proved (run `probe-4`) | whole probe not run; the lane idle check passes 60 of 60 runs on the fixed revisions' RTL and catches the nine lane mutants (runs `lane-idle-port`, `lane-idle-eco`) |
+| gate enable probe | 84 mutants: 80 caught, 4 proved and counted apart, 0 neither, with the lane idle check of specification section 8; the first form's 4: 3 caught, 1 proved (run `probe-4`) | whole probe not run; the lane idle check passes 60 of 60 runs on the fixed revisions' RTL and catches the nine lane mutants (runs `lane-idle-base-3`, `lane-idle-eco-3`) |
 | focus sequencer against release 1.3 | proved equal at every port from reset (`make sequencer-proof`, run `seq-1`) | the patched sequencer not proved against a patched release 1.3 |
 | two forms of the gate enables | equal from reset at `rotation_lane`, `rotation_array`, `channelizer` (run `mutant-proofs-1`) | |
 | handshake at 10 ns in the bench | 3 edges at ten `clk_reg` phases (stress run) | the same |
