@@ -85,7 +85,7 @@ raised at once is captured one edge late, and fields that the master
 changes after the first edge are performed (run verification-1). On those
 parts the register master must raise a new request no earlier than the
 ``clk_reg`` edge after the one at which it first samples ``reg_ack`` low.
-Release 2.2 (0x03 and 0x04) needs no wait.
+Release 3.0 (0x03 and 0x04) needs no wait.
 
 Because every port budget counts from the block's mean register clock
 arrival (section 3.2), the chip's clock tree must bring ``clk_core`` to the
@@ -489,8 +489,8 @@ Specification, section 5.3), and in the ``ID`` register. At such a step
 the base revision uses the next zone's curvature for one snapshot, and the
 ECO revision uses the first zone's. The outcomes seen at the registers are
 given in the Sabha-BF Interface Specification, section 7, and its register
-map in section 6 holds for both revisions. Bits 7:0 of ``ID`` read 0x01 in
-the base and 0x02 in the ECO revision, so software can tell the revisions
+map in section 6 holds for both revisions. Bits 7:0 of ``ID`` read 0x03 in
+the base and 0x04 in the ECO revision, so software can tell the revisions
 apart.
 
 Both revisions have the same cells, pins, pin order, abstract, clock tree

@@ -1252,8 +1252,11 @@ The base layout is prepared for it as listed.
 The clock tree, the SRAMs and the pins stay frozen, and at most 300 cells are
 added or moved. The metal-only ECO of release 1.2 adds and moves none. The
 ECO revision is proved equivalent to the patched RTL, and the base
-revision's cycle trace stays unchanged. Both revisions are signed off
-against the same limits.
+revision's cycle trace stays unchanged. Release 3.0 fixes a fault of the
+register port and so starts a new recorded trace: against release 2.1's it
+differs only in the ``ID`` reads and, in the ``job_reset`` run, in one more
+``clk_reg`` edge of ``reg_ack`` high during a core reset (run trace-23).
+Both revisions are signed off against the same limits.
 
 The provision is measured on the routed base at ss, with extracted wires and
 the 5% derates, by ``make eco-provision``, which fails when a figure misses.
@@ -1435,24 +1438,25 @@ Release 2.0 adds 38 flops in the focus sequencer (section 5.3).
 13.2 Revision Field
 ===================
 
-Bits 7:0 of the ``ID`` register hold the revision, 0x01 in the base and
-0x02 in the ECO revision. Each bit is driven by a tie cell of its own
+Bits 7:0 of the ``ID`` register hold the revision, 0x03 in the base and
+0x04 in the ECO revision from release 3.0 (0x01 and 0x02 up to release
+2.1). Each bit is driven by a tie cell of its own
 (``sky130_fd_sc_hd__conb_1`` in ``revision_tie``), and the register file's
 ``REVISION`` parameter selects the HI or LO output for the bit's net. The
-ECO revision's RTL patch sets the parameter to 0x02. The eight tie cells
+ECO revision's RTL patch sets the parameter to 0x04. The eight tie cells
 are placed in one row beside the register file's read data registers, and
 they are held in place and marked do-not-touch like the spares. The table
 gives the tie output that each bit's net takes.
 
 ==========  ===========  ===========
-Bits        Base (0x01)  ECO (0x02)
+Bits        Base (0x03)  ECO (0x04)
 ==========  ===========  ===========
-0           HI           LO
-1           LO           HI
-2 to 7      LO           LO
+0, 1        HI           LO
+2           LO           HI
+3 to 7      LO           LO
 ==========  ===========  ===========
 
-The ECO revision moves the nets of bits 0 and 1 to the other output of
+The ECO revision moves the nets of bits 0 to 2 to the other output of
 their tie cells, which is a change of metal alone.
 
 13.3 Metal-only ECO
