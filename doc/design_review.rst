@@ -657,6 +657,160 @@ release 2.1 (runs full-12 and recovery-1).
        differ only where a simulator takes the clear at the next edge,
        where the ``channelizer`` proof stayed undecided
 
+1.4 Register Port Fix, Release 3.0
+==================================
+
+Findings W1 to W10 come from the review of the plan that fixes the
+register port fault of run verification-1 at its cause and ships it as a
+metal-only change of both revisions on release 2.1's base layers, or, where
+the spares cannot carry it, as an all-layer release 3.0. The all-layer
+route was taken (run record port_fix_1.rst). The plan
+was read against the requirements, the register port RTL, sections 5 to 8
+of the interface specification, the integration notes on the master's
+wait, the spare plan and its kinds, the spare flops' clock and scan
+stitching, the ECO make rules and sign-off configurations, and the pending
+list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 29 18 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - W1
+     - high
+     - Make applied every patch in ``eco/`` to the ECO copy alone and
+       rebuilt the base from ``rtl/`` through the whole flow, so a fix in
+       ``rtl/`` re-places the base on every layer, a fix in ``eco/`` alone
+       leaves the signed-off base failing, and a base ``ID`` patch clashes
+       with the ECO's revision patch.
+     - ``rtl/`` and the base build through routing stay release 2.1's,
+       held by recorded hashes. Two metal-only builds with named patch
+       lists (fixed base, fixed ECO), sign-off's base configuration on the
+       fixed base, ECO checks for both.
+     - ``make base-hashes``, sign-off and ``eco-checks`` of both revisions
+     - the metal-only builds were made with named patch lists (runs eco-
+       fix-2, eco-eco-2). Release 3.0 builds the fixed ``rtl/`` through the
+       whole flow, so the base's hashes and the fixed base's configuration
+       were dropped with that route
+   * - W2
+     - high
+     - The ``clk_reg`` side cannot see a core reset, so the fix needs new
+       ``clk_reg`` state with a reset. No spare group is anchored on
+       ``u_register_port``, the nearest island holds one ``sdfrtp_1``, and
+       a spare flop sits on a ``clk_core`` leaf.
+     - The route is decided first from a spare report. The fix needs one
+       flop with a reset, which the registers island holds about 100 um
+       from the port.
+     - the spare report and decision in the record, the clock report of
+       both trees after the move
+     - one reset spare within reach (``spare_registers_10``, 104.7 um,
+       nearest ``clk_reg`` leaf 104.7 um); clock trees in bounds after the
+       move (``clk_reg`` skew 0.050 ns). The port's reset branch missed the
+       slew limit at sign-off, 0.7507 and 0.7863 ns (runs fix-el-1, eco-
+       el-1), which sent the fix to release 3.0
+   * - W3
+     - high
+     - Dropping ``!ack_sync`` from the idle condition alone acknowledges
+       the next request on the stale acknowledge with the repeated read's
+       data, and after ``rst_reg_n`` the port is idle only once the core's
+       acknowledge has fallen.
+     - ``reg_ack`` falls no earlier than the second edge after the request
+       level falls, so that no stale acknowledge can follow, and the port
+       is idle once ``reg_ack`` is low. The new flop is cleared by the
+       port's reset.
+     - the stress run at 12.5 and 10 ns, the timed check, seen failing on
+       release 2.1's port
+     - the timed check proves the fixed port at both grades and fails on
+       release 2.1's (run port-timed-1); the stress run passes at 12.5 and 10
+       ns on both revisions (run full-14)
+   * - W4
+     - medium
+     - The stitching's rules run only when chains are stitched, not in a
+       metal ECO, and a spare taken from a ``clk_core`` chain must be
+       bridged out of it.
+     - The ECO stage checks the final database by the same rules, bridges
+       the donor chain and inserts the flop into a ``clk_reg`` chain.
+     - the scan shift simulation and the chain rule check of both
+       revisions, the test models made again
+     - all nine chains shifted on both metal-only revisions with the chain
+       rules checked (eco-fix-2, eco-eco-2); in release 3.0 the flop is
+       stitched by the flow, and the scan shift and test models come from the
+       release run (run full-14)
+   * - W5
+     - medium
+     - A wait counted in ``clk_reg`` edges and sized at 10 ns fails at
+       12.5 ns, and a new crossing is not named in the constraints.
+     - The bound of two crossing wires and four core periods (75 ns at
+       12.5 ns) under two ``clk_reg`` periods is derived in the interface
+       specification, section 5. The fix adds no crossing: the new flop
+       reads and feeds ``clk_reg`` registers alone.
+     - sign-off's crossing check in all four modes, the timed check at
+       both grades
+     - the timed check holds at 12.5 and 10 ns; the crossing check names the
+       same twelve crossings (run full-14)
+   * - W6
+     - high
+     - The ECO stage stopped on an added register and on a clock change,
+       and sign-off's frozen clock tree covers its sinks, so a spare flop
+       moved to ``clk_reg`` fails both.
+     - The ECO stage maps a register onto a named spare flop, moves its
+       clock pin and restitches, and both configurations list that flop
+       alone under the frozen table's ``except`` with the reason.
+     - sign-off's frozen and timing checks of both revisions, the ECO
+       stage's own check
+     - the extended stage mapped, moved and restitched the flop, and sign-
+       off's frozen check passed with it under ``except`` (fix-el-1, eco-
+       el-1); not needed in release 3.0
+   * - W7
+     - high
+     - The release bars allow nothing open, while the gate enable probe
+       failed on nine lane mutants, and a ``ZONE_COUNT`` case cannot be a
+       new run.
+     - The lane mutants are caught by a check written from the clock
+       gating rules, and the ``ZONE_COUNT`` case goes into the stress run.
+     - the gate enable probe and the stress run of both revisions
+     - the lane gate idle check catches the nine (run probe-4); the
+       ``ZONE_COUNT`` case is in the ``zone_sweep`` case of the stress run
+       and a copy without the limit fails it (run trace-23)
+   * - W8
+     - high
+     - The base's configuration had no ``[frozen]`` table, and the ECO's
+       revision patch rewrote the line that a base ``ID`` patch would.
+     - The fixed base's configuration has a ``[frozen]`` table against
+       release 2.1's routed base, and each revision applies one revision
+       patch of its own.
+     - sign-off of the fixed base, make on a clean checkout
+     - each revision applies one revision patch of its own; the ECO
+       revision's configuration keeps its ``[frozen]`` table against the new
+       base (run full-14)
+   * - W9
+     - medium
+     - The port trace record holds digests only and every run reads
+       ``ID``, and the ECO trace check had the old ``ID`` values built in.
+     - Traces made again from release 2.1's RTL and compared field by
+       field with both revisions', then recorded anew with the stress run.
+     - the trace comparison, the port trace and ECO trace checks
+     - release 2.1 reproduced and both revisions compared field by field (run
+       trace-23); records of all twelve runs, which release 3.0's base gives
+       again (run trace-30)
+   * - W10
+     - medium
+     - The idle condition also governs capture after ``rst_reg_n``, and
+       short or overlapping resets can leave a stale acknowledge; the
+       proof of the acknowledge synchronizer's first stage held only for
+       the old idle condition.
+     - The timed check covers ``rst_reg_n`` alone, short pulses of either
+       reset and overlapping resets at both grades, and the proof is
+       repeated on the fixed port.
+     - the timed check, the repeated survivor proof
+     - covered by the timed check, which also catches the seed 3, mutant 16
+       survivor on the fixed port (run port-timed-1)
+
 -----------------------------
 2 Changes After RTL Freeze
 -----------------------------
