@@ -168,3 +168,10 @@ lane-idle-port-2,lane gate idle check on the RTL with the register port patch of
 lane-idle-eco-2,lane gate idle check on the RTL with the sequencer patch and the register port patch of a28927b (+revision=eco): 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
 lane-idle-base-3,lane gate idle check on the fixed base's RTL (register port patch of a28927b and revision 0x03) with the bench of 4d1f3f4 and +revision=base: 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
 lane-idle-eco-3,lane gate idle check on the fixed ECO's RTL (sequencer patch; register port patch of a28927b; revision 0x04) with the bench of 4d1f3f4 and +revision=eco: 60 of 60 runs pass and the nine lane mutants are caught,3,,,,,,,,,lane_gate_idle_1.rst
+fix-el-1,sign-off's slack; electrical; frozen; clock and crossing checks on eco-fix-2 (the metal-only fixed base): electrical FAIL with 6 pins over the slew limit on the port reset net (spare_registers_10/RESET_B 0.7507 ns against 0.75); the others pass,3,,,,0.603,0.000,0.128,,,port_fix_1.rst
+eco-el-1,the same checks on eco-eco-2 (the metal-only fixed ECO revision): electrical FAIL with 6 pins over on the port reset net (0.7863 ns); the others pass,3,,,,0.602,0.000,0.126,,,port_fix_1.rst
+trial-30,all-layer trial: rtl/ with the register port fix (release 2.1's ID) through the whole flow and sign-off: every check passes but the record's figures and the pending rows of the fault that nothing failed under,3,39545,,453140,0.275,0.000,0.136,,0,port_fix_1.rst
+trace-30,port trace of release 3.0's rtl/ (make port-trace): all twelve runs give the recorded digests of the fixed base; the record written again from rtl/ differs only in its header,3,,,,,,,,,port_fix_1.rst
+rec30-base,sign-off --record on release 3.0's base (size; placement; electrical; slack; routing; power; bench; constraints): every check passes and the figures are recorded,3,39615,,475536,0.430,0.000,0.130,,0,port_fix_1.rst
+rec30-eco,the same on release 3.0's ECO revision with the frozen check: every check passes and the figures are recorded,3,39362,,475536,0.430,0.000,0.130,,0,port_fix_1.rst
+ci-20,CI (.ci/run with an empty home folder) on a clean checkout of 5a7a972 with a release run beside it: passes in 31 min,3,,,,,,,,,port_fix_1.rst
