@@ -188,7 +188,15 @@ lassign [centre [lindex [dict get $registers crossing_seen] 0]] crossing_x cross
 set target_x [expr {($ping_x + $crossing_x) / 2.0}]
 set target_y [expr {($ping_y + $crossing_y) / 2.0}]
 
-set leaf_cluster_size 16
+# The leaf size is the trunk script's own, so that the check follows the tree
+# that the flow builds.
+set leaf_cluster_size ""
+set trunk_script [open flow/clock_trunk.tcl]
+foreach line [split [read $trunk_script] "\n"] {
+  if {[regexp {^set leaf_size\s+([0-9]+)\s*$} $line -> size]} { set leaf_cluster_size $size }
+}
+close $trunk_script
+if {$leaf_cluster_size eq ""} { fail "flow/clock_trunk.tcl sets no leaf_size" }
 set leaves [dict create]
 foreach group $provision_groups {
   foreach inst [dict get $registers $group] {
