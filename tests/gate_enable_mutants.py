@@ -403,6 +403,8 @@ def command_run(arguments):
         runs = json.load(handle)["bench"]["plusargs"]
     if not runs:
         raise SystemExit("GATE PROBE FAIL design.json lists no bench runs")
+    if arguments.plusargs:
+        runs = [f"{plusargs} {arguments.plusargs}" for plusargs in runs]
     rows = mutant_table(arguments.form)
     if arguments.only:
         wanted = [int(number) for number in arguments.only.split(",")]
@@ -549,6 +551,7 @@ def main():
     run.add_argument("--reset-cycles", type=int, default=4)
     run.add_argument("--proof-seconds", type=int)
     run.add_argument("--only")
+    run.add_argument("--plusargs", help="added to every bench run")
     run.set_defaults(handler=command_run)
 
     proofs = commands.add_parser("prove")

@@ -102,15 +102,18 @@ echo "built both forms in $(($(date +%s) - begin)) s"
 # Both forms run side by side on half the threads each, and each prints its
 # table when it is done.
 probe() {
-  local form=$1 original=$2
+  local form=$1 original=$2 plusargs=${3:-}
   python3 "$helper" run --form "$form" --rtl "$original" --binary "$work/$form/obj/bench" \
+    ${plusargs:+--plusargs "$plusargs"} \
     --period-ns "$period" --threads $((threads / 2)) --work "$work/$form/runs" \
     --report "$work/$form/report.json" ${GATE_PROBE_PROOF_SECONDS:+--proof-seconds "$GATE_PROBE_PROOF_SECONDS"} \
     > "$work/$form/probe.log" 2>&1
 }
 
 probe release "$rtl_dir" & release_probe=$!
-probe first "$work/first/original" & first_probe=$!
+# The first form is its commit's RTL whole, whose ID reads release 2.1's
+# base value.
+probe first "$work/first/original" +revision=2.1 & first_probe=$!
 status=0
 for form in release first; do
   pid_name=${form}_probe

@@ -14,97 +14,72 @@ carries spare cells, and the ECO revision differs from it in metal alone.
 
 ![Routed layout](doc/sabha_bf_layout.png)
 
-The picture is the routed base of release 2.1, drawn by the flow
+The picture is the routed base of release 3.0, drawn by the flow
 (`flow/final_image.tcl`): the history and snapshot SRAMs stand in the west
 columns, the beam SRAMs in the east column, and the lanes and the focus
 sequencer in the middle.
 
 ## Status
 
-**Release 2.2 was not made: the opened bench found a fault in release 2.1's register port.** Release 2.1 (commit f9849f4, run `full-12`) stays the released design, signed off with SIGNOFF PASS for both revisions. The verification work after it changes no RTL, constraint, flow or layout line. The bench gained a twelfth run (`stress`), passive interface checks in every run and a nonzero exit status on any fault, and the project gained proofs for mutant survivors, the unreached recombiner branches and the focus sequencer against release 1.3, and a probe of every clock gate enable (record `runs/verification_1.rst`).
+**Release 3.0 fixes the register port fault that the opened bench found in release 2.1.** The base was built from the fixed `rtl/` through the whole flow, on release 2.1's floorplan, spare plan and ECO provision, and the ECO revision is made in metal alone on it. The fix was first made in metal alone on release 2.1's base layers, but the port's reset net missed sign-off's slew limit on its branch to the only spare flop with a reset within reach (0.7507 ns in the base and 0.7863 ns in the ECO revision, against 0.75 ns) after three attempts, so the fix went into every layer (`runs/port_fix_1.rst`).
 
-The stress run's last phase fails on release 2.1 in both revisions. After a read repeated over a one-cycle core reset, a read raised as soon as `reg_ack` is seen low, as section 5 of the interface specification allows, is captured one `clk_reg` edge late, and the fields that the master changed after the first edge are performed. The cause is the port's idle condition in `rtl/register_port.sv`, which waits on the repeated access's acknowledge. The fix is a functional change and was not made; until then the chip's master must raise a new request no earlier than the edge after the one that first samples `reg_ack` low (integration notes, section 2). `signoff/pending` lists the miss in the bench and gate simulations, and coverage and mutants, which cannot judge while a run fails, with their figures from scratch design descriptions that leave the failing phase or run out.
+The fix, in `rtl/register_port.sv`: the port holds the request level one `clk_reg` edge longer, and `reg_ack` falls no earlier than the second edge after the level falls. A repeated access's acknowledge ends within two crossing wires and four core periods (75 ns at 12.5 ns), under two `clk_reg` periods, so the port is idle as soon as `reg_ack` is low, in both grades. The interface specification gives the bound (section 5), the new `ID` values 0x03 (base) and 0x04 (ECO revision) and which values need the master's wait (section 6). Parts of release 2.1 still need the wait of one edge (integration notes, section 2). The fix adds no crossing.
 
-One `make signoff` on a clean checkout of beb787b (run `full-13`) gave SIGNOFF OPEN for `sabha_bf` (26 checks passed) and `sabha_bf-eco` (27 passed), open only on those rows; every other check passed in `func`, `func100`, `shift` and `capture`. Its synthesis and final netlists and DEFs of both revisions are identical to those of run `full-12`, so the timing, power and layout figures below are release 2.1's. The own checks passed but for `make bench-100` (the same fault at 10 ns) and the gate enable probe (nine lane mutants neither caught nor proved), both listed. The probe has since passed, with a check of each lane gate's bound outside reset that catches those nine (run `probe-4`, record `runs/lane_gate_idle_1.rst`). CI passed on a clean checkout of c2cd1e7 with an empty home folder (run `ci-19`, 24 min); the commit after it changes only this README and the run records.
+Release run `full-14` (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of aef2fa4) gave **SIGNOFF PASS for `sabha_bf`** (30 checks) in `func`, `func100`, `shift` and `capture`. FULL14_TAIL `signoff/pending` is empty.
 
-The verification figures of release 2.1's RTL with the new bench follow. Runs are named in `runs/runs.csv`.
+ECO_STATUS
+
+The verification of release 3.0 follows. Runs are named in `runs/runs.csv`.
 
 | item | base | ECO |
 |---|---|---|
-| bench, 12 runs at 12.5 ns | 11 pass; `stress` fails in its last phase (found fault, run `full-13`) | the same |
-| bench without the failing phase (`+reads_at_once=0`) | 12 of 12 pass (run `vcov-1`) | 12 of 12 (run `veco-cov`) |
-| gate simulations, synthesis and final netlists, three random starts and all ones | 22 of 24; 24 of 24 without the failing phase (run `vgates`) | 22 of 24 (run `full-13`) |
-| lines, branches | 100%, 100%, three recombiner branches excluded by `make recombiner-proof` (run `vcov-1`) | 100%, 100% (run `veco-cov`) |
-| toggles of the RTL, a record | 96.45% of 8,821 bits (run `toggle-2`; 94.71% with release 2.1's eleven runs) | not run |
-| mutants, default draw without the stress run | 27 of 30, 19 of 20 (run `vmut-s0`) | 27 of 30, 19 of 20 (run `veco-mut`) |
-| mutants, seeds 1, 2, 3 without the stress run | 26/30 and 18/20, 26/30 and 17/20, 27/30 and 20/20 (runs `vmut-s1` to `vmut-s3`; release 2.1's bench missed the bar at seed 2, 25 of 30) | not run |
-| survivors of release 2.1's four draws | 22: 10 caught by a test, 6 proved to change no output, 6 listed (below) | same RTL but the sequencer's patch |
-| gate enable probe | 84 mutants: 71 caught, 4 proved and counted apart, 9 neither; the first form's 4: 3 caught, 1 proved (run `probe-final`) | not run |
-| survivors of release 2.1's four draws | 22: 9 caught by a test, 7 proved to change no output, 6 listed (below) | same RTL but the sequencer's patch |
-| gate enable probe | 84 mutants: 80 caught, 4 proved and counted apart, 0 neither, with the lane idle check of specification section 8; the first form's 4: 3 caught, 1 proved (run `probe-4`) | whole probe not run; the lane idle check passes 60 of 60 runs on the fixed revisions' RTL and catches the nine lane mutants (runs `lane-idle-base-3`, `lane-idle-eco-3`) |
-| focus sequencer against release 1.3 | proved equal at every port from reset (`make sequencer-proof`, run `seq-1`) | the patched sequencer not proved against a patched release 1.3 |
-| two forms of the gate enables | equal from reset at `rotation_lane`, `rotation_array`, `channelizer` (run `mutant-proofs-1`) | |
-| handshake at 10 ns in the bench | 3 edges at ten `clk_reg` phases (stress run) | the same |
-| register port over clock phases, resets and crossing wires | release 2.1's port fails at both grades; with the register port patch every claim is proved at both grades (run `port-timed-1`) | the same patch |
-| exit status | nonzero on any fault in Verilator and the four-state simulator | |
+| bench, 12 runs at 12.5 ns | 12 of 12 pass, the stress run in full (run `full-14`) | ECO_BENCH |
+| bench at 10 ns (`make bench-100`), handshake latency at 10 ns | 12 of 12; latency pass (run `full-14`) | ECO_B100 |
+| gate simulations, synthesis and final netlists, three random starts and all ones | 24 of 24 (run `full-14`) | ECO_GATES |
+| lines, branches | 100% (1,259), 100% (736), three recombiner branches excluded by `make recombiner-proof` (run `full-14`) | ECO_COV |
+| mutants, default draw | 27 of 30, 19 of 20 (run `full-14`) | ECO_MUT |
+| timed check of the register port | proved at 12.5 and 10 ns over every clock phase, free resets and crossing wires up to one core period; release 2.1's port and the seed 3, 16 survivor fail it (run `port-timed-1`) | the same port |
+| port cycle trace | new record of all 12 runs; against release 2.1 only the `ID` reads and one `reg_ack` edge in `job_reset` differ (runs `trace-23`, `trace-30`) | ECO_TRACE |
+| gate enable probe | 88 mutants: 83 caught, 5 proved, none open, with the lane gate's bound of the specification, section 8 (run `probe-4`, on the fix with the same RTL) | lanes unchanged by the patch |
+| `ZONE_COUNT` of 17 to 31 | acts as 16 in the model and the RTL; in the stress run's `zone_sweep` case (run `trace-23`) | the same |
 
-The survivors of release 2.1's draws and what answered each:
+The survivors of the default draw on the base are those of release 2.1's, under new numbers: 1 (subband clear, proved to change no output), 3 (the capture-valid flag without reset, listed: the equivalence tool gives no answer), 10 (lane 1's gate test enable inverted, caught by `make scan-gate-inverted`) and 107 (write grant with bit 3 of the stave inverted, listed: it moves only the stave port's timing). None is in the register port. The six listed survivors of release 2.1's four draws stay listed (Open items).
 
-| draw | caught by a test | proved to change no output | listed |
-|---|---|---|---|
-| default | 11 (scan shift with lane 1's gate inverted) | 1 (subband clear) | 3 (capture-valid flag, undecided at `channelizer` and `sabha_bf`), 108 (write grant: moves only the stave port's timing, seen by the port trace check and by no model value or interface rule) |
-| seed 1 | 16 (gate probe), 27 (settings case), 97 (`reg_rdata` hold) | 24 (phase difference bit 0) | 10 (stage A's last tag, undecided), 93 (lane 2 clock enable without reset, differs only with free lane inputs), 95 (`done_delay`, moves the history SRAM addresses, no port) |
-| seed 2 | 4 (zone sweep and settings), 6 (reads over a core reset), 14 (release check) | 15 (SRAM gate test pin), 90 and 107 (reload marker), 111 (recombiner user field) | 20 (lane 1's busy term, undecided) |
-| seed 3 | 16 (acknowledge synchronizer, by the timed check of the fixed register port: a stale acknowledge after a short port reset, `make port-timed-check-mutant`) | 13 (twiddle bit 11), 14 (SRAM gate test pin) | |
+Release 3.0 is commit RELEASE_COMMIT. Release 2.1 is commit f9849f4 (run `full-12`), release 2.0 commit 01f9e00 (run `full-11`), release 1.3 commit bf1e75a (run `full-9`), release 1.2 commit cd30a65 (run `full-8`), release 1.1 commit dc7b8ff (run `full-5`) and release 1.0 commit 8ec9d79 (run `full-4`), and each still builds as it did. RTL freeze is at commit a620a94, and the ECO is a set of patches in `eco/` applied by make to a copy. `doc/integration.rst` gives what chip integration needs, and its section 11 the grade.
 
-Release 2.1 is a drop-in for the chip of release 2.0 once the chip's clock tree reads the new timing models: the die, core, pins, pin order, strap ends, SRAM places, port budgets and modes are unchanged, but `clk_core` now arrives about 1.6 ns earlier at ss, because the block's clock runs on a trunk of its own (integration notes, section 2).
+Release 3.0 places every cell again, so the chip takes its new abstract, timing models and GDS. The die, core, pins, pin order, strap ends, SRAM places, port budgets and modes are those of release 2.1, and `clk_core` arrives within 0.1 ns of release 2.1's mean at ss.
 
-Release 2.1 brought three changes against release 2.0, each recorded in `runs/recovery_1.rst`:
+The table gives each target of the specification against the measured figures of both revisions in releases 2.1 and 3.0. Release 3.0 figures come from run `full-14` for the base and from runs `eco14` and `ecochecks14` for the ECO revision (below), release 2.1 figures from run `full-12`, unless another run is named. Runs are listed in `runs/runs.csv` and recorded in `runs/*.rst`, release 3.0's in `runs/port_fix_1.rst`.
 
-- With `rst_core_n` held and the clocks running, the block drew more than in its workload (111.5 mW at 10 ns). The SRAM select register lost its reset, and the lane and channelizer datapath gates now open in reset only while one of their registers with a reset is set, so 14 of the 15 gates shut in reset. The port trace of all 11 runs is unchanged. The reset now draws 62.2 mW at 10 ns, below the workload.
-- The placed utilization is back in the band (46.49% placed, 47.41% final): synthesis reads the floorplan for its wire loads, and placement repair's margins are derived from the limits. Cells are sized down on routed paths with more than 1 ns of slack.
-- `clk_core` runs on an H-shaped trunk along the strip with the project's own leaves, which meets the 100 MHz clock term (0.618 ns against 0.70 ns).
-
-Release 2.1 is commit f9849f4 (run `full-12`), release 2.0 commit 01f9e00 (run `full-11`), release 1.3 commit bf1e75a (run `full-9`), release 1.2 commit cd30a65 (run `full-8`), release 1.1 commit dc7b8ff (run `full-5`) and release 1.0 commit 8ec9d79 (run `full-4`), and each still builds as it did. RTL freeze is at commit a620a94, and the ECO is a set of patches in `eco/` applied by make to a copy. `doc/integration.rst` gives what chip integration needs, and its section 11 the grade.
-
-The table gives each target of the specification against the measured
-figures of both revisions in releases 2.0 and 2.1. Release 2.1 figures come
-from run `full-12` and release 2.0 figures from run `full-11`, each one
-`make signoff` from a clean checkout, unless another run is named. Runs are
-listed in `runs/runs.csv` and recorded in `runs/*.rst`, release 2.1's in
-`runs/recovery_1.rst`.
-
-| target | specification | 2.0 base | 2.0 ECO | 2.1 base | 2.1 ECO |
+| target | specification | 2.1 base | 2.1 ECO | 3.0 base | 3.0 ECO |
 |---|---|---|---|---|---|
-| core clock, 80 MHz (`func`) | setup at ss, 1.60 V, 100 C, 0.35 ns uncertainty, 5% derate | +2.942 ns | +2.942 ns | +3.103 ns | +3.101 ns |
-| core clock, 100 MHz (`func100`) | the same at 10 ns | +0.442 ns | +0.442 ns | +0.603 ns (`beam_tready` to the credit count) | +0.601 ns |
-| hold | 50 ps uncertainty, at ss and ff, every mode | +0.128 ns (ff) | +0.128 ns | +0.136 ns (ff), +0.374 ns (ss) | +0.137 ns |
-| register clock | 25 MHz, asynchronous; crossings and reset pins bound by one core period | met, 12.5 ns in `func` and 10 ns in `func100` | met | met | met |
-| scan shift | 20 MHz, full scan | setup +3.580 ns, hold +0.128 ns, all nine chains shift | +3.557 ns, +0.128 ns | setup +3.741 ns, hold +0.136 ns, all nine chains shift | +3.741 ns, +0.137 ns |
-| scan capture | 20 MHz, `scan_mode` 1, one clock domain a cycle | +3.580 ns, +0.128 ns | +3.557 ns, +0.128 ns | +3.741 ns, +0.136 ns | +3.741 ns, +0.137 ns |
-| scan enable | settles within one tester period less its input delay | +32.895 ns (ss), hold +0.174 ns (ff), 5,890 flops | +32.890 ns, +0.173 ns | +33.394 ns (ss), hold +0.437 ns (ff), 5,890 flops (`make capture-report`) | +33.390 ns, +0.434 ns |
-| port budgets | stave 4.5 ns, beam 5.5 ns, register 20 ns, in every functional mode | met at ss, tt and ff in all four modes | met | met at ss, tt and ff in all four modes; port skew 0.139 ns | met |
-| `beam_tready` | pin to the output registers within the budget of section 8.1 | 2.10 ns, one gate, +0.662 ns at 10 ns | | +0.603 ns at 10 ns (`make path-classes`) | |
-| clock tree, 80 MHz bounds | skew 0.65 ns, insertion 6.5 ns, term 1.30 ns (specification, section 8.1) | 0.385 ns, 5.227 ns | tree frozen | 0.255 ns, 3.627 ns | tree frozen, 0.255 ns, 3.628 ns |
-| clock tree, 100 MHz bounds | term S + 0.1 L of 0.70 ns, split as skew 0.30 ns and insertion 4.0 ns | **missed**: 0.385 ns, 5.227 ns, term 0.908 ns | tree frozen | 0.255 ns, 3.627 ns, term 0.618 ns | tree frozen |
-| mean `clk_core` arrival | balanced by the chip (integration notes, section 2) | 5.121 / 2.837 / 1.888 ns at ss / tt / ff (run `base-21`) | | 3.527 / 1.974 / 1.311 ns | |
-| SRAM read half cycle | positive at ss (specification, section 7.1) | +4.719 ns in `func`, +3.469 ns in `func100` | | +3.506 ns in `func100` | |
-| outline | 5:1, 46% utilization, placed within 45.5 to 46.5% | 5.000:1, **missed**: 46.58% placed, 47.39% final | same | 5.000:1, 46.49% placed, 47.41% final | same |
+| core clock, 80 MHz (`func`) | setup at ss, 1.60 V, 100 C, 0.35 ns uncertainty, 5% derate | +3.103 ns | +3.101 ns | +2.930 ns | E_FUNC |
+| core clock, 100 MHz (`func100`) | the same at 10 ns | +0.603 ns | +0.601 ns | +0.430 ns (channelizer filter product) | E_F100 |
+| hold | 50 ps uncertainty, at ss and ff, every mode | +0.136 ns (ff), +0.374 ns (ss) | +0.137 ns | +0.130 ns (ff), +0.410 ns (ss) | E_HOLD |
+| register clock | 25 MHz, asynchronous; crossings and reset pins bound by one core period | met | met | met, the same twelve crossings | met |
+| scan shift | 20 MHz, full scan | setup +3.741 ns, hold +0.136 ns, all nine chains shift | +3.741 ns, +0.137 ns | setup +3.225 ns, hold +0.130 ns, all nine chains shift | E_SHIFT |
+| scan capture | 20 MHz, `scan_mode` 1, one clock domain a cycle | +3.741 ns, +0.136 ns | +3.741 ns, +0.137 ns | +3.225 ns, +0.130 ns | E_SHIFT |
+| scan enable | settles within one tester period less its input delay | +33.394 ns (ss), hold +0.437 ns (ff), 5,890 flops | +33.390 ns, +0.434 ns | +33.778 ns (ss), hold +0.318 ns (ff), 5,891 flops (`make capture-report`) | E_SCANEN |
+| port budgets | stave 4.5 ns, beam 5.5 ns, register 20 ns, in every functional mode | met at ss, tt and ff in all four modes; port skew 0.139 ns | met | met at ss, tt and ff in all four modes; port skew 0.130 ns | met |
+| clock tree, 80 MHz bounds | skew 0.65 ns, insertion 6.5 ns, term 1.30 ns (specification, section 8.1) | 0.255 ns, 3.627 ns | tree frozen | 0.268 ns, 3.742 ns | E_TREE |
+| clock tree, 100 MHz bounds | term S + 0.1 L of 0.70 ns, split as skew 0.30 ns and insertion 4.0 ns | 0.255 ns, 3.627 ns, term 0.618 ns | tree frozen | 0.268 ns, 3.742 ns, term 0.642 ns | tree frozen |
+| mean `clk_core` arrival | balanced by the chip (integration notes, section 2) | 3.527 ns at ss | | 3.608 ns at ss (`make clock-report`) | |
+| outline | 5:1, 46% utilization, placed within 45.5 to 46.5% | 5.000:1, 46.49% placed, 47.41% final | same | 5.000:1, 46.48% placed | same |
 | routing layers | met1 to met4 for signals, met5 for power | met, 0 router violations | met | met, 0 router violations | met |
-| static IR drop | 3% per rail, 1% of it the block's | 0.38% (6.1 mV, estimate) at 80 MHz; 0.41% (6.6 mV) at 10 ns (run `ir100-1`) | 0.38% | 0.38% (6.0 mV, estimate) at 80 MHz | 0.38% |
+| static IR drop | 3% per rail, 1% of it the block's | 0.38% (6.0 mV, estimate) | 0.38% | 0.37% (5.9 mV, estimate) | E_IR |
 | throughput | at most 6,400 cycles a snapshot | 5,641 | 5,641 | 5,641 | 5,641 |
-| size | about 37,000 cells, limit 74,000 | 40,160 cells from synthesis, 51,932 placed with taps, tree and repair | 39,986, 51,932 | 39,956 cells from synthesis, 50,938 placed with taps, tree and repair | 39,831, 50,938 |
-| ECO size | at most 300 cells added or moved | | 0 added, 0 moved; 175 spares taken, 39 of them buffers, 101 gates left dead | | 0 added, 0 moved; 144 spares taken, 21 of them buffers, 111 gates left dead |
-| ECO provision | density below 60%, 1 ns into the held registers | 58.7%, 2.52 ns at 10 ns | | 53.1%, 2.84 ns at 10 ns routed; 48.0%, 3.11 ns placed | |
-| revision (`ID`) | | 0x5AB00301 | 0x5AB00302 | 0x5AB00301 | 0x5AB00302 |
-| power | workload at ss, goal 85 mW at 80 MHz | 77.8 mW (estimate) | 77.8 mW | 76.5 mW (estimate) | 76.5 mW |
-| DRC, LVS | clean | clean | clean | clean | clean |
-| equivalence | netlist equal to the RTL | proved | proved against the patched RTL | placed netlist proved (`make equiv`); sign-off's check passed | proved against the patched RTL |
-| cycle trace | base trace unchanged | unchanged in all 11 runs | differs only in snapshot 9 of the zones run and in `ID` reads | unchanged in all 11 runs | differs only in snapshot 9 of the zones run and in `ID` reads |
-| bench at 10 ns | | all 11 runs pass (`make bench-100`); handshake latency 3 edges | | all 11 runs pass; handshake latency 3 edges (`make reg-latency-100`) | |
-| coverage | lines, branches | 100%, 99.46% | 100%, 99.46% | 100%, 99.46% | 100%, 99.46% |
-| mutants | at least 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| timing models | | functional, grade and test models at ss, tt and ff | same | the same, carrying release 2.1's clock arrival (run `handoff-8`) | same |
+| size | about 37,000 cells, limit 74,000 | 39,956 cells from synthesis | 39,831 | 39,615 cells from synthesis | E_SIZE |
+| ECO size | at most 300 cells added or moved | | 0 added, 0 moved; 144 spares taken, 21 of them buffers, 111 gates left dead | | 0 added, 0 moved; 142 spares taken, 17 of them buffers, 101 gates left dead, 3 tie moves |
+| ECO provision | density below 60%, 1 ns into the held registers | 53.1%, 2.84 ns at 10 ns | | 57.9%, 3.16 ns at 10 ns; a leaf with room 72 um from the staging registers (`make eco-provision`) | |
+| revision (`ID`) | | 0x5AB00301 | 0x5AB00302 | 0x5AB00303 | 0x5AB00304 |
+| power | workload at ss, goal 85 mW at 80 MHz | 76.5 mW (estimate) | 76.5 mW | 76.0 mW (estimate) | E_POWER |
+| DRC, LVS | clean | clean | clean | clean | E_DRC |
+| equivalence | netlist equal to the RTL | sign-off's check passed | proved against the patched RTL | sign-off's check passed | E_EQUIV |
+| cycle trace | base trace unchanged | unchanged in all 11 runs | snapshot 9 of the zones run and `ID` | new record of 12 runs (the fix) | E_TRC |
+| coverage | lines, branches | 100%, 99.46% | 100%, 99.46% | 100%, 100% | E_COV2 |
+| mutants | at least 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | E_MUT2 |
+
+Release 3.0's power by state and cells by kind were not measured (`make power-modes` and `make cell-kinds` were not run on it); the tables below are release 2.0's and 2.1's.
 
 The power of both releases by state at ss, from `make power-modes` on the
 routed base (release 2.0: runs `base-21-p100` and `base-21-p125`, release
@@ -211,7 +186,9 @@ with NumPy; the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 
 ## Open items
 
-- The found fault of the register port (Status): the stress run's last phase fails on both revisions, in the bench, the gate simulations and `make bench-100`; the fix is a later functional change. Sign-off's coverage and mutant checks cannot judge while it fails, and their figures come from scratch design descriptions (runs `vcov-1`, `vmut-s0` to `vmut-s3`, `veco-cov`, `veco-mut`). The stress run has no port trace record.
+- Release 3.0 was not made in metal alone on release 2.1's base layers, as first planned: the port's reset branch to the only reset spare within reach misses the slew limit (0.7507 and 0.7863 ns against 0.75 ns, runs `fix-el-1`, `eco-el-1`). The ECO stage's new register mapping, clock move and restitching stay in the flow, tried on those runs only. So the chip takes every layer of release 3.0 anew.
+- The timed check of the port models exact clock periods without jitter, one tag bit for each crossing bus (no skew between its bits) and no metastability past the next edge; the latency table's fifth edge at 12.5 ns holds as a bound but was not reached in its searches.
+- RELEASE_RUN_ITEM
 - Six survivors of release 2.1's draws stay listed: the capture-valid flag without reset and stage A's last tag (the equivalence tool gives no answer), the write grant with bit 3 of the stave inverted (it moves only the stave port's timing, which no interface rule bounds), lane 2's clock enable without reset and lane 1's busy term (proofs with the sequencer driving the lanes stayed undecided), and `done_delay` stuck at 0 (it moves the history SRAM addresses by a cycle and no port in any run).
 - The first form of the gate enables failed sign-off's mutant bar (24 of 30), and the enables were then rewritten; that is a change of design made after a mutant result (`runs/recovery_1.rst`, section 2.2). The two forms are proved equal from reset at `rotation_lane`, `rotation_array` and `channelizer`; they differ only where a simulator takes the asynchronous clear at the next edge, where the `channelizer` proof gave no answer. The probe now catches the first form's four mutants (three by the datapath assertion, one proved).
 - From an all-ones start the sequencer's assertion `preparing_in_step` fires before the reset has acted; the probe arms the assertions after the first core reset, and the RTL is unchanged.
@@ -219,11 +196,11 @@ with NumPy; the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 - With the core reset held, the configuration gate stays open, because its 765 registers all have a reset and a simulation that starts in reset needs their clock; it costs 4.6 mW at 10 ns above idle. Shutting it would take a comparison of every register with its reset value, about 250 cells.
 - The reset state's IR drop (about 2.7 mV) is scaled from the workload's and is an estimate: sign-off's IR check takes only a bench run's activity, and the bench holds no long reset.
 - The proofs of the SRAM wrapper, `rotation_array` and `channelizer` against release 2.0's RTL cannot hold, because their gates differ while the reset is asserted; the port traces of all 11 runs and 66 pairs of random-traffic runs with resets stand for them. The focus sequencer is proved equal to release 1.3's at its ports from reset with the open tools (`make sequencer-proof`, run `seq-1`), while the equivalence tool still gives no answer on it within 3,600 s (run `seq-3`).
-- The placed utilization is 373 um2 under the top of the band. In trials the placer's result moved by 0.3% on a change of eight flops, so a later netlist change can put it outside again.
-- The block's clock arrives 1.6 ns earlier at ss than in release 2.0. The chip must balance its clock tree to release 2.1's models; no chip-level timing with them was run here.
+- The placed utilization is 46.48%, 0.02% under the top of the band. In trials the placer's result moved by 0.3% on a change of eight flops, so a later netlist change can put it outside again.
+- The chip must balance its clock tree to release 3.0's models, whose mean `clk_core` arrival is within 0.1 ns of release 2.1's; no chip-level timing with them was run here.
 - The ECO changes met4 and via3 as well as the layers below them, so the ECO revision needs nine metal and via masks (li1, mcon, met1, via, met2, via2, met3, via3, met4).
 - The flow times `scan_en` at a fifth of 10 ns, tighter than the capture mode's 40 ns. No pattern generator was run, so no capture pattern has been simulated.
-- Sign-off judges this RTL on lines and branches, not toggles; the project's toggle figure (`make toggle-coverage`) is a record, and its untoggled bits are listed in `runs/verification_1.rst`, section 5. The SRAMs have typical-only views, so every SRAM path, the power and the IR drop are estimates. Sign-off counts no glitch power.
+- Sign-off judges this RTL on lines and branches, not toggles; the project's toggle figure (`make toggle-coverage`) is a record, and its untoggled bits of release 2.1 are listed in `runs/verification_1.rst`, section 5. The SRAMs have typical-only views, so every SRAM path, the power and the IR drop are estimates. Sign-off counts no glitch power.
 - The focus sequencer's idle 24-bit words are not gated, because the functional ECO patches that unit.
 - The kit's Verilog flop models fail the workload on the routed netlist in Verilator, so `make power-modes` uses its own flop and clock gate models (`tests/power_cells.sv`). The project's own RTL simulations use `tests/kit_cells.sv`.
 - The models' minimum pulse widths carry no clock reconvergence removal, so they are pessimistic by up to about half a nanosecond at ss. A chip antenna check that reads only the abstract's areas leaves out the block's own metal on each pin's layer; the integration notes ask the chip for a margin.
