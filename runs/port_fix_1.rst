@@ -118,7 +118,49 @@ any more. The ECO revision is the focus sequencer and revision patches,
 made in metal alone on the new base: 142 spares taken, 17 of them buffers,
 101 gates left dead, 3 tie outputs moved, nothing added, moved or resized.
 
-RELEASE_FIGURES
+The release run (run full-14, ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of aef2fa4) ended the base's sign-off with::
+
+    SIGNOFF PASS sabha_bf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ECO revision's sign-off and own checks ran on a build of the same inputs
+(runs eco14 and ecochecks14), whose base synthesis netlist, routed DEF and
+final netlist are identical by hash to full-14's::
+
+    SIGNOFF PASS sabha_bf-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The table compares the main figures with release 2.1's (run full-12).
+
+==============================  ==================  ==================
+Figure                          Release 2.1 base    Release 3.0 base
+==============================  ==================  ==================
+setup, ``func100``, ss          +0.603 ns           +0.430 ns
+setup, ``func``, ss             +3.103 ns           +2.930 ns
+hold, ff                        +0.136 ns           +0.130 ns
+cells from synthesis            39,956              39,615
+placed utilization              46.49%              46.48%
+clock skew, insertion, term     0.255, 3.627,       0.268, 3.742,
+                                0.618 ns            0.642 ns
+power, workload at ss           76.5 mW             76.0 mW
+IR drop                         0.38%               0.37%
+coverage, lines and branches    100%, 99.46%        100%, 100%
+mutants, default draw           27 of 30, 19 of 20  27 of 30, 19 of 20
+==============================  ==================  ==================
+
+Two own checks failed in full-14 and were corrected after it. ``make
+eco-provision`` still counted room on a clock leaf against the old tree
+builder's cluster of 16 sinks, while the flow's own trunk has built leaves
+of 20 since release 2.1. No leaf of the provision registers held fewer than
+16 sinks, so the check failed::
+
+    Clock leaves of the provision registers: 12, with spare fanout: 0
+    ECO PROVISION FAIL no clock leaf with spare fanout clocks the provision registers
+
+It now reads the leaf size from the trunk script and passes on the same
+base, with 6 of 12 leaves with room, the nearest 72.2 um from the staging
+registers. The gate enable probe's first form is its commit's RTL whole,
+which reads ``ID`` 0x01, and its baseline failed against the bench's new
+default of 0x03; it now runs with ``+revision=2.1`` (run probe-5).
 
 4. Verification
 ===============

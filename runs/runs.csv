@@ -175,3 +175,7 @@ trace-30,port trace of release 3.0's rtl/ (make port-trace): all twelve runs giv
 rec30-base,sign-off --record on release 3.0's base (size; placement; electrical; slack; routing; power; bench; constraints): every check passes and the figures are recorded,3,39615,,475536,0.430,0.000,0.130,,0,port_fix_1.rst
 rec30-eco,the same on release 3.0's ECO revision with the frozen check: every check passes and the figures are recorded,3,39362,,475536,0.430,0.000,0.130,,0,port_fix_1.rst
 ci-20,CI (.ci/run with an empty home folder) on a clean checkout of 5a7a972 with a release run beside it: passes in 31 min,3,,,,,,,,,port_fix_1.rst
+full-14,release run: make signoff SIGNOFF_FLAGS=--release on a clean checkout of aef2fa4: SIGNOFF PASS for sabha_bf (30 checks); own checks pass but eco-provision (stale leaf size of 16) and the gate probe's first form (ID 0x01); still running at landing,3,39615,5891,475536,0.430,0.000,0.130,,0,port_fix_1.rst
+eco14,sign-off --release of the ECO revision on a build of aef2fa4's inputs (base products identical by hash to full-14's): SIGNOFF PASS for sabha_bf-eco (31 checks),3,39362,5891,475536,0.430,0.000,0.130,,0,port_fix_1.rst
+ecochecks14,make eco-checks on that build: equivalence; spares and dead gates as predicted; ECO trace of 12 runs; scan shift; inverted scan gate; clock report; capture report; bench at 10 ns; latency; reset X-check; GDS layers (mcon and met1 to met4 with vias differ); spare route: all pass,3,,,,,,,,,port_fix_1.rst
+handoff-9,make handoff handoff-check on that build: views of both revisions made again; every check passes,3,,,,,,,,,port_fix_1.rst

@@ -25,27 +25,27 @@ sequencer in the middle.
 
 The fix, in `rtl/register_port.sv`: the port holds the request level one `clk_reg` edge longer, and `reg_ack` falls no earlier than the second edge after the level falls. A repeated access's acknowledge ends within two crossing wires and four core periods (75 ns at 12.5 ns), under two `clk_reg` periods, so the port is idle as soon as `reg_ack` is low, in both grades. The interface specification gives the bound (section 5), the new `ID` values 0x03 (base) and 0x04 (ECO revision) and which values need the master's wait (section 6). Parts of release 2.1 still need the wait of one edge (integration notes, section 2). The fix adds no crossing.
 
-Release run `full-14` (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of aef2fa4) gave **SIGNOFF PASS for `sabha_bf`** (30 checks) in `func`, `func100`, `shift` and `capture`. FULL14_TAIL `signoff/pending` is empty.
+Release run `full-14` (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of aef2fa4) gave **SIGNOFF PASS for `sabha_bf`** (30 checks) in `func`, `func100`, `shift` and `capture`. Its own checks of the base passed (scan shift of all nine chains, the inverted scan gate, the reset X-check, the port trace of 12 runs, the clock report, the capture report, the spare report, the floorplan check, the power report, `make bench-100` and the latency test at 10 ns, path classes, lane wires, toggles, the sequencer and recombiner proofs, the mutant and survivor proofs, the timed check of the port) but two, each fixed after the run: `make eco-provision` read the old tree builder's leaf size of 16 sinks, where the flow's trunk builds leaves of 20, and found no leaf with room; with the trunk's own size it passes on the same base (6 of 12 leaves with room). The gate enable probe's first form, release 2.0's RTL whole, reads release 2.1's `ID` value and failed its baseline against 0x03; it now runs with that value (run `probe-5`, PROBE5). The run was still in the ECO revision's part when this landed. `signoff/pending` is empty.
 
-ECO_STATUS
+The ECO revision was signed off on a build of the same inputs, whose base synthesis netlist, routed DEF and final netlist are identical by hash to run `full-14`'s: **SIGNOFF PASS for `sabha_bf-eco`** (31 checks, `--release`, run `eco14`), and its own checks passed (run `ecochecks14`: equivalence of the final netlist with the patched RTL, spares taken and dead gates as predicted, ECO trace of 12 runs, scan shift, inverted scan gate, clock report with the tree frozen, capture report, `make bench-100`, the latency test and the reset X-check, the GDS layer comparison: every layer up to licon and li1 identical, mcon, met1 to met4 and their vias differ; the cell check passed when run again once the sign-off report was written). The hand-off views of both revisions were made again and `make handoff-check` passed (run `handoff-9`).
 
 The verification of release 3.0 follows. Runs are named in `runs/runs.csv`.
 
 | item | base | ECO |
 |---|---|---|
-| bench, 12 runs at 12.5 ns | 12 of 12 pass, the stress run in full (run `full-14`) | ECO_BENCH |
-| bench at 10 ns (`make bench-100`), handshake latency at 10 ns | 12 of 12; latency pass (run `full-14`) | ECO_B100 |
-| gate simulations, synthesis and final netlists, three random starts and all ones | 24 of 24 (run `full-14`) | ECO_GATES |
-| lines, branches | 100% (1,259), 100% (736), three recombiner branches excluded by `make recombiner-proof` (run `full-14`) | ECO_COV |
-| mutants, default draw | 27 of 30, 19 of 20 (run `full-14`) | ECO_MUT |
+| bench, 12 runs at 12.5 ns | 12 of 12 pass, the stress run in full (run `full-14`) | 12 of 12 (run `eco14`) |
+| bench at 10 ns (`make bench-100`), handshake latency at 10 ns | 12 of 12; latency pass (run `full-14`) | 12 of 12; latency pass (run `ecochecks14`) |
+| gate simulations, synthesis and final netlists, three random starts and all ones | 24 of 24 (run `full-14`) | 24 of 24 (run `eco14`) |
+| lines, branches | 100% (1,259), 100% (736), three recombiner branches excluded by `make recombiner-proof` (run `full-14`) | 100%, 100% (run `eco14`) |
+| mutants, default draw | 27 of 30, 19 of 20 (run `full-14`) | 27 of 30, 19 of 20, the same four survivors (run `eco14`) |
 | timed check of the register port | proved at 12.5 and 10 ns over every clock phase, free resets and crossing wires up to one core period; release 2.1's port and the seed 3, 16 survivor fail it (run `port-timed-1`) | the same port |
-| port cycle trace | new record of all 12 runs; against release 2.1 only the `ID` reads and one `reg_ack` edge in `job_reset` differ (runs `trace-23`, `trace-30`) | ECO_TRACE |
+| port cycle trace | new record of all 12 runs; against release 2.1 only the `ID` reads and one `reg_ack` edge in `job_reset` differ (runs `trace-23`, `trace-30`) | 12 runs against its own record; against the base only `ID`, zones snapshot 9 and the stress run's settings case (run `ecochecks14`) |
 | gate enable probe | 88 mutants: 83 caught, 5 proved, none open, with the lane gate's bound of the specification, section 8 (run `probe-4`, on the fix with the same RTL) | lanes unchanged by the patch |
 | `ZONE_COUNT` of 17 to 31 | acts as 16 in the model and the RTL; in the stress run's `zone_sweep` case (run `trace-23`) | the same |
 
 The survivors of the default draw on the base are those of release 2.1's, under new numbers: 1 (subband clear, proved to change no output), 3 (the capture-valid flag without reset, listed: the equivalence tool gives no answer), 10 (lane 1's gate test enable inverted, caught by `make scan-gate-inverted`) and 107 (write grant with bit 3 of the stave inverted, listed: it moves only the stave port's timing). None is in the register port. The six listed survivors of release 2.1's four draws stay listed (Open items).
 
-Release 3.0 is commit RELEASE_COMMIT. Release 2.1 is commit f9849f4 (run `full-12`), release 2.0 commit 01f9e00 (run `full-11`), release 1.3 commit bf1e75a (run `full-9`), release 1.2 commit cd30a65 (run `full-8`), release 1.1 commit dc7b8ff (run `full-5`) and release 1.0 commit 8ec9d79 (run `full-4`), and each still builds as it did. RTL freeze is at commit a620a94, and the ECO is a set of patches in `eco/` applied by make to a copy. `doc/integration.rst` gives what chip integration needs, and its section 11 the grade.
+Release 3.0 is commit d57d18c, whose build inputs are those of aef2fa4, on which run `full-14` ran; later commits change only checks, records and this README. Release 2.1 is commit f9849f4 (run `full-12`), release 2.0 commit 01f9e00 (run `full-11`), release 1.3 commit bf1e75a (run `full-9`), release 1.2 commit cd30a65 (run `full-8`), release 1.1 commit dc7b8ff (run `full-5`) and release 1.0 commit 8ec9d79 (run `full-4`), and each still builds as it did. RTL freeze is at commit a620a94, and the ECO is a set of patches in `eco/` applied by make to a copy. `doc/integration.rst` gives what chip integration needs, and its section 11 the grade.
 
 Release 3.0 places every cell again, so the chip takes its new abstract, timing models and GDS. The die, core, pins, pin order, strap ends, SRAM places, port budgets and modes are those of release 2.1, and `clk_core` arrives within 0.1 ns of release 2.1's mean at ss.
 
@@ -53,31 +53,31 @@ The table gives each target of the specification against the measured figures of
 
 | target | specification | 2.1 base | 2.1 ECO | 3.0 base | 3.0 ECO |
 |---|---|---|---|---|---|
-| core clock, 80 MHz (`func`) | setup at ss, 1.60 V, 100 C, 0.35 ns uncertainty, 5% derate | +3.103 ns | +3.101 ns | +2.930 ns | E_FUNC |
-| core clock, 100 MHz (`func100`) | the same at 10 ns | +0.603 ns | +0.601 ns | +0.430 ns (channelizer filter product) | E_F100 |
-| hold | 50 ps uncertainty, at ss and ff, every mode | +0.136 ns (ff), +0.374 ns (ss) | +0.137 ns | +0.130 ns (ff), +0.410 ns (ss) | E_HOLD |
+| core clock, 80 MHz (`func`) | setup at ss, 1.60 V, 100 C, 0.35 ns uncertainty, 5% derate | +3.103 ns | +3.101 ns | +2.930 ns | +2.930 ns |
+| core clock, 100 MHz (`func100`) | the same at 10 ns | +0.603 ns | +0.601 ns | +0.430 ns (channelizer filter product) | +0.430 ns |
+| hold | 50 ps uncertainty, at ss and ff, every mode | +0.136 ns (ff), +0.374 ns (ss) | +0.137 ns | +0.130 ns (ff), +0.410 ns (ss) | +0.130 ns (ff) |
 | register clock | 25 MHz, asynchronous; crossings and reset pins bound by one core period | met | met | met, the same twelve crossings | met |
-| scan shift | 20 MHz, full scan | setup +3.741 ns, hold +0.136 ns, all nine chains shift | +3.741 ns, +0.137 ns | setup +3.225 ns, hold +0.130 ns, all nine chains shift | E_SHIFT |
-| scan capture | 20 MHz, `scan_mode` 1, one clock domain a cycle | +3.741 ns, +0.136 ns | +3.741 ns, +0.137 ns | +3.225 ns, +0.130 ns | E_SHIFT |
-| scan enable | settles within one tester period less its input delay | +33.394 ns (ss), hold +0.437 ns (ff), 5,890 flops | +33.390 ns, +0.434 ns | +33.778 ns (ss), hold +0.318 ns (ff), 5,891 flops (`make capture-report`) | E_SCANEN |
+| scan shift | 20 MHz, full scan | setup +3.741 ns, hold +0.136 ns, all nine chains shift | +3.741 ns, +0.137 ns | setup +3.225 ns, hold +0.130 ns, all nine chains shift | +3.202 ns, +0.130 ns |
+| scan capture | 20 MHz, `scan_mode` 1, one clock domain a cycle | +3.741 ns, +0.136 ns | +3.741 ns, +0.137 ns | +3.225 ns, +0.130 ns | +3.202 ns, +0.130 ns |
+| scan enable | settles within one tester period less its input delay | +33.394 ns (ss), hold +0.437 ns (ff), 5,890 flops | +33.390 ns, +0.434 ns | +33.778 ns (ss), hold +0.318 ns (ff), 5,891 flops (`make capture-report`) | +33.773 ns, +0.318 ns |
 | port budgets | stave 4.5 ns, beam 5.5 ns, register 20 ns, in every functional mode | met at ss, tt and ff in all four modes; port skew 0.139 ns | met | met at ss, tt and ff in all four modes; port skew 0.130 ns | met |
-| clock tree, 80 MHz bounds | skew 0.65 ns, insertion 6.5 ns, term 1.30 ns (specification, section 8.1) | 0.255 ns, 3.627 ns | tree frozen | 0.268 ns, 3.742 ns | E_TREE |
+| clock tree, 80 MHz bounds | skew 0.65 ns, insertion 6.5 ns, term 1.30 ns (specification, section 8.1) | 0.255 ns, 3.627 ns | tree frozen | 0.268 ns, 3.742 ns | tree frozen, 0.268 ns, 3.742 ns |
 | clock tree, 100 MHz bounds | term S + 0.1 L of 0.70 ns, split as skew 0.30 ns and insertion 4.0 ns | 0.255 ns, 3.627 ns, term 0.618 ns | tree frozen | 0.268 ns, 3.742 ns, term 0.642 ns | tree frozen |
 | mean `clk_core` arrival | balanced by the chip (integration notes, section 2) | 3.527 ns at ss | | 3.608 ns at ss (`make clock-report`) | |
 | outline | 5:1, 46% utilization, placed within 45.5 to 46.5% | 5.000:1, 46.49% placed, 47.41% final | same | 5.000:1, 46.48% placed | same |
 | routing layers | met1 to met4 for signals, met5 for power | met, 0 router violations | met | met, 0 router violations | met |
-| static IR drop | 3% per rail, 1% of it the block's | 0.38% (6.0 mV, estimate) | 0.38% | 0.37% (5.9 mV, estimate) | E_IR |
+| static IR drop | 3% per rail, 1% of it the block's | 0.38% (6.0 mV, estimate) | 0.38% | 0.37% (5.9 mV, estimate) | 0.37% |
 | throughput | at most 6,400 cycles a snapshot | 5,641 | 5,641 | 5,641 | 5,641 |
-| size | about 37,000 cells, limit 74,000 | 39,956 cells from synthesis | 39,831 | 39,615 cells from synthesis | E_SIZE |
+| size | about 37,000 cells, limit 74,000 | 39,956 cells from synthesis | 39,831 | 39,615 cells from synthesis | 39,362 |
 | ECO size | at most 300 cells added or moved | | 0 added, 0 moved; 144 spares taken, 21 of them buffers, 111 gates left dead | | 0 added, 0 moved; 142 spares taken, 17 of them buffers, 101 gates left dead, 3 tie moves |
 | ECO provision | density below 60%, 1 ns into the held registers | 53.1%, 2.84 ns at 10 ns | | 57.9%, 3.16 ns at 10 ns; a leaf with room 72 um from the staging registers (`make eco-provision`) | |
 | revision (`ID`) | | 0x5AB00301 | 0x5AB00302 | 0x5AB00303 | 0x5AB00304 |
-| power | workload at ss, goal 85 mW at 80 MHz | 76.5 mW (estimate) | 76.5 mW | 76.0 mW (estimate) | E_POWER |
-| DRC, LVS | clean | clean | clean | clean | E_DRC |
-| equivalence | netlist equal to the RTL | sign-off's check passed | proved against the patched RTL | sign-off's check passed | E_EQUIV |
-| cycle trace | base trace unchanged | unchanged in all 11 runs | snapshot 9 of the zones run and `ID` | new record of 12 runs (the fix) | E_TRC |
-| coverage | lines, branches | 100%, 99.46% | 100%, 99.46% | 100%, 100% | E_COV2 |
-| mutants | at least 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | E_MUT2 |
+| power | workload at ss, goal 85 mW at 80 MHz | 76.5 mW (estimate) | 76.5 mW | 76.0 mW (estimate) | 76.0 mW |
+| DRC, LVS | clean | clean | clean | clean | clean |
+| equivalence | netlist equal to the RTL | sign-off's check passed | proved against the patched RTL | sign-off's check passed | proved against the patched RTL |
+| cycle trace | base trace unchanged | unchanged in all 11 runs | snapshot 9 of the zones run and `ID` | new record of 12 runs (the fix) | snapshot 9 of the zones run, the stress run's settings case and `ID` |
+| coverage | lines, branches | 100%, 99.46% | 100%, 99.46% | 100%, 100% | 100%, 100% |
+| mutants | at least 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 
 Release 3.0's power by state and cells by kind were not measured (`make power-modes` and `make cell-kinds` were not run on it); the tables below are release 2.0's and 2.1's.
 
@@ -188,7 +188,7 @@ with NumPy; the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 
 - Release 3.0 was not made in metal alone on release 2.1's base layers, as first planned: the port's reset branch to the only reset spare within reach misses the slew limit (0.7507 and 0.7863 ns against 0.75 ns, runs `fix-el-1`, `eco-el-1`). The ECO stage's new register mapping, clock move and restitching stay in the flow, tried on those runs only. So the chip takes every layer of release 3.0 anew.
 - The timed check of the port models exact clock periods without jitter, one tag bit for each crossing bus (no skew between its bits) and no metastability past the next edge; the latency table's fifth edge at 12.5 ns holds as a bound but was not reached in its searches.
-- RELEASE_RUN_ITEM
+- Release 3.0 is not signed off by one clean run with every own check: run `full-14` gave SIGNOFF PASS for the base, the ECO revision's sign-off and checks ran on an identical build (runs `eco14`, `ecochecks14`), and two own checks were corrected after `full-14` failed them (Status). `full-14` had not ended when this landed.
 - Six survivors of release 2.1's draws stay listed: the capture-valid flag without reset and stage A's last tag (the equivalence tool gives no answer), the write grant with bit 3 of the stave inverted (it moves only the stave port's timing, which no interface rule bounds), lane 2's clock enable without reset and lane 1's busy term (proofs with the sequencer driving the lanes stayed undecided), and `done_delay` stuck at 0 (it moves the history SRAM addresses by a cycle and no port in any run).
 - The first form of the gate enables failed sign-off's mutant bar (24 of 30), and the enables were then rewritten; that is a change of design made after a mutant result (`runs/recovery_1.rst`, section 2.2). The two forms are proved equal from reset at `rotation_lane`, `rotation_array` and `channelizer`; they differ only where a simulator takes the asynchronous clear at the next edge, where the `channelizer` proof gave no answer. The probe now catches the first form's four mutants (three by the datapath assertion, one proved).
 - From an all-ones start the sequencer's assertion `preparing_in_step` fires before the reset has acted; the probe arms the assertions after the first core reset, and the RTL is unchanged.
@@ -198,7 +198,7 @@ with NumPy; the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 - The proofs of the SRAM wrapper, `rotation_array` and `channelizer` against release 2.0's RTL cannot hold, because their gates differ while the reset is asserted; the port traces of all 11 runs and 66 pairs of random-traffic runs with resets stand for them. The focus sequencer is proved equal to release 1.3's at its ports from reset with the open tools (`make sequencer-proof`, run `seq-1`), while the equivalence tool still gives no answer on it within 3,600 s (run `seq-3`).
 - The placed utilization is 46.48%, 0.02% under the top of the band. In trials the placer's result moved by 0.3% on a change of eight flops, so a later netlist change can put it outside again.
 - The chip must balance its clock tree to release 3.0's models, whose mean `clk_core` arrival is within 0.1 ns of release 2.1's; no chip-level timing with them was run here.
-- The ECO changes met4 and via3 as well as the layers below them, so the ECO revision needs nine metal and via masks (li1, mcon, met1, via, met2, via2, met3, via3, met4).
+- The ECO changes met4 and via3 as well as the layers below them, so the ECO revision needs eight masks of its own against release 3.0's base (mcon, met1, via, met2, via2, met3, via3, met4; li1 and every layer below are shared, run `ecochecks14`).
 - The flow times `scan_en` at a fifth of 10 ns, tighter than the capture mode's 40 ns. No pattern generator was run, so no capture pattern has been simulated.
 - Sign-off judges this RTL on lines and branches, not toggles; the project's toggle figure (`make toggle-coverage`) is a record, and its untoggled bits of release 2.1 are listed in `runs/verification_1.rst`, section 5. The SRAMs have typical-only views, so every SRAM path, the power and the IR drop are estimates. Sign-off counts no glitch power.
 - The focus sequencer's idle 24-bit words are not gated, because the functional ECO patches that unit.
