@@ -179,3 +179,4 @@ full-14,release run: make signoff SIGNOFF_FLAGS=--release on a clean checkout of
 eco14,sign-off --release of the ECO revision on a build of aef2fa4's inputs (base products identical by hash to full-14's): SIGNOFF PASS for sabha_bf-eco (31 checks),3,39362,5891,475536,0.430,0.000,0.130,,0,port_fix_1.rst
 ecochecks14,make eco-checks on that build: equivalence; spares and dead gates as predicted; ECO trace of 12 runs; scan shift; inverted scan gate; clock report; capture report; bench at 10 ns; latency; reset X-check; GDS layers (mcon and met1 to met4 with vias differ); spare route: all pass,3,,,,,,,,,port_fix_1.rst
 handoff-9,make handoff handoff-check on that build: views of both revisions made again; every check passes,3,,,,,,,,,port_fix_1.rst
+probe-5,make gate-enable-probe on release 3.0 with the first form run at release 2.1's ID value: GATE PROBE PASS with 83 caught and 5 proved of 88 and none open (1725 s),3,,,,,,,,,port_fix_1.rst

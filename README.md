@@ -25,7 +25,7 @@ sequencer in the middle.
 
 The fix, in `rtl/register_port.sv`: the port holds the request level one `clk_reg` edge longer, and `reg_ack` falls no earlier than the second edge after the level falls. A repeated access's acknowledge ends within two crossing wires and four core periods (75 ns at 12.5 ns), under two `clk_reg` periods, so the port is idle as soon as `reg_ack` is low, in both grades. The interface specification gives the bound (section 5), the new `ID` values 0x03 (base) and 0x04 (ECO revision) and which values need the master's wait (section 6). Parts of release 2.1 still need the wait of one edge (integration notes, section 2). The fix adds no crossing.
 
-Release run `full-14` (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of aef2fa4) gave **SIGNOFF PASS for `sabha_bf`** (30 checks) in `func`, `func100`, `shift` and `capture`. Its own checks of the base passed (scan shift of all nine chains, the inverted scan gate, the reset X-check, the port trace of 12 runs, the clock report, the capture report, the spare report, the floorplan check, the power report, `make bench-100` and the latency test at 10 ns, path classes, lane wires, toggles, the sequencer and recombiner proofs, the mutant and survivor proofs, the timed check of the port) but two, each fixed after the run: `make eco-provision` read the old tree builder's leaf size of 16 sinks, where the flow's trunk builds leaves of 20, and found no leaf with room; with the trunk's own size it passes on the same base (6 of 12 leaves with room). The gate enable probe's first form, release 2.0's RTL whole, reads release 2.1's `ID` value and failed its baseline against 0x03; it now runs with that value (run `probe-5`, PROBE5). The run was still in the ECO revision's part when this landed. `signoff/pending` is empty.
+Release run `full-14` (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of aef2fa4) gave **SIGNOFF PASS for `sabha_bf`** (30 checks) in `func`, `func100`, `shift` and `capture`. Its own checks of the base passed (scan shift of all nine chains, the inverted scan gate, the reset X-check, the port trace of 12 runs, the clock report, the capture report, the spare report, the floorplan check, the power report, `make bench-100` and the latency test at 10 ns, path classes, lane wires, toggles, the sequencer and recombiner proofs, the mutant and survivor proofs, the timed check of the port) but two, each fixed after the run: `make eco-provision` read the old tree builder's leaf size of 16 sinks, where the flow's trunk builds leaves of 20, and found no leaf with room; with the trunk's own size it passes on the same base (6 of 12 leaves with room). The gate enable probe's first form, release 2.0's RTL whole, reads release 2.1's `ID` value and failed its baseline against 0x03; it now runs with that value (run `probe-5`: 83 caught, 5 proved, none open). The run was still in the ECO revision's part when this landed. `signoff/pending` is empty.
 
 The ECO revision was signed off on a build of the same inputs, whose base synthesis netlist, routed DEF and final netlist are identical by hash to run `full-14`'s: **SIGNOFF PASS for `sabha_bf-eco`** (31 checks, `--release`, run `eco14`), and its own checks passed (run `ecochecks14`: equivalence of the final netlist with the patched RTL, spares taken and dead gates as predicted, ECO trace of 12 runs, scan shift, inverted scan gate, clock report with the tree frozen, capture report, `make bench-100`, the latency test and the reset X-check, the GDS layer comparison: every layer up to licon and li1 identical, mcon, met1 to met4 and their vias differ; the cell check passed when run again once the sign-off report was written). The hand-off views of both revisions were made again and `make handoff-check` passed (run `handoff-9`).
 
