@@ -77,9 +77,12 @@ module stave_ingress (
   logic        order_error;
   logic        discard;
 
+  // A stave 0 taken in the cycle after an order error waits out the zero
+  // words, which can fill the FIFO, so it is pushed only once there is room.
+  // Ready's headroom keeps the FIFO from filling under any other word.
   assign fifo_full   = count[5];
-  assign pin_consume = pin_valid && (state != STATE_INSERT);
   assign pin_match   = pin_stave == write_pointer;
+  assign pin_consume = pin_valid && (state != STATE_INSERT) && !(pin_match && fifo_full);
 
   always_comb begin
     state_next  = state;
@@ -93,8 +96,10 @@ module stave_ingress (
       STATE_DISCARD: begin
         if (pin_valid) begin
           if (pin_match) begin
-            push       = 1'b1;
-            state_next = STATE_ACCEPT;
+            if (!fifo_full) begin
+              push       = 1'b1;
+              state_next = STATE_ACCEPT;
+            end
           end else begin
             discard = 1'b1;
           end
