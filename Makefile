@@ -213,7 +213,7 @@ PROVISION_DB   ?= $(BUILD)/6_final.odb
 PROVISION_SPEF ?= $(BUILD)/5_repair_slow.spef
 SPARE_DB       ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace trace-compare trace-compare-bad clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity toggle-coverage sequencer-proof sequencer-proof-bad recombiner-proof recombiner-proof-bad gate-enable-probe checks
+.PHONY: scan-shift scan-gate-inverted reset-xcheck port-trace trace-compare trace-compare-bad clock-report clock-arrival cell-kinds capture-report path-classes lane-wires eco-provision eco-provision-placed spare-report power-report bank-activity toggle-coverage sequencer-proof sequencer-proof-bad recombiner-proof recombiner-proof-bad ingress-proof ingress-proof-bad gate-enable-probe checks
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift.sh $(SCAN_NETLIST)
@@ -257,6 +257,14 @@ recombiner-proof:
 
 recombiner-proof-bad:
 	tests/recombiner_hold_proof.sh bad
+
+# The stave ingress never pushes into a full FIFO, from reset, for every input
+# order, then the same proof on two broken copies, which must fail
+ingress-proof:
+	tests/ingress_room_proof.sh
+
+ingress-proof-bad:
+	tests/ingress_room_proof.sh bad
 
 clock-report: $(CLOCK_DB) views
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
@@ -470,6 +478,7 @@ port-timed-check-mutant: $(PORT_TIMED_FILES) $(PORT_MUTANT)/register_port.sv $(P
 checks: scan-shift scan-gate-inverted reset-xcheck port-trace clock-report capture-report eco-provision \
         spare-report test-floorplan power-report bench-100 reg-latency-100 path-classes lane-wires \
         eco-provision-placed toggle-coverage sequencer-proof recombiner-proof recombiner-proof-bad \
+        ingress-proof ingress-proof-bad \
         mutant-proofs survivor-proofs gate-enable-probe port-timed-check port-timed-check-bad port-timed-check-mutant
 
 # ============================================================================
