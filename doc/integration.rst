@@ -75,8 +75,10 @@ The 100 MHz grade of section 11 takes ``clk_core`` at 10 ns and keeps
 ``clk_reg`` at 25 MHz.
 
 Each reset may be asserted alone and is released through a synchronizer of
-its own domain inside the block. In test both clock pins take the tester's
-20 MHz clock, and both resets are held still (section 8).
+its own domain inside the block. Reset the register master with
+``rst_reg_n``, or have it lower ``reg_req`` while ``rst_reg_n`` is asserted.
+In test both clock pins take the tester's 20 MHz clock, and both resets are
+held still (section 8).
 
 Parts of release 2.1 (``ID`` bits 7:0 of 0x01 or 0x02, interface
 specification, section 6) do not meet section 5, step 5 of the interface
@@ -149,12 +151,14 @@ in function and is timed in the capture mode from the tester's edge on
 either clock.
 
 The SDC also bounds the crossings between the two clocks and the paths from
-both reset pins to 12.5 ns without clock latency, with no hold check on
-them, in every mode. In the capture mode the delay of ``scan_en`` on one
-clock also reaches the other domain's flops, and those pairs are bound by
-one period (50 ns) instead, because they count the same tester edge twice. Note that OpenSTA can neither replace nor remove an input delay that
-has a reference pin, so a chip SDC that reads these files must not set
-those ports' input delays again.
+both reset pins to one core period of the grade (12.5 ns, and 10 ns in
+func100) without clock latency, with no hold check on them, in every mode.
+In the capture mode the delay of ``scan_en`` on one clock also reaches the
+other domain's flops, and those pairs are bound by one period (50 ns)
+instead, because they count the same tester edge twice. Note that OpenSTA
+can neither replace nor remove an input delay that has a reference pin, so a
+chip SDC that reads these files must not set those ports' input delays
+again.
 
 -------------
 4 Views

@@ -40,6 +40,9 @@ Port            Dir   Width  Description
 ``rst_reg_n``   in    1      register port reset, active low, asserted asynchronously
 ==============  ====  =====  ===========================================================
 
+The core does not need ``clk_reg``. ``clk_reg`` may be stopped while
+``rst_reg_n`` is asserted or the port is idle.
+
 2.2 Stave Stream
 ================
 
@@ -123,10 +126,14 @@ The staves of one sampling instant are sent in order, stave 0 to stave 31,
 and the instants follow each other. The rated input is one word every 12.5
 clk_core cycles on average, which is 6.4 MS/s (200 kS/s a stave) at 80 MHz
 and 8 MS/s (250 kS/s a stave) in the 100 MHz grade. Words may also come in
-bursts of one a cycle. At the rated average with ``beam_tready`` high, ``stave_tready`` stays
-high after reset, even when every instant arrives as a burst of 32 words,
-and falls only while zero words are inserted after an order error. Faster
-input is throttled through ``stave_tready`` and is never dropped.
+bursts of one a cycle. At the rated average with ``beam_tready`` high,
+``stave_tready`` stays high after reset, even when the 32 words of each
+instant come at any times within its own 400-cycle slot, and falls only
+while zero words are inserted after an order error. This holds for one
+instant a slot. An order error after which a second stave 0 is accepted
+within the same slot starts an extra instant, and the input may then be
+throttled. Faster input is throttled through ``stave_tready`` and is never
+dropped.
 
 3.1 Order Check
 ===============
@@ -141,10 +148,19 @@ The ingress keeps an expected stave index ``e``, which is 0 after reset.
 * If ``e`` was not 0 at the error, zero words (I = Q = 0) are inserted for
   staves ``e`` to 31, so that every stave receives the same number of
   samples. ``stave_tready`` is low while they are inserted.
-* The ingress then discards words, with ``stave_tready`` high, until a word
-  with ``stave_tuser`` = 0, which is accepted.
+* The ingress then discards words, with ``stave_tready`` high while the
+  FIFO has room, until a word with ``stave_tuser`` = 0, which is accepted.
 * After a core reset the ingress discards until ``stave_tuser`` = 0, without
   an error and without inserted words.
+
+A word transferred at the edge after the one that breaks the order waits in
+the ingress while the zero words are inserted. It is handled, and counted
+if dropped, once the insertion ends. If it is a stave 0 and the zero words
+have filled the FIFO, it waits with ``stave_tready`` low until the FIFO has
+room, so the zero words and the stave 0 are all kept, in order. A dropped
+word reaches ``DISCARD_COUNT``, and an order error or a stall cycle reaches
+``STATUS``, within two clk_core edges after the word's transfer or the end
+of the cycle, except for such a waiting word.
 
 Every dropped word is counted in ``DISCARD_COUNT``, and inserted zero words
 are not. For example, when stave 13 is missing and stave 14 arrives, the
@@ -218,7 +234,10 @@ that the constraints allow each of them. A fall follows the same path.
 
 A master that lowers ``reg_req`` before ``reg_ack`` has still made its
 request, because the fields are captured at step 2. The access is performed,
-and ``reg_ack`` then rises and falls without waiting.
+and ``reg_ack`` then rises and falls without waiting. Its fall is counted in
+the table from the first clk_reg edge after ``reg_ack`` rises. A master that
+lowered ``reg_req`` early raises its next request only after ``reg_ack`` has
+risen and fallen.
 
 ``reg_ack`` falls no earlier than the second ``clk_reg`` edge after the edge
 that first sees ``reg_req`` low. In normal operation the table's lower bound
@@ -285,12 +304,13 @@ The fields are defined as follows.
 * Nibble ``4 f' + i`` of ``FAN_MAP0`` (fans 0 and 1) or ``FAN_MAP1`` (fans 2
   and 3), with ``f'`` = fan mod 2, is the subband of slot ``i`` of the fan.
   The reset values give fan ``f`` the subbands ``4f`` to ``4f + 3``.
-* ``ZONE_COUNT`` holds 1 to 16. The value 0 acts as 1, and 17 to 31 act
-  as 16.
+* ``ZONE_COUNT`` reads back the five bits written. The value 0 acts as 1,
+  and 17 to 31 act as 16.
 * Any write to ``PING`` sets the ping pending bit, whatever the data. A read
   returns the pending bit in bit 0.
 * ``ZONE_BOUNDARY[k]``, for ``k`` = 0 to 15, is the snapshot count at which
-  zone ``k`` starts. Entry 0 is not used by the logic but is readable.
+  zone ``k`` starts, or one preparation step after zone ``k`` - 1 starts if
+  that is later. Entry 0 is not used by the logic but is readable.
 
 The revision values are the following. Parts of release 2.1 need the
 master's wait of section 5.
@@ -415,7 +435,9 @@ between the capture of its request and the rise of ``reg_ack``.
        once the repeated access has ended, no earlier than the second
        clk_reg edge after the edge that first sees ``reg_req`` low
        (section 5), and a request raised when ``reg_ack`` is low is
-       captured at the first edge at which it is high.
+       captured at the first edge at which it is high. ``reg_ack`` of a
+       request that waited for the core reset rises at most seven clk_reg
+       edges after ``rst_core_n`` rises (six at 10 ns).
    * - Request in flight when ``rst_reg_n`` is asserted
      - It may or may not be performed. ``reg_ack`` stays low while the
        reset is asserted and no read data is delivered.
@@ -438,8 +460,9 @@ between the capture of its request and the rise of ``reg_ack``.
 8 Resets
 -------------
 
-Each reset may be asserted alone, at any time. No port accepts a transfer
-while the logic behind it is in reset. The table gives what a reset of each
+Each reset may be asserted alone, at any time, and must be held asserted
+for at least one period of its own clock. No port accepts a transfer while
+the logic behind it is in reset. The table gives what a reset of each
 domain does.
 
 .. list-table::
@@ -452,7 +475,8 @@ domain does.
    * - While asserted
      - ``stave_tready`` and ``beam_tvalid`` are low. A register request is
        not performed.
-     - ``reg_ack`` is low and no request is captured.
+     - ``reg_ack`` is low and no request is captured. The register master
+       must hold ``reg_req`` low while ``rst_reg_n`` is asserted.
    * - State cleared
      - Every ``clk_core`` register, including the FIFO, the history's frame
        count, the buffers, the sequencer's count and zone, and the register
@@ -465,10 +489,11 @@ domain does.
        up.
      - Both streams, the register map and all processing.
    * - After release
-     - The reset synchronizer releases the core at the second or third
-       clk_core edge after ``rst_core_n`` rises. The ingress discards until
-       stave 0, and the output restarts with ``beam_tuser`` = 0 of the first
-       snapshot after the reset. The first three snapshots use zero for the
-       history that precedes the reset.
-     - The port is idle at the second or third clk_reg edge after
-       ``rst_reg_n`` rises.
+     - The reset synchronizer releases the core at the second or third clk_core
+       edge after ``rst_core_n`` rises, and ``stave_tready`` rises at the
+       first clk_core edge after the release. The ingress discards until
+       stave 0, and the output restarts with ``beam_tuser`` = 0 of the
+       first snapshot after the reset. The first three snapshots use zero
+       for the history that precedes the reset.
+     - The port leaves reset at the second or third clk_reg edge after
+       ``rst_reg_n`` rises, and captures a request from the next edge on.

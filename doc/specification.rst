@@ -469,6 +469,10 @@ channelizer waits for a free snapshot SRAM, and finally ``stave_tready``
 falls. At the rated input rate with ``beam_tready`` high, ``stave_tready``
 stays high after reset, also for bursts of one instant as in section 4.3.
 It falls only during the zero insertion that follows a stave order error.
+This holds for one instant a 400-cycle slot. An order error after which a
+second stave 0 is accepted within the same slot starts an extra instant,
+and the input may then be throttled. A stave 0 taken while the zero words
+are inserted waits until the FIFO has room, so no word is lost.
 
 --------------
 7 Memories
@@ -1193,7 +1197,7 @@ bound by one period of the mode in place of the 12.5 ns crossing bound. No
 multicycle path is used.
 
 The layout flow leaves both test controls free at the functional periods,
-with a fifth of the core period (2.5 ns) as their input delay. It builds
+with a fifth of the core period (2.0 ns) as their input delay. It builds
 and sizes the ``scan_en`` tree for 10 ns, a quarter of the capture mode's
 40 ns, so a tree that closes in the flow closes in capture, and its hold
 repair sees the shift paths.
