@@ -464,6 +464,114 @@ def order_case():
     return case
 
 
+def to_sample(tdata):
+    return model.to_signed(tdata, 12), model.to_signed(tdata >> 16, 12)
+
+
+def spoken(values):
+    texts = [str(value) for value in values]
+    return texts[0] if len(texts) == 1 else ", ".join(texts[:-1]) + " and " + texts[-1]
+
+
+def stave_samples(words):
+    ingress = model.StaveIngress()
+    return [sample for word in words for sample in ingress.push(*word)]
+
+
+def order_full_case():
+    # The testbench holds beam_tready low until the channelizer has no free snapshot SRAM, so
+    # every stave is pending when a group below starts a frame. The group's words come back to
+    # back: staves 0 to m-1, a word that breaks the order at e = m and, at the very next edge, a
+    # stave 0, which must wait in the input register while the zero words fill the FIFO.
+    targets = [
+        Target(0.30, sine_of(11, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 300),
+        Target(0.40, sine_of(23, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 260),
+    ]
+    snapshots = 8
+    sample_i, sample_q = echo_record((snapshots + 2) * INSTANTS_PER_SNAPSHOT, targets, 32, 200e-6, 16.0, 10)
+    words = stave_words(sample_i, sample_q)
+    by_instant = [words[n * model.STAVES:(n + 1) * model.STAVES] for n in range(sample_i.shape[0])]
+
+    # Input instant, stave count m and the instants discarded after the break
+    groups = [(80, 12, 0), (96, 1, 1), (113, 30, 0)]
+    errors = [
+        "input instant 80, staves 0 to 11, then stave 31 (error at e = 12)",
+        "input instant 96, stave 0, then stave 0 of instant 97 (error at e = 1, instant 97 discarded)",
+        "input instant 113, staves 0 to 29, then stave 29 again (error at e = 30)",
+    ]
+    by_instant[80] = by_instant[80][:12] + [by_instant[80][31]]
+    by_instant[96] = by_instant[96][:1]
+    by_instant[97] = by_instant[97][:1]
+    by_instant[113] = by_instant[113][:30] + [by_instant[113][29]]
+    stream = [w for instant in by_instant for w in instant]
+
+    # End the input with the word that completes the last snapshot
+    probe = model.SabhaBF()
+    for length, word in enumerate(stream, 1):
+        if probe.push(*word) and len(probe.snapshots) == snapshots:
+            break
+    stream = stream[:length]
+
+    case = Case("order_full", "saturate",
+                "Three stave order errors, each in the first instant of a frame while every stave is "
+                "pending, with a stave 0 right behind the word that breaks the order.",
+                {"a": Segment(stream, [])}, eco=True)
+    case.keys["errors"] = errors
+    run_case(case)
+    run_a = case.runs["a"]
+    if run_a.ingress.order_errors != len(groups) or len(run_a.snapshots) != snapshots:
+        raise GenerationError(f"{run_a.ingress.order_errors} order errors, expected {len(groups)}")
+    if model.output_words(case.runs["eco"]) != model.output_words(run_a):
+        raise GenerationError("the order_full case holds no zone crossing, so both revisions must agree")
+
+    # The ingress must keep every accepted word and insert zeros for staves m to 31
+    kept = []
+    broken = {instant: (count, skipped) for instant, count, skipped in groups}
+    skip = 0
+    for instant, instant_words in enumerate(by_instant):
+        if skip:
+            skip -= 1
+            continue
+        if instant in broken:
+            count, skip = broken[instant]
+            kept += [(t, to_sample(d)) for t, d in instant_words[:count]]
+            kept += [(t, (0, 0)) for t in range(count, model.STAVES)]
+        else:
+            kept += [(t, to_sample(d)) for t, d in instant_words]
+    ingress = model.StaveIngress()
+    pushed = [(t, (i, q)) for word in stream for t, i, q in ingress.push(*word)]
+    if pushed != kept[:len(pushed)] or len(pushed) != snapshots * INSTANTS_PER_SNAPSHOT * model.STAVES:
+        raise GenerationError("the ingress model drops an accepted word or inserts the wrong zero words")
+
+    # Each group starts a frame, and its stave 0 sample, replaced by the stave 0 behind the break,
+    # must change the snapshot of its frame.
+    starts = []
+    visible = []
+    for instant, count, _ in groups:
+        first = sum(len(by_instant[n]) for n in range(instant))
+        frame, remainder = divmod(len(stave_samples(stream[:first])), INSTANTS_PER_SNAPSHOT * model.STAVES)
+        if remainder or stream[first + count + 1][0] != 0:
+            raise GenerationError(f"the group at input instant {instant} does not start a frame")
+        replaced = list(stream)
+        replaced[first] = (0, stream[first + count + 1][1])
+        other = model.run_segment(replaced, [])
+        changed = [sum(a != b for a, b in zip(other.snapshots[n]["output"], run_a.snapshots[n]["output"]))
+                   for n in range(frame, snapshots)]
+        if not changed[0]:
+            raise GenerationError(f"the stave 0 sample of input instant {instant} is not visible in snapshot {frame}")
+        starts.append(first)
+        plural = "s" if len(changed) > 1 else ""
+        visible.append(f"input instant {instant} with the next stave 0 sample in place of its own changes "
+                       f"{spoken(changed)} words of snapshot{plural} {spoken(range(frame, snapshots))}")
+    case.keys["full_fifo_words"] = " ".join(str(first) for first in starts)
+    case.keys["visibility"] = visible
+    case.keys["order_errors"] = str(run_a.ingress.order_errors)
+    case.keys["inserted_zero_words"] = str(run_a.ingress.inserted_words)
+    case.keys["eco_difference"] = "expected_eco.txt equals expected_a.txt, because no ping meets a zone crossing."
+    case.keys["targets"] = check_peaks(run_a, targets, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING, range(3, snapshots))
+    return case
+
+
 def core_reset_case():
     targets = [
         Target(0.32, sine_of(13, DEFAULT_BEAM_START, DEFAULT_BEAM_SPACING), 300, duration=900e-6),
@@ -689,6 +797,7 @@ CASE_BUILDERS = {
     "zones": zones_case,
     "zone_sweep": zone_sweep_case,
     "order": order_case,
+    "order_full": order_full_case,
     "core_reset": core_reset_case,
     "scan_mode": scan_mode_case,
     "settings": settings_case,
