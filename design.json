@@ -71,7 +71,8 @@
       "+test=reg_reset",
       "+test=scan_mode",
       "+test=job_reset",
-      "+test=stress"
+      "+test=stress",
+      "+test=order_full"
     ],
     "timescale": "1ns/1ps"
   },
