@@ -87,7 +87,13 @@ raised at once is captured one edge late, and fields that the master
 changes after the first edge are performed (run verification-1). On those
 parts the register master must raise a new request no earlier than the
 ``clk_reg`` edge after the one at which it first samples ``reg_ack`` low.
-Release 3.0 (0x03 and 0x04) needs no wait.
+Releases 3.0 and 3.1 (0x03 and 0x04) need no wait.
+
+Release 3.1 reads the ``ID`` values of release 3.0, so software cannot tell
+the two apart. In parts of release 3.0 a stave 0 that waits out the zero
+words after an order error can be written over an unread FIFO entry when
+the zero words fill the FIFO (interface specification, section 3.1), so a
+chip takes release 3.1's views.
 
 Because every port budget counts from the block's mean register clock
 arrival (section 3.2), the chip's clock tree must bring ``clk_core`` to the

@@ -288,7 +288,7 @@ The fields are defined as follows.
 
 * ``ID`` bits 31:16 read 0x5AB0, bits 15:8 ``LANES`` and bits 7:0 the
   revision, as listed below. At the default three lanes the base of
-  release 3.0 reads 0x5AB00303 and its ECO revision 0x5AB00304, so software
+  release 3.1 reads 0x5AB00303 and its ECO revision 0x5AB00304, so software
   tells the revisions apart by bits 7:0.
 * ``STATUS`` bit 0 is ``ORDER_ERROR`` and bit 1 is ``INPUT_STALL``. Each is
   set by its event and cleared by writing 1.
@@ -320,8 +320,8 @@ Bits 7:0   Release       Revision            Master's wait after ``reg_ack`` fal
 =========  ============  ==================  ======================================
 0x01       2.1           base                one ``clk_reg`` edge
 0x02       2.1           ECO                 one ``clk_reg`` edge
-0x03       3.0           base                none
-0x04       3.0           ECO                 none
+0x03       3.0, 3.1      base                none
+0x04       3.0, 3.1      ECO                 none
 =========  ============  ==================  ======================================
 
 The preparation step, and how it uses the zone registers and ``PING``, is

@@ -1443,7 +1443,7 @@ Release 2.0 adds 38 flops in the focus sequencer (section 5.3).
 ===================
 
 Bits 7:0 of the ``ID`` register hold the revision, 0x03 in the base and
-0x04 in the ECO revision from release 3.0 (0x01 and 0x02 up to release
+0x04 in the ECO revision from release 3.0 on (0x01 and 0x02 up to release
 2.1). Each bit is driven by a tie cell of its own
 (``sky130_fd_sc_hd__conb_1`` in ``revision_tie``), and the register file's
 ``REVISION`` parameter selects the HI or LO output for the bit's net. The
