@@ -71,8 +71,7 @@
       "+test=reg_reset",
       "+test=scan_mode",
       "+test=job_reset",
-      "+test=stress",
-      "+test=order_full"
+      "+test=stress"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,7 +24,7 @@ ID_UPPER = 0x5AB003
 # Cases whose beam words a run sends, in order, where a revision can change them
 RUN_CASES = {
     "zones": ["zones"],
-    "stress": ["stress", "zone_sweep", "settings"],
+    "stress": ["stress", "zone_sweep", "settings", "order_full"],
 }
 
 
