@@ -14,17 +14,17 @@ sabha_bf,synth_cells,39821
 sabha_bf,timed_endpoints,60050
 sabha_bf,wire_length_um,2.10088e+06
 sabha_bf-eco,bench_snapshot_cycles,5641
-sabha_bf-eco,cell_area_um2,475536
+sabha_bf-eco,cell_area_um2,475946
 sabha_bf-eco,core_area_um2,5.95589e+06
 sabha_bf-eco,die_area_um2,6.19251e+06
 sabha_bf-eco,eco_cells_added_or_moved,0
-sabha_bf-eco,excepted_endpoints,29926
+sabha_bf-eco,excepted_endpoints,29930
 sabha_bf-eco,exceptions,10
-sabha_bf-eco,hold_slack_ns,0.130272
+sabha_bf-eco,hold_slack_ns,0.133471
 sabha_bf-eco,max_delays_ns,72.5
 sabha_bf-eco,period_ns,12.5
 sabha_bf-eco,power_mw,76.0364
-sabha_bf-eco,setup_slack_ns,0.429846
-sabha_bf-eco,synth_cells,39362
-sabha_bf-eco,timed_endpoints,60048
-sabha_bf-eco,wire_length_um,2.14634e+06
+sabha_bf-eco,setup_slack_ns,0.418676
+sabha_bf-eco,synth_cells,39631
+sabha_bf-eco,timed_endpoints,60050
+sabha_bf-eco,wire_length_um,2.10823e+06
