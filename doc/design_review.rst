@@ -851,3 +851,12 @@ tie cells (commit f78d2a9), so that a revision is a change of metal. The
 base still reads 0x5AB00301, so its port trace is kept, and the change is
 covered by the port trace of all 11 runs and the equivalence of the
 netlist with its RTL, which pass in run full-8.
+
+For release 3.1 the stave ingress pushes a stave 0 that waited out the zero
+words after an order error only once the FIFO has room (commit 156cbd1).
+Before, the zero words could fill the FIFO with every stave pending, and the
+waiting stave 0 was written over an unread entry. The change is covered by
+the ``order_full`` case of the stress run, which fails on release 3.0's
+ingress, by ``make ingress-proof``, which proves from reset that no push
+meets a full FIFO, and by the port trace of all 12 runs, which the fix leaves
+unchanged (run trace-31).

@@ -507,9 +507,9 @@ Both revisions have the same cells, pins, pin order, abstract, clock tree
 and SRAMs. The ECO revision rewires spare and tie cells of the base in
 metal alone, so a change between the revisions replaces only the masks
 that differ: mcon, met1, via, met2, via2, met3, via3 and met4. The
-base layers, li1, via4 and met5 are shared (release 3.0, run ecochecks14).
-Release 3.0 places every cell again, so both of its revisions differ from
-release 2.1's on every layer. Their GDS, netlist, parasitics and
+base layers, li1, via4 and met5 are shared (release 3.1, run ecochecks31m).
+Release 3.1 places every cell again, so both of its revisions differ from
+release 3.0's on every layer. Their GDS, netlist, parasitics and
 timing models differ by the ECO's connections, and their SDC files by the
 reference register of section 3.2.
 

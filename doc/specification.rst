@@ -1260,7 +1260,10 @@ revision's cycle trace stays unchanged. Release 3.0 fixes a fault of the
 register port and so starts a new recorded trace: against release 2.1's it
 differs only in the ``ID`` reads and, in the ``job_reset`` run, in one more
 ``clk_reg`` edge of ``reg_ack`` high during a core reset (run trace-23).
-Both revisions are signed off against the same limits.
+Release 3.1's fix of the stave ingress leaves every recorded trace
+unchanged (run trace-31), and the stress run, which now also drives the
+case that the fix concerns, was recorded anew (run trace-32). Both
+revisions are signed off against the same limits.
 
 The provision is measured on the routed base at ss, with extracted wires and
 the 5% derates, by ``make eco-provision``, which fails when a figure misses.
