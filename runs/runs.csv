@@ -180,3 +180,19 @@ eco14,sign-off --release of the ECO revision on a build of aef2fa4's inputs (bas
 ecochecks14,make eco-checks on that build: equivalence; spares and dead gates as predicted; ECO trace of 12 runs; scan shift; inverted scan gate; clock report; capture report; bench at 10 ns; latency; reset X-check; GDS layers (mcon and met1 to met4 with vias differ); spare route: all pass,3,,,,,,,,,port_fix_1.rst
 handoff-9,make handoff handoff-check on that build: views of both revisions made again; every check passes,3,,,,,,,,,port_fix_1.rst
 probe-5,make gate-enable-probe on release 3.0 with the first form run at release 2.1's ID value: GATE PROBE PASS with 83 caught and 5 proved of 88 and none open (1725 s),3,,,,,,,,,port_fix_1.rst
+flow-31,make final gds on the fixed stave ingress (main build): routed with 0 router violations and 0 antenna violations; the flow's own timing at 10 ns +0.209 ns setup and +0.137 ns hold; placed 2769241 um2,3,,,,0.209,0.000,0.137,,0,ingress_fix_1.rst
+pre-31,sign-off --only slack electrical on that layout: PASS; func100 setup +0.419 ns and hold +0.134 ns,3,,,,0.419,0.000,0.134,,,ingress_fix_1.rst
+trace-31,make port-trace on the fixed stave ingress with release 3.0's bench: PORT TRACE PASS 12 runs against release 3.0's record,3,,,,,,,,,ingress_fix_1.rst
+bench13-1,sign-off --only lock design bench mutants coverage with the case as a thirteenth bench run: design FAIL (bench/runs: 13 runs; at most 12); bench coverage and mutants pass,3,,,,,,,,,ingress_fix_1.rst
+trace-32,port trace record of both revisions with the case in the stress run: only the stress digest changes (identical to the old trace through core edge 324544),3,,,,,,,,,ingress_fix_1.rst
+trace-33,make trace-compare: release 2.1 reproduced and both fixed revisions differ from it only as listed; TRACE COMPARE PASS,3,,,,,,,,,ingress_fix_1.rst
+ci-21,.ci/run with an empty home folder on a clean clone of ad1fc4b beside a release run: pass in 2725 s,3,,,,,,,,,ingress_fix_1.rst
+full-15,release run: make signoff SIGNOFF_FLAGS=--release on a clean checkout of ad1fc4b: base sign-off 29 of 30 (record FAIL: excepted endpoints 29930 against the recorded 29926); own checks pass but the gate probe (two channelizer proofs out of budget); stopped at the start of the ECO sign-off,3,39821,5868,475946,0.419,0.000,0.134,,0,ingress_fix_1.rst
+rec31-base,sign-off --only size placement routing slack constrained exceptions --record on the base of a build identical by hash to full-15's: record renewed,3,39821,,475946,0.419,0.000,0.134,,,ingress_fix_1.rst
+rec31-eco,the same for the ECO revision on that build: record renewed,3,39631,,475946,0.419,0.000,0.133,,,ingress_fix_1.rst
+sig31-base,sign-off --release of the base on that build: SIGNOFF PASS for sabha_bf (30 checks),3,39821,5868,475946,0.419,0.000,0.134,,0,ingress_fix_1.rst
+sig31-eco,sign-off --release of the ECO revision on that build (synthesis netlist and routed DEF and final netlist identical by hash to full-15's ECO build): SIGNOFF PASS for sabha_bf-eco (31 checks),3,39631,,475946,0.419,0.000,0.133,,0,ingress_fix_1.rst
+ecochecks31m,make -k eco-equiv eco-trace eco-scan eco-scan-gate-inverted eco-clock eco-bench-100 eco-reg-latency-100 eco-reset-xcheck eco-gds-layers spare-route on that build: all pass,3,,,,,,,,,ingress_fix_1.rst
+ecochecks31b,make eco-cells eco-capture on sig31-eco's report: 126 spares (10 buffers) and 108 dead gates and 3 tie moves as predicted; capture report pass,3,,,,,,,,,ingress_fix_1.rst
+handoff-10,make handoff handoff-check on that build: views of both revisions; every check passes,3,,,,,,,,,ingress_fix_1.rst
+probe-6,make gate-enable-probe on the build of sig31-base: GATE PROBE FAIL (83 caught and 3 proved and 2 undecided of 88; two channelizer two-way proofs inconclusive at their 1500 s budget; 2477 s),3,,,,,,,,,ingress_fix_1.rst

@@ -14,72 +14,70 @@ carries spare cells, and the ECO revision differs from it in metal alone.
 
 ![Routed layout](doc/sabha_bf_layout.png)
 
-The picture is the routed base of release 3.0, drawn by the flow
+The picture is the routed base of release 3.1, drawn by the flow
 (`flow/final_image.tcl`): the history and snapshot SRAMs stand in the west
 columns, the beam SRAMs in the east column, and the lanes and the focus
 sequencer in the middle.
 
 ## Status
 
-**Release 3.0 fixes the register port fault that the opened bench found in release 2.1.** The base was built from the fixed `rtl/` through the whole flow, on release 2.1's floorplan, spare plan and ECO provision, and the ECO revision is made in metal alone on it. The fix was first made in metal alone on release 2.1's base layers, but the port's reset net missed sign-off's slew limit on its branch to the only spare flop with a reset within reach (0.7507 ns in the base and 0.7863 ns in the ECO revision, against 0.75 ns) after three attempts, so the fix went into every layer (`runs/port_fix_1.rst`).
+**Release 3.1 fixes a fault of the stave ingress.** After a stave order error the ingress inserts zero words for the rest of the instant, while the word taken at the next edge waits in its input register. With every stave pending, those zero words filled the FIFO, and release 3.0 then wrote a waiting stave 0 over an unread entry, so one stave 0 sample was lost and another delivered twice. In `rtl/stave_ingress.sv` that stave 0 now waits, with `stave_tready` low, until the FIFO has room (interface specification, section 3.1). The base was built from `rtl/` through the whole flow, on release 3.0's floorplan, spare plan and ECO provision, and the ECO revision is made in metal alone on it. `ID` keeps release 3.0's values (`runs/ingress_fix_1.rst`).
 
-The fix, in `rtl/register_port.sv`: the port holds the request level one `clk_reg` edge longer, and `reg_ack` falls no earlier than the second edge after the level falls. A repeated access's acknowledge ends within two crossing wires and four core periods (75 ns at 12.5 ns), under two `clk_reg` periods, so the port is idle as soon as `reg_ack` is low, in both grades. The interface specification gives the bound (section 5), the new `ID` values 0x03 (base) and 0x04 (ECO revision) and which values need the master's wait (section 6). Parts of release 2.1 still need the wait of one edge (integration notes, section 2). The fix adds no crossing.
+Release run `full-15` (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of ad1fc4b) passed 29 of the base's 30 sign-off checks. The record check failed, because release 3.0's record held 29,926 excepted endpoints against the new layout's 29,930, and the record takes endpoint counts only exactly. The record of both revisions was renewed from the same layouts (runs `rec31-base`, `rec31-eco`), and the base's whole sign-off was run again on a build whose synthesis netlist, routed DEF and final netlist are identical by hash to `full-15`'s: **SIGNOFF PASS for `sabha_bf`** (30 checks, `--release`, run `sig31-base`) in `func`, `func100`, `shift` and `capture`, with the same figures as `full-15`. `full-15`'s own checks of the base passed (scan shift of all nine chains, the inverted scan gate, the reset X-check, the port trace of 12 runs, the clock report, the capture report, the ECO provision on the routed and the placed base, the spare report, the floorplan check, the power report, `make bench-100` and the latency test at 10 ns, path classes, lane wires, toggles, the sequencer, recombiner and ingress proofs with their broken copies, the mutant and survivor proofs, the timed check of the port with its failing inputs) but the gate enable probe, which fails: two of its 88 mutants in the channelizer datapath gate's reset terms were neither caught nor proved, because their two-way proofs of the channelizer ended inconclusive at their 1,500 s budget, in `full-15` and again alone in run `probe-6`, where run `probe-5` had proved both on release 3.0's identical channelizer. `signoff/pending` lists it.
 
-Release run `full-14` (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of aef2fa4) gave **SIGNOFF PASS for `sabha_bf`** (30 checks) in `func`, `func100`, `shift` and `capture`. Its own checks of the base passed (scan shift of all nine chains, the inverted scan gate, the reset X-check, the port trace of 12 runs, the clock report, the capture report, the spare report, the floorplan check, the power report, `make bench-100` and the latency test at 10 ns, path classes, lane wires, toggles, the sequencer and recombiner proofs, the mutant and survivor proofs, the timed check of the port) but two, each fixed after the run: `make eco-provision` read the old tree builder's leaf size of 16 sinks, where the flow's trunk builds leaves of 20, and found no leaf with room; with the trunk's own size it passes on the same base (6 of 12 leaves with room). The gate enable probe's first form, release 2.0's RTL whole, reads release 2.1's `ID` value and failed its baseline against 0x03; it now runs with that value (run `probe-5`: 83 caught, 5 proved, none open). The run was still in the ECO revision's part when this landed. `signoff/pending` is empty.
+Run `full-15` was stopped when it began the ECO revision's sign-off, since a second whole sign-off was then running: the ECO revision had been built from the same base on the build of run `sig31-base`, with the same patches, and its synthesis netlist, routed DEF and final netlist are identical by hash to the ones `full-15` had just built (its GDS differs in 2,424 bytes, as the write time is stored in every structure; not compared further). On that build the ECO revision gave **SIGNOFF PASS for `sabha_bf-eco`** (31 checks, `--release`, run `sig31-eco`), and its own checks passed (runs `ecochecks31m` and `ecochecks31b`: equivalence of the final netlist with the patched RTL; spares taken, dead gates and tie moves as predicted; ECO trace of 12 runs; scan shift; inverted scan gate; clock report with the tree frozen; capture report; `make bench-100`; the latency test and the reset X-check; the GDS layer comparison, in which mcon, met1 to met4 and their vias differ and every other layer is identical; spare route). The hand-off views of both revisions were made on that build and `make handoff-check` passed (run `handoff-10`).
 
-The ECO revision was signed off on a build of the same inputs, whose base synthesis netlist, routed DEF and final netlist are identical by hash to run `full-14`'s: **SIGNOFF PASS for `sabha_bf-eco`** (31 checks, `--release`, run `eco14`), and its own checks passed (run `ecochecks14`: equivalence of the final netlist with the patched RTL, spares taken and dead gates as predicted, ECO trace of 12 runs, scan shift, inverted scan gate, clock report with the tree frozen, capture report, `make bench-100`, the latency test and the reset X-check, the GDS layer comparison: every layer up to licon and li1 identical, mcon, met1 to met4 and their vias differ; the cell check passed when run again once the sign-off report was written). The hand-off views of both revisions were made again and `make handoff-check` passed (run `handoff-9`).
-
-The verification of release 3.0 follows. Runs are named in `runs/runs.csv`.
+The verification of release 3.1 follows. Runs are named in `runs/runs.csv`.
 
 | item | base | ECO |
 |---|---|---|
-| bench, 12 runs at 12.5 ns | 12 of 12 pass, the stress run in full (run `full-14`) | 12 of 12 (run `eco14`) |
-| bench at 10 ns (`make bench-100`), handshake latency at 10 ns | 12 of 12; latency pass (run `full-14`) | 12 of 12; latency pass (run `ecochecks14`) |
-| gate simulations, synthesis and final netlists, three random starts and all ones | 24 of 24 (run `full-14`) | 24 of 24 (run `eco14`) |
-| lines, branches | 100% (1,259), 100% (736), three recombiner branches excluded by `make recombiner-proof` (run `full-14`) | 100%, 100% (run `eco14`) |
-| mutants, default draw | 27 of 30, 19 of 20 (run `full-14`) | 27 of 30, 19 of 20, the same four survivors (run `eco14`) |
-| timed check of the register port | proved at 12.5 and 10 ns over every clock phase, free resets and crossing wires up to one core period; release 2.1's port and the seed 3, 16 survivor fail it (run `port-timed-1`) | the same port |
-| port cycle trace | new record of all 12 runs; against release 2.1 only the `ID` reads and one `reg_ack` edge in `job_reset` differ (runs `trace-23`, `trace-30`) | 12 runs against its own record; against the base only `ID`, zones snapshot 9 and the stress run's settings case (run `ecochecks14`) |
-| gate enable probe | 88 mutants: 83 caught, 5 proved, none open, with the lane gate's bound of the specification, section 8 (run `probe-4`, on the fix with the same RTL) | lanes unchanged by the patch |
-| `ZONE_COUNT` of 17 to 31 | acts as 16 in the model and the RTL; in the stress run's `zone_sweep` case (run `trace-23`) | the same |
+| bench, 12 runs at 12.5 ns | 12 of 12 pass; the stress run also drives the `order_full` case, which fails on release 3.0's ingress (run `full-15`) | 12 of 12 (run `sig31-eco`) |
+| bench at 10 ns (`make bench-100`), handshake latency at 10 ns | 12 of 12; latency pass (run `full-15`) | 12 of 12; latency pass (run `ecochecks31m`) |
+| gate simulations, synthesis and final netlists, three random starts and all ones | 24 of 24 (run `full-15`) | 24 of 24 (run `sig31-eco`) |
+| lines, branches | 100%, 100%, three recombiner branches excluded by `make recombiner-proof` (run `full-15`) | 100%, 100% (run `sig31-eco`) |
+| mutants, default draw | 27 of 30, 20 of 20 (run `full-15`) | 27 of 30, 20 of 20, the same three survivors (run `sig31-eco`) |
+| stave ingress proof | proved without a bound: no push into a full FIFO, no word lost from the input register; release 3.0's ingress and two broken copies fail it (`make ingress-proof`, run `full-15`) | ingress unchanged by the patch |
+| timed check of the register port | proved at 12.5 and 10 ns over every clock phase, free resets and crossing wires up to one core period (run `full-15`) | the same port |
+| port cycle trace | all 12 runs of release 3.0's record unchanged by the fix (run `trace-31`); the stress run recorded anew with the new case, the other 11 digests unchanged (run `trace-32`); check passes (run `full-15`) | 12 runs against its own record; against the base only `ID`, zones snapshot 9 and the stress run's settings case (run `ecochecks31m`) |
+| gate enable probe | fails: 88 mutants, 83 caught, 3 proved, 2 undecided (channelizer proofs out of their 1,500 s budget; runs `full-15`, `probe-6`) | lanes unchanged by the patch |
 
-The survivors of the default draw on the base are those of release 2.1's, under new numbers: 1 (subband clear, proved to change no output), 3 (the capture-valid flag without reset, listed: the equivalence tool gives no answer), 10 (lane 1's gate test enable inverted, caught by `make scan-gate-inverted`) and 107 (write grant with bit 3 of the stave inverted, listed: it moves only the stave port's timing). None is in the register port. The six listed survivors of release 2.1's four draws stay listed (Open items).
+The survivors of the default draw on the base are 1 (subband clear, proved to change no output), 3 (the capture-valid flag without reset, listed: the equivalence tool gives no answer) and 10 (lane 1's gate test enable inverted, caught by `make scan-gate-inverted`). Mutant 107, the write grant with bit 3 of the stave inverted, which survived the default draw of releases 2.1 and 3.0, is now caught by the stress run's `order_full` case, where every stave is pending. None is in the stave ingress.
 
-Release 3.0 is commit d57d18c, whose build inputs are those of aef2fa4, on which run `full-14` ran; later commits change only checks, records and this README. Release 2.1 is commit f9849f4 (run `full-12`), release 2.0 commit 01f9e00 (run `full-11`), release 1.3 commit bf1e75a (run `full-9`), release 1.2 commit cd30a65 (run `full-8`), release 1.1 commit dc7b8ff (run `full-5`) and release 1.0 commit 8ec9d79 (run `full-4`), and each still builds as it did. RTL freeze is at commit a620a94, and the ECO is a set of patches in `eco/` applied by make to a copy. `doc/integration.rst` gives what chip integration needs, and its section 11 the grade.
+Release 3.1 is commit e07f75f, whose build inputs are those of ad1fc4b, on which run `full-15` ran, and whose sign-off record runs `sig31-base` and `sig31-eco` used; later commits change only documents, records and this README. Release 3.0 is commit d57d18c (run `full-14`), release 2.1 commit f9849f4 (run `full-12`), release 2.0 commit 01f9e00 (run `full-11`), release 1.3 commit bf1e75a (run `full-9`), release 1.2 commit cd30a65 (run `full-8`), release 1.1 commit dc7b8ff (run `full-5`) and release 1.0 commit 8ec9d79 (run `full-4`), and each still builds as it did. RTL freeze is at commit a620a94, and the ECO is a set of patches in `eco/` applied by make to a copy. The patches of the metal-only register port fix that release 3.0 left unused are kept in `eco/port_fix_metal/`, outside the build and CI; their rules run at commit 14c8b4b. `doc/integration.rst` gives what chip integration needs, and its section 11 the grade.
 
-Release 3.0 places every cell again, so the chip takes its new abstract, timing models and GDS. The die, core, pins, pin order, strap ends, SRAM places, port budgets and modes are those of release 2.1, and `clk_core` arrives within 0.1 ns of release 2.1's mean at ss.
+Release 3.1 places every cell again, so the chip takes its new abstract, timing models and GDS. The die, core, pins, pin order, strap ends, SRAM places, port budgets and modes are those of release 3.0, and the mean `clk_core` arrival at ss is 3.509 ns against release 3.0's 3.608 ns (`make clock-report`).
 
-The table gives each target of the specification against the measured figures of both revisions in releases 2.1 and 3.0. Release 3.0 figures come from run `full-14` for the base and from runs `eco14` and `ecochecks14` for the ECO revision (below), release 2.1 figures from run `full-12`, unless another run is named. Runs are listed in `runs/runs.csv` and recorded in `runs/*.rst`, release 3.0's in `runs/port_fix_1.rst`.
+The table gives each target of the specification against the measured figures of both revisions in releases 3.0 and 3.1. Release 3.1 figures come from run `full-15` for the base and from runs `sig31-eco`, `ecochecks31m` and `ecochecks31b` for the ECO revision, release 3.0 figures from run `full-14` for the base and from runs `eco14` and `ecochecks14` for the ECO revision, unless another run is named. Runs are listed in `runs/runs.csv` and recorded in `runs/*.rst`, release 3.1's in `runs/ingress_fix_1.rst`.
 
-| target | specification | 2.1 base | 2.1 ECO | 3.0 base | 3.0 ECO |
+| target | specification | 3.0 base | 3.0 ECO | 3.1 base | 3.1 ECO |
 |---|---|---|---|---|---|
-| core clock, 80 MHz (`func`) | setup at ss, 1.60 V, 100 C, 0.35 ns uncertainty, 5% derate | +3.103 ns | +3.101 ns | +2.930 ns | +2.930 ns |
-| core clock, 100 MHz (`func100`) | the same at 10 ns | +0.603 ns | +0.601 ns | +0.430 ns (channelizer filter product) | +0.430 ns |
-| hold | 50 ps uncertainty, at ss and ff, every mode | +0.136 ns (ff), +0.374 ns (ss) | +0.137 ns | +0.130 ns (ff), +0.410 ns (ss) | +0.130 ns (ff) |
-| register clock | 25 MHz, asynchronous; crossings and reset pins bound by one core period | met | met | met, the same twelve crossings | met |
-| scan shift | 20 MHz, full scan | setup +3.741 ns, hold +0.136 ns, all nine chains shift | +3.741 ns, +0.137 ns | setup +3.225 ns, hold +0.130 ns, all nine chains shift | +3.202 ns, +0.130 ns |
-| scan capture | 20 MHz, `scan_mode` 1, one clock domain a cycle | +3.741 ns, +0.136 ns | +3.741 ns, +0.137 ns | +3.225 ns, +0.130 ns | +3.202 ns, +0.130 ns |
-| scan enable | settles within one tester period less its input delay | +33.394 ns (ss), hold +0.437 ns (ff), 5,890 flops | +33.390 ns, +0.434 ns | +33.778 ns (ss), hold +0.318 ns (ff), 5,891 flops (`make capture-report`) | +33.773 ns, +0.318 ns |
-| port budgets | stave 4.5 ns, beam 5.5 ns, register 20 ns, in every functional mode | met at ss, tt and ff in all four modes; port skew 0.139 ns | met | met at ss, tt and ff in all four modes; port skew 0.130 ns | met |
-| clock tree, 80 MHz bounds | skew 0.65 ns, insertion 6.5 ns, term 1.30 ns (specification, section 8.1) | 0.255 ns, 3.627 ns | tree frozen | 0.268 ns, 3.742 ns | tree frozen, 0.268 ns, 3.742 ns |
-| clock tree, 100 MHz bounds | term S + 0.1 L of 0.70 ns, split as skew 0.30 ns and insertion 4.0 ns | 0.255 ns, 3.627 ns, term 0.618 ns | tree frozen | 0.268 ns, 3.742 ns, term 0.642 ns | tree frozen |
-| mean `clk_core` arrival | balanced by the chip (integration notes, section 2) | 3.527 ns at ss | | 3.608 ns at ss (`make clock-report`) | |
-| outline | 5:1, 46% utilization, placed within 45.5 to 46.5% | 5.000:1, 46.49% placed, 47.41% final | same | 5.000:1, 46.48% placed | same |
+| core clock, 80 MHz (`func`) | setup at ss, 1.60 V, 100 C, 0.35 ns uncertainty, 5% derate | +2.930 ns | +2.930 ns | +2.919 ns | +2.919 ns |
+| core clock, 100 MHz (`func100`) | the same at 10 ns | +0.430 ns (channelizer filter product) | +0.430 ns | +0.419 ns | +0.419 ns |
+| hold | 50 ps uncertainty, at ss and ff, every mode | +0.130 ns (ff), +0.410 ns (ss) | +0.130 ns (ff) | +0.134 ns (ff), +0.396 ns (ss) | +0.133 ns (ff) |
+| register clock | 25 MHz, asynchronous; crossings and reset pins bound by one core period | met, the same twelve crossings | met | met, the same twelve crossings | met |
+| scan shift | 20 MHz, full scan | setup +3.225 ns, hold +0.130 ns, all nine chains shift | +3.202 ns, +0.130 ns | setup +3.665 ns, hold +0.134 ns, all nine chains shift | +3.665 ns, +0.133 ns |
+| scan capture | 20 MHz, `scan_mode` 1, one clock domain a cycle | +3.225 ns, +0.130 ns | +3.202 ns, +0.130 ns | +3.665 ns, +0.134 ns | +3.665 ns, +0.133 ns |
+| scan enable | settles within one tester period less its input delay | +33.778 ns (ss), hold +0.318 ns (ff), 5,891 flops (`make capture-report`) | +33.773 ns, +0.318 ns | +33.666 ns (ss), hold +0.239 ns (ff), 5,891 flops (`make capture-report`) | +33.662 ns, +0.239 ns |
+| port budgets | stave 4.5 ns, beam 5.5 ns, register 20 ns, in every functional mode | met at ss, tt and ff in all four modes; port skew 0.130 ns | met | met at ss, tt and ff in all four modes; port skew 0.125 ns | met |
+| clock tree, 80 MHz bounds | skew 0.65 ns, insertion 6.5 ns, term 1.30 ns (specification, section 8.1) | 0.268 ns, 3.742 ns | tree frozen, 0.268 ns, 3.742 ns | 0.264 ns, 3.626 ns | tree frozen, 0.266 ns, 3.628 ns |
+| clock tree, 100 MHz bounds | term S + 0.1 L of 0.70 ns, split as skew 0.30 ns and insertion 4.0 ns | 0.268 ns, 3.742 ns, term 0.642 ns | tree frozen | 0.264 ns, 3.626 ns, term 0.626 ns | tree frozen |
+| mean `clk_core` arrival | balanced by the chip (integration notes, section 2) | 3.608 ns at ss (`make clock-report`) |  | 3.509 ns at ss (`make clock-report`) |  |
+| outline | 5:1, 46% utilization, placed within 45.5 to 46.5% | 5.000:1, 46.48% placed | same | 5.000:1, 46.50% placed (249 um2 under the top), 47.23% final | same |
 | routing layers | met1 to met4 for signals, met5 for power | met, 0 router violations | met | met, 0 router violations | met |
-| static IR drop | 3% per rail, 1% of it the block's | 0.38% (6.0 mV, estimate) | 0.38% | 0.37% (5.9 mV, estimate) | 0.37% |
+| static IR drop | 3% per rail, 1% of it the block's | 0.37% (5.9 mV, estimate) | 0.37% | 0.37% (5.9 mV, estimate) | 0.37% |
 | throughput | at most 6,400 cycles a snapshot | 5,641 | 5,641 | 5,641 | 5,641 |
-| size | about 37,000 cells, limit 74,000 | 39,956 cells from synthesis | 39,831 | 39,615 cells from synthesis | 39,362 |
-| ECO size | at most 300 cells added or moved | | 0 added, 0 moved; 144 spares taken, 21 of them buffers, 111 gates left dead | | 0 added, 0 moved; 142 spares taken, 17 of them buffers, 101 gates left dead, 3 tie moves |
-| ECO provision | density below 60%, 1 ns into the held registers | 53.1%, 2.84 ns at 10 ns | | 57.9%, 3.16 ns at 10 ns; a leaf with room 72 um from the staging registers (`make eco-provision`) | |
-| revision (`ID`) | | 0x5AB00301 | 0x5AB00302 | 0x5AB00303 | 0x5AB00304 |
-| power | workload at ss, goal 85 mW at 80 MHz | 76.5 mW (estimate) | 76.5 mW | 76.0 mW (estimate) | 76.0 mW |
+| size | about 37,000 cells, limit 74,000 | 39,615 cells from synthesis | 39,362 | 39,821 cells from synthesis | 39,631 |
+| ECO size | at most 300 cells added or moved |  | 0 added, 0 moved; 142 spares taken, 17 of them buffers, 101 gates left dead, 3 tie moves |  | 0 added, 0 moved; 126 spares taken, 10 of them buffers, 108 gates left dead, 3 tie moves |
+| ECO provision | density below 60%, 1 ns into the held registers | 57.9%, 3.16 ns at 10 ns; a leaf with room 72 um from the staging registers (`make eco-provision`) |  | 57.4%, 2.54 ns at 10 ns; a leaf with room 39 um from the staging registers (`make eco-provision`) |  |
+| revision (`ID`) |  | 0x5AB00303 | 0x5AB00304 | 0x5AB00303 | 0x5AB00304 |
+| power | workload at ss, goal 85 mW at 80 MHz | 76.0 mW (estimate) | 76.0 mW | 76.0 mW (estimate) | 76.0 mW |
 | DRC, LVS | clean | clean | clean | clean | clean |
 | equivalence | netlist equal to the RTL | sign-off's check passed | proved against the patched RTL | sign-off's check passed | proved against the patched RTL |
-| cycle trace | base trace unchanged | unchanged in all 11 runs | snapshot 9 of the zones run and `ID` | new record of 12 runs (the fix) | snapshot 9 of the zones run, the stress run's settings case and `ID` |
-| coverage | lines, branches | 100%, 99.46% | 100%, 99.46% | 100%, 100% | 100%, 100% |
-| mutants | at least 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| cycle trace | base trace unchanged | new record of 12 runs (the fix) | snapshot 9 of the zones run, the stress run's settings case and `ID` | all 12 runs unchanged by the fix; the stress run recorded anew with the `order_full` case | snapshot 9 of the zones run, the stress run's settings case and `ID` |
+| coverage | lines, branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| mutants | at least 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 
-Release 3.0's power by state and cells by kind were not measured (`make power-modes` and `make cell-kinds` were not run on it); the tables below are release 2.0's and 2.1's.
+The power by state and the cells by kind of releases 3.0 and 3.1 were not measured (`make power-modes` and `make cell-kinds` were not run on them); the tables below are release 2.0's and 2.1's.
 
 The power of both releases by state at ss, from `make power-modes` on the
 routed base (release 2.0: runs `base-21-p100` and `base-21-p125`, release
@@ -136,14 +134,15 @@ specification, section 13.1.
 | `make final gds` | the base layout through routing, the final netlist, DEF and GDS |
 | `make eco` | the ECO revision: the patches in `eco/` applied to a copy of the RTL, its synthesis, its synthesis onto the spare kinds, and the metal-only ECO stage on the base's routed database, to DEF, netlist and GDS |
 | `make signoff` | both revisions from a clean checkout to GDS, the whole sign-off of each, and the project's own checks of each |
-| `make checks` | the base's own checks: scan shift through all nine chains and with lane 1's gate test enable inverted (`make scan-gate-inverted`, which must break the shift), four-state reset check, port cycle trace, clock bounds of both grades, capture report, ECO provision on the routed and the placed base, spare report, floorplan, power report, the bench at 10 ns, the register latency at 10 ns, path classes, lane wires, toggle coverage by module (`make toggle-coverage`), the focus sequencer's proof against release 1.3, the recombiner hold proof and its broken copies (`make recombiner-proof`, `make recombiner-proof-bad`), the proofs of mutant survivors (`make mutant-proofs`, `make survivor-proofs`), the gate enable probe (`make gate-enable-probe`) and the timed check of the register port with its failing inputs (`make port-timed-check`, `make port-timed-check-bad`, `make port-timed-check-mutant`); `make signoff` runs them with `-k`, so one failing check stops none |
+| `make checks` | the base's own checks: scan shift through all nine chains and with lane 1's gate test enable inverted (`make scan-gate-inverted`, which must break the shift), four-state reset check, port cycle trace, clock bounds of both grades, capture report, ECO provision on the routed and the placed base, spare report, floorplan, power report, the bench at 10 ns, the register latency at 10 ns, path classes, lane wires, toggle coverage by module (`make toggle-coverage`), the focus sequencer's proof against release 1.3, the recombiner hold proof and its broken copies (`make recombiner-proof`, `make recombiner-proof-bad`), the stave ingress proof and its broken copies (`make ingress-proof`, `make ingress-proof-bad`), the proofs of mutant survivors (`make mutant-proofs`, `make survivor-proofs`), the gate enable probe (`make gate-enable-probe`) and the timed check of the register port with its failing inputs (`make port-timed-check`, `make port-timed-check-bad`, `make port-timed-check-mutant`); `make signoff` runs them with `-k`, so one failing check stops none |
 | `make sequencer-proof` | the focus sequencer proved equal to release 1.3's at every port from reset, by induction on the relations of its registered copies and then on the ports (`make sequencer-proof-bad` shows it failing on two broken copies) |
 | `make gate-enable-probe` | every term of every clock gate enable stuck at 0, stuck at 1 and inverted in a copy of the RTL, run under the bench with the RTL's assertions from zeros, three random starts and all ones; a bound check holds each lane's gate shut while the lane has no beam and an empty pipeline; a mutant that no run catches must be proved to change no port after a reset, else the probe fails (about 30 min with GATE_PROBE_THREADS=4) |
+| `make ingress-proof` | the stave ingress alone, with every stave input and `in_ready` free, proved without a bound to keep its FIFO within 32 entries, to push nothing into a full FIFO and to lose no word it has taken (`make ingress-proof-bad` shows it failing on two broken copies) |
 | `make mutant-proofs`, `make survivor-proofs` | the mutant survivors of sign-off's draws that are proved to change no output, each on a mutated copy of the RTL |
 | `make port-timed-check` | the register port with the register port patch proved at both grades over every phase of the clocks at 1.25 ns, free resets of either domain and crossing wires of up to one core period (`make port-timed-check-bad` must fail on release 2.1's port, `make port-timed-check-mutant` on the survivor of seed 3, 16) |
 | `make path-classes` | setup and hold slack of every endpoint by unit and path class at ss, tt and ff on sign-off's parasitics of a run, in any mode (`func100` by default) |
 | `make lane-wires` | length, delay, slew and slack of the broadcast snapshot word, the reload decision and the lane controls to every lane at ss |
-| `make bench-100` | the 11 bench runs with `clk_core` and the SRAM model at 10 ns |
+| `make bench-100` | the 12 bench runs with `clk_core` and the SRAM model at 10 ns |
 | `make reg-latency-100` | the register handshake latency at 10 ns over ten phases of `clk_reg` |
 | `make capture-report` | the worst `scan_en` paths and crossings of the capture mode at ss, tt and ff, on sign-off's parasitics of the whole run (`make eco-capture` for the ECO revision) |
 | `make power-modes` | the routed base's power at ss in the workload, idle and core reset at 10 ns and in scan shift, and leakage at ss, tt and ff, from simulations of the final netlist, with the share of edges each clock gate passes in each state; it fails when the workload is above the grade's 94 mW or the core reset draws more than the workload |
@@ -186,19 +185,22 @@ with NumPy; the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 
 ## Open items
 
-- Release 3.0 was not made in metal alone on release 2.1's base layers, as first planned: the port's reset branch to the only reset spare within reach misses the slew limit (0.7507 and 0.7863 ns against 0.75 ns, runs `fix-el-1`, `eco-el-1`). The ECO stage's new register mapping, clock move and restitching stay in the flow, tried on those runs only. So the chip takes every layer of release 3.0 anew.
+- Release 3.1 is not signed off by one clean run with every own check. Its base and ECO revision each gave SIGNOFF PASS (runs `sig31-base`, `sig31-eco`) on a build identical by hash to release run `full-15`'s, after `full-15` failed only the base's record check against release 3.0's record and was stopped at the ECO revision's sign-off. Every own check of both revisions passed but the gate enable probe.
+- The gate enable probe fails on release 3.1 (`signoff/pending`): the channelizer proofs of its mutants 8 (release form) and 4 (first form) end inconclusive at 1,500 s on this machine, in a run beside others (`full-15`) and alone (`probe-6`). A longer budget was not tried.
+- Release 3.1 reads the `ID` values of release 3.0 (0x03, 0x04), so that no recorded trace changes; software cannot tell a release 3.0 part, which keeps the ingress fault, from a release 3.1 part (integration notes, section 2).
+- The stave ingress proof takes the ingress alone with free inputs; that the channelizer then takes the FIFO's words in order rests on the bench.
+- Release 3.0 was not made in metal alone on release 2.1's base layers, as first planned: the port's reset branch to the only reset spare within reach missed the slew limit (0.7507 and 0.7863 ns against 0.75 ns, runs `fix-el-1`, `eco-el-1`). The ECO stage's register mapping, clock move and restitching stay in the flow, tried on those runs only; the two patches are kept in `eco/port_fix_metal/` (commit 14c8b4b).
 - The timed check of the port models exact clock periods without jitter, one tag bit for each crossing bus (no skew between its bits) and no metastability past the next edge; the latency table's fifth edge at 12.5 ns holds as a bound but was not reached in its searches.
-- Release 3.0 is not signed off by one clean run with every own check: run `full-14` gave SIGNOFF PASS for the base, the ECO revision's sign-off and checks ran on an identical build (runs `eco14`, `ecochecks14`), and two own checks were corrected after `full-14` failed them (Status). `full-14` had not ended when this landed.
-- Six survivors of release 2.1's draws stay listed: the capture-valid flag without reset and stage A's last tag (the equivalence tool gives no answer), the write grant with bit 3 of the stave inverted (it moves only the stave port's timing, which no interface rule bounds), lane 2's clock enable without reset and lane 1's busy term (proofs with the sequencer driving the lanes stayed undecided), and `done_delay` stuck at 0 (it moves the history SRAM addresses by a cycle and no port in any run).
+- Five survivors of release 2.1's draws stay listed: the capture-valid flag without reset and stage A's last tag (the equivalence tool gives no answer), lane 2's clock enable without reset and lane 1's busy term (proofs with the sequencer driving the lanes stayed undecided), and `done_delay` stuck at 0 (it moves the history SRAM addresses by a cycle and no port in any run). The sixth, the write grant with bit 3 of the stave inverted, is now caught by the stress run (Status); it was not run again under the other three seeds.
 - The first form of the gate enables failed sign-off's mutant bar (24 of 30), and the enables were then rewritten; that is a change of design made after a mutant result (`runs/recovery_1.rst`, section 2.2). The two forms are proved equal from reset at `rotation_lane`, `rotation_array` and `channelizer`; they differ only where a simulator takes the asynchronous clear at the next edge, where the `channelizer` proof gave no answer. The probe now catches the first form's four mutants (three by the datapath assertion, one proved).
 - From an all-ones start the sequencer's assertion `preparing_in_step` fires before the reset has acted; the probe arms the assertions after the first core reset, and the RTL is unchanged.
 - The proofs of the sequencer, the recombiner hold register, the SRAM gates and the lane markers use open tools (Yosys, sby, z3, yices), where the equivalence tool gave no answer or cannot state the claim.
 - With the core reset held, the configuration gate stays open, because its 765 registers all have a reset and a simulation that starts in reset needs their clock; it costs 4.6 mW at 10 ns above idle. Shutting it would take a comparison of every register with its reset value, about 250 cells.
 - The reset state's IR drop (about 2.7 mV) is scaled from the workload's and is an estimate: sign-off's IR check takes only a bench run's activity, and the bench holds no long reset.
 - The proofs of the SRAM wrapper, `rotation_array` and `channelizer` against release 2.0's RTL cannot hold, because their gates differ while the reset is asserted; the port traces of all 11 runs and 66 pairs of random-traffic runs with resets stand for them. The focus sequencer is proved equal to release 1.3's at its ports from reset with the open tools (`make sequencer-proof`, run `seq-1`), while the equivalence tool still gives no answer on it within 3,600 s (run `seq-3`).
-- The placed utilization is 46.48%, 0.02% under the top of the band. In trials the placer's result moved by 0.3% on a change of eight flops, so a later netlist change can put it outside again.
-- The chip must balance its clock tree to release 3.0's models, whose mean `clk_core` arrival is within 0.1 ns of release 2.1's; no chip-level timing with them was run here.
-- The ECO changes met4 and via3 as well as the layers below them, so the ECO revision needs eight masks of its own against release 3.0's base (mcon, met1, via, met2, via2, met3, via3, met4; li1 and every layer below are shared, run `ecochecks14`).
+- The placed utilization is 46.50% (2,769,241 um2 against the band's top of 2,769,490 um2). In trials the placer's result moved by 0.3% on a change of eight flops, so a later netlist change can put it outside again.
+- The chip must balance its clock tree to release 3.1's models, whose mean `clk_core` arrival at ss is 3.509 ns; no chip-level timing with them was run here.
+- The ECO changes met4 and via3 as well as the layers below them, so the ECO revision needs eight masks of its own against release 3.1's base (mcon, met1, via, met2, via2, met3, via3, met4; li1 and every layer below are shared, run `ecochecks31m`).
 - The flow times `scan_en` at a fifth of 10 ns, tighter than the capture mode's 40 ns. No pattern generator was run, so no capture pattern has been simulated.
 - Sign-off judges this RTL on lines and branches, not toggles; the project's toggle figure (`make toggle-coverage`) is a record, and its untoggled bits of release 2.1 are listed in `runs/verification_1.rst`, section 5. The SRAMs have typical-only views, so every SRAM path, the power and the IR drop are estimates. Sign-off counts no glitch power.
 - The focus sequencer's idle 24-bit words are not gated, because the functional ECO patches that unit.
