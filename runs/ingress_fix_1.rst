@@ -143,9 +143,9 @@ that build, and ``make handoff-check`` passed (run handoff-10).
 Every own check of the base in full-15 passed but the gate enable probe.
 Two of its mutants, the channelizer datapath gate's ``rst_n`` term stuck
 at 1 in the release form (mutant 8) and its ``!rst_n`` term stuck at 0 in
-the first form (mutant 4), were neither caught nor proved: each two-way proof of the channelizer ran out of its 1,500 s budget
-(``Verdict: INCONCLUSIVE (exit 2): budget-exhausted 167 compare points``)
-while three other runs shared the machine, where run probe-5 had proved
+the first form (mutant 4), were neither caught nor proved: each two-way proof of the channelizer ended inconclusive at its
+1,500 s budget, with over 160 compare points undecided, while three
+other runs shared the machine, where run probe-5 had proved
 both. Run probe-6 (``make gate-enable-probe`` alone on the build of
 sig31-base, with little else running) gave the same result::
 
