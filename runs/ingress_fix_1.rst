@@ -153,8 +153,10 @@ sig31-base, with little else running) gave the same result::
     GATE PROBE FAIL a mutant is neither caught nor proved to change no port, or a run could not be judged (83 caught, 3 proved, 2 failed; left out test=stress +revision=2.1; 2477 s)
 
 The channelizer is unchanged since release 3.0, so the change of machine,
-not of design, is the likely cause; a longer budget was not tried. The
-probe stays in ``signoff/pending``.
+not of design, is the likely cause. Run alone with a budget of 1,950 s
+(run probe-7), each of the two proofs passed, in about 1,450 s. The whole
+probe has not been run with a longer budget, so it stays in
+``signoff/pending``.
 
 5. Not run
 ==========

@@ -196,3 +196,4 @@ ecochecks31m,make -k eco-equiv eco-trace eco-scan eco-scan-gate-inverted eco-clo
 ecochecks31b,make eco-cells eco-capture on sig31-eco's report: 126 spares (10 buffers) and 108 dead gates and 3 tie moves as predicted; capture report pass,3,,,,,,,,,ingress_fix_1.rst
 handoff-10,make handoff handoff-check on that build: views of both revisions; every check passes,3,,,,,,,,,ingress_fix_1.rst
 probe-6,make gate-enable-probe on the build of sig31-base: GATE PROBE FAIL (83 caught and 3 proved and 2 undecided of 88; two channelizer two-way proofs inconclusive at their 1500 s budget; 2477 s),3,,,,,,,,,ingress_fix_1.rst
+probe-7,the two undecided proofs of probe-6 alone (tests/gate_enable_mutants.py prove --only 8 and --only 4 with --proof-seconds 1950): both EQUIV PASS channelizer in about 1450 s,3,,,,,,,,,ingress_fix_1.rst

@@ -39,7 +39,7 @@ The verification of release 3.1 follows. Runs are named in `runs/runs.csv`.
 | stave ingress proof | proved without a bound: no push into a full FIFO, no word lost from the input register; release 3.0's ingress and two broken copies fail it (`make ingress-proof`, run `full-15`) | ingress unchanged by the patch |
 | timed check of the register port | proved at 12.5 and 10 ns over every clock phase, free resets and crossing wires up to one core period (run `full-15`) | the same port |
 | port cycle trace | all 12 runs of release 3.0's record unchanged by the fix (run `trace-31`); the stress run recorded anew with the new case, the other 11 digests unchanged (run `trace-32`); check passes (run `full-15`) | 12 runs against its own record; against the base only `ID`, zones snapshot 9 and the stress run's settings case (run `ecochecks31m`) |
-| gate enable probe | fails: 88 mutants, 83 caught, 3 proved, 2 undecided (channelizer proofs out of their 1,500 s budget; runs `full-15`, `probe-6`) | lanes unchanged by the patch |
+| gate enable probe | fails: 88 mutants, 83 caught, 3 proved, 2 undecided (channelizer proofs out of their 1,500 s budget; runs `full-15`, `probe-6`); the two proofs pass alone at 1,950 s (run `probe-7`) | lanes unchanged by the patch |
 
 The survivors of the default draw on the base are 1 (subband clear, proved to change no output), 3 (the capture-valid flag without reset, listed: the equivalence tool gives no answer) and 10 (lane 1's gate test enable inverted, caught by `make scan-gate-inverted`). Mutant 107, the write grant with bit 3 of the stave inverted, which survived the default draw of releases 2.1 and 3.0, is now caught by the stress run's `order_full` case, where every stave is pending. None is in the stave ingress.
 
@@ -186,7 +186,7 @@ with NumPy; the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros under
 ## Open items
 
 - Release 3.1 is not signed off by one clean run with every own check. Its base and ECO revision each gave SIGNOFF PASS (runs `sig31-base`, `sig31-eco`) on a build identical by hash to release run `full-15`'s, after `full-15` failed only the base's record check against release 3.0's record and was stopped at the ECO revision's sign-off. Every own check of both revisions passed but the gate enable probe.
-- The gate enable probe fails on release 3.1 (`signoff/pending`): the channelizer proofs of its mutants 8 (release form) and 4 (first form) end inconclusive at 1,500 s on this machine, in a run beside others (`full-15`) and alone (`probe-6`). A longer budget was not tried.
+- The gate enable probe fails on release 3.1 (`signoff/pending`): the channelizer proofs of its mutants 8 (release form) and 4 (first form) end inconclusive at 1,500 s on this machine, in a run beside others (`full-15`) and alone (`probe-6`). Run alone with a 1,950 s budget, each passes in about 1,450 s (run `probe-7`); the whole probe has not been run with a longer budget.
 - Release 3.1 reads the `ID` values of release 3.0 (0x03, 0x04), so that no recorded trace changes; software cannot tell a release 3.0 part, which keeps the ingress fault, from a release 3.1 part (integration notes, section 2).
 - The stave ingress proof takes the ingress alone with free inputs; that the channelizer then takes the FIFO's words in order rests on the bench.
 - Release 3.0 was not made in metal alone on release 2.1's base layers, as first planned: the port's reset branch to the only reset spare within reach missed the slew limit (0.7507 and 0.7863 ns against 0.75 ns, runs `fix-el-1`, `eco-el-1`). The ECO stage's register mapping, clock move and restitching stay in the flow, tried on those runs only; the two patches are kept in `eco/port_fix_metal/` (commit 14c8b4b).
